@@ -265,7 +265,7 @@ def describe(result):
 def main(arguments):
     parser = argparse.ArgumentParser(description="Launet-LZC reference model: expected LZ4 block of one chunk")
     parser.add_argument("--lanes", type=int, default=8, choices=LANE_COUNTS)
-    parser.add_argument("--skip-shift", type=int, default=5, choices=range(16))
+    parser.add_argument("--skip-shift", type=int, default=5, choices=range(16), metavar="0..15")
     parser.add_argument("--describe", action="store_true", help="print each lane's descriptor")
     parser.add_argument("input", help="chunk of lanes * 4096 bytes")
     parser.add_argument("output", nargs="?", help="expected block")

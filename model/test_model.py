@@ -1,15 +1,11 @@
 import functools
 import random
-import sys
-from pathlib import Path
 
 import lz4.block
 import pytest
 
-sys.path.insert(0, str(Path(__file__).resolve().parent))
-
-import lzc_model  # noqa: E402
-from lzc_model import SEGMENT, compress_chunk, expected_block, stored_block  # noqa: E402
+import lzc_model
+from lzc_model import SEGMENT, compress_chunk, expected_block, stored_block
 
 LANE_COUNTS = (6, 7, 8)
 SKIP_SHIFTS = (0, 5)
