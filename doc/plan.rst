@@ -106,7 +106,31 @@ length ``L``.
 
 The first 64 bytes of every segment start no match, and no match extends more
 than 64 bytes past its segment end. So the end of the previous lane's last
-match always falls inside the leading literals of the next lane.
+match always falls inside the leading literals of the next lane (section
+`Lane boundaries and handoff`_).
+
+Search pipeline
+~~~~~~~~~~~~~~~
+
+The rules above are stated in visit order, and the lane keeps that order while
+its units run at their own pace. The hasher runs ahead of the extender. Every
+hit leaves the bucket loop as a ``(p, c)`` entry on an ordered queue, and the
+extender takes the entries in the order they were written. An entry with
+``p < cover`` lies inside a confirmed match and is dropped without a window
+read.
+
+The hasher never moves back. It does not restart at the end of a match, so
+positions inside a match are visited and inserted like any other, and their
+hits are the entries that the extender drops. The skip step uses the table's
+own hits and misses with a lag of 8 positions, never the extender's result.
+The visited positions and the table contents therefore follow from the data
+and ``SKIP_SHIFT`` alone, and the extender sees the same entries in the same
+order in every run.
+
+A full queue stalls the hasher, and a contended or late window read stalls the
+extender. A stall changes when a result appears, never what it is. The only
+outcome that depends on timing is a lane that is not done at the deadline,
+which makes the block stored.
 
 Sequence encoder
 ~~~~~~~~~~~~~~~~
@@ -154,7 +178,7 @@ Crossbar
 --------
 
 Every window read of a lane goes through the top crossbar, its own bank
-included. A request carries a 15-bit chunk byte address and the slot's half
+included, so every bank is read with the same latency. A request carries a 15-bit chunk byte address and the slot's half
 bit. The bank returns the aligned 16-byte line, and the lane rotates it.
 
 .. list-table::
@@ -193,3 +217,660 @@ The return select of cycle 7 is the grant of cycle 2 delayed by five cycles.
 A request whose half differs from the current slot's is dropped from its queue
 (its credit is returned), and the lane discards a response whose half differs
 from its slot's. No read of one slot is ever taken as an answer in the next.
+
+The distance and delay of each stage are derived in `Sizes and budgets`_. An
+assertion in the RTL fails any run in which an uncontended read takes more than
+10 cycles from request to comparator.
+
+Lane units and memories
+-----------------------
+
+Each lane (``lzc_lane``) holds four units and ten macros. The units work on
+the lane's own segment from ``ctl_start`` until the segment is done or
+``ctl_stop`` arrives at the lane deadline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - Hasher
+     - Streams the segment as 16-byte lines through the lane's crossbar port,
+       hashes the 4-byte sequence at each visited position and steps by the
+       skip step, one position a cycle
+   * - Hash table
+     - Reads the bucket of each position, compares the tags and writes the
+       bucket back with the position inserted, one position a cycle. It also
+       holds the 256 fill counts (768 flops) and the bypass register
+   * - Match extender
+     - Takes the hit queue in order, reads the candidate and current lines
+       through the crossbar and extends a match, comparing 16 bytes a cycle
+   * - Sequence encoder
+     - Reads each literal run again through the crossbar once its closing
+       match is known, writes the sequences into the output half in order and
+       keeps the descriptor
+
+Every window read of the lane uses its one crossbar port, which issues at most
+one request a cycle. The hasher stream, the candidate and extension reads and
+the literal re-reads share it. The output macros have no write mask, so the
+encoder writes every byte once and in order. It cannot write a token before it
+knows the literal count, and this is why a literal run is read again from the
+window rather than held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+   * - Window, two halves of 4 KB
+     - ``fakeram_256x64``, single port
+     - 4
+     - A half is two macros at one row address, 256 lines of 16 bytes, with
+       bits 63:0 in the first and bits 127:64 in the second
+   * - Output buffer, two halves of 4 KB
+     - ``fakeram_256x64``, single port
+     - 4
+     - As the window
+   * - Hash table
+     - ``fakeregfile_128x64``, one read and one write port
+     - 2
+     - One bucket a row. Hash bit 0 selects the macro and bits 7:1 the row
+
+A lane holds eight single-port and two 1R1W macros, and eight lanes hold 80.
+Each macro sits behind its wrapper (``lzc_sram_sp_256x64``,
+``lzc_sram_1r1w_128x64``). The window halves take writes from the splitter
+(``wr_``), crossbar reads (``bkq_``, ``bkr_``) and stored-data reads of the
+stitcher (``ob_``). The outcome when these meet is given in the interface notes
+(Launet-LZC interface, section "Window reads and writes that meet").
+
+Bucket loop
+~~~~~~~~~~~
+
+The read, tag compare and write-back of one position form a loop that extra
+stages cannot split, because the next position may fall in the same bucket.
+A 1R1W macro that writes the bucket of position ``i`` at the edge where it
+reads the bucket of position ``i + 1`` returns the old row. When both positions
+have the same bucket, the bypass register supplies the written row instead of
+the SRAM data. One level of bypass is enough, since the write of position
+``i`` has completed by the edge at which position ``i + 2`` is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the 943 ps cycle
+     - ps
+   * - Setup uncertainty
+     - 28
+   * - SRAM read, clock to data
+     - 218
+   * - SRAM write data setup
+     - 50
+   * - Left for the macro select, bypass multiplexer, tag compare, way
+       select, inserted row and wires
+     - 647
+
+The SRAM figures come from the macro's typical view, which is the only one
+the kit has, so the 647 ps is an estimate. Nothing in the loop waits on the
+window. A hit leaves the loop into the queue, and the extender's result never
+returns into it. The slot-start pulse clears the fill counts, the bypass
+register and any write-back in flight, so no entry of the previous chunk is
+seen.
+
+Skip step
+~~~~~~~~~
+
+The step rule is in section `Hasher`_. With ``SKIP_SHIFT`` at its reset value of
+5, the step grows by one after every 32 consecutive misses, up to 16, and
+returns to 1 on a hit. The lag of 8 positions lets the hasher issue one
+position a cycle while the results of the last eight are still in the loop.
+
+Lane boundaries and handoff
+---------------------------
+
+A lane searches positions of its own segment only, and its table holds only
+those positions, so every candidate lies in the lane's own bank. A match may
+run past the segment end into the next bank, by at most 64 bytes. When the
+lane is done it hands ``h = max(e_m, E)`` to the next lane as ``h - E`` on
+``ho_over`` (0 to 64).
+
+The 64-byte margin makes the handoff safe without any exchange between lanes
+during the search. The next lane owns ``[E, E + 4096)`` and its ``cover``
+starts at ``E + 64``, so its first match starts at ``E + 64`` or later. Since
+``h <= E + 64``, the bytes ``[E, h)`` always lie inside its leading literals,
+which are the whole segment when it has no match. Those bytes were already
+encoded by the previous lane's match, and the stitcher drops them as the next
+lane's ``skip``. The lanes therefore search in parallel, and the handoff is
+read only after the deadline.
+
+The margin costs each segment the matches that would start in its first 64
+bytes, at most 64 of 4,096 positions. Lane 0 follows the same rule, and its
+``hi_`` inputs are tied (``hi_valid`` 1, ``hi_over`` 0). The last lane's
+matches end by ``N - 5``, so its handoff is always 0 and is not used.
+
+Top
+---
+
+The top (``lzc_top``) holds ``LANES`` copies of the lane, ``u_lane0`` to
+``u_lane7`` at eight lanes, and the logic between them, all of it in the
+spine. It holds no macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Work
+   * - Splitter
+     - Counts beats, writes each beat into its lane's window half over one
+       write bus shared by the lanes, holds ``s_axis_tready`` by the rules of
+       the interface notes (section "Input stream") and detects framing errors
+   * - Slot control
+     - Starts the slot (``ctl_start``, ``ctl_half``) in the cycle after a
+       chunk's final beat, pulses ``ctl_stop`` at slot cycle 5,484 and marks
+       the chunk stored when a lane is not done or has overflowed
+   * - Crossbar
+     - A register at each lane's column, the request queues, the arbiter of
+       each bank, the grant delay and the return multiplexers at the spine
+       centre (section `Crossbar`_)
+   * - Handoff chain
+     - Joins ``ho_`` of lane ``k`` to ``hi_`` of lane ``k + 1`` with no logic,
+       between neighbouring lanes
+   * - Stitcher
+     - Reads the descriptors after the deadline, builds the block by the rules
+       of section `Stitching`_, reads output halves or stored window halves
+       through ``ob_`` and drives ``m_axis``
+   * - Register file
+     - The AHB-Lite slave and its registers, in the AHB domain, with no wait
+       state
+   * - Counters
+     - The counters of the interface notes, in the core domain, fed by the
+       splitter, the slot control, the stitcher and each lane's
+       ``sts_cycles``
+   * - Crossings
+     - Two continuous handshakes, the configuration copy to the core and the
+       counter snapshot to the AHB domain
+   * - Reset logic
+     - The ``rst_n`` synchronizer and the registered reset tree to the lanes
+       (section `Clocks, resets and modes`_)
+
+Configuration and counter crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers live in the AHB domain and the counters in the
+core domain. Each crossing is a request-acknowledge handshake that restarts as
+soon as it completes, so neither side waits on the other and neither needs a
+register access to move. The sender freezes its data in a holding register
+before it raises the request and keeps it until the acknowledge returns. Only
+the request and the acknowledge pass through two-flop synchronizers, which sit
+behind a wrapper like the SRAMs and clock gates.
+
+The held data is not synchronized. Its paths between the clocks are bounded to
+one core period (0.943 ns), because the request reaches the receiving side
+through two synchronizer flops, at least two of its cycles after the data was
+frozen. What is seen at the registers, and the order of writes, reads and
+events that meet, is given in the interface notes (section "Configuration and
+counter crossings").
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - ``func`` mode
+     - ``shift`` mode
+   * - ``core_clk``
+     - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+   * - ``ahb_clk``
+     - ``ahb_hclk``
+     - 2.0 ns (500 MHz), asynchronous to ``core_clk``
+     - 10 ns
+
+* Uncertainty is 28 ps for setup and 8 ps for hold on every clock. Setup is
+  signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+  extracted parasitics.
+* No clock is generated or divided inside the engine, and none leaves it.
+* The lane has its clock pin on its spine edge. The top's tree drives the lane
+  clock pins and its own flops, balanced against the insertion delay of the
+  routed lane, so that the core-domain skew over every flop and SRAM clock pin
+  of both levels stays within 100 ps.
+* ``func`` mode holds ``scan_en`` and ``scan_mode`` at 0 and ``shift`` mode
+  holds both at 1, by case analysis.
+
+Resets
+~~~~~~
+
+* ``rst_n`` resets the core domain. It is asserted asynchronously and
+  released through a two-flop synchronizer at the top. A registered tree then
+  carries it to the top's core logic and, as ``ctl_reset``, to every lane,
+  with the same number of stages to every lane. ``clk`` must run while
+  ``rst_n`` is low for the reset to reach the lanes.
+* ``ahb_hresetn`` resets the AHB domain. AHB-Lite releases it on an
+  ``ahb_hclk`` edge, so it is used as a synchronous reset and timed like the
+  other AHB inputs, and an access in the first cycle after it rises is taken.
+* The synchronizer's two flops are the only flops with an asynchronous reset.
+  Every other flop has a synchronous reset or none, because ASAP7 has no scan
+  flop with an asynchronous reset.
+
+Each reset can be asserted alone, in the middle of traffic. The outcome of
+each is given in the interface notes (section "Resets"). In short, a core reset
+alone drops every chunk in flight and holds ``s_axis_tready`` and
+``m_axis_tvalid`` low. ``s_axis_tready`` rises only when every lane reports
+``sts_ready`` and the first configuration copy has arrived, so no port takes a
+transfer while the logic behind it is in reset. An assertion fails any window
+write to a lane in reset. An AHB reset alone returns the registers to their
+reset values, and the core finishes the current chunk with the configuration
+it sampled.
+
+Scan
+~~~~
+
+* The design is full scan. Each lane has four chains and the top has eight,
+  and each chain lies in one clock domain.
+* ``scan_in`` and ``scan_out`` are ``4 * LANES + 8`` bits wide at the top (40
+  at eight lanes). Bits 7:0 are the top's chains and bits ``8 + 4k`` to
+  ``11 + 4k`` those of lane ``k``. The scan ports are declared in the RTL,
+  with ``scan_out`` tied low until the chains are stitched after placement.
+* The reset synchronizer's flops stay off the chains, since they have no scan
+  equivalent.
+* Clock gates are ``ICGx1`` cells behind ``lzc_clock_gate``, with the test
+  enable on ``scan_mode``. Every gate is therefore open whenever
+  ``scan_mode`` is 1.
+
+Floorplan
+---------
+
+The top is about 640 × 350 µm, about twice as wide as it is tall. The lanes
+stand in two rows of four around a spine 70 µm high. Lanes 0 to 3 sit in the
+upper row from west to east and lanes 4 to 7 in the lower row from east to
+west, so every handoff goes to a neighbour, lane 3 to lane 4 across the east
+end of the spine. The lower row is mirrored about the x axis, so every lane
+faces the spine with its pin edge.
+
+The spine carries the splitter at its west end beside the ``s_axis`` pins, the
+crossbar at its centre and the stitcher at its east end beside the ``m_axis``
+pins. The register file sits beside the centre, below the AHB pins, which
+reach it through the channel between lanes 1 and 2. The crossbar's column
+registers sit in the spine beside each lane's crossbar pins.
+
+The figures here are for eight lanes. With fewer, the rows are shortened and
+the die is redrawn for the chosen count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``s_axis_*``, ``scan_in``
+     - West, within the spine's height
+   * - ``m_axis_*``, ``scan_out``
+     - East, within the spine's height
+   * - ``ahb_*``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - North, over the centre channel
+   * - ``clk``
+     - North, at the centre, so that the tree runs down the centre channel
+       to the middle of the spine
+   * - Every lane port
+     - The lane's spine-facing edge (its south edge, as drawn)
+
+Lane arrangement
+~~~~~~~~~~~~~~~~
+
+In its own frame the lane has every pin on its south edge. The crossbar ports,
+the rotators, the comparators and the bank read path sit in a band along that
+edge. The window macros stand in two columns at the west and east edges, next
+to the band, two macros high on each side. The low words (bits 63:0) of both
+window halves sit in the west column and the high words in the east, so each
+half of a data bus stays on the side of its macros. The output-buffer macros
+stand along the far (north) edge, with the encoder below them, and the
+hash-table macros sit in the middle beside the hasher.
+
+The macros have all their signal pins on one long edge, on M4. Every macro is
+oriented so that this edge faces the logic it serves, and the west column is
+mirrored about the y axis for this.
+
+Utilization is the standard-cell area (scan flops, taps and endcaps included)
+plus the macro area, over the core area, measured on the placed database
+before clock-tree synthesis. The lane outline is set at RTL freeze to give
+52%.
+
+Power and layers
+----------------
+
+* Lanes route signals and supplies on M1 to M6, with M1 and M2 rails and M5
+  and M6 straps, and have their supply pins on M6. The macros' supply pins are
+  M4 stripes across their width, which the M5 straps cross.
+* The top routes signals on M1 to M7. Over a lane only M7 is free, and it
+  carries the top's signals and the straps that join the lanes' M6 pins.
+* An M8 and M9 mesh covers the whole die. Its supply sources are the M9
+  straps under the bumps, which stand on a 50 µm pitch for each rail, VDD and
+  VSS alternating 25 µm apart. Each bump is taken as several points along the
+  strap under its pad, not one, since a single point concentrates the current
+  of a bump and overstates the drop.
+* The static IR-drop budget is 2.5% for each rail (15.8 mV at 0.63 V). A cell
+  in a lane sees the top's drop at the lane's M6 pins plus the lane's own, so
+  the drops of the two levels add. We give 0.8% (5.0 mV) to the lane and 1.7%
+  (10.7 mV) to the top.
+* Static IR is analysed with 1.8 mW for each single-port macro and 2.4 mW for
+  each 1R1W macro, and the standard cells at the workload's activity.
+
+Sizes and budgets
+-----------------
+
+The figures in this section are first estimates, derived here from the plan
+to show the margins. Measured figures are recorded in the runs table in
+runs/ and in the README, and where they differ from an estimate here, the
+measured figure holds.
+
+Cells and lane count
+~~~~~~~~~~~~~~~~~~~~
+
+The estimates are 26,000 cells a lane and 16,000 at the top, and each level
+must come within 1.5 times its estimate at synthesis. ``LANES`` is chosen after
+the first synthesis as the count from 6 to 8 that brings the whole engine
+nearest 224,000 cells, and the record of that synthesis is kept in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells at the estimates
+     - Macros
+     - Scan chains
+   * - 8
+     - 224,000
+     - 80
+     - 40
+   * - 7
+     - 198,000
+     - 70
+     - 36
+   * - 6
+     - 172,000
+     - 60
+     - 32
+
+With the top at 16,000 cells, eight lanes stay nearest up to about 27,700
+cells a lane, seven up to 32,000, and six above that.
+
+The crossbar alone holds about 4,400 flops at eight lanes. These are the
+column registers of cycles 1, 6 and 8 (about 280 bits a lane), the return
+registers of cycle 7 (131 bits a lane), the grant registers and the eight
+queues of 8 requests of 16 bits (1,024 flops). This is about a quarter of the
+top's estimate.
+
+Lane area and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (µm²)
+   * - Standard cells, 26,000 at about 0.16 µm² each (estimate)
+     - 4,200
+   * - Eight ``fakeram_256x64`` at 16.72 × 42.0 µm
+     - 5,618
+   * - Two ``fakeregfile_128x64`` at 8.36 × 33.6 µm
+     - 562
+   * - Cells and macros
+     - 10,380
+   * - Core at 52% utilization (10,380 / 0.52)
+     - 19,960
+   * - Core drawn, 150 × 133 µm
+     - 19,950
+
+The two window columns take 2 × 16.7 µm of the width and 84 µm of the height.
+The four output macros standing side by side take 67 µm of the 117 µm between
+the columns, 42 µm deep. The macros cover 31% of the core, and the cells fill
+about 30% of what is left, so the lane's crowding is at the spine-edge band
+rather than in its area.
+
+Die, channels and spine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Width. Four lanes of 150 µm, three channels of 10 µm and an edge margin of
+  5 µm on each side give 640 µm.
+* Height. Two lanes of 133 µm, the 70 µm spine and the two edge margins give
+  346 µm, about 350 µm. The die is about 1.83 to 1. The lane's own boundary
+  margin adds a few micrometres to both figures.
+* Channels. They are 10 µm wide, within the 12 µm limit. Since every lane pin
+  lies on the spine edge, the channels carry no lane signal. Only the centre
+  channel carries wires, the AHB bus and the clock (about 80), against about
+  640 vertical tracks on M3, M5 and M7 in 10 µm.
+* Spine. The spine holds the top's 16,000 cells (about 2,600 µm²) in
+  44,000 µm², so its height is set by wires, not cells.
+
+Long wires along the spine run on M4 and M6, the horizontal layers below the
+mesh. A 70 µm spine has 1,458 M4 tracks (0.048 µm pitch) and 1,094 M6 tracks
+(0.064 µm pitch), 2,552 in all. The cut at the spine centre is crossed by the
+wires of the four lanes on one side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires at the centre cut
+     - Count
+   * - Crossbar, four lanes of 289 (request 17, credit 1, response 131,
+       bank request 10, bank data 130)
+     - 1,156
+   * - Window write bus, shared, with a valid for each lane
+     - 141
+   * - Stitcher reads, request and one shared 128-bit return
+     - 142
+   * - Descriptors of the far lanes, one lane at a time
+     - 73
+   * - Slot control and lane status
+     - about 30
+   * - Total
+     - about 1,540
+
+The total is 60% of the tracks, the most we planned for, which leaves 40% to
+the spine's own logic. It holds only if the far lanes' stitcher data and
+descriptors cross the centre on shared buses. A separate 128-bit return for
+each lane would add 384 wires and use 75% of the tracks. The global route of
+the top decides this figure.
+
+Round trip
+~~~~~~~~~~
+
+Each stage of the 10-cycle read has registers at both ends and at most one
+long wire or one SRAM access. The longest hop runs from the spine centre to
+the far lane's pin, 315 µm along the spine and 35 µm across it, about 350 µm,
+which takes about 225 ps of buffered wire at SS. The wire estimates use that
+rate, about 0.64 ps a µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Path
+     - Longest wire or access (estimate)
+   * - 0 to 1
+     - Lane request register to the spine register at the lane's column
+     - 40 µm, 26 ps
+   * - 1 to 2
+     - Column register to the queue and arbiter at the centre
+     - 350 µm, 225 ps
+   * - 2 to 3
+     - Grant register to the request register in the bank's lane
+     - 350 µm, 225 ps
+   * - 3 to 4
+     - Request register to the SRAM address pins in a side column
+     - 100 µm, 64 ps, and 50 ps of SRAM setup
+   * - 4 to 5
+     - SRAM read, half select and the read-data register in the band
+     - 218 ps read and 100 µm, 64 ps
+   * - 5 to 6
+     - Read-data register to the spine register at the bank's column
+     - 40 µm, 26 ps
+   * - 6 to 7
+     - Column register to the return multiplexer and register at the centre
+     - 350 µm, 225 ps
+   * - 7 to 8
+     - Centre register to the spine register at the requester's column
+     - 350 µm, 225 ps
+   * - 8 to 9
+     - Column register to the response register in the requesting lane
+     - 40 µm, 26 ps
+   * - 9 to 10
+     - Byte rotator to the comparator register
+     - Four levels of multiplexer inside the band
+
+A long hop leaves about 690 ps of the 915 ps after uncertainty for the flops,
+the skew between the levels and the return multiplexer. The round trip is
+fixed at 10 cycles, so a stage that does not close is mended by buffering or
+placement, never by a stage more. The placed timing of the top at SS checks
+these figures.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Figure
+   * - Sustained input, 32,768 bytes in 5,500 cycles
+     - 5.96 bytes a cycle
+   * - A lane over the slot, 4,096 bytes in 5,500 cycles
+     - 0.745 bytes a cycle
+   * - A lane by its deadline, 4,096 bytes in 5,484 cycles
+     - 0.747 bytes a cycle
+   * - Hasher at step 1, 4,093 positions at one a cycle
+     - 1.0 bytes a cycle
+   * - Extender on a long match, two lines for every 16 bytes through one
+       port
+     - 8 bytes a cycle
+   * - Stored block, 32,898 bytes in 2,057 beats
+     - 37% of the slot's cycles on ``m_axis``
+
+The lane deadline is the binding figure. A lane whose segment takes up to
+5,484 cycles is in time, which is 0.747 bytes a cycle, slightly more than
+the 0.745 of the whole slot.
+
+The hasher alone visits at most 4,093 positions, so at step 1 it leaves about
+1,390 cycles (25%) for fill, drain and stalls (estimate). The crossbar port is
+the other limit, at one request a cycle, 5,484 requests by the deadline. The
+hasher stream takes 256 of them, and literal re-reads take at most about 256
+plus one for each run. A match costs two requests for every 16 bytes, which is
+8 bytes a cycle, so a segment covered by matches takes about 512. Each failed
+candidate check takes two to four requests. A segment with more than about
+1,100 to 2,200 failed checks therefore runs past its deadline and is sent
+stored (estimate). Since candidates lie in the lane's own segment, a lane reads
+another bank only when a match runs past its segment end, for a few lines of
+the next bank, so contention between lanes is rare.
+
+The workload measures the real figure as ``FIGURE lane_bytes_per_cycle``
+(4,096 divided by the largest lane cycle count), against at least 0.745.
+
+Power
+~~~~~
+
+* A lane's macros draw 8 × 1.8 + 2 × 2.4 = 19.2 mW, about 30 mA at 0.63 V,
+  and eight lanes 154 mW. Standard-cell power comes from the workload's
+  activity and is recorded with the runs.
+* The stated macro powers give 2.6 W/mm² over a single-port macro and
+  8.5 W/mm² over a 1R1W macro, against about 1 W/mm² for the macros averaged
+  over the lane. The lane's straps must therefore be densest over the
+  hash-table macros and the window columns.
+* The top takes the larger share of the IR budget because its mesh carries
+  the current of every lane from the bumps to the lane pins, while a lane's
+  grid carries only its own current over 150 µm.
+* Over 640 × 350 µm, a 50 µm pitch gives about 85 bumps a rail.
+
+Timing, Vt and skew
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Placed slack at SS, with scan, clock gates, OCV and uncertainty
+     - Within 5% of the period (47 ps) at the trial netlist, then met
+   * - Core-domain skew across the hierarchy, over every flop and SRAM clock
+       pin, flat
+     - 100 ps
+   * - SLVT cells
+     - At most 35% of the cells of each level and of the whole
+   * - Hold at every SRAM input
+     - 50 ps, at every corner (typical view)
+
+The lane ports have no logic between the port and its flop, so skew between
+the levels turns directly into hold buffers at FF. Flat hold timing at FF
+across the hierarchy checks this.
+
+Technology change
+-----------------
+
+The architecture assumed ``fakeram_256x128``, which the current memory release
+withdraws. Every 4 KB half that it held (256 lines of 16 bytes) is rebanked on
+two ``fakeram_256x64`` at one row address. The hash table's
+``fakeregfile_128x64`` macros are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size from the LEF
+     - Count a lane
+   * - ``fakeram_256x128`` (withdrawn)
+     - 16.72 × 84.0 µm, 1,404 µm²
+     - 4 before the change
+   * - ``fakeram_256x64``
+     - 16.72 × 42.0 µm, 702 µm²
+     - 8
+   * - ``fakeregfile_128x64``
+     - 8.36 × 33.6 µm, 281 µm²
+     - 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fakeram_256x128`` pin
+     - First ``fakeram_256x64`` (bits 63:0)
+     - Second ``fakeram_256x64`` (bits 127:64)
+   * - ``clk``
+     - ``clk``
+     - ``clk``
+   * - ``addr_in[7:0]``
+     - ``addr_in[7:0]``
+     - ``addr_in[7:0]``
+   * - ``ce_in``
+     - ``ce_in``
+     - ``ce_in``
+   * - ``we_in``
+     - ``we_in``
+     - ``we_in``
+   * - ``wd_in[63:0]``
+     - ``wd_in[63:0]``
+     - none
+   * - ``wd_in[127:64]``
+     - none
+     - ``wd_in[63:0]``
+   * - ``rd_out[63:0]``
+     - ``rd_out[63:0]``
+     - none
+   * - ``rd_out[127:64]``
+     - none
+     - ``rd_out[63:0]``
+
+* The pair has the same area as the macro it replaces, but twice the pin
+  edges and halos, and the lane holds ten macros instead of six.
+* Latencies are unchanged. The withdrawn macro and its replacement both read
+  in one cycle, with 218 ps from clock to data in their typical views.
+* The hash table writes whole buckets, so the write mask of
+  ``fakeregfile_128x64`` is tied to all ones, and both of its clocks are
+  ``core_clk``. The kit's behavioural model of this macro has the pins of a
+  single-port memory, not those of its LEF and Liberty, so the wrapper is
+  simulated with a model of the project's own.
+* The technology set-up script builds a run-time copy of the platform under
+  build/ without ``fakeram_256x128`` and fails if any view of it is left.
+  Every level is built from that copy, so any reference to the withdrawn
+  macro fails, and a check of every netlist fails on an instance of it.
