@@ -1,0 +1,159 @@
+Launet-LZC design review
+========================
+
+The plan was reviewed before design work by engineers who had no part in it,
+and again after its first fixes (R14 to R17), by working concrete cases through
+it. Each finding is fixed in the plan and the interface notes as shown, and the
+results of the covering runs are recorded in the runs table (runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Serious
+     - The host sends chunks back to back at one beat a cycle. The second
+       chunk's last beat arrives while the first is still compressing, so its
+       output would start about 8,950 cycles after that beat instead of 5,501.
+     - Framing by beat count. The splitter holds ``s_axis_tready`` low before
+       a final beat until the previous slot is in its last cycle and the
+       output half is free, so a slot always starts in the cycle after the
+       final beat.
+     - ``test=back_to_back``, which checks that every block starts 5,501
+       cycles after its final beat
+   * - R2
+     - Serious
+     - A lane with random data finds no match. The stitcher writes a token and
+       a first match that does not exist, and the corrupt block is not marked
+       stored.
+     - A no-match flag in the descriptor. A literal run spans every following
+       lane without a match, its length is summed from the descriptors before
+       the token is written, and a run that reaches the chunk end is the final
+       one.
+     - ``test=random_lanes``, random segments in lanes 0, 3 and 6 and in
+       every lane, decoded and compared with the model
+   * - R3
+     - Serious
+     - A 300-byte literal run between two matches needs its token and length
+       bytes ahead of the literals, but its length is unknown while the
+       literals pass, and the output macros have no write mask for a later
+       patch.
+     - The encoder reads each literal run again from the window once the
+       closing match is known and writes the whole sequence in order.
+     - ``test=literal_runs``, runs of 14, 15, 16, 270 and 4,096 bytes across
+       line boundaries
+   * - R4
+     - Serious
+     - A stale way of the previous chunk is shifted back into a bucket by an
+       insert and matched, giving a negative offset. After a missed slot the
+       previous chunk's last write-back can also reach position 0.
+     - A 3-bit fill count for each bucket, cleared at slot start with the
+       bypass register and any write-back in flight. The extender rejects a
+       candidate at or above the position.
+     - ``test=stale_hash``, and the assertion that no emitted offset is 0 or
+       beyond its position
+   * - R5
+     - Serious
+     - After a core reset the top takes a beat before lane 0 leaves reset.
+       The beat is lost and stale bytes are compressed without an error.
+     - ``s_axis_tready`` rises only when every lane reports ``sts_ready`` and
+       the first configuration copy has arrived.
+     - ``test=core_reset``, and the assertion that no window write reaches a
+       lane in reset
+   * - R6
+     - Serious
+     - ``ahb_hresetn`` taken through a two-flop synchronizer keeps the slave
+       in reset for two edges after release, so a write in the first cycle
+       after reset is lost with an OKAY response.
+     - ``ahb_hresetn`` is used as a synchronous reset and timed as an AHB
+       input.
+     - ``test=ahb_reset``
+   * - R7
+     - Serious
+     - After an AHB reset with no later write the core keeps the old
+       ``SKIP_SHIFT`` for good. Writes one AHB cycle apart during a transfer
+       are lost or torn.
+     - The configuration handshake runs continuously from a copy frozen at the
+       start of each transfer. The core's copy resets to the register reset
+       values.
+     - ``test=config``
+   * - R8
+     - Serious
+     - At 34,000 cells a lane, six lanes come nearest 224,000 cells, but the
+       chunk length, bank decode and die were drawn for eight.
+     - Beat count, framing, bank decode, scan width and handoff chain derive
+       from ``LANES``, and the floorplan is drawn for the chosen count.
+     - ``test=framing``, with the chunk derived from the design's ``LANES``,
+       and the synthesis record of the ``LANES`` choice in runs/
+   * - R9
+     - Minor
+     - About 1,441 wires cross the spine centre against 2,187 M4 and M6
+       tracks of a 60 µm spine (66%), on the layers the crossbar also needs.
+     - Spine of 70 µm (2,552 tracks) and a die of about 640 × 350 µm.
+     - Global route of the top with its congestion map (not yet run)
+   * - R10
+     - Minor
+     - (4,200 + 6,180) / 19,800 µm² is 52.4%, not 52%.
+     - Lane core of about 150 × 133 µm. The outline is set at RTL freeze from
+       the synthesized area.
+     - Utilization of the placed lane, by the floorplan check script
+   * - R11
+     - Minor
+     - A long match needs a candidate line and a current line for every 16
+       bytes through one port, so it sustains 8 bytes a cycle, not 16.
+     - The plan states 16 bytes compared a cycle and 8 sustained.
+     - ``test=workload``, figure ``lane_bytes_per_cycle``
+   * - R12
+     - Minor
+     - The hop from the spine centre to the far lane is about 345 µm, not
+       under 300 µm.
+     - The plan states about 350 µm, about 225 ps at SS.
+     - Placed timing of the top at SS
+   * - R13
+     - Minor
+     - Lane ports reach the spine registers with no logic, so skew between
+       the levels turns into hold buffers at FF.
+     - None. The registered ports keep the round trip at 10 cycles, and the
+       hold buffers are the accepted cost. Listed as a risk.
+     - Flat hold timing at FF across the hierarchy (not yet run)
+   * - R14
+     - Serious
+     - A read that loses crossbar arbitration is overtaken or overwritten by
+       the lane's next read, because the loss is decided at the spine centre
+       and the lane would learn of it only around cycle 4.
+     - A queue of 8 requests for each lane at the spine centre, served in
+       order, with 8 credits in the lane. An uncontended request passes its
+       empty queue in cycle 2.
+     - ``test=contention``, and the assertion that an uncontended read takes
+       at most 10 cycles, seen to fail with a deliberate extra stage
+   * - R15
+     - Serious
+     - Reads still in flight when a lane misses its deadline are answered in
+       the next slot and taken as answers to new requests.
+     - The half bit travels with every request and response. A queued request
+       of the other half is dropped and a response of the other half is
+       discarded.
+     - ``test=contention``, and ``test=stale_hash`` with a chunk after one that
+       missed its deadline
+   * - R16
+     - Serious
+     - One framing error, or a core reset in the middle of a chunk, leaves
+       every later chunk misaligned with the host.
+     - An early ``tlast`` discards the partial chunk and restarts the count. A
+       missing ``tlast`` discards the chunk and every beat through the next
+       ``tlast``. Both are counted.
+     - ``test=framing`` and ``test=core_reset``
+   * - R17
+     - Serious
+     - The search has no workable rule for the ten cycles of a candidate
+       check. Waiting costs 6,656 cycles for 512 short sequences, more than a
+       slot, and running on without waiting loses matches.
+     - The hasher runs ahead and queues each hit with its candidate in order.
+       The extender drops entries inside a confirmed match, and the skip step
+       uses results with a lag of 8 positions.
+     - ``test=workload``, figure ``lane_bytes_per_cycle``
