@@ -326,8 +326,9 @@ its data phase; a read in the following address phase returns the new value.
      - 0
      - Largest such count since the counters were cleared
 
-Counters saturate at their width where they would otherwise wrap, except
-``BYTES_IN`` and ``BYTES_OUT``.
+Counters are 32 bits wide and ``LANE_CYCLES_LAST`` and ``LANE_CYCLES_MAX``
+hold 13-bit cycle counts in bits 12:0. Counters saturate at their width where
+they would otherwise wrap, except ``BYTES_IN`` and ``BYTES_OUT``.
 
 Configuration and counter crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
