@@ -1,0 +1,41 @@
+# DESIGN
+export DESIGN_NAME = lzc_top
+export DESIGN_NICKNAME = lzc_top
+export PLATFORM = asap7
+export PLATFORM_DIR = $(TOP_PLATFORM_DIR)
+export SDC_FILE = $(TOP_SDC)
+export NUM_CORES = 4
+
+# LIBRARIES
+# The slow corner sets up, the fast one holds; each lane comes in as its
+# own view at both corners.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_LANE_FAST_LIB)
+export ADDITIONAL_LEFS = $(TOP_LANE_LEF)
+export ADDITIONAL_LIBS = $(TOP_LANE_SLOW_LIB)
+
+# FLOORPLAN
+# Die and core follow from the lane outline and count (outline.tcl).
+include $(TOP_FLOW)/floorplan.mk
+include $(TOP_OUTLINE_MK)
+export DIE_AREA
+export CORE_AREA
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/lanes.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# ROUTING LAYERS
+# Signals use M1 to M7; M7 is the only layer that crosses a lane.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.35
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
