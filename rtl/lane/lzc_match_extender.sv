@@ -1,0 +1,515 @@
+// Match extender: verifies queued candidates ahead of the resolved match_cover and extends matches 16 bytes at a time.
+module lzc_match_extender (
+  input  wire         clk,
+  input  wire         clear,
+  input  wire         run,
+  input  wire         scan_mode,
+  input  wire [2:0]   lane_id,
+  input  wire         last,
+  input  wire         pair_valid,
+  input  wire [11:0]  pair_position,
+  input  wire [11:0]  pair_candidate,
+  input  wire [127:0] pair_bytes,
+  output wire [4:0]   queue_free,
+  output reg  [12:0]  match_cover,
+  input  wire         hasher_done,
+  output wire         request,
+  output wire [14:0]  request_address,
+  output wire [2:0]   request_tag,
+  input  wire         grant,
+  input  wire         response_valid,
+  input  wire [2:0]   response_tag,
+  input  wire [127:0] response_data,
+  input  wire         response_waited,
+  input  wire [7:0]   response_issue_cycle,
+  input  wire [7:0]   cycle_count,
+  output wire         match_valid,
+  output wire [11:0]  match_position,
+  output wire [11:0]  match_offset,
+  output wire [12:0]  match_length,
+  input  wire         match_ready,
+  output wire         done
+);
+
+  localparam [2:0]  DISPATCH_LIMIT = 3'd4;
+  localparam [1:0]  KIND_FIRST = 2'd0;
+  localparam [1:0]  KIND_SECOND = 2'd1;
+  localparam [1:0]  KIND_CANDIDATE = 2'd2;
+  localparam [1:0]  KIND_CURRENT = 2'd3;
+
+  // PAIR QUEUE
+  wire [11:0]  queue_position [0:15];
+  wire [11:0]  queue_candidate [0:15];
+  wire [127:0] queue_bytes [0:15];
+  reg  [4:0]   write_pointer;
+  reg  [4:0]   resolve_pointer;
+  reg  [4:0]   scan_pointer;
+  reg  [15:0]  dispatched;
+  wire [15:0]  queue_clock;
+  wire [4:0]   queue_count;
+
+  assign queue_count = write_pointer - resolve_pointer;
+  assign queue_free = 5'd16 - queue_count;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_queue
+      lzc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (pair_valid & (write_pointer[3:0] == entry)),
+        .test_enable (scan_mode),
+        .gated_clk   (queue_clock[entry])
+      );
+
+      reg [11:0]  position;
+      reg [11:0]  candidate;
+      reg [127:0] bytes;
+
+      always @(posedge queue_clock[entry]) begin
+        position <= pair_position;
+        candidate <= pair_candidate;
+        bytes <= pair_bytes;
+      end
+
+      assign queue_position[entry] = position;
+      assign queue_candidate[entry] = candidate;
+      assign queue_bytes[entry] = bytes;
+    end
+  endgenerate
+
+  // STATE
+  reg         epoch;
+  reg  [2:0]  in_flight;
+  reg  [12:0] guess_end;
+  reg  [11:0] guess_distance;
+  reg         guess_valid;
+  reg         second_pending;
+  reg  [8:0]  second_line;
+  reg         extending;
+  reg  [11:0] extend_position;
+  reg  [11:0] extend_candidate;
+  reg  [12:0] extend_length;
+  reg  [12:0] extend_room;
+  reg  [8:0]  extend_candidate_line;
+  reg  [8:0]  extend_current_line;
+  reg         extend_turn;
+  reg  [8:0]  extend_pairs_left;
+  reg         extend_candidate_primed;
+  reg         extend_current_primed;
+  reg         extend_finished;
+  reg  [12:0] extend_final_length;
+
+  // DISPATCH
+  // A candidate ahead of the match_cover is read before the older ones resolve. Candidates within the guessed
+  // end of the last dispatched match are held; a held one found live at resolve time restarts the scan.
+  wire [3:0]  scan_index;
+  wire [11:0] scan_position;
+  wire [11:0] scan_candidate;
+  wire        scan_ready;
+  wire        scan_drop;
+  wire        scan_hold;
+  wire        scan_skip;
+  wire        dispatch_want;
+  wire        dispatch;
+
+  assign scan_index = scan_pointer[3:0];
+  assign scan_position = queue_position[scan_index];
+  assign scan_candidate = queue_candidate[scan_index];
+  assign scan_ready = run & ~extending & (scan_pointer != write_pointer);
+  assign scan_drop = ({1'b0, scan_position} < match_cover) | (scan_candidate >= scan_position) |
+                     (last & (scan_position > 12'd4084));
+  assign scan_hold = guess_valid & (in_flight != 3'd0) & ({1'b0, scan_position} < guess_end);
+  assign scan_skip = scan_ready & (scan_drop | scan_hold);
+  assign dispatch_want = scan_ready & ~scan_drop & ~scan_hold & (in_flight != DISPATCH_LIMIT) & ~second_pending;
+
+  // REQUESTS
+  wire        extend_issue;
+  wire [8:0]  request_line;
+  wire [8:0]  clamped_line;
+  wire [10:0] request_chunk_line;
+  wire [1:0]  request_kind;
+
+  assign extend_issue = extending & ~extend_finished & (extend_pairs_left != 9'd0);
+  assign request = second_pending | extend_issue | dispatch_want;
+  assign request_kind = second_pending ? KIND_SECOND :
+                        extend_issue ? (extend_turn ? KIND_CURRENT : KIND_CANDIDATE) : KIND_FIRST;
+  assign request_line = second_pending ? second_line :
+                        extend_issue ? (extend_turn ? extend_current_line : extend_candidate_line) :
+                        {1'b0, scan_candidate[11:4]};
+  // The last lane has no line past its segment; bytes read there are never compared within the limit.
+  assign clamped_line = (last && request_line > 9'd255) ? 9'd255 : request_line;
+  assign request_chunk_line = {lane_id, 8'd0} + {2'd0, clamped_line};
+  assign request_address = {request_chunk_line, 4'd0};
+  assign request_tag = {epoch, request_kind};
+  assign dispatch = dispatch_want & grant & ~second_pending & ~extend_issue;
+
+  // RESOLVE
+  wire [3:0]  resolve_index;
+  wire [11:0] resolve_position;
+  wire [11:0] resolve_candidate;
+  wire        resolve_ready;
+  wire        resolve_drop;
+  wire [12:0] limit;
+  wire [12:0] room;
+  wire [4:0]  result_head;
+  wire [12:0] result_length;
+  wire        result_available;
+  reg  [4:0]  result_fifo [0:3];
+  reg  [2:0]  result_write;
+  reg  [2:0]  result_read;
+  wire        resolve_drop_now;
+  wire        resolve_extend;
+  wire        resolve_accept;
+  wire        resolve_fail;
+  wire        mispredict;
+  wire        extend_complete;
+  wire        squash;
+  wire        resolve_advance;
+
+  assign resolve_index = resolve_pointer[3:0];
+  assign resolve_position = queue_position[resolve_index];
+  assign resolve_candidate = queue_candidate[resolve_index];
+  assign resolve_ready = run & ~extending & (resolve_pointer != scan_pointer);
+  assign resolve_drop = ({1'b0, resolve_position} < match_cover) | (resolve_candidate >= resolve_position) |
+                        (last & (resolve_position > 12'd4084));
+  assign limit = last ? 13'd4091 : 13'd4160;
+  assign room = limit - {1'b0, resolve_position};
+  assign result_available = (result_write != result_read);
+  assign result_head = result_fifo[result_read[1:0]];
+  assign result_length = ({8'd0, result_head} < room) ? {8'd0, result_head} : room;
+
+  wire resolve_with_result;
+  assign resolve_with_result = resolve_ready & dispatched[resolve_index] & result_available;
+  assign resolve_drop_now = (resolve_with_result & resolve_drop) |
+                            (resolve_ready & ~dispatched[resolve_index] & resolve_drop);
+  assign resolve_extend = resolve_with_result & ~resolve_drop & (result_head == 5'd16) & (room > 13'd16);
+  assign resolve_accept = resolve_with_result & ~resolve_drop & ~resolve_extend &
+                          (result_length >= 13'd4) & match_ready;
+  assign resolve_fail = resolve_with_result & ~resolve_drop & ~resolve_extend & (result_length < 13'd4);
+  assign mispredict = resolve_ready & ~dispatched[resolve_index] & ~resolve_drop;
+  assign extend_complete = extending & extend_finished & match_ready;
+  assign squash = mispredict | resolve_extend | extend_complete;
+  assign resolve_advance = resolve_drop_now | resolve_accept | resolve_fail | extend_complete;
+
+  wire result_pop;
+  wire resolved_dispatch;
+  assign result_pop = resolve_with_result & (resolve_drop | resolve_extend | resolve_accept | resolve_fail);
+  assign resolved_dispatch = result_pop;
+
+  assign match_valid = resolve_accept | extend_complete;
+  assign match_position = extending ? extend_position : resolve_position;
+  assign match_offset = extending ? (extend_position - extend_candidate) : (resolve_position - resolve_candidate);
+  assign match_length = extending ? extend_final_length : result_length;
+
+  // Held candidates of the same distance extend the guessed end of the last dispatched match.
+  wire scan_same_distance;
+  assign scan_same_distance = (scan_position - scan_candidate) == guess_distance;
+
+  always @(posedge clk) begin
+    if (clear) begin
+      write_pointer <= 5'd0;
+      resolve_pointer <= 5'd0;
+      scan_pointer <= 5'd0;
+      dispatched <= 16'd0;
+      epoch <= 1'b0;
+      in_flight <= 3'd0;
+      guess_valid <= 1'b0;
+      second_pending <= 1'b0;
+      extending <= 1'b0;
+      match_cover <= 13'd64;
+    end else begin
+      if (pair_valid)
+        write_pointer <= write_pointer + 5'd1;
+
+      if (scan_skip) begin
+        scan_pointer <= scan_pointer + 5'd1;
+        dispatched[scan_index] <= 1'b0;
+        if (scan_hold && !scan_drop && scan_same_distance && ({1'b0, scan_position} + 13'd4) > guess_end)
+          guess_end <= {1'b0, scan_position} + 13'd4;
+      end
+      if (dispatch) begin
+        scan_pointer <= scan_pointer + 5'd1;
+        dispatched[scan_index] <= 1'b1;
+        guess_end <= {1'b0, scan_position} + 13'd4;
+        guess_distance <= scan_position - scan_candidate;
+        guess_valid <= 1'b1;
+        second_pending <= 1'b1;
+        second_line <= {1'b0, scan_candidate[11:4]} + 9'd1;
+      end
+      if (second_pending && grant)
+        second_pending <= 1'b0;
+
+      in_flight <= in_flight + {2'd0, dispatch} - {2'd0, resolved_dispatch};
+
+      if (resolve_advance)
+        resolve_pointer <= resolve_pointer + 5'd1;
+      if (resolve_accept)
+        match_cover <= {1'b0, resolve_position} + result_length;
+      if (extend_complete)
+        match_cover <= {1'b0, extend_position} + extend_final_length;
+
+      if (resolve_extend) begin
+        extending <= 1'b1;
+        extend_position <= resolve_position;
+        extend_candidate <= resolve_candidate;
+        extend_length <= 13'd16;
+        extend_room <= room;
+        extend_candidate_line <= {1'b0, resolve_candidate[11:4]} + 9'd1;
+        extend_current_line <= {1'b0, resolve_position[11:4]} + 9'd1;
+        extend_turn <= 1'b0;
+        extend_pairs_left <= room[12:4] + {8'd0, room[3:0] != 4'd0};
+        extend_finished <= 1'b0;
+      end
+      if (length_current && length_extend && extending && !extend_finished) begin
+        if (length != 5'd16 || extend_next >= extend_room) begin
+          extend_finished <= 1'b1;
+          extend_final_length <= (extend_next < extend_room) ? extend_next : extend_room;
+        end else begin
+          extend_length <= extend_next;
+        end
+      end
+      if (extend_complete)
+        extending <= 1'b0;
+
+      if (extend_issue && grant) begin
+        if (extend_turn) begin
+          extend_current_line <= extend_current_line + 9'd1;
+          extend_pairs_left <= extend_pairs_left - 9'd1;
+        end else begin
+          extend_candidate_line <= extend_candidate_line + 9'd1;
+        end
+        extend_turn <= ~extend_turn;
+      end
+
+      // A squash drops every dispatch in flight; their responses carry the old epoch.
+      if (squash) begin
+        epoch <= ~epoch;
+        in_flight <= 3'd0;
+        dispatched <= 16'd0;
+        guess_valid <= 1'b0;
+        second_pending <= 1'b0;
+        scan_pointer <= mispredict ? resolve_pointer : resolve_pointer + 5'd1;
+      end
+    end
+  end
+
+  // COMPARE PATH
+  // Response register, rotation into the comparator registers, byte compare, then the matched length.
+  wire         response_current;
+  wire [1:0]   response_kind;
+  wire [127:0] rotate_low;
+  wire [3:0]   rotate_offset;
+  wire [127:0] rotated;
+  reg  [127:0] previous_candidate;
+  reg  [127:0] previous_current;
+  reg  [127:0] compare_candidate;
+  reg  [127:0] compare_current;
+  wire [127:0] guess_bytes [0:3];
+  wire [3:0]   guess_align [0:3];
+  reg  [2:0]   guess_write;
+  reg  [2:0]   guess_read;
+  wire         load_previous_candidate;
+  wire         load_previous_current;
+  wire         load_compare_candidate;
+  wire         load_compare_current;
+  wire         compare_start;
+  wire [3:0]   gated_clock;
+
+  assign response_current = response_valid & (response_tag[2] == epoch);
+  assign response_kind = response_tag[1:0];
+  assign rotate_low = (response_kind == KIND_CURRENT) ? previous_current : previous_candidate;
+  assign rotate_offset = (response_kind == KIND_SECOND) ? guess_align[guess_read[1:0]] :
+                         (response_kind == KIND_CURRENT) ? extend_position[3:0] : extend_candidate[3:0];
+
+  lzc_byte_rotator u_rotator (
+    .low_line  (rotate_low),
+    .high_line (response_data),
+    .offset    (rotate_offset),
+    .bytes     (rotated)
+  );
+
+  assign load_previous_candidate = response_current & ((response_kind == KIND_FIRST) | (response_kind == KIND_CANDIDATE));
+  assign load_previous_current = response_current & (response_kind == KIND_CURRENT);
+  assign load_compare_candidate = response_current & ((response_kind == KIND_SECOND) |
+                                  ((response_kind == KIND_CANDIDATE) & extend_candidate_primed));
+  assign load_compare_current = response_current & ((response_kind == KIND_SECOND) |
+                                ((response_kind == KIND_CURRENT) & extend_current_primed));
+  assign compare_start = load_compare_current;
+
+  lzc_clock_gate u_gate_previous_candidate (
+    .clk         (clk),
+    .enable      (load_previous_candidate),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clock[0])
+  );
+
+  lzc_clock_gate u_gate_previous_current (
+    .clk         (clk),
+    .enable      (load_previous_current),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clock[1])
+  );
+
+  lzc_clock_gate u_gate_compare_candidate (
+    .clk         (clk),
+    .enable      (load_compare_candidate),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clock[2])
+  );
+
+  lzc_clock_gate u_gate_compare_current (
+    .clk         (clk),
+    .enable      (load_compare_current),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clock[3])
+  );
+
+  always @(posedge gated_clock[0])
+    previous_candidate <= response_data;
+
+  always @(posedge gated_clock[1])
+    previous_current <= response_data;
+
+  always @(posedge gated_clock[2])
+    compare_candidate <= rotated;
+
+  always @(posedge gated_clock[3])
+    compare_current <= (response_kind == KIND_SECOND) ? guess_bytes[guess_read[1:0]] : rotated;
+
+  // Current bytes of each dispatched candidate, from the hasher
+  wire [3:0] guess_clock;
+
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : g_guess
+      lzc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (dispatch & (guess_write[1:0] == entry)),
+        .test_enable (scan_mode),
+        .gated_clk   (guess_clock[entry])
+      );
+
+      reg [127:0] bytes;
+      reg [3:0]   align;
+
+      always @(posedge guess_clock[entry]) begin
+        bytes <= queue_bytes[scan_index];
+        align <= scan_candidate[3:0];
+      end
+
+      assign guess_bytes[entry] = bytes;
+      assign guess_align[entry] = align;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (clear || squash) begin
+      guess_write <= 3'd0;
+      guess_read <= 3'd0;
+    end else begin
+      if (dispatch)
+        guess_write <= guess_write + 3'd1;
+      if (response_current && response_kind == KIND_SECOND)
+        guess_read <= guess_read + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clear || squash) begin
+      extend_candidate_primed <= 1'b0;
+      extend_current_primed <= 1'b0;
+    end else begin
+      if (response_current && response_kind == KIND_CANDIDATE)
+        extend_candidate_primed <= 1'b1;
+      if (response_current && response_kind == KIND_CURRENT)
+        extend_current_primed <= 1'b1;
+    end
+  end
+
+  reg        compare_valid;
+  reg        compare_extend;
+  reg        compare_epoch;
+  reg        equal_valid;
+  reg        equal_extend;
+  reg        equal_epoch;
+  reg [15:0] equal;
+  reg        length_valid;
+  reg        length_extend;
+  reg        length_epoch;
+  reg [4:0]  length;
+  wire [15:0] byte_equal;
+  wire [4:0]  leading_equal;
+
+  genvar lane_byte;
+  generate
+    for (lane_byte = 0; lane_byte < 16; lane_byte = lane_byte + 1) begin : g_equal
+      assign byte_equal[lane_byte] = compare_candidate[8*lane_byte+7:8*lane_byte] == compare_current[8*lane_byte+7:8*lane_byte];
+    end
+  endgenerate
+
+  assign leading_equal = ~equal[0] ? 5'd0 : ~equal[1] ? 5'd1 : ~equal[2] ? 5'd2 : ~equal[3] ? 5'd3 :
+                         ~equal[4] ? 5'd4 : ~equal[5] ? 5'd5 : ~equal[6] ? 5'd6 : ~equal[7] ? 5'd7 :
+                         ~equal[8] ? 5'd8 : ~equal[9] ? 5'd9 : ~equal[10] ? 5'd10 : ~equal[11] ? 5'd11 :
+                         ~equal[12] ? 5'd12 : ~equal[13] ? 5'd13 : ~equal[14] ? 5'd14 : ~equal[15] ? 5'd15 : 5'd16;
+
+  always @(posedge clk) begin
+    if (clear) begin
+      compare_valid <= 1'b0;
+      equal_valid <= 1'b0;
+      length_valid <= 1'b0;
+    end else begin
+      compare_valid <= compare_start;
+      equal_valid <= compare_valid;
+      length_valid <= equal_valid;
+    end
+    compare_extend <= (response_kind == KIND_CURRENT);
+    compare_epoch <= epoch;
+    equal_extend <= compare_extend;
+    equal_epoch <= compare_epoch;
+    equal <= byte_equal;
+    length_extend <= equal_extend;
+    length_epoch <= equal_epoch;
+    length <= leading_equal;
+  end
+
+  // RESULTS
+  wire length_current;
+  wire [12:0] extend_next;
+
+  assign length_current = length_valid & (length_epoch == epoch);
+  assign extend_next = extend_length + {8'd0, length};
+
+  always @(posedge clk) begin
+    if (clear || squash) begin
+      result_write <= 3'd0;
+      result_read <= 3'd0;
+    end else begin
+      if (length_current && !length_extend)
+        result_write <= result_write + 3'd1;
+      if (result_pop)
+        result_read <= result_read + 3'd1;
+    end
+    if (length_current && !length_extend)
+      result_fifo[result_write[1:0]] <= length;
+  end
+
+  assign done = hasher_done & (resolve_pointer == write_pointer) & ~extending;
+
+  // ASSERTIONS
+  reg       compare_loaded;
+  reg       compare_waited;
+  reg [7:0] compare_issue;
+
+  always @(posedge clk) begin
+    compare_loaded <= load_compare_candidate | load_compare_current;
+    compare_waited <= response_waited;
+    compare_issue <= response_issue_cycle;
+  end
+
+  always @(posedge clk) begin
+    if (compare_loaded && !compare_waited)
+      window_round_trip: assert ((cycle_count - compare_issue) <= 8'd10) else $error("window read took more than 10 cycles to the comparator");
+    if (match_valid)
+      match_offset_range: assert (match_offset != 12'd0 && match_offset <= match_position) else $error("match offset is 0 or past the segment start");
+  end
+
+endmodule
