@@ -1,0 +1,111 @@
+# Four chains, one for each quarter of the scan flops from west to east. Within
+# its stripe a chain climbs the west half and comes back down the east half,
+# row band by row band in alternating directions, so it starts and ends near
+# the scan pins on the south edge. QN feeds the next SI, so every stage inverts.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 4
+set band [expr {round(5.4 * $dbu)}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "scan_stitch.tcl: $flop_count scan flops"
+}
+set flops [lsort -integer -index 1 $flops]
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch.tcl: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set stripe [lrange $flops $first $last]
+  set middle [lindex $stripe [expr {[llength $stripe] / 2}] 1]
+
+  # ORDER ALONG THE STRIPE
+  set keyed {}
+  foreach flop $stripe {
+    lassign $flop inst x y
+    set row_band [expr {$y / $band}]
+    if {$x < $middle} {
+      set step $row_band
+      set along [expr {$row_band % 2 ? -$x : $x}]
+    } else {
+      set step [expr {1000000 - $row_band}]
+      set along [expr {$row_band % 2 ? $x : -$x}]
+    }
+    lappend keyed [list $inst $step $along]
+  }
+  set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+
+  # STITCH
+  set previous [port_net scan_in\[$chain\]]
+  foreach entry $ordered {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+
+  # The RTL ties the chain output low, maybe behind a port buffer. The chain
+  # takes the tie's place, and the tie goes once nothing else reads it.
+  set out [$block findBTerm scan_out\[$chain\]]
+  set load $out
+  set net [$out getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set master [[$driver getInst] getMaster]
+    if {[string match TIE* [$master getName]]} break
+    if {![string match BUF* [$master getName]]} {
+      error "scan_stitch.tcl: scan_out\[$chain\] is driven by [[$driver getInst] getName], not a tie"
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+  if {$net ne "NULL"} {
+    $load disconnect
+    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+  $load connect $previous
+  puts "scan_stitch.tcl: chain $chain has [llength $ordered] flops"
+}
