@@ -1,0 +1,37 @@
+include = "signoff/lzc_top.limits.toml"
+design = "designs/lzc_top.json"
+patience = 4
+
+[files]
+synth = "build/top/synth/synth.v"
+def = "build/top/final/lzc_top.def"
+gds = "build/top/final/lzc_top.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "lzc_lane"
+lef = "build/lane/views/lzc_lane.lef"
+gds = "build/lane/final/lzc_lane.gds"
+lib = { slow = "build/lane/views/lzc_lane_slow.lib", fast = "build/lane/views/lzc_lane_fast.lib", typical = "build/lane/views/lzc_lane_typical.lib" }
+report = "build/signoff/lzc_lane/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lzc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzc_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan"
