@@ -21,7 +21,7 @@ module lzc_hasher (
   input  wire         result_valid,
   input  wire         result_hit,
   input  wire [11:0]  result_candidate,
-  input  wire [4:0]   queue_free,
+  input  wire [5:0]   queue_free,
   input  wire [12:0]  match_cover,
   output reg          pair_valid,
   output reg  [11:0]  pair_position,
@@ -120,7 +120,7 @@ module lzc_hasher (
   assign lines_ready = next_line ? ((ring_count >= 3'd3) | ((ring_count == 3'd2) & high_outside))
                                  : ((ring_count >= 3'd2) | ((ring_count == 3'd1) & high_outside));
   assign emit = run & ~generator_done & lines_ready & (~lag_full | (result_count != 5'd0)) &
-                (({2'd0, in_flight} + {4'd0, pair_valid}) < queue_free);
+                (({3'd0, in_flight} + {5'd0, pair_valid}) < queue_free);
   assign low_line = next_line ? ring[ring_read[1:0] + 2'd1] : ring[ring_read[1:0]];
   assign high_line = high_outside ? 128'd0 : (next_line ? ring[ring_read[1:0] + 2'd2] : ring[ring_read[1:0] + 2'd1]);
 

@@ -269,7 +269,7 @@ module lzc_lane (
   wire         result_valid;
   wire         result_hit;
   wire [11:0]  result_candidate;
-  wire [4:0]   queue_free;
+  wire [5:0]   queue_free;
   wire [12:0]  match_cover;
   wire         pair_valid;
   wire [11:0]  pair_position;

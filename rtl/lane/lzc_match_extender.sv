@@ -1,4 +1,4 @@
-// Match extender: verifies queued candidates ahead of the resolved match_cover and extends matches 16 bytes at a time.
+// Match extender: verifies queued candidates ahead of the resolved cover and extends matches 16 bytes at a time.
 module lzc_match_extender (
   input  wire         clk,
   input  wire         clear,
@@ -10,7 +10,7 @@ module lzc_match_extender (
   input  wire [11:0]  pair_position,
   input  wire [11:0]  pair_candidate,
   input  wire [127:0] pair_bytes,
-  output wire [4:0]   queue_free,
+  output wire [5:0]   queue_free,
   output reg  [12:0]  match_cover,
   input  wire         hasher_done,
   output wire         request,
@@ -31,32 +31,32 @@ module lzc_match_extender (
   output wire         done
 );
 
-  localparam [2:0]  DISPATCH_LIMIT = 3'd4;
+  localparam [3:0]  DISPATCH_LIMIT = 4'd8;
   localparam [1:0]  KIND_FIRST = 2'd0;
   localparam [1:0]  KIND_SECOND = 2'd1;
   localparam [1:0]  KIND_CANDIDATE = 2'd2;
   localparam [1:0]  KIND_CURRENT = 2'd3;
 
   // PAIR QUEUE
-  wire [11:0]  queue_position [0:15];
-  wire [11:0]  queue_candidate [0:15];
-  wire [127:0] queue_bytes [0:15];
-  reg  [4:0]   write_pointer;
-  reg  [4:0]   resolve_pointer;
-  reg  [4:0]   scan_pointer;
-  reg  [15:0]  dispatched;
-  wire [15:0]  queue_clock;
-  wire [4:0]   queue_count;
+  wire [11:0]  queue_position [0:31];
+  wire [11:0]  queue_candidate [0:31];
+  wire [127:0] queue_bytes [0:31];
+  reg  [5:0]   write_pointer;
+  reg  [5:0]   resolve_pointer;
+  reg  [5:0]   scan_pointer;
+  reg  [31:0]  dispatched;
+  wire [31:0]  queue_clock;
+  wire [5:0]   queue_count;
 
   assign queue_count = write_pointer - resolve_pointer;
-  assign queue_free = 5'd16 - queue_count;
+  assign queue_free = 6'd32 - queue_count;
 
   genvar entry;
   generate
-    for (entry = 0; entry < 16; entry = entry + 1) begin : g_queue
+    for (entry = 0; entry < 32; entry = entry + 1) begin : g_queue
       lzc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (pair_valid & (write_pointer[3:0] == entry)),
+        .enable      (pair_valid & (write_pointer[4:0] == entry)),
         .test_enable (scan_mode),
         .gated_clk   (queue_clock[entry])
       );
@@ -79,8 +79,9 @@ module lzc_match_extender (
 
   // STATE
   reg         epoch;
-  reg  [2:0]  in_flight;
-  reg  [12:0] guess_end;
+  reg         extend_epoch;
+  reg  [3:0]  in_flight;
+  reg  [11:0] guess_position;
   reg  [11:0] guess_distance;
   reg         guess_valid;
   reg         second_pending;
@@ -100,51 +101,66 @@ module lzc_match_extender (
   reg  [12:0] extend_final_length;
 
   // DISPATCH
-  // A candidate ahead of the match_cover is read before the older ones resolve. Candidates within the guessed
-  // end of the last dispatched match are held; a held one found live at resolve time restarts the scan.
-  wire [3:0]  scan_index;
+  // A candidate ahead of the cover is read before the older ones resolve. A candidate at the same distance
+  // as the last dispatched one and at most 12 bytes after it is held: the bytes it needs were compared with
+  // that one, so it is resolved from the stored compare. A held candidate that the stored compare cannot
+  // decide restarts the scan from it.
+  wire [4:0]  scan_index;
   wire [11:0] scan_position;
   wire [11:0] scan_candidate;
   wire        scan_ready;
   wire        scan_drop;
   wire        scan_hold;
+  wire [11:0] scan_step;
+  wire        scan_same_distance;
   wire        scan_skip;
   wire        dispatch_want;
   wire        dispatch;
 
-  assign scan_index = scan_pointer[3:0];
+  assign scan_index = scan_pointer[4:0];
   assign scan_position = queue_position[scan_index];
   assign scan_candidate = queue_candidate[scan_index];
   assign scan_ready = run & ~extending & (scan_pointer != write_pointer);
   assign scan_drop = ({1'b0, scan_position} < match_cover) | (scan_candidate >= scan_position) |
                      (last & (scan_position > 12'd4084));
-  assign scan_hold = guess_valid & (in_flight != 3'd0) & ({1'b0, scan_position} < guess_end);
+  assign scan_step = scan_position - guess_position;
+  assign scan_hold = guess_valid & scan_same_distance & (scan_step != 12'd0) & (scan_step <= 12'd12);
   assign scan_skip = scan_ready & (scan_drop | scan_hold);
   assign dispatch_want = scan_ready & ~scan_drop & ~scan_hold & (in_flight != DISPATCH_LIMIT) & ~second_pending;
 
   // REQUESTS
   wire        extend_issue;
+  wire        choose_current;
+  wire        choose_second;
+  wire        choose_candidate;
+  wire        choose_first;
   wire [8:0]  request_line;
   wire [8:0]  clamped_line;
   wire [10:0] request_chunk_line;
   wire [1:0]  request_kind;
 
+  // The current line of an extension pair follows its candidate line at once, so their responses are
+  // adjacent and nothing else loads the comparator between them.
   assign extend_issue = extending & ~extend_finished & (extend_pairs_left != 9'd0);
-  assign request = second_pending | extend_issue | dispatch_want;
-  assign request_kind = second_pending ? KIND_SECOND :
-                        extend_issue ? (extend_turn ? KIND_CURRENT : KIND_CANDIDATE) : KIND_FIRST;
-  assign request_line = second_pending ? second_line :
-                        extend_issue ? (extend_turn ? extend_current_line : extend_candidate_line) :
+  assign choose_current = extend_issue & extend_turn;
+  assign choose_second = ~choose_current & second_pending;
+  assign choose_candidate = ~choose_current & ~second_pending & extend_issue;
+  assign choose_first = ~extend_issue & ~second_pending & dispatch_want;
+  assign request = choose_current | choose_second | choose_candidate | choose_first;
+  assign request_kind = choose_current ? KIND_CURRENT : choose_second ? KIND_SECOND :
+                        choose_candidate ? KIND_CANDIDATE : KIND_FIRST;
+  assign request_line = choose_current ? extend_current_line : choose_second ? second_line :
+                        choose_candidate ? extend_candidate_line :
                         {1'b0, scan_candidate[11:4]};
   // The last lane has no line past its segment; bytes read there are never compared within the limit.
   assign clamped_line = (last && request_line > 9'd255) ? 9'd255 : request_line;
   assign request_chunk_line = {lane_id, 8'd0} + {2'd0, clamped_line};
   assign request_address = {request_chunk_line, 4'd0};
-  assign request_tag = {epoch, request_kind};
-  assign dispatch = dispatch_want & grant & ~second_pending & ~extend_issue;
+  assign request_tag = {request_kind[1] ? extend_epoch : epoch, request_kind};
+  assign dispatch = choose_first & grant;
 
   // RESOLVE
-  wire [3:0]  resolve_index;
+  wire [4:0]  resolve_index;
   wire [11:0] resolve_position;
   wire [11:0] resolve_candidate;
   wire        resolve_ready;
@@ -154,19 +170,34 @@ module lzc_match_extender (
   wire [4:0]  result_head;
   wire [12:0] result_length;
   wire        result_available;
-  reg  [4:0]  result_fifo [0:3];
-  reg  [2:0]  result_write;
-  reg  [2:0]  result_read;
+  reg  [4:0]  result_fifo [0:7];
+  reg  [15:0] result_equal [0:7];
+  reg  [3:0]  result_write;
+  reg  [3:0]  result_read;
   wire        resolve_drop_now;
   wire        resolve_extend;
   wire        resolve_accept;
   wire        resolve_fail;
   wire        mispredict;
+  wire        held_live;
+  wire        held_known;
+  wire        held_accept;
+  wire        held_fail;
+  wire [11:0] resolve_distance;
+  wire [11:0] held_step;
+  wire [15:0] held_equal;
+  wire [4:0]  held_ones;
+  wire [4:0]  held_window;
+  wire [12:0] held_length;
+  reg         known_valid;
+  reg  [11:0] known_position;
+  reg  [11:0] known_distance;
+  reg  [15:0] known_equal;
   wire        extend_complete;
   wire        squash;
   wire        resolve_advance;
 
-  assign resolve_index = resolve_pointer[3:0];
+  assign resolve_index = resolve_pointer[4:0];
   assign resolve_position = queue_position[resolve_index];
   assign resolve_candidate = queue_candidate[resolve_index];
   assign resolve_ready = run & ~extending & (resolve_pointer != scan_pointer);
@@ -175,7 +206,7 @@ module lzc_match_extender (
   assign limit = last ? 13'd4091 : 13'd4160;
   assign room = limit - {1'b0, resolve_position};
   assign result_available = (result_write != result_read);
-  assign result_head = result_fifo[result_read[1:0]];
+  assign result_head = result_fifo[result_read[2:0]];
   assign result_length = ({8'd0, result_head} < room) ? {8'd0, result_head} : room;
 
   wire resolve_with_result;
@@ -186,65 +217,89 @@ module lzc_match_extender (
   assign resolve_accept = resolve_with_result & ~resolve_drop & ~resolve_extend &
                           (result_length >= 13'd4) & match_ready;
   assign resolve_fail = resolve_with_result & ~resolve_drop & ~resolve_extend & (result_length < 13'd4);
-  assign mispredict = resolve_ready & ~dispatched[resolve_index] & ~resolve_drop;
+  assign held_live = resolve_ready & ~dispatched[resolve_index] & ~resolve_drop;
+  assign held_known = held_live & known_valid & (resolve_distance == known_distance) &
+                      (held_step != 12'd0) & (held_step <= 12'd12) &
+                      ((held_ones < held_window) | ({8'd0, held_ones} >= room));
+  assign held_accept = held_known & (held_length >= 13'd4) & match_ready;
+  assign held_fail = held_known & (held_length < 13'd4);
+  assign mispredict = held_live & ~held_known;
   assign extend_complete = extending & extend_finished & match_ready;
-  assign squash = mispredict | resolve_extend | extend_complete;
-  assign resolve_advance = resolve_drop_now | resolve_accept | resolve_fail | extend_complete;
+  assign squash = mispredict;
+  assign resolve_advance = resolve_drop_now | resolve_accept | resolve_fail | held_accept | held_fail | extend_complete;
+
+  // Held candidate: its bytes are the stored compare from its step on
+  assign resolve_distance = resolve_position - resolve_candidate;
+  assign held_step = resolve_position - known_position;
+  assign held_equal = known_equal >> held_step[3:0];
+  assign held_window = 5'd16 - {1'b0, held_step[3:0]};
+  assign held_ones = ~held_equal[0] ? 5'd0 : ~held_equal[1] ? 5'd1 : ~held_equal[2] ? 5'd2 : ~held_equal[3] ? 5'd3 :
+                     ~held_equal[4] ? 5'd4 : ~held_equal[5] ? 5'd5 : ~held_equal[6] ? 5'd6 : ~held_equal[7] ? 5'd7 :
+                     ~held_equal[8] ? 5'd8 : ~held_equal[9] ? 5'd9 : ~held_equal[10] ? 5'd10 : ~held_equal[11] ? 5'd11 :
+                     ~held_equal[12] ? 5'd12 : ~held_equal[13] ? 5'd13 : ~held_equal[14] ? 5'd14 : ~held_equal[15] ? 5'd15 : 5'd16;
+  assign held_length = ({8'd0, held_ones} < room) ? {8'd0, held_ones} : room;
 
   wire result_pop;
   wire resolved_dispatch;
   assign result_pop = resolve_with_result & (resolve_drop | resolve_extend | resolve_accept | resolve_fail);
   assign resolved_dispatch = result_pop;
 
-  assign match_valid = resolve_accept | extend_complete;
+  assign match_valid = resolve_accept | held_accept | extend_complete;
   assign match_position = extending ? extend_position : resolve_position;
-  assign match_offset = extending ? (extend_position - extend_candidate) : (resolve_position - resolve_candidate);
-  assign match_length = extending ? extend_final_length : result_length;
+  assign match_offset = extending ? (extend_position - extend_candidate) : resolve_distance;
+  assign match_length = extending ? extend_final_length : (held_accept ? held_length : result_length);
 
   // Held candidates of the same distance extend the guessed end of the last dispatched match.
-  wire scan_same_distance;
   assign scan_same_distance = (scan_position - scan_candidate) == guess_distance;
 
   always @(posedge clk) begin
     if (clear) begin
-      write_pointer <= 5'd0;
-      resolve_pointer <= 5'd0;
-      scan_pointer <= 5'd0;
-      dispatched <= 16'd0;
+      write_pointer <= 6'd0;
+      resolve_pointer <= 6'd0;
+      scan_pointer <= 6'd0;
+      dispatched <= 32'd0;
       epoch <= 1'b0;
-      in_flight <= 3'd0;
+      extend_epoch <= 1'b0;
+      in_flight <= 4'd0;
       guess_valid <= 1'b0;
+      known_valid <= 1'b0;
       second_pending <= 1'b0;
       extending <= 1'b0;
       match_cover <= 13'd64;
     end else begin
       if (pair_valid)
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= write_pointer + 6'd1;
 
       if (scan_skip) begin
-        scan_pointer <= scan_pointer + 5'd1;
+        scan_pointer <= scan_pointer + 6'd1;
         dispatched[scan_index] <= 1'b0;
-        if (scan_hold && !scan_drop && scan_same_distance && ({1'b0, scan_position} + 13'd4) > guess_end)
-          guess_end <= {1'b0, scan_position} + 13'd4;
       end
       if (dispatch) begin
-        scan_pointer <= scan_pointer + 5'd1;
+        scan_pointer <= scan_pointer + 6'd1;
         dispatched[scan_index] <= 1'b1;
-        guess_end <= {1'b0, scan_position} + 13'd4;
+        guess_position <= scan_position;
         guess_distance <= scan_position - scan_candidate;
         guess_valid <= 1'b1;
         second_pending <= 1'b1;
         second_line <= {1'b0, scan_candidate[11:4]} + 9'd1;
       end
-      if (second_pending && grant)
+      if (choose_second && grant)
         second_pending <= 1'b0;
 
-      in_flight <= in_flight + {2'd0, dispatch} - {2'd0, resolved_dispatch};
+      in_flight <= in_flight + {3'd0, dispatch} - {3'd0, resolved_dispatch};
 
       if (resolve_advance)
-        resolve_pointer <= resolve_pointer + 5'd1;
+        resolve_pointer <= resolve_pointer + 6'd1;
       if (resolve_accept)
         match_cover <= {1'b0, resolve_position} + result_length;
+      if (held_accept)
+        match_cover <= {1'b0, resolve_position} + held_length;
+      if (result_pop) begin
+        known_valid <= 1'b1;
+        known_position <= resolve_position;
+        known_distance <= resolve_distance;
+        known_equal <= result_equal[result_read[2:0]];
+      end
       if (extend_complete)
         match_cover <= {1'b0, extend_position} + extend_final_length;
 
@@ -268,10 +323,13 @@ module lzc_match_extender (
           extend_length <= extend_next;
         end
       end
-      if (extend_complete)
+      // Extension reads past the end of the match carry the old extension epoch.
+      if (extend_complete) begin
         extending <= 1'b0;
+        extend_epoch <= ~extend_epoch;
+      end
 
-      if (extend_issue && grant) begin
+      if ((choose_current || choose_candidate) && grant) begin
         if (extend_turn) begin
           extend_current_line <= extend_current_line + 9'd1;
           extend_pairs_left <= extend_pairs_left - 9'd1;
@@ -284,11 +342,11 @@ module lzc_match_extender (
       // A squash drops every dispatch in flight; their responses carry the old epoch.
       if (squash) begin
         epoch <= ~epoch;
-        in_flight <= 3'd0;
-        dispatched <= 16'd0;
+        in_flight <= 4'd0;
+        dispatched <= 32'd0;
         guess_valid <= 1'b0;
         second_pending <= 1'b0;
-        scan_pointer <= mispredict ? resolve_pointer : resolve_pointer + 5'd1;
+        scan_pointer <= resolve_pointer;
       end
     end
   end
@@ -300,25 +358,28 @@ module lzc_match_extender (
   wire [127:0] rotate_low;
   wire [3:0]   rotate_offset;
   wire [127:0] rotated;
+  reg  [127:0] previous_first;
   reg  [127:0] previous_candidate;
   reg  [127:0] previous_current;
   reg  [127:0] compare_candidate;
   reg  [127:0] compare_current;
-  wire [127:0] guess_bytes [0:3];
-  wire [3:0]   guess_align [0:3];
-  reg  [2:0]   guess_write;
-  reg  [2:0]   guess_read;
+  wire [127:0] guess_bytes [0:7];
+  wire [3:0]   guess_align [0:7];
+  reg  [3:0]   guess_write;
+  reg  [3:0]   guess_read;
+  wire         load_previous_first;
   wire         load_previous_candidate;
   wire         load_previous_current;
   wire         load_compare_candidate;
   wire         load_compare_current;
   wire         compare_start;
-  wire [3:0]   gated_clock;
+  wire [4:0]   gated_clock;
 
-  assign response_current = response_valid & (response_tag[2] == epoch);
+  assign response_current = response_valid & (response_tag[2] == (response_tag[1] ? extend_epoch : epoch));
   assign response_kind = response_tag[1:0];
-  assign rotate_low = (response_kind == KIND_CURRENT) ? previous_current : previous_candidate;
-  assign rotate_offset = (response_kind == KIND_SECOND) ? guess_align[guess_read[1:0]] :
+  assign rotate_low = (response_kind == KIND_CURRENT) ? previous_current :
+                      (response_kind == KIND_SECOND) ? previous_first : previous_candidate;
+  assign rotate_offset = (response_kind == KIND_SECOND) ? guess_align[guess_read[2:0]] :
                          (response_kind == KIND_CURRENT) ? extend_position[3:0] : extend_candidate[3:0];
 
   lzc_byte_rotator u_rotator (
@@ -328,13 +389,21 @@ module lzc_match_extender (
     .bytes     (rotated)
   );
 
-  assign load_previous_candidate = response_current & ((response_kind == KIND_FIRST) | (response_kind == KIND_CANDIDATE));
+  assign load_previous_first = response_current & (response_kind == KIND_FIRST);
+  assign load_previous_candidate = response_current & (response_kind == KIND_CANDIDATE);
   assign load_previous_current = response_current & (response_kind == KIND_CURRENT);
   assign load_compare_candidate = response_current & ((response_kind == KIND_SECOND) |
                                   ((response_kind == KIND_CANDIDATE) & extend_candidate_primed));
   assign load_compare_current = response_current & ((response_kind == KIND_SECOND) |
                                 ((response_kind == KIND_CURRENT) & extend_current_primed));
   assign compare_start = load_compare_current;
+
+  lzc_clock_gate u_gate_previous_first (
+    .clk         (clk),
+    .enable      (load_previous_first),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clock[4])
+  );
 
   lzc_clock_gate u_gate_previous_candidate (
     .clk         (clk),
@@ -364,6 +433,9 @@ module lzc_match_extender (
     .gated_clk   (gated_clock[3])
   );
 
+  always @(posedge gated_clock[4])
+    previous_first <= response_data;
+
   always @(posedge gated_clock[0])
     previous_candidate <= response_data;
 
@@ -374,16 +446,16 @@ module lzc_match_extender (
     compare_candidate <= rotated;
 
   always @(posedge gated_clock[3])
-    compare_current <= (response_kind == KIND_SECOND) ? guess_bytes[guess_read[1:0]] : rotated;
+    compare_current <= (response_kind == KIND_SECOND) ? guess_bytes[guess_read[2:0]] : rotated;
 
   // Current bytes of each dispatched candidate, from the hasher
-  wire [3:0] guess_clock;
+  wire [7:0] guess_clock;
 
   generate
-    for (entry = 0; entry < 4; entry = entry + 1) begin : g_guess
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_guess
       lzc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (dispatch & (guess_write[1:0] == entry)),
+        .enable      (dispatch & (guess_write[2:0] == entry)),
         .test_enable (scan_mode),
         .gated_clk   (guess_clock[entry])
       );
@@ -403,18 +475,18 @@ module lzc_match_extender (
 
   always @(posedge clk) begin
     if (clear || squash) begin
-      guess_write <= 3'd0;
-      guess_read <= 3'd0;
+      guess_write <= 4'd0;
+      guess_read <= 4'd0;
     end else begin
       if (dispatch)
-        guess_write <= guess_write + 3'd1;
+        guess_write <= guess_write + 4'd1;
       if (response_current && response_kind == KIND_SECOND)
-        guess_read <= guess_read + 3'd1;
+        guess_read <= guess_read + 4'd1;
     end
   end
 
   always @(posedge clk) begin
-    if (clear || squash) begin
+    if (clear || resolve_extend) begin
       extend_candidate_primed <= 1'b0;
       extend_current_primed <= 1'b0;
     end else begin
@@ -436,6 +508,7 @@ module lzc_match_extender (
   reg        length_extend;
   reg        length_epoch;
   reg [4:0]  length;
+  reg [15:0] length_equal;
   wire [15:0] byte_equal;
   wire [4:0]  leading_equal;
 
@@ -462,34 +535,37 @@ module lzc_match_extender (
       length_valid <= equal_valid;
     end
     compare_extend <= (response_kind == KIND_CURRENT);
-    compare_epoch <= epoch;
+    compare_epoch <= (response_kind == KIND_CURRENT) ? extend_epoch : epoch;
     equal_extend <= compare_extend;
     equal_epoch <= compare_epoch;
     equal <= byte_equal;
     length_extend <= equal_extend;
     length_epoch <= equal_epoch;
     length <= leading_equal;
+    length_equal <= equal;
   end
 
   // RESULTS
   wire length_current;
   wire [12:0] extend_next;
 
-  assign length_current = length_valid & (length_epoch == epoch);
+  assign length_current = length_valid & (length_epoch == (length_extend ? extend_epoch : epoch));
   assign extend_next = extend_length + {8'd0, length};
 
   always @(posedge clk) begin
     if (clear || squash) begin
-      result_write <= 3'd0;
-      result_read <= 3'd0;
+      result_write <= 4'd0;
+      result_read <= 4'd0;
     end else begin
       if (length_current && !length_extend)
-        result_write <= result_write + 3'd1;
+        result_write <= result_write + 4'd1;
       if (result_pop)
-        result_read <= result_read + 3'd1;
+        result_read <= result_read + 4'd1;
     end
-    if (length_current && !length_extend)
-      result_fifo[result_write[1:0]] <= length;
+    if (length_current && !length_extend) begin
+      result_fifo[result_write[2:0]] <= length;
+      result_equal[result_write[2:0]] <= length_equal;
+    end
   end
 
   assign done = hasher_done & (resolve_pointer == write_pointer) & ~extending;
