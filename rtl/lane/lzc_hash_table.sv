@@ -66,18 +66,21 @@ module lzc_hash_table (
   end
 
   // FILL COUNTS
+  // The saturated count is written back unconditionally, so the row select alone enables the write.
   reg  [2:0] fill [0:255];
   wire [2:0] bucket_fill;
+  wire [2:0] fill_next;
 
   assign bucket_fill = fill[bucket];
+  assign fill_next = (bucket_fill == 3'd4) ? 3'd4 : bucket_fill + 3'd1;
 
   integer index;
   always @(posedge clk) begin
     if (clear) begin
       for (index = 0; index < 256; index = index + 1)
         fill[index] <= 3'd0;
-    end else if (bucket_valid && bucket_fill != 3'd4) begin
-      fill[bucket] <= bucket_fill + 3'd1;
+    end else if (bucket_valid) begin
+      fill[bucket] <= fill_next;
     end
   end
 

@@ -23,10 +23,10 @@ module lzc_match_extender (
   input  wire         response_waited,
   input  wire [7:0]   response_issue_cycle,
   input  wire [7:0]   cycle_count,
-  output wire         match_valid,
-  output wire [11:0]  match_position,
-  output wire [11:0]  match_offset,
-  output wire [12:0]  match_length,
+  output reg          match_valid,
+  output reg  [11:0]  match_position,
+  output reg  [11:0]  match_offset,
+  output reg  [12:0]  match_length,
   input  wire         match_ready,
   output wire         done
 );
@@ -121,8 +121,8 @@ module lzc_match_extender (
   assign scan_position = queue_position[scan_index];
   assign scan_candidate = queue_candidate[scan_index];
   assign scan_ready = run & ~extending & (scan_pointer != write_pointer);
-  assign scan_drop = ({1'b0, scan_position} < match_cover) | (scan_candidate >= scan_position) |
-                     (last & (scan_position > 12'd4084));
+  // The hasher queues no pair with the candidate at or past the position or past the last match start.
+  assign scan_drop = ({1'b0, scan_position} < match_cover);
   assign scan_step = scan_position - guess_position;
   assign scan_hold = guess_valid & scan_same_distance & (scan_step != 12'd0) & (scan_step <= 12'd12);
   assign scan_skip = scan_ready & (scan_drop | scan_hold);
@@ -201,8 +201,7 @@ module lzc_match_extender (
   assign resolve_position = queue_position[resolve_index];
   assign resolve_candidate = queue_candidate[resolve_index];
   assign resolve_ready = run & ~extending & (resolve_pointer != scan_pointer);
-  assign resolve_drop = ({1'b0, resolve_position} < match_cover) | (resolve_candidate >= resolve_position) |
-                        (last & (resolve_position > 12'd4084));
+  assign resolve_drop = ({1'b0, resolve_position} < match_cover);
   assign limit = last ? 13'd4091 : 13'd4160;
   assign room = limit - {1'b0, resolve_position};
   assign result_available = (result_write != result_read);
@@ -244,10 +243,16 @@ module lzc_match_extender (
   assign result_pop = resolve_with_result & (resolve_drop | resolve_extend | resolve_accept | resolve_fail);
   assign resolved_dispatch = result_pop;
 
-  assign match_valid = resolve_accept | held_accept | extend_complete;
-  assign match_position = extending ? extend_position : resolve_position;
-  assign match_offset = extending ? (extend_position - extend_candidate) : resolve_distance;
-  assign match_length = extending ? extend_final_length : (held_accept ? held_length : result_length);
+  // Accepted matches to the encoder, registered
+  always @(posedge clk) begin
+    if (clear)
+      match_valid <= 1'b0;
+    else
+      match_valid <= resolve_accept | held_accept | extend_complete;
+    match_position <= extending ? extend_position : resolve_position;
+    match_offset <= extending ? (extend_position - extend_candidate) : resolve_distance;
+    match_length <= extending ? extend_final_length : (held_accept ? held_length : result_length);
+  end
 
   // Held candidates of the same distance extend the guessed end of the last dispatched match.
   assign scan_same_distance = (scan_position - scan_candidate) == guess_distance;
@@ -568,7 +573,7 @@ module lzc_match_extender (
     end
   end
 
-  assign done = hasher_done & (resolve_pointer == write_pointer) & ~extending;
+  assign done = hasher_done & (resolve_pointer == write_pointer) & ~extending & ~match_valid;
 
   // ASSERTIONS
   reg       compare_loaded;

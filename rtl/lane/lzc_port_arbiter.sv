@@ -111,20 +111,32 @@ module lzc_port_arbiter (
   end
 
   // RESPONSE ROUTING
-  wire response_current;
-  wire response_take;
+  // The owner of the next response is looked up a cycle ahead, beside the response register.
+  wire       response_current;
+  wire       response_take;
   wire [3:0] read_index;
+  wire [3:0] next_index;
+  reg  [1:0] head_owner;
+  reg  [2:0] head_tag;
+  reg  [7:0] head_issue;
 
   assign read_index = owner_read[3:0];
+  assign next_index = response_take ? read_index + 4'd1 : read_index;
   assign response_current = response_valid_q & (response_half_q == slot_half) & run;
   assign response_take = response_current & ~owner_empty;
-  assign response_hasher = response_take & (owner[read_index] == OWNER_HASHER);
-  assign response_extender = response_take & (owner[read_index] == OWNER_EXTENDER);
-  assign response_encoder = response_take & (owner[read_index] == OWNER_ENCODER);
-  assign response_tag = owner_tag[read_index];
+  assign response_hasher = response_take & (head_owner == OWNER_HASHER);
+  assign response_extender = response_take & (head_owner == OWNER_EXTENDER);
+  assign response_encoder = response_take & (head_owner == OWNER_ENCODER);
+  assign response_tag = head_tag;
   assign response_data = response_data_q;
   assign response_waited = response_waited_q;
-  assign response_issue_cycle = owner_issue[read_index];
+  assign response_issue_cycle = head_issue;
+
+  always @(posedge clk) begin
+    head_owner <= owner[next_index];
+    head_tag <= owner_tag[next_index];
+    head_issue <= owner_issue[next_index];
+  end
 
   always @(posedge clk) begin
     if (clear) begin

@@ -43,7 +43,8 @@ module lzc_sequence_encoder (
   reg  [2:0]  fetch_read;
   reg  [2:0]  emit_read;
 
-  assign match_ready = ((queue_write - emit_read) != 3'd4) & ((queue_write - fetch_read) != 3'd4);
+  // One match can be in the extender's output register when the queue fills.
+  assign match_ready = ((queue_write - emit_read) < 3'd3) & ((queue_write - fetch_read) < 3'd3);
 
   always @(posedge clk) begin
     if (clear)
