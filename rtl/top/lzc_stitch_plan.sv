@@ -86,7 +86,34 @@ module lzc_stitch_plan #(
         overflow_seen <= lane_overflow;
     end
 
-    wire take = (deadline_seen | pend_valid) & block_ready & ~fetch_active;
+    // When the stitcher is free at the deadline, the descriptor fetch starts
+    // in that cycle from the flags at the lane ports, and the block is taken
+    // in the next.
+    reg  early_seen;
+    wire early = deadline & block_ready & ~fetch_active & ~pend_valid & ~deadline_seen;
+    wire take  = early_seen | ((deadline_seen | pend_valid) & block_ready & ~fetch_active);
+
+    always @(posedge clk) begin
+        if (reset)
+            early_seen <= 1'b0;
+        else
+            early_seen <= early;
+    end
+
+    // First lane to fetch: the first with a match in a compressed block, else lane 0
+    function [2:0] fetch_first;
+        input [LANES-1:0] done;
+        input [LANES-1:0] nomatch;
+        input [LANES-1:0] overflow;
+        integer lane;
+        begin
+            fetch_first = 3'd0;
+            if (&done && !(|(done & overflow)))
+                for (lane = LANES - 1; lane >= 0; lane = lane - 1)
+                    if (!nomatch[lane])
+                        fetch_first = lane[2:0];
+        end
+    endfunction
 
     wire             take_half     = pend_valid ? pend_half     : deadline_half;
     wire [LANES-1:0] take_done     = pend_valid ? pend_done     : done_seen;
@@ -163,9 +190,14 @@ module lzc_stitch_plan #(
             fetch_active <= 1'b0;
             group_valid  <= 1'b0;
         end else begin
-            if (take) begin
+            if (early) begin
                 fetch_active  <= 1'b1;
-                fetch_lane    <= (~take_stored & take_matched) ? take_first : 3'd0;
+                fetch_lane    <= fetch_first(lane_done, lane_nomatch, lane_overflow);
+                fetch_left    <= {1'b0, LAST_LANE};
+                fetch_wrapped <= 1'b0;
+            end else if (take & ~early_seen) begin
+                fetch_active  <= 1'b1;
+                fetch_lane    <= fetch_first(take_done, take_nomatch, take_overflow);
                 fetch_left    <= {1'b0, LAST_LANE};
                 fetch_wrapped <= 1'b0;
             end else if (fetch_active) begin

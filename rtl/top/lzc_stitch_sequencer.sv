@@ -124,9 +124,15 @@ module lzc_stitch_sequencer #(
 
     assign issue = issue_ready & ((state == COPY) | (state == FIELD));
 
+    // The leading literals need no adder, so piece 0 goes straight to COPY.
+    wire [13:0] lead_begin    = stored ? 14'd0 : {7'd0, skip};
+    wire [13:0] lead_stop     = only_lead ? 14'd4096 : {1'b0, lead};
+    wire [13:0] lead_end_less = lead_stop - 14'd1;
+
     wire piece_over = ((state == COPY) & issue & copy_end)
                     | ((state == FIELD) & issue & field_end)
-                    | ((state == RANGE) & (range_begin >= range_end));
+                    | ((state == RANGE) & (range_begin >= range_end))
+                    | ((state == PIECE) & known & (piece == 3'd0) & (lead_begin >= lead_stop));
 
     always @(posedge clk) begin
         if (reset) begin
@@ -177,10 +183,14 @@ module lzc_stitch_sequencer #(
                     if (known) begin
                         case (piece)
                             3'd0: begin
-                                range_begin   <= stored ? 14'd0 : {7'd0, skip};
-                                range_end     <= only_lead ? 14'd4096 : {1'b0, lead};
+                                line          <= lead_begin[11:4];
+                                last_line     <= lead_end_less[11:4];
+                                start_first   <= lead_begin[3:0];
+                                end_last      <= {1'b0, lead_end_less[3:0]} + 5'd1;
+                                first_op      <= 1'b1;
                                 source_window <= stored;
-                                state         <= RANGE;
+                                if (lead_begin < lead_stop)
+                                    state <= COPY;
                             end
                             3'd1: begin
                                 state <= SETUP;
