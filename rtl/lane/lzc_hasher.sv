@@ -22,7 +22,7 @@ module lzc_hasher (
   input  wire         result_hit,
   input  wire [11:0]  result_candidate,
   input  wire [5:0]   queue_free,
-  input  wire [12:0]  match_cover,
+  input  wire [12:0]  pair_cover,
   output reg          pair_valid,
   output reg  [11:0]  pair_position,
   output reg  [11:0]  pair_candidate,
@@ -260,7 +260,7 @@ module lzc_hasher (
     compare_offset <= bucket_offset;
   end
 
-  assign pair_keep = result_valid & result_hit & ({1'b0, compare_offset} >= match_cover) &
+  assign pair_keep = result_valid & result_hit & ({1'b0, compare_offset} >= pair_cover) &
                      (result_candidate < compare_offset) & ~(last & (compare_offset > 12'd4084));
 
   always @(posedge clk) begin

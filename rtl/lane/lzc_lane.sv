@@ -270,7 +270,7 @@ module lzc_lane (
   wire         result_hit;
   wire [11:0]  result_candidate;
   wire [5:0]   queue_free;
-  wire [12:0]  match_cover;
+  wire [12:0]  pair_cover;
   wire         pair_valid;
   wire [11:0]  pair_position;
   wire [11:0]  pair_candidate;
@@ -300,7 +300,7 @@ module lzc_lane (
     .result_hit           (result_hit),
     .result_candidate     (result_candidate),
     .queue_free           (queue_free),
-    .match_cover                (match_cover),
+    .pair_cover                (pair_cover),
     .pair_valid           (pair_valid),
     .pair_position        (pair_position),
     .pair_candidate       (pair_candidate),
@@ -339,7 +339,7 @@ module lzc_lane (
     .pair_candidate       (pair_candidate),
     .pair_bytes           (pair_bytes),
     .queue_free           (queue_free),
-    .match_cover                (match_cover),
+    .pair_cover                (pair_cover),
     .hasher_done          (hasher_done),
     .request              (extender_request),
     .request_address      (extender_address),

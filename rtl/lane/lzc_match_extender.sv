@@ -11,7 +11,7 @@ module lzc_match_extender (
   input  wire [11:0]  pair_candidate,
   input  wire [127:0] pair_bytes,
   output wire [5:0]   queue_free,
-  output reg  [12:0]  match_cover,
+  output wire [12:0]  pair_cover,
   input  wire         hasher_done,
   output wire         request,
   output wire [14:0]  request_address,
@@ -78,6 +78,8 @@ module lzc_match_extender (
   endgenerate
 
   // STATE
+  reg  [12:0] match_cover;
+  reg  [12:0] extend_end;
   reg         epoch;
   reg         extend_epoch;
   reg  [3:0]  in_flight;
@@ -95,6 +97,10 @@ module lzc_match_extender (
   reg  [8:0]  extend_current_line;
   reg         extend_turn;
   reg  [8:0]  extend_pairs_left;
+  reg  [4:0]  extend_origin;
+  reg         extend_ready;
+  reg  [3:0]  extend_candidate_offset;
+  reg  [3:0]  extend_current_offset;
   reg         extend_candidate_primed;
   reg         extend_current_primed;
   reg         extend_finished;
@@ -141,7 +147,7 @@ module lzc_match_extender (
 
   // The current line of an extension pair follows its candidate line at once, so their responses are
   // adjacent and nothing else loads the comparator between them.
-  assign extend_issue = extending & ~extend_finished & (extend_pairs_left != 9'd0);
+  assign extend_issue = extending & extend_ready & ~extend_finished & (extend_pairs_left != 9'd0);
   assign choose_current = extend_issue & extend_turn;
   assign choose_second = ~choose_current & second_pending;
   assign choose_candidate = ~choose_current & ~second_pending & extend_issue;
@@ -181,6 +187,13 @@ module lzc_match_extender (
   wire        mispredict;
   wire        held_live;
   wire        held_known;
+  wire        held_related;
+  wire        held_extend;
+  wire        start_extend;
+  wire [4:0]  start_origin;
+  wire [12:0] extend_candidate_base;
+  wire [12:0] extend_current_base;
+  wire [12:0] extend_remaining;
   wire        held_accept;
   wire        held_fail;
   wire [11:0] resolve_distance;
@@ -217,12 +230,15 @@ module lzc_match_extender (
                           (result_length >= 13'd4) & match_ready;
   assign resolve_fail = resolve_with_result & ~resolve_drop & ~resolve_extend & (result_length < 13'd4);
   assign held_live = resolve_ready & ~dispatched[resolve_index] & ~resolve_drop;
-  assign held_known = held_live & known_valid & (resolve_distance == known_distance) &
-                      (held_step != 12'd0) & (held_step <= 12'd12) &
-                      ((held_ones < held_window) | ({8'd0, held_ones} >= room));
+  assign held_related = held_live & known_valid & (resolve_distance == known_distance) &
+                        (held_step != 12'd0) & (held_step <= 12'd12);
+  assign held_known = held_related & ((held_ones < held_window) | ({8'd0, held_ones} >= room));
   assign held_accept = held_known & (held_length >= 13'd4) & match_ready;
   assign held_fail = held_known & (held_length < 13'd4);
-  assign mispredict = held_live & ~held_known;
+  assign held_extend = held_related & ~held_known;
+  assign mispredict = held_live & ~held_related;
+  assign start_extend = resolve_extend | held_extend;
+  assign start_origin = resolve_extend ? 5'd16 : held_window;
   assign extend_complete = extending & extend_finished & match_ready;
   assign squash = mispredict;
   assign resolve_advance = resolve_drop_now | resolve_accept | resolve_fail | held_accept | held_fail | extend_complete;
@@ -308,17 +324,26 @@ module lzc_match_extender (
       if (extend_complete)
         match_cover <= {1'b0, extend_position} + extend_final_length;
 
-      if (resolve_extend) begin
+      // An extension starts past the bytes already known equal; its line streams are set up a cycle later.
+      if (start_extend) begin
         extending <= 1'b1;
+        extend_ready <= 1'b0;
         extend_position <= resolve_position;
         extend_candidate <= resolve_candidate;
-        extend_length <= 13'd16;
+        extend_origin <= start_origin;
+        extend_length <= {8'd0, start_origin};
         extend_room <= room;
-        extend_candidate_line <= {1'b0, resolve_candidate[11:4]} + 9'd1;
-        extend_current_line <= {1'b0, resolve_position[11:4]} + 9'd1;
-        extend_turn <= 1'b0;
-        extend_pairs_left <= room[12:4] + {8'd0, room[3:0] != 4'd0};
         extend_finished <= 1'b0;
+      end
+      if (extending && !extend_ready) begin
+        extend_ready <= 1'b1;
+        extend_end <= extend_current_base;
+        extend_candidate_line <= extend_candidate_base[12:4];
+        extend_current_line <= extend_current_base[12:4];
+        extend_candidate_offset <= extend_candidate_base[3:0];
+        extend_current_offset <= extend_current_base[3:0];
+        extend_turn <= 1'b0;
+        extend_pairs_left <= extend_remaining[12:4] + {8'd0, extend_remaining[3:0] != 4'd0} + 9'd1;
       end
       if (length_current && length_extend && extending && !extend_finished) begin
         if (length != 5'd16 || extend_next >= extend_room) begin
@@ -326,6 +351,7 @@ module lzc_match_extender (
           extend_final_length <= (extend_next < extend_room) ? extend_next : extend_room;
         end else begin
           extend_length <= extend_next;
+          extend_end <= extend_end + 13'd16;
         end
       end
       // Extension reads past the end of the match carry the old extension epoch.
@@ -385,7 +411,7 @@ module lzc_match_extender (
   assign rotate_low = (response_kind == KIND_CURRENT) ? previous_current :
                       (response_kind == KIND_SECOND) ? previous_first : previous_candidate;
   assign rotate_offset = (response_kind == KIND_SECOND) ? guess_align[guess_read[2:0]] :
-                         (response_kind == KIND_CURRENT) ? extend_position[3:0] : extend_candidate[3:0];
+                         (response_kind == KIND_CURRENT) ? extend_current_offset : extend_candidate_offset;
 
   lzc_byte_rotator u_rotator (
     .low_line  (rotate_low),
@@ -491,7 +517,7 @@ module lzc_match_extender (
   end
 
   always @(posedge clk) begin
-    if (clear || resolve_extend) begin
+    if (clear || start_extend) begin
       extend_candidate_primed <= 1'b0;
       extend_current_primed <= 1'b0;
     end else begin
@@ -505,10 +531,6 @@ module lzc_match_extender (
   reg        compare_valid;
   reg        compare_extend;
   reg        compare_epoch;
-  reg        equal_valid;
-  reg        equal_extend;
-  reg        equal_epoch;
-  reg [15:0] equal;
   reg        length_valid;
   reg        length_extend;
   reg        length_epoch;
@@ -524,30 +546,27 @@ module lzc_match_extender (
     end
   endgenerate
 
-  assign leading_equal = ~equal[0] ? 5'd0 : ~equal[1] ? 5'd1 : ~equal[2] ? 5'd2 : ~equal[3] ? 5'd3 :
-                         ~equal[4] ? 5'd4 : ~equal[5] ? 5'd5 : ~equal[6] ? 5'd6 : ~equal[7] ? 5'd7 :
-                         ~equal[8] ? 5'd8 : ~equal[9] ? 5'd9 : ~equal[10] ? 5'd10 : ~equal[11] ? 5'd11 :
-                         ~equal[12] ? 5'd12 : ~equal[13] ? 5'd13 : ~equal[14] ? 5'd14 : ~equal[15] ? 5'd15 : 5'd16;
+  assign leading_equal = ~byte_equal[0] ? 5'd0 : ~byte_equal[1] ? 5'd1 : ~byte_equal[2] ? 5'd2 :
+                         ~byte_equal[3] ? 5'd3 : ~byte_equal[4] ? 5'd4 : ~byte_equal[5] ? 5'd5 :
+                         ~byte_equal[6] ? 5'd6 : ~byte_equal[7] ? 5'd7 : ~byte_equal[8] ? 5'd8 :
+                         ~byte_equal[9] ? 5'd9 : ~byte_equal[10] ? 5'd10 : ~byte_equal[11] ? 5'd11 :
+                         ~byte_equal[12] ? 5'd12 : ~byte_equal[13] ? 5'd13 : ~byte_equal[14] ? 5'd14 :
+                         ~byte_equal[15] ? 5'd15 : 5'd16;
 
   always @(posedge clk) begin
     if (clear) begin
       compare_valid <= 1'b0;
-      equal_valid <= 1'b0;
       length_valid <= 1'b0;
     end else begin
       compare_valid <= compare_start;
-      equal_valid <= compare_valid;
-      length_valid <= equal_valid;
+      length_valid <= compare_valid;
     end
     compare_extend <= (response_kind == KIND_CURRENT);
     compare_epoch <= (response_kind == KIND_CURRENT) ? extend_epoch : epoch;
-    equal_extend <= compare_extend;
-    equal_epoch <= compare_epoch;
-    equal <= byte_equal;
-    length_extend <= equal_extend;
-    length_epoch <= equal_epoch;
+    length_extend <= compare_extend;
+    length_epoch <= compare_epoch;
     length <= leading_equal;
-    length_equal <= equal;
+    length_equal <= byte_equal;
   end
 
   // RESULTS
@@ -572,6 +591,13 @@ module lzc_match_extender (
       result_equal[result_write[2:0]] <= length_equal;
     end
   end
+
+  // Bytes already found equal in an extension end no later than the match, so the hasher drops
+  // pairs below them before they reach the queue.
+  assign pair_cover = (extending & extend_ready) ? extend_end : match_cover;
+  assign extend_candidate_base = {1'b0, extend_candidate} + {8'd0, extend_origin};
+  assign extend_current_base = {1'b0, extend_position} + {8'd0, extend_origin};
+  assign extend_remaining = extend_room - {8'd0, extend_origin};
 
   assign done = hasher_done & (resolve_pointer == write_pointer) & ~extending & ~match_valid;
 

@@ -198,6 +198,8 @@ module lane_tb;
   integer resolve_wait = 0;
   integer extend_cycles = 0;
   integer scan_empty = 0;
+  integer mis_distance = 0;
+  integer mis_step = 0;
 
   always @(posedge clk) begin
     if (dut.running) begin
@@ -209,7 +211,11 @@ module lane_tb;
       end
       if (dut.hasher_done && hasher_end == 0) hasher_end = cycle - start_cycle;
       if (dut.extender_done && extender_end == 0) extender_end = cycle - start_cycle;
-      if (dut.u_extender.mispredict) mispredicts = mispredicts + 1;
+      if (dut.u_extender.mispredict) begin
+        mispredicts = mispredicts + 1;
+        if (dut.u_extender.resolve_distance != dut.u_extender.known_distance) mis_distance = mis_distance + 1;
+        else if (dut.u_extender.held_step == 0 || dut.u_extender.held_step > 12) mis_step = mis_step + 1;
+      end
       if (dut.u_extender.resolve_extend) extensions = extensions + 1;
       if (dut.u_extender.dispatch) dispatches = dispatches + 1;
       if (dut.xrq_valid) busy_port = busy_port + 1;
@@ -332,8 +338,9 @@ module lane_tb;
       write_segment(half ^ (slot & 1));
       run_slot(half ^ (slot & 1));
       $fdisplay(fd, "slot %0d done %0d cycles %0d requests %0d waited %0d", slot, sts_done, sts_cycles, requests_total, waited_total);
-      $fdisplay(fd, "profile emits %0d stall_lines %0d stall_queue %0d stall_lag %0d hasher_end %0d extender_end %0d mispredicts %0d extensions %0d dispatches %0d port %0d limit %0d rwait %0d extcyc %0d scanempty %0d",
-                emits, stall_lines, stall_queue, stall_lag, hasher_end, extender_end, mispredicts, extensions, dispatches, busy_port, limit_block, resolve_wait, extend_cycles, scan_empty);
+      $fdisplay(fd, "profile emits %0d stall_lines %0d stall_queue %0d stall_lag %0d hasher_end %0d extender_end %0d mispredicts %0d extensions %0d dispatches %0d port %0d limit %0d rwait %0d extcyc %0d scanempty %0d misdist %0d misstep %0d",
+                emits, stall_lines, stall_queue, stall_lag, hasher_end, extender_end, mispredicts, extensions, dispatches, busy_port, limit_block, resolve_wait, extend_cycles, scan_empty, mis_distance, mis_step);
+      mis_distance = 0; mis_step = 0;
       limit_block = 0; resolve_wait = 0; extend_cycles = 0; scan_empty = 0;
       emits = 0; stall_lines = 0; stall_queue = 0; stall_lag = 0; hasher_end = 0; extender_end = 0;
       mispredicts = 0; extensions = 0; dispatches = 0; busy_port = 0;
