@@ -14,6 +14,11 @@ module lane_tb;
   integer seed;
   integer limit_cycles;
   integer slots;
+  integer late;
+  integer stop_at;
+  integer reset_at;
+  integer reset_write;
+  integer force_offset;
   reg [1023:0] chunk_file;
   reg [1023:0] chunk_file2;
   reg [1023:0] out_file;
@@ -113,6 +118,11 @@ module lane_tb;
   always @(posedge clk) begin
     xrs_credit <= 1'b0;
     xrs_valid <= 1'b0;
+    if (ctl_reset) begin
+      request_head = request_tail;
+      response_head = response_tail;
+      outstanding = 0;
+    end
     if (xrq_valid) begin
       request_time[request_tail % 64] = cycle;
       request_address[request_tail % 64] = xrq_addr;
@@ -127,7 +137,7 @@ module lane_tb;
     end
     if (request_head != request_tail && request_time[request_head % 64] + 2 <= cycle &&
         ($urandom % 100) >= stall_percent) begin
-      response_due[response_tail % 64] = cycle + 5;
+      response_due[response_tail % 64] = cycle + 5 + late;
       response_line[response_tail % 64] = chunk_line(request_address[request_head % 64]);
       response_waited_flag[response_tail % 64] = (request_time[request_head % 64] + 2 != cycle);
       response_half_flag[response_tail % 64] = request_half[request_head % 64];
@@ -180,6 +190,14 @@ module lane_tb;
         $display("BENCH FAIL bank read of line %0d wrong at cycle %0d", bank_line_pipe[2], cycle);
       end
     end
+  end
+
+  // A wrong offset forced onto the extender's output, which its assertion must catch
+  always @(posedge clk) begin
+    if (force_offset != 0 && dut.u_extender.match_valid)
+      force dut.u_extender.match_offset = 12'd0;
+    else
+      release dut.u_extender.match_offset;
   end
 
   // PROFILE
@@ -265,8 +283,19 @@ module lane_tb;
       start_cycle = cycle;
       @(posedge clk);
       ctl_start <= 1'b0;
-      while (!sts_done && cycle - start_cycle < limit_cycles)
+      // sts_done of the previous slot falls a few cycles after the start
+      repeat (4) @(posedge clk);
+      while (!sts_done && cycle - start_cycle < limit_cycles &&
+             !(slot == 0 && stop_at > 0 && cycle - start_cycle >= stop_at) &&
+             !(slot == 0 && reset_at > 0 && cycle - start_cycle >= reset_at))
         @(posedge clk);
+      if (slot == 0 && reset_at > 0) begin
+        // Reset in mid-slot, then a window write in the first cycle the lane reports ready
+        ctl_reset <= 1'b1;
+        repeat (6) @(posedge clk);
+        ctl_reset <= 1'b0;
+        while (!sts_ready) @(posedge clk);
+      end
       done_cycle = cycle;
       if (!sts_done)
         ctl_stop <= 1'b1;
@@ -321,12 +350,23 @@ module lane_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("limit=%d", limit_cycles)) limit_cycles = 20000;
     if (!$value$plusargs("slots=%d", slots)) slots = 1;
+    if (!$value$plusargs("late=%d", late)) late = 0;
+    if (!$value$plusargs("stop_at=%d", stop_at)) stop_at = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("reset_write=%d", reset_write)) reset_write = 0;
+    if (!$value$plusargs("force_offset=%d", force_offset)) force_offset = 0;
     j = $urandom(seed);
     fd = $fopen(out_file, "w");
     ctl_lane_id = lane[2:0];
     ctl_last = last[0];
     ctl_skip_shift = skip_shift[3:0];
     repeat (5) @(posedge clk);
+    if (reset_write) begin
+      // A window write while the lane is in reset, which its assertion must catch
+      wr_valid <= 1'b1;
+      @(posedge clk);
+      wr_valid <= 1'b0;
+    end
     ctl_reset <= 1'b0;
     while (!sts_ready) @(posedge clk);
     for (slot = 0; slot < slots; slot = slot + 1) begin

@@ -33,13 +33,14 @@ def read_chunk(path):
     return bytes(data)
 
 
-def run(case, lane, lanes, skip, stall, bank, half, chunk2=None):
+def run(case, lane, lanes, skip, stall, bank, half, chunk2=None, extra=()):
     out = BUILD / ("out_%s_%d_%d_%d.txt" % (Path(case).stem, lane, stall, skip))
     arguments = [str(BUILD / "obj" / "lane_tb"), "+chunk=%s" % case, "+lane=%d" % lane,
                  "+last=%d" % (lane == lanes - 1), "+skip=%d" % skip, "+stall=%d" % stall,
                  "+bank=%d" % bank, "+half=%d" % half, "+out=%s" % out]
     if chunk2:
         arguments += ["+chunk2=%s" % chunk2, "+slots=2"]
+    arguments += list(extra)
     result = subprocess.run(arguments, capture_output=True, text=True, timeout=600)
     log = result.stdout + result.stderr
     return out, log
@@ -96,6 +97,8 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--profile", action="store_true")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--plusarg", action="append")
+    parser.add_argument("--first-free", action="store_true", help="slot 0 was stopped or reset, check slot 1 only")
     arguments = parser.parse_args()
     if not arguments.no_build:
         build()
@@ -107,7 +110,7 @@ def main():
             for lane in arguments.lane or range(arguments.lanes):
                 jobs.append((case, lane, pool.submit(run, case, lane, arguments.lanes, arguments.skip,
                                                      arguments.stall, arguments.bank, arguments.half,
-                                                     arguments.second)))
+                                                     arguments.second, arguments.plusarg or [])))
     expectations = {}
     for case, lane, job in jobs:
         if case not in expectations:
@@ -123,7 +126,13 @@ def main():
             out, log = job.result()
             problems = [line for line in log.splitlines() if "FAIL" in line or "rror" in line or "ssert" in line]
             slots = parse(out)
+            if len(slots) != (2 if arguments.second else 1) or "harness finished" not in log:
+                failures += 1
+                print("%s lane %d: FAIL, the run stopped early: %s" % (Path(case).stem, lane, "; ".join(problems[:3])))
+                continue
             for index, slot in enumerate(slots):
+                if arguments.first_free and index == 0:
+                    continue
                 errors = compare(slot, expected if index == 0 else expected2, lane)
                 worst = max(worst, slot["cycles"])
                 status = "pass" if not errors and not problems else "FAIL"
