@@ -119,8 +119,9 @@ module lzc_hasher (
   assign high_outside = ({1'b0, position[12:4]} + 10'd1) >= {1'b0, line_total};
   assign lines_ready = next_line ? ((ring_count >= 3'd3) | ((ring_count == 3'd2) & high_outside))
                                  : ((ring_count >= 3'd2) | ((ring_count == 3'd1) & high_outside));
+  // The queue's free count is a cycle old, so one more entry is kept in reserve.
   assign emit = run & ~generator_done & lines_ready & (~lag_full | (result_count != 5'd0)) &
-                (({3'd0, in_flight} + {5'd0, pair_valid}) < queue_free);
+                (({3'd0, in_flight} + {5'd0, pair_valid} + 6'd1) < queue_free);
   assign low_line = next_line ? ring[ring_read[1:0] + 2'd1] : ring[ring_read[1:0]];
   assign high_line = high_outside ? 128'd0 : (next_line ? ring[ring_read[1:0] + 2'd2] : ring[ring_read[1:0] + 2'd1]);
 
@@ -136,7 +137,7 @@ module lzc_hasher (
   assign applied_hit = result_bits[result_read[3:0]];
   assign miss_next = miss_count + 13'd1;
   assign step_grows = ({3'd0, miss_next} == (16'd1 << skip_shift));
-  assign step_next = ~apply_result ? step :
+  assign step_next = ~lag_full ? step :
                      applied_hit ? 5'd1 :
                      (step_grows && step != 5'd16) ? step + 5'd1 : step;
 
@@ -171,7 +172,8 @@ module lzc_hasher (
         else
           miss_count <= miss_next;
       end
-      step <= step_next;
+      if (emit)
+        step <= step_next;
     end
   end
 

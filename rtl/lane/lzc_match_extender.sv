@@ -10,7 +10,7 @@ module lzc_match_extender (
   input  wire [11:0]  pair_position,
   input  wire [11:0]  pair_candidate,
   input  wire [127:0] pair_bytes,
-  output wire [5:0]   queue_free,
+  output reg  [5:0]   queue_free,
   output wire [12:0]  pair_cover,
   input  wire         hasher_done,
   output wire         request,
@@ -49,7 +49,8 @@ module lzc_match_extender (
   wire [5:0]   queue_count;
 
   assign queue_count = write_pointer - resolve_pointer;
-  assign queue_free = 6'd32 - queue_count;
+  always @(posedge clk)
+    queue_free <= 6'd32 - queue_count;
 
   genvar entry;
   generate
@@ -99,6 +100,7 @@ module lzc_match_extender (
   reg  [8:0]  extend_pairs_left;
   reg  [4:0]  extend_origin;
   reg         extend_ready;
+  reg         extend_streaming;
   reg  [3:0]  extend_candidate_offset;
   reg  [3:0]  extend_current_offset;
   reg         extend_candidate_primed;
@@ -147,7 +149,7 @@ module lzc_match_extender (
 
   // The current line of an extension pair follows its candidate line at once, so their responses are
   // adjacent and nothing else loads the comparator between them.
-  assign extend_issue = extending & extend_ready & ~extend_finished & (extend_pairs_left != 9'd0);
+  assign extend_issue = extend_streaming;
   assign choose_current = extend_issue & extend_turn;
   assign choose_second = ~choose_current & second_pending;
   assign choose_candidate = ~choose_current & ~second_pending & extend_issue;
@@ -284,6 +286,7 @@ module lzc_match_extender (
       in_flight <= 4'd0;
       guess_valid <= 1'b0;
       known_valid <= 1'b0;
+      extend_streaming <= 1'b0;
       second_pending <= 1'b0;
       extending <= 1'b0;
       match_cover <= 13'd64;
@@ -334,9 +337,11 @@ module lzc_match_extender (
         extend_length <= {8'd0, start_origin};
         extend_room <= room;
         extend_finished <= 1'b0;
+        extend_streaming <= 1'b0;
       end
       if (extending && !extend_ready) begin
         extend_ready <= 1'b1;
+        extend_streaming <= 1'b1;
         extend_end <= extend_current_base;
         extend_candidate_line <= extend_candidate_base[12:4];
         extend_current_line <= extend_current_base[12:4];
@@ -348,6 +353,7 @@ module lzc_match_extender (
       if (length_current && length_extend && extending && !extend_finished) begin
         if (length != 5'd16 || extend_next >= extend_room) begin
           extend_finished <= 1'b1;
+          extend_streaming <= 1'b0;
           extend_final_length <= (extend_next < extend_room) ? extend_next : extend_room;
         end else begin
           extend_length <= extend_next;
@@ -364,6 +370,8 @@ module lzc_match_extender (
         if (extend_turn) begin
           extend_current_line <= extend_current_line + 9'd1;
           extend_pairs_left <= extend_pairs_left - 9'd1;
+          if (extend_pairs_left == 9'd1)
+            extend_streaming <= 1'b0;
         end else begin
           extend_candidate_line <= extend_candidate_line + 9'd1;
         end
