@@ -23,10 +23,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Core of 2,778 sites by 492 rows (150.012 x 132.84 um) inside a 1.08 um margin.
+# Core of 3,071 sites by 545 rows (165.834 x 147.15 um) inside a 1.08 um
+# margin, for 52% utilization at detailed placement: 6,497 um2 of cells and
+# 6,180 um2 of macros over 24,402 um2 (run lane-03).
 export LANE_MARGIN = 1.08
-export LANE_CORE_WIDTH = 150.012
-export LANE_CORE_HEIGHT = 132.84
+export LANE_CORE_WIDTH = 165.834
+export LANE_CORE_HEIGHT = 147.15
 export DIE_AREA = 0 0 $(shell echo "$(LANE_CORE_WIDTH) + 2 * $(LANE_MARGIN)" | bc) $(shell echo "$(LANE_CORE_HEIGHT) + 2 * $(LANE_MARGIN)" | bc)
 export CORE_AREA = $(LANE_MARGIN) $(LANE_MARGIN) $(shell echo "$(LANE_CORE_WIDTH) + $(LANE_MARGIN)" | bc) $(shell echo "$(LANE_CORE_HEIGHT) + $(LANE_MARGIN)" | bc)
 export FOOTPRINT_TCL = $(LANE_ROOT)/flow/lane/pins.tcl

@@ -2,7 +2,7 @@ LANE_DIR := $(BUILD)/lane
 LANE_ORFS := $(LANE_DIR)/orfs
 LANE_RESULTS := $(LANE_ORFS)/results/asap7/lzc_lane/base
 LANE_LOGS := $(LANE_ORFS)/logs/asap7/lzc_lane/base
-LANE_FLOW_INPUTS = flow/lane/config.mk $(sort $(wildcard flow/lane/*.tcl)) constraints/lzc_lane.func.sdc
+LANE_FLOW_INPUTS = flow/lane/lane.mk flow/lane/config.mk $(sort $(wildcard flow/lane/*.tcl)) constraints/lzc_lane.func.sdc
 NETLISTS_TO_CHECK += $(LANE_SYNTH_NETLIST)
 
 # The flow's own makefile, on the platform copy and the lane's netlist. Its
@@ -26,6 +26,7 @@ $(LANE_DIR)/place.done: $(LANE_DIR)/flow.sha256
 	cp $(LANE_SYNTH_NETLIST) $(LANE_RESULTS)/1_2_yosys.v
 	cp constraints/lzc_lane.func.sdc $(LANE_RESULTS)/1_2_yosys.sdc
 	$(LANE_FLOW) place
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lane/check_place.tcl RUN_LOG_NAME_STEM=3_check
 	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lane/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	LANE_PLATFORM=$(TECH_PLATFORM) LANE_DEF=$(LANE_RESULTS)/3_place.def LANE_PICTURE=$(LANE_DIR)/lane_place.png \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit -no_splash flow/lane/picture.tcl \
