@@ -122,18 +122,21 @@ module lzc_match_extender (
   wire [11:0] scan_step;
   wire        scan_same_distance;
   wire        scan_skip;
+  wire        scan_waiting;
   wire        dispatch_want;
   wire        dispatch;
 
   assign scan_index = scan_pointer[4:0];
   assign scan_position = queue_position[scan_index];
   assign scan_candidate = queue_candidate[scan_index];
-  assign scan_ready = run & ~extending & (scan_pointer != write_pointer);
+  // During an extension the scan only passes over pairs below the bytes it has confirmed.
+  assign scan_waiting = run & (scan_pointer != write_pointer);
+  assign scan_ready = scan_waiting & ~extending;
   // The hasher queues no pair with the candidate at or past the position or past the last match start.
-  assign scan_drop = ({1'b0, scan_position} < match_cover);
+  assign scan_drop = ({1'b0, scan_position} < pair_cover);
   assign scan_step = scan_position - guess_position;
   assign scan_hold = guess_valid & scan_same_distance & (scan_step != 12'd0) & (scan_step <= 12'd12);
-  assign scan_skip = scan_ready & (scan_drop | scan_hold);
+  assign scan_skip = (scan_ready & (scan_drop | scan_hold)) | (scan_waiting & extending & scan_drop);
   assign dispatch_want = scan_ready & ~scan_drop & ~scan_hold & (in_flight != DISPATCH_LIMIT) & ~second_pending;
 
   // REQUESTS
@@ -211,12 +214,20 @@ module lzc_match_extender (
   wire        extend_complete;
   wire        squash;
   wire        resolve_advance;
+  wire        resolve_waiting;
+  wire        extend_drop_read;
+  wire        extend_drop_held;
 
   assign resolve_index = resolve_pointer[4:0];
   assign resolve_position = queue_position[resolve_index];
   assign resolve_candidate = queue_candidate[resolve_index];
-  assign resolve_ready = run & ~extending & (resolve_pointer != scan_pointer);
-  assign resolve_drop = ({1'b0, resolve_position} < match_cover);
+  // The extended entry leaves the queue when its extension starts. Entries behind it below the
+  // confirmed bytes are dropped meanwhile; any other waits for the extension's end.
+  assign resolve_waiting = run & (resolve_pointer != scan_pointer);
+  assign resolve_ready = resolve_waiting & ~extending;
+  assign resolve_drop = ({1'b0, resolve_position} < pair_cover);
+  assign extend_drop_read = resolve_waiting & extending & dispatched[resolve_index] & result_available & resolve_drop;
+  assign extend_drop_held = resolve_waiting & extending & ~dispatched[resolve_index] & resolve_drop;
   assign limit = last ? 13'd4091 : 13'd4160;
   assign room = limit - {1'b0, resolve_position};
   assign result_available = (result_write != result_read);
@@ -226,7 +237,8 @@ module lzc_match_extender (
   wire resolve_with_result;
   assign resolve_with_result = resolve_ready & dispatched[resolve_index] & result_available;
   assign resolve_drop_now = (resolve_with_result & resolve_drop) |
-                            (resolve_ready & ~dispatched[resolve_index] & resolve_drop);
+                            (resolve_ready & ~dispatched[resolve_index] & resolve_drop) |
+                            extend_drop_read | extend_drop_held;
   assign resolve_extend = resolve_with_result & ~resolve_drop & (result_head == 5'd16) & (room > 13'd16);
   assign resolve_accept = resolve_with_result & ~resolve_drop & ~resolve_extend &
                           (result_length >= 13'd4) & match_ready;
@@ -243,7 +255,7 @@ module lzc_match_extender (
   assign start_origin = resolve_extend ? 5'd16 : held_window;
   assign extend_complete = extending & extend_finished & match_ready;
   assign squash = mispredict;
-  assign resolve_advance = resolve_drop_now | resolve_accept | resolve_fail | held_accept | held_fail | extend_complete;
+  assign resolve_advance = resolve_drop_now | resolve_accept | resolve_fail | held_accept | held_fail | start_extend;
 
   // Held candidate: its bytes are the stored compare from its step on
   assign resolve_distance = resolve_position - resolve_candidate;
@@ -258,7 +270,8 @@ module lzc_match_extender (
 
   wire result_pop;
   wire resolved_dispatch;
-  assign result_pop = resolve_with_result & (resolve_drop | resolve_extend | resolve_accept | resolve_fail);
+  assign result_pop = (resolve_with_result & (resolve_drop | resolve_extend | resolve_accept | resolve_fail)) |
+                      extend_drop_read;
   assign resolved_dispatch = result_pop;
 
   // Accepted matches to the encoder, registered

@@ -207,42 +207,59 @@ module lane_tb;
   integer stall_lag = 0;
   integer hasher_end = 0;
   integer extender_end = 0;
-  integer mispredicts = 0;
+  integer restarts = 0;
   integer extensions = 0;
   integer dispatches = 0;
-  integer squashed = 0;
   integer busy_port = 0;
-  integer limit_block = 0;
   integer resolve_wait = 0;
   integer extend_cycles = 0;
-  integer scan_empty = 0;
-  integer mis_distance = 0;
-  integer mis_step = 0;
 
   always @(posedge clk) begin
     if (dut.running) begin
-      if (dut.u_hasher.emit) emits = emits + 1;
-      else if (!dut.u_hasher.generator_done) begin
-        if (!dut.u_hasher.lines_ready) stall_lines = stall_lines + 1;
-        else if (!(({3'd0, dut.u_hasher.in_flight} + {5'd0, dut.u_hasher.pair_valid}) < dut.u_hasher.queue_free)) stall_queue = stall_queue + 1;
-        else stall_lag = stall_lag + 1;
-      end
-      if (dut.hasher_done && hasher_end == 0) hasher_end = cycle - start_cycle;
-      if (dut.extender_done && extender_end == 0) extender_end = cycle - start_cycle;
-      if (dut.u_extender.mispredict) begin
-        mispredicts = mispredicts + 1;
-        if (dut.u_extender.resolve_distance != dut.u_extender.known_distance) mis_distance = mis_distance + 1;
-        else if (dut.u_extender.held_step == 0 || dut.u_extender.held_step > 12) mis_step = mis_step + 1;
-      end
-      if (dut.u_extender.resolve_extend) extensions = extensions + 1;
-      if (dut.u_extender.dispatch) dispatches = dispatches + 1;
-      if (dut.xrq_valid) busy_port = busy_port + 1;
-      if (dut.u_extender.scan_ready && !dut.u_extender.scan_drop && !dut.u_extender.scan_hold && dut.u_extender.in_flight == 8) limit_block = limit_block + 1;
-      if (dut.u_extender.resolve_ready && dut.u_extender.dispatched[dut.u_extender.resolve_index] && !dut.u_extender.result_available) resolve_wait = resolve_wait + 1;
-      if (dut.u_extender.extending) extend_cycles = extend_cycles + 1;
-      if (!dut.u_extender.extending && dut.u_extender.scan_pointer == dut.u_extender.write_pointer) scan_empty = scan_empty + 1;
+      if (dut.u_hasher.emit)
+        emits = emits + 1;
+      else if (!dut.u_hasher.generator_done && !dut.u_hasher.lines_ready)
+        stall_lines = stall_lines + 1;
+      else if (!dut.u_hasher.generator_done && dut.u_hasher.lag_full && dut.u_hasher.result_count == 0)
+        stall_lag = stall_lag + 1;
+      else if (!dut.u_hasher.generator_done)
+        stall_queue = stall_queue + 1;
+      if (dut.hasher_done && hasher_end == 0)
+        hasher_end = cycle - start_cycle;
+      if (dut.extender_done && extender_end == 0)
+        extender_end = cycle - start_cycle;
+      if (dut.u_extender.mispredict)
+        restarts = restarts + 1;
+      if (dut.u_extender.start_extend)
+        extensions = extensions + 1;
+      if (dut.u_extender.dispatch)
+        dispatches = dispatches + 1;
+      if (dut.xrq_valid)
+        busy_port = busy_port + 1;
+      if (dut.u_extender.resolve_ready && dut.u_extender.dispatched[dut.u_extender.resolve_index] &&
+          !dut.u_extender.result_available)
+        resolve_wait = resolve_wait + 1;
+      if (dut.u_extender.extending)
+        extend_cycles = extend_cycles + 1;
     end
   end
+
+  task clear_profile;
+    begin
+      emits = 0;
+      stall_lines = 0;
+      stall_queue = 0;
+      stall_lag = 0;
+      hasher_end = 0;
+      extender_end = 0;
+      restarts = 0;
+      extensions = 0;
+      dispatches = 0;
+      busy_port = 0;
+      resolve_wait = 0;
+      extend_cycles = 0;
+    end
+  endtask
 
   // STIMULUS
   integer i;
@@ -378,12 +395,10 @@ module lane_tb;
       write_segment(half ^ (slot & 1));
       run_slot(half ^ (slot & 1));
       $fdisplay(fd, "slot %0d done %0d cycles %0d requests %0d waited %0d", slot, sts_done, sts_cycles, requests_total, waited_total);
-      $fdisplay(fd, "profile emits %0d stall_lines %0d stall_queue %0d stall_lag %0d hasher_end %0d extender_end %0d mispredicts %0d extensions %0d dispatches %0d port %0d limit %0d rwait %0d extcyc %0d scanempty %0d misdist %0d misstep %0d",
-                emits, stall_lines, stall_queue, stall_lag, hasher_end, extender_end, mispredicts, extensions, dispatches, busy_port, limit_block, resolve_wait, extend_cycles, scan_empty, mis_distance, mis_step);
-      mis_distance = 0; mis_step = 0;
-      limit_block = 0; resolve_wait = 0; extend_cycles = 0; scan_empty = 0;
-      emits = 0; stall_lines = 0; stall_queue = 0; stall_lag = 0; hasher_end = 0; extender_end = 0;
-      mispredicts = 0; extensions = 0; dispatches = 0; busy_port = 0;
+      $fdisplay(fd, "profile emits %0d stall_lines %0d stall_queue %0d stall_lag %0d hasher_end %0d extender_end %0d restarts %0d extensions %0d dispatches %0d port %0d resolve_wait %0d extend_cycles %0d",
+                emits, stall_lines, stall_queue, stall_lag, hasher_end, extender_end, restarts, extensions,
+                dispatches, busy_port, resolve_wait, extend_cycles);
+      clear_profile;
       $fdisplay(fd, "desc nomatch %0d lead %0d first_off %0d first_len %0d body %0d trail %0d overflow %0d over %0d skip %0d",
                 ob_nomatch, ob_lead_len, ob_first_off, ob_first_len, ob_body_len, ob_trail_len, ob_overflow, ho_over, ob_skip);
       dump_output(half ^ (slot & 1), fd);
