@@ -122,7 +122,7 @@ module lzc_port_arbiter (
 
   assign read_index = owner_read[3:0];
   assign next_index = response_take ? read_index + 4'd1 : read_index;
-  assign response_current = response_valid_q & (response_half_q == slot_half) & run;
+  assign response_current = response_valid_q & (response_half_q == slot_half) & run & ~reset_q;
   assign response_take = response_current & ~owner_empty;
   assign response_hasher = response_take & (head_owner == OWNER_HASHER);
   assign response_extender = response_take & (head_owner == OWNER_EXTENDER);
