@@ -65,10 +65,10 @@ module lzc_sequence_encoder (
   reg  [8:0]  fetch_line;
   reg  [8:0]  fetch_last;
   reg         fetch_final;
-  reg  [2:0]  fetch_in_flight;
-  reg  [2:0]  literal_write;
-  reg  [2:0]  literal_read;
-  wire [2:0]  literal_count;
+  reg  [3:0]  fetch_in_flight;
+  reg  [3:0]  literal_write;
+  reg  [3:0]  literal_read;
+  wire [3:0]  literal_count;
   wire [11:0] fetch_position;
   wire [12:0] fetch_match_end;
   wire [11:0] fetch_last_byte;
@@ -78,7 +78,7 @@ module lzc_sequence_encoder (
   assign fetch_position = queue_position[fetch_read[1:0]];
   assign fetch_match_end = {1'b0, fetch_position} + queue_length[fetch_read[1:0]];
   assign fetch_last_byte = fetch_position - 12'd1;
-  assign request = run & fetch_active & ((fetch_in_flight + literal_count) < 3'd4);
+  assign request = run & fetch_active & ((fetch_in_flight + literal_count) < 4'd8);
   assign request_chunk_line = {lane_id, 8'd0} + {2'd0, fetch_line};
   assign request_address = {request_chunk_line, 4'd0};
 
@@ -88,12 +88,12 @@ module lzc_sequence_encoder (
       fetch_active <= 1'b0;
       fetch_final <= 1'b0;
       fetch_read <= 3'd0;
-      fetch_in_flight <= 3'd0;
-      literal_write <= 3'd0;
+      fetch_in_flight <= 4'd0;
+      literal_write <= 4'd0;
     end else begin
-      fetch_in_flight <= fetch_in_flight + {2'd0, grant} - {2'd0, response_valid};
+      fetch_in_flight <= fetch_in_flight + {3'd0, grant} - {3'd0, response_valid};
       if (response_valid)
-        literal_write <= literal_write + 3'd1;
+        literal_write <= literal_write + 4'd1;
       if (fetch_active) begin
         if (grant) begin
           fetch_line <= fetch_line + 9'd1;
@@ -120,15 +120,15 @@ module lzc_sequence_encoder (
   end
 
   // Literal lines in arrival order
-  wire [127:0] literal_line [0:3];
-  wire [3:0]   literal_clock;
+  wire [127:0] literal_line [0:7];
+  wire [7:0]   literal_clock;
 
   genvar entry;
   generate
-    for (entry = 0; entry < 4; entry = entry + 1) begin : g_literal
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_literal
       lzc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (response_valid & (literal_write[1:0] == entry)),
+        .enable      (response_valid & (literal_write[2:0] == entry)),
         .test_enable (scan_mode),
         .gated_clk   (literal_clock[entry])
       );
@@ -208,7 +208,7 @@ module lzc_sequence_encoder (
   wire [3:0]   literal_first;
   wire [3:0]   literal_end;
 
-  assign literal_ready = (literal_count != 3'd0);
+  assign literal_ready = (literal_count != 4'd0);
   assign literal_first = (run_line == run_first_line) ? run_start[3:0] : 4'd0;
   assign literal_end = (run_line == run_last_line) ? run_last_byte[3:0] : 4'd15;
 
@@ -229,7 +229,7 @@ module lzc_sequence_encoder (
       end
       STATE_LITERALS: begin
         item_valid = literal_ready;
-        item_data = literal_line[literal_read[1:0]];
+        item_data = literal_line[literal_read[2:0]];
         item_start = literal_first;
         item_count = {1'b0, literal_end} - {1'b0, literal_first} + 5'd1;
       end
@@ -254,7 +254,7 @@ module lzc_sequence_encoder (
       emit_start <= 13'd0;
       have_first <= 1'b0;
       emit_read <= 3'd0;
-      literal_read <= 3'd0;
+      literal_read <= 4'd0;
       finished <= 1'b0;
       nomatch <= 1'b0;
       lead_length <= 13'd0;
@@ -266,7 +266,7 @@ module lzc_sequence_encoder (
       handoff_over <= 7'd0;
     end else if (run) begin
       if (state == STATE_LITERALS && item_take)
-        literal_read <= literal_read + 3'd1;
+        literal_read <= literal_read + 4'd1;
       case (state)
         STATE_IDLE: begin
           if (entry_ready) begin
