@@ -91,7 +91,8 @@ module lzc_hasher (
   // GENERATOR
   reg  [12:0] position;
   reg  [3:0]  visited;
-  reg  [12:0] miss_count;
+  reg  [15:0] misses_left;
+  reg         misses_loaded;
   reg  [4:0]  step;
   reg  [15:0] result_bits;
   reg  [4:0]  result_write;
@@ -105,9 +106,13 @@ module lzc_hasher (
   wire        emit;
   wire        apply_result;
   wire        applied_hit;
-  wire [12:0] miss_next;
+  wire [15:0] miss_limit;
   wire        step_grows;
   wire [4:0]  step_next;
+  wire [12:0] position_step;
+  wire [12:0] position_grown;
+  wire [12:0] position_one;
+  wire [12:0] position_next;
   wire [127:0] low_line;
   wire [127:0] high_line;
   wire [127:0] window_bytes;
@@ -135,17 +140,26 @@ module lzc_hasher (
   // Skip step: the results are applied eight positions late, in visit order.
   assign apply_result = emit & lag_full;
   assign applied_hit = result_bits[result_read[3:0]];
-  assign miss_next = miss_count + 13'd1;
-  assign step_grows = ({3'd0, miss_next} == (16'd1 << skip_shift));
+  // Misses count down from 2^SKIP_SHIFT - 1, loaded in the first cycle after the slot starts.
+  assign miss_limit = (16'd1 << skip_shift) - 16'd1;
+  assign step_grows = (misses_left == 16'd0) & (step != 5'd16);
   assign step_next = ~lag_full ? step :
                      applied_hit ? 5'd1 :
-                     (step_grows && step != 5'd16) ? step + 5'd1 : step;
+                     step_grows ? step + 5'd1 : step;
+
+  // The three next positions are added in parallel with the step choice.
+  assign position_step = position + {8'd0, step};
+  assign position_grown = position + {8'd0, step} + 13'd1;
+  assign position_one = position + 13'd1;
+  assign position_next = ~lag_full ? position_step :
+                         applied_hit ? position_one :
+                         step_grows ? position_grown : position_step;
 
   always @(posedge clk) begin
     if (clear) begin
       position <= 13'd0;
       visited <= 4'd0;
-      miss_count <= 13'd0;
+      misses_loaded <= 1'b0;
       step <= 5'd1;
       head_line <= 9'd0;
       ring_write <= 3'd0;
@@ -155,7 +169,7 @@ module lzc_hasher (
       if (response_valid)
         ring_write <= ring_write + 3'd1;
       if (emit) begin
-        position <= position + {8'd0, step_next};
+        position <= position_next;
         if (!lag_full)
           visited <= visited + 4'd1;
         if (next_line) begin
@@ -163,14 +177,16 @@ module lzc_hasher (
           head_line <= head_line + 9'd1;
         end
       end
+      if (!misses_loaded) begin
+        misses_loaded <= 1'b1;
+        misses_left <= miss_limit;
+      end
       if (apply_result) begin
         result_read <= result_read + 5'd1;
-        if (applied_hit)
-          miss_count <= 13'd0;
-        else if (step_grows)
-          miss_count <= 13'd0;
+        if (applied_hit || misses_left == 16'd0)
+          misses_left <= miss_limit;
         else
-          miss_count <= miss_next;
+          misses_left <= misses_left - 16'd1;
       end
       if (emit)
         step <= step_next;

@@ -219,8 +219,20 @@ module lzc_match_extender (
   wire        extend_drop_held;
 
   assign resolve_index = resolve_pointer[4:0];
-  assign resolve_position = queue_position[resolve_index];
-  assign resolve_candidate = queue_candidate[resolve_index];
+  // The resolved entry is read a cycle ahead. An entry reaches the resolver only after its scan, so
+  // it was written at least two cycles before.
+  reg  [11:0] head_position;
+  reg  [11:0] head_candidate;
+  wire [4:0]  following_index;
+
+  assign following_index = resolve_index + 5'd1;
+  assign resolve_position = head_position;
+  assign resolve_candidate = head_candidate;
+
+  always @(posedge clk) begin
+    head_position <= resolve_advance ? queue_position[following_index] : queue_position[resolve_index];
+    head_candidate <= resolve_advance ? queue_candidate[following_index] : queue_candidate[resolve_index];
+  end
   // The extended entry leaves the queue when its extension starts. Entries behind it below the
   // confirmed bytes are dropped meanwhile; any other waits for the extension's end.
   assign resolve_waiting = run & (resolve_pointer != scan_pointer);

@@ -164,7 +164,7 @@ module lzc_sequence_encoder (
   reg  [12:0] literal_length;
   reg  [12:0] extra_left;
   reg  [12:0] run_start;
-  reg  [12:0] run_end;
+  reg  [12:0] run_last_byte;
   reg  [8:0]  run_line;
   reg  [1:0]  after_literals;
   reg  [13:0] out_count;
@@ -176,7 +176,7 @@ module lzc_sequence_encoder (
   wire        final_ready;
   wire [8:0]  run_first_line;
   wire [8:0]  run_last_line;
-  wire [12:0] run_last_byte;
+  wire [11:0] emit_last_byte;
   wire [3:0]  token_literals;
   wire [3:0]  token_match;
   wire [12:0] match_extra;
@@ -187,7 +187,7 @@ module lzc_sequence_encoder (
   assign entry_ready = (emit_read != queue_write);
   assign final_ready = extender_done & ~entry_ready;
   assign run_first_line = run_start[12:4];
-  assign run_last_byte = run_end - 13'd1;
+  assign emit_last_byte = emit_position - 12'd1;
   assign run_last_line = run_last_byte[12:4];
   assign token_literals = (literal_length >= 13'd15) ? 4'd15 : literal_length[3:0];
   assign match_extra = sequence_length - 13'd4;
@@ -273,7 +273,7 @@ module lzc_sequence_encoder (
             emit_read <= emit_read + 3'd1;
             emit_start <= {1'b0, emit_position} + emit_length;
             run_start <= emit_start;
-            run_end <= {1'b0, emit_position};
+            run_last_byte <= {1'b0, emit_last_byte};
             run_line <= emit_start[12:4];
             literal_length <= emit_literals;
             sequence_offset <= queue_offset[emit_read[1:0]];
@@ -291,7 +291,7 @@ module lzc_sequence_encoder (
             end
           end else if (final_ready) begin
             run_start <= emit_start;
-            run_end <= SEGMENT;
+            run_last_byte <= SEGMENT - 13'd1;
             run_line <= emit_start[12:4];
             after_literals <= AFTER_TRAIL;
             if (!have_first) begin
