@@ -149,7 +149,9 @@ module lzc_lane (
     ob_body_len <= descriptor_body;
     ob_trail_len <= descriptor_trail;
     ob_overflow <= descriptor_overflow;
-    if (hi_valid_q)
+    if (reset_q)
+      ob_skip <= 7'd0;
+    else if (hi_valid_q)
       ob_skip <= hi_over_q;
   end
 
