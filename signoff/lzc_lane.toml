@@ -28,3 +28,38 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched after the floorplan"
+
+# Port budgets. Every lane port is a register with no logic before or after it,
+# and the other end is a spine register of the top. The top gets 613 ps (65%)
+# of each path: its longest hop, the bank request from the spine centre to the
+# farthest lane, needs about 380 ps with the cross-level skew. The lane keeps
+# 302 ps after uncertainty for its port wires and buffers. scan_en feeds every
+# scan flop, so the lane keeps 65% for its buffer tree instead.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "scan_mode"
+modes = ["func"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+
+# In shift mode the top, which adds the chip's own 2.5 ns scan pin delay, gets
+# half of the 10 ns period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

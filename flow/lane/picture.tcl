@@ -7,7 +7,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(LANE_DEF)
 
-save_image -resolution 0.2 \
+save_image -resolution 0.25 \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} -display_option {Layers/M6 false} \
   -display_option {Misc/Instances/Names false} \
   $::env(LANE_PICTURE)

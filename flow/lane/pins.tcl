@@ -65,17 +65,17 @@ set right [expr {[$core xMax] / double($dbu) - $macro_width - $halo}]
 set track_offset 0.012
 set track_pitch 0.048
 set tracks [expr {int(($right - $left) / $track_pitch)}]
-set step [expr {$tracks / ($placed - 1)}]
+set step [expr {($tracks - 1.0) / ($placed - 1)}]
 if {$step < 2} {
   error "pins.tcl: $placed pins need [expr {2 * $placed}] M5 tracks, the edge has $tracks"
 }
-set first [expr {ceil(($left - $track_offset) / $track_pitch)}]
+set first [expr {int(ceil(($left - $track_offset) / $track_pitch))}]
 set south [expr {[$die yMin] / double($dbu)}]
 
 set index 0
 foreach name $order {
-  set x [expr {$track_offset + ($first + $index * $step) * $track_pitch}]
+  set x [expr {$track_offset + ($first + int(round($index * $step))) * $track_pitch}]
   place_pin -pin_name $name -layer M5 -location [list $x $south] -pin_size {0.024 0.6} -force_to_die_boundary
   incr index
 }
-puts "pins.tcl: $placed pins on the south edge, every $step M5 tracks, from [format %.3f $left] to [format %.3f $right] um"
+puts "pins.tcl: $placed pins on the south edge, every [format %.2f $step] M5 tracks, from [format %.3f $left] to [format %.3f $right] um"
