@@ -28,7 +28,11 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # DESIGN
 # The lanes are hardened partitions: lzc_lane stays a black box, and its RTL
-# only gives the ports. Registers keep their names, polarity and count.
+# only gives the ports. Registers keep their names, polarity and count. The
+# blocks of the spine keep their borders, and every gate in the flat netlist
+# begins with its block's instance name, which the floorplan's regions go by.
+set_keep_hierarchy lzc_splitter lzc_crossbar lzc_handoff lzc_stitcher lzc_counters \
+  lzc_ahb_regs lzc_config_cdc lzc_counter_cdc lzc_reset
 read_rtl -top lzc_top -blackbox lzc_lane $sources
 set_design_rules -same_polarity
 set_register_policy keep
@@ -41,4 +45,4 @@ report_results > $out/results.rpt
 report_cell_usage > $out/cell_usage.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 20 > $out/paths.rpt
-write_netlist -flat $out/synth.v
+write_netlist -flat -paths $out/synth.v
