@@ -1,7 +1,3 @@
-# Holds the placed lane (a DEF) and the lane's flow settings to the floorplan
-# and scan targets. Run in openroad with LANE_PLATFORM, LANE_DEF and
-# LANE_CONFIG set; exits 1 on any miss, and on anything it cannot read.
-
 set failures 0
 proc verdict {ok what} {
   global failures

@@ -1,5 +1,3 @@
-# Fails the flow on an unconstrained endpoint, a constraint that matches
-# nothing, an illegal macro or an unconnected supply, on the placed lane.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb

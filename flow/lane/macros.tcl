@@ -1,10 +1,3 @@
-# The window macros stand in the two south corners, beside the band of crossbar
-# ports, rotators, comparators and bank read path that runs along the spine
-# edge. The output-buffer macros stand along the north edge and the hash-table
-# pair in the middle, facing each other across the hasher's bucket loop. Every
-# fakeram and fakeregfile has its pins on the west edge of its R0 view, so MY
-# turns them to face east. Low words (bits 63:0) go west, high words east.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -44,6 +37,7 @@ foreach {kind count} {window 4 output 4 hash 2} {
   }
 }
 
+# The kit's memories have their pins on the west edge in R0, so MY faces them east.
 proc place_one {name x y orientation} {
   set inst [[ord::get_db_block] findInst $name]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
@@ -60,7 +54,8 @@ lassign [size_of fakeram_256x64] ram_width ram_height
 lassign [size_of fakeregfile_128x64] file_width file_height
 
 # WINDOW
-# Half 0 at the corner, half 1 above it; both halves of a word share a column.
+# In the south corners beside the band along the spine edge. Half 0 at the
+# corner, half 1 above it; both halves of a word share a column.
 dict for {name role} $roles {
   lassign $role kind half word
   if {$kind ne "window"} continue
@@ -88,7 +83,7 @@ dict for {name role} $roles {
 }
 
 # HASH TABLE
-# The two banks face each other across one channel at the middle of the lane.
+# The two banks face each other across the hasher's bucket loop in the middle.
 set middle_x [expr {($core_left + $core_right) / 2}]
 set y [expr {($core_bottom + $core_top - $file_height) / 2}]
 dict for {name role} $roles {

@@ -1,10 +1,3 @@
-# Every lane pin sits on the south edge, which faces the spine. The top places
-# the lower row mirrored about the x axis, so the west-to-east order holds for
-# both rows. The low words (bits 63:0) of the window and output halves sit in the
-# west macro columns and the high words in the east, so each data bus is split
-# to the side of its macros, and the control ports and the crossbar response,
-# which feeds the rotators, take the middle.
-
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -28,6 +21,11 @@ proc ports_matching {pattern {low -1} {high -1}} {
 }
 
 # WEST TO EAST
+# The top mirrors the lower row about the x axis, so this order holds in both
+# rows. The low words (bits 63:0) of the window and output halves sit in the
+# west macro columns and the high words in the east, so each data bus is split
+# toward its macros; the control ports and the crossbar response, which feeds
+# the rotators, take the middle.
 set order [concat \
   [ports_matching wr_data* 0 63] \
   [ports_matching bkr_data* 0 63] \

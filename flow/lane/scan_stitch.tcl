@@ -1,10 +1,7 @@
-# Four chains, one for each quarter of the scan flops from west to east. Within
-# its stripe a chain climbs the west half and comes back down the east half,
-# row band by row band in alternating directions, so it starts and ends near
-# the scan pins on the south edge. QN feeds the next SI, so every stage inverts.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# One chain for each quarter of the scan flops, from west to east.
 set chain_count 4
 set band [expr {round(5.4 * $dbu)}]
 
@@ -60,6 +57,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set middle [lindex $stripe [expr {[llength $stripe] / 2}] 1]
 
   # ORDER ALONG THE STRIPE
+  # Up the west half and back down the east half, band by band in alternating
+  # directions, so that the chain starts and ends near the scan pins.
   set keyed {}
   foreach flop $stripe {
     lassign $flop inst x y
@@ -76,6 +75,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
 
   # STITCH
+  # QN feeds the next SI, so every stage inverts.
   set previous [port_net scan_in\[$chain\]]
   foreach entry $ordered {
     set inst [lindex $entry 0]

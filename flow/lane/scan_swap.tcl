@@ -1,8 +1,3 @@
-# Every flop becomes its scan twin of the same drive and threshold voltage. The
-# kit's scan flops have only QN, as the plain flops that synthesis maps to, so
-# the function is unchanged. SE goes to scan_en now; SI is joined when the
-# chains are stitched after global placement.
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -12,6 +7,9 @@ if {$scan_en eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_en
 }
 
+# SWAP
+# The kit's scan flops have only QN, like the plain flops that synthesis maps
+# to, so the function is unchanged. SI is joined when the chains are stitched.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
