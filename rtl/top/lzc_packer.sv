@@ -2,6 +2,7 @@
 module lzc_packer (
     input  wire         clk,
     input  wire         reset,
+    input  wire         ports_open,
     input  wire         release_pulse,     // last cycle of a slot: its block may start
 
     // FIRST HEADER OF A BLOCK
@@ -115,7 +116,7 @@ module lzc_packer (
     reg [1:0]   next_kind;
     reg [4:0]   next_bytes;
 
-    wire       sent       = (out_count != 2'd0) & m_axis_tready;
+    wire       sent       = m_axis_tvalid & m_axis_tready;
     wire [4:0] emit_bytes = (fill >= 6'd16) ? 5'd16 : fill[4:0];
     wire [15:0] emit_keep = (fill >= 6'd16) ? 16'hFFFF : keep;
 
@@ -149,7 +150,7 @@ module lzc_packer (
         end
     end
 
-    assign m_axis_tvalid = (out_count != 2'd0);
+    assign m_axis_tvalid = (out_count != 2'd0) & ports_open;
     assign m_axis_tdata  = head_data;
     assign m_axis_tkeep  = head_keep;
     assign m_axis_tlast  = head_last;
@@ -169,7 +170,7 @@ module lzc_packer (
     end
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || !ports_open)
         m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tkeep)
                                             && $stable(m_axis_tlast) && $stable(m_axis_tuser));
     assert property (@(posedge clk) disable iff (reset) releases != 3'd7);

@@ -6,7 +6,8 @@ module lzc_reset #(
     input  wire             clk,
     input  wire             rst_n,
     output reg [LANES-1:0]  lane_reset,
-    output reg [UNITS-1:0]  unit_reset
+    output reg [UNITS-1:0]  unit_reset,
+    output wire             ports_open      // low from the moment rst_n falls
 );
 
     wire rst_sync_n;
@@ -17,6 +18,11 @@ module lzc_reset #(
         .rst_n      (rst_n),
         .rst_sync_n (rst_sync_n)
     );
+
+    // The stream ports close as soon as rst_n falls, through the synchronizer's
+    // asynchronous clear, so that no beat is taken in the cycles before the
+    // registered reset reaches the logic behind them.
+    assign ports_open = rst_sync_n;
 
     // Every lane and every unit of the top sees the same two register stages
     // after the synchronizer, so they all leave reset on the same edge.

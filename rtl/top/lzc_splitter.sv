@@ -4,11 +4,12 @@ module lzc_splitter #(
 ) (
     input  wire               clk,
     input  wire               reset,
+    input  wire               ports_open,
 
     // INPUT STREAM
     input  wire [127:0]       s_axis_tdata,
     input  wire               s_axis_tvalid,
-    output reg                s_axis_tready,
+    output wire               s_axis_tready,
     input  wire               s_axis_tlast,
 
     // READINESS AND HOLDS
@@ -42,6 +43,7 @@ module lzc_splitter #(
     localparam DEADLINE  = 5484;
     localparam LAST_BEAT = LANES * 256 - 1;
 
+    reg               ready;
     reg  [10:0]       beat_count;
     reg               discard;
     reg               load_half;
@@ -50,6 +52,8 @@ module lzc_splitter #(
     reg               lanes_ready;
     reg  [1:0]        busy;
     reg  [2*LANES-1:0] hold;
+
+    assign s_axis_tready = ready & ports_open;
 
     wire accept     = s_axis_tvalid & s_axis_tready;
     wire final_beat = (beat_count == LAST_BEAT[10:0]);
@@ -187,9 +191,9 @@ module lzc_splitter #(
 
     always @(posedge clk) begin
         if (reset)
-            s_axis_tready <= 1'b0;
+            ready <= 1'b0;
         else
-            s_axis_tready <= input_ready & ready_next;
+            ready <= input_ready & ready_next;
     end
 
 endmodule

@@ -4,6 +4,7 @@ module lzc_stitcher #(
 ) (
     input  wire                 clk,
     input  wire                 reset,
+    input  wire                 ports_open,
 
     // SLOT
     input  wire                 deadline,
@@ -256,6 +257,7 @@ module lzc_stitcher #(
     lzc_packer u_packer (
         .clk           (clk),
         .reset         (reset),
+        .ports_open    (ports_open),
         .release_pulse (slot_end),
         .header_valid  (buffer_valid),
         .header_data   (buffer_data),

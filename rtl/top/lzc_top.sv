@@ -45,6 +45,7 @@ module lzc_top #(
 
     wire [LANES-1:0] lane_reset;
     wire [UNITS-1:0] unit_reset;
+    wire             ports_open;
     wire             splitter_reset = unit_reset[0];
     wire             crossbar_reset = unit_reset[1];
     wire             handoff_reset  = unit_reset[2];
@@ -56,7 +57,8 @@ module lzc_top #(
         .clk        (clk),
         .rst_n      (rst_n),
         .lane_reset (lane_reset),
-        .unit_reset (unit_reset)
+        .unit_reset (unit_reset),
+        .ports_open (ports_open)
     );
 
     // LANE SIGNALS
@@ -118,6 +120,7 @@ module lzc_top #(
     lzc_splitter #(.LANES(LANES)) u_splitter (
         .clk               (clk),
         .reset             (splitter_reset),
+        .ports_open        (ports_open),
         .s_axis_tdata      (s_axis_tdata),
         .s_axis_tvalid     (s_axis_tvalid),
         .s_axis_tready     (s_axis_tready),
@@ -198,6 +201,7 @@ module lzc_top #(
     lzc_stitcher #(.LANES(LANES)) u_stitcher (
         .clk             (clk),
         .reset           (stitcher_reset),
+        .ports_open      (ports_open),
         .deadline        (ctl_stop),
         .chunk_half      (ctl_half),
         .slot_end        (slot_end),
