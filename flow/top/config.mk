@@ -25,6 +25,7 @@ export DIE_AREA
 export CORE_AREA
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/lanes.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/spine.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
@@ -39,3 +40,4 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/dont_use.tcl

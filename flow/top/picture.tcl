@@ -4,7 +4,7 @@ foreach lef $::env(TOP_PICTURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(TOP_PICTURE_DEF)
-save_image -width 1600 \
+save_image -width 1000 \
     -display_option {{Misc/Detailed view} true} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

@@ -1,7 +1,8 @@
-# Placed top: cell count and area, slow-corner slack with the worst paths and
-# their lengths, and congestion from a global route that is not kept.
+# Placed top after timing repair: cell count and area, slow-corner slack with
+# the worst paths and their lengths, and congestion and slack from a global
+# route that is not kept.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_6_place_repair_timing.odb 3_place.sdc
 estimate_parasitics -placement
 set out $::env(REPORTS_DIR)/top_place
 
@@ -25,18 +26,19 @@ report_cell_usage >> $out.cells.rpt
 # SLACK
 report_worst_slack -max > $out.slack.rpt
 report_tns -max >> $out.slack.rpt
+report_worst_slack -min >> $out.slack.rpt
 report_checks -path_delay max -scene slow -group_path_count 40 -endpoint_path_count 1 \
     -format end >> $out.slack.rpt
 
 # WORST PATHS AND THEIR LENGTH
-# Distance from the launching pin to the capturing pin, to tell long hops on
-# the spine from deep logic.
+# Manhattan distance from the launching pin to the capturing pin, to tell long
+# hops on the spine from deep logic.
 proc location {pin} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set name [get_full_name $pin]
     if {[string match */* $name]} {
-        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
     } else {
         set box [[$block findBTerm $name] getBBox]
     }
@@ -57,8 +59,48 @@ close $file
 report_checks -path_delay max -scene slow -group_path_count 3 -fields {fanout capacitance slew} \
     -digits 1 > $out.paths.rpt
 
+# CROSSBAR HOPS
+# Worst path of each cycle of a window read that crosses the spine, with its
+# length, from the lane's request to its response.
+set hops {
+    "0-1 request to column"       {*u_lane*/clk}                {u_crossbar.column_*}
+    "1-2 column to arbiter"       {u_crossbar.column_*}         {u_crossbar.g_* u_crossbar.select_* u_crossbar.bkq_* u_crossbar.xrs_credit*}
+    "2-3 grant to bank lane"      {u_crossbar.bkq_*}            {*u_lane*/bkq_*}
+    "5-6 bank lane to column"     {*u_lane*/clk}                {u_crossbar.bank_*}
+    "6-7 column to return"        {u_crossbar.bank_*}           {u_crossbar.return_*}
+    "7-8 return to column"        {u_crossbar.return_*}         {u_crossbar.xrs_*}
+    "8-9 column to lane"          {u_crossbar.xrs_*}            {*u_lane*/xrs_*}
+}
+set file [open $out.crossbar.rpt w]
+puts $file [format "%-26s %9s %10s  %s" cycles "slack/ps" "length/um" "start -> end"]
+foreach {cycles from to} $hops {
+    set from_objects [expr {[string match */* [lindex $from 0]] ? [get_pins $from] : [get_cells $from]}]
+    set to_objects [expr {[string match */* [lindex $to 0]] ? [get_pins $to] : [get_cells $to]}]
+    set path [lindex [find_timing_paths -from $from_objects -to $to_objects -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} {
+        puts $file [format "%-26s %9s" $cycles "no path"]
+        continue
+    }
+    lassign [location [$path startpoint]] x0 y0
+    lassign [location [$path endpoint]] x1 y1
+    puts $file [format "%-26s %9.1f %10.1f  %s -> %s" $cycles [sta::time_sta_ui [$path slack]] \
+        [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+}
+close $file
+
 # CONGESTION
 global_route -congestion_report_file $out.congestion.rpt -allow_congestion -verbose
 
+# SLACK ON THE GLOBAL ROUTE
+# The placement estimate prices every wire at one average layer; the global
+# route puts the long spine wires on M4 to M7, which are less resistive.
+estimate_parasitics -global_routing
+report_worst_slack -max > $out.slack_routed.rpt
+report_tns -max >> $out.slack_routed.rpt
+report_checks -path_delay max -scene slow -group_path_count 40 -endpoint_path_count 1 \
+    -format end >> $out.slack_routed.rpt
+report_checks -path_delay max -scene slow -group_path_count 1 -fields {fanout capacitance slew} \
+    -digits 1 > $out.paths_routed.rpt
+
 # PICTURE
-write_def $::env(RESULTS_DIR)/3_place.def
+write_def $::env(RESULTS_DIR)/3_6_place_repair_timing.def
