@@ -54,7 +54,7 @@ estimate, mostly the crossbar's request queues and the 128-bit spine registers
 of each lane. The design is neither padded nor cut to reach the figure.
 
 The chunk is then 7 x 4 KB = 28 KB (1,792 beats), the scan ports are 36 bits
-wide, and the floorplan is drawn for seven lanes. The lane counts move the total
-less than one lane's worth between 6 and 7, so a later change of the lane's size
-by more than about 1,100 cells could reverse the choice; the count is taken
-again at RTL freeze.
+wide, and the floorplan is drawn for seven lanes. The choice is narrow. The two nearest counts are 2,761 cells apart in their
+distance from 224,000, and each lane cell counts seven times against six, so a
+lane that grows by about 210 cells (or a top that grows by about 2,800) would
+make six lanes the nearest. The count is taken again at RTL freeze.
