@@ -29,7 +29,6 @@ module lzc_crossbar #(
 
     localparam       DEPTH      = 8;
     localparam [3:0] LANE_COUNT = LANES[3:0];
-    localparam [2:0] LAST_LANE  = LANE_COUNT[2:0] - 3'd1;
 
     genvar k;
     genvar b;
@@ -54,6 +53,18 @@ module lzc_crossbar #(
         end
     endgenerate
 
+    // SLOT HALF
+    // A copy at the centre; it changes a cycle after the slot starts, before
+    // any request of the new slot can reach the queues.
+    reg current_half;
+
+    always @(posedge clk) begin
+        if (reset)
+            current_half <= 1'b0;
+        else
+            current_half <= slot_half;
+    end
+
     // QUEUES
     // An empty queue passes the column register straight to the arbiter, so
     // an uncontended request is granted in the cycle it reaches the centre.
@@ -64,25 +75,28 @@ module lzc_crossbar #(
     wire [LANES-1:0]    granted;
     wire [LANES-1:0]    leave;
 
+    // The column register arrives from up to 350 um away, so the logic behind
+    // it is kept short. Every column request is written into the queue, and
+    // one granted at once from an empty queue leaves it in the same cycle, so
+    // the write pointer never waits on the arbiters.
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_queue
             reg [11:0] slots [0:DEPTH-1];
             reg [2:0]  read_ptr;
             reg [2:0]  write_ptr;
             reg [3:0]  count;
+            reg        empty;
 
-            wire empty = (count == 4'd0);
-            wire push  = column_valid[k] & ~(empty & leave[k]);
-            wire pop   = ~empty & leave[k];
+            wire [3:0] count_next = count + {3'd0, column_valid[k]} - {3'd0, leave[k]};
 
             assign head_queued[k]         = ~empty;
             assign head_valid[k]          = ~empty | column_valid[k];
             assign head_entry[k*12 +: 12] = empty ? column_entry[k*12 +: 12] : slots[read_ptr];
-            assign head_drop[k]           = head_valid[k] & (head_entry[k*12+11] != slot_half);
+            assign head_drop[k]           = head_valid[k] & (head_entry[k*12+11] != current_half);
             assign leave[k]               = granted[k] | head_drop[k];
 
             always @(posedge clk) begin
-                if (push)
+                if (column_valid[k])
                     slots[write_ptr] <= column_entry[k*12 +: 12];
             end
 
@@ -91,72 +105,71 @@ module lzc_crossbar #(
                     read_ptr  <= 3'd0;
                     write_ptr <= 3'd0;
                     count     <= 4'd0;
+                    empty     <= 1'b1;
                 end else begin
-                    if (push)
+                    if (column_valid[k])
                         write_ptr <= write_ptr + 3'd1;
-                    if (pop)
+                    if (leave[k])
                         read_ptr <= read_ptr + 3'd1;
-                    count <= count + {3'd0, push} - {3'd0, pop};
+                    count <= count_next;
+                    empty <= (count_next == 4'd0);
                 end
             end
 
             // a lane never holds more than 8 requests without credit
-            assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == DEPTH));
+            assert property (@(posedge clk) disable iff (reset) !(column_valid[k] && count == DEPTH && !leave[k]));
         end
     endgenerate
 
     // CYCLE 2: ARBITERS AND GRANT REGISTERS
-    // Each bank grants one request a cycle, round-robin from the lane after
-    // the one it granted last.
+    // Each bank grants one request a cycle, round-robin: the lanes after the
+    // one it granted last come first.
     wire [LANES*LANES-1:0] grant;          // bit b*LANES+k: bank b grants lane k
 
     generate
         for (b = 0; b < LANES; b = b + 1) begin : g_bank
             reg  [LANES-1:0] request;
-            reg  [LANES-1:0] pick;
-            reg  [2:0]       last;
-            reg              found;
-            reg  [3:0]       lane;
+            reg  [LANES-1:0] after_last;
             integer          lane_index;
-            integer          step;
 
             always @(*) begin
                 for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1)
                     request[lane_index] = head_valid[lane_index] & ~head_drop[lane_index]
                                         & (head_entry[lane_index*12+8 +: 3] == b);
-                pick  = {LANES{1'b0}};
-                found = 1'b0;
-                for (step = 1; step <= LANES; step = step + 1) begin
-                    lane = {1'b0, last} + step[3:0];
-                    if (lane >= LANE_COUNT)
-                        lane = lane - LANE_COUNT;
-                    if (!found && request[lane[2:0]]) begin
-                        pick[lane[2:0]] = 1'b1;
-                        found           = 1'b1;
-                    end
-                end
             end
+
+            wire [LANES-1:0] request_after = request & after_last;
+            wire [LANES-1:0] candidates    = (|request_after) ? request_after : request;
+            wire [LANES-1:0] pick          = candidates & (~candidates + {{LANES-1{1'b0}}, 1'b1});
+            wire             found         = |request;
 
             assign grant[b*LANES +: LANES] = pick;
 
             always @(posedge clk) begin
                 if (reset) begin
-                    last         <= LAST_LANE;
+                    after_last   <= {LANES{1'b1}};
                     bkq_valid[b] <= 1'b0;
                 end else begin
                     bkq_valid[b] <= found;
-                    for (i = 0; i < LANES; i = i + 1)
-                        if (pick[i])
-                            last <= i[2:0];
+                    if (found)
+                        after_last <= ~(pick | (pick - {{LANES-1{1'b0}}, 1'b1}));
                 end
             end
 
+            reg [8:0] picked_entry;
+            integer   entry_index;
+
+            always @(*) begin
+                picked_entry = 9'd0;
+                for (entry_index = 0; entry_index < LANES; entry_index = entry_index + 1)
+                    if (pick[entry_index])
+                        picked_entry = picked_entry | {head_entry[entry_index*12+11], head_entry[entry_index*12 +: 8]};
+            end
+
             always @(posedge clk) begin
-                for (i = 0; i < LANES; i = i + 1) begin
-                    if (pick[i]) begin
-                        bkq_half[b]          <= head_entry[i*12+11];
-                        bkq_line[b*8 +: 8]   <= head_entry[i*12 +: 8];
-                    end
+                if (found) begin
+                    bkq_half[b]        <= picked_entry[8];
+                    bkq_line[b*8 +: 8] <= picked_entry[7:0];
                 end
             end
         end

@@ -103,58 +103,49 @@ module lzc_packer (
     end
 
     // OUTPUT BUFFER
-    // Two beats deep, so that m_axis_tready reaches only the buffer's own
-    // multiplexers and not the accumulator.
-    reg [127:0] head_data;
-    reg [15:0]  head_keep;
-    reg         head_last;
-    reg [1:0]   head_kind;
-    reg [4:0]   head_bytes;
-    reg [127:0] next_data;
-    reg [15:0]  next_keep;
-    reg         next_last;
-    reg [1:0]   next_kind;
-    reg [4:0]   next_bytes;
+    // Two beats written in turn and read in turn, so that m_axis_tready moves
+    // only the read pointer and reaches no data register.
+    reg [127:0] beat_data  [0:1];
+    reg [15:0]  beat_keep  [0:1];
+    reg         beat_last  [0:1];
+    reg [1:0]   beat_kind  [0:1];
+    reg [4:0]   beat_count [0:1];
+    reg         write_side;
+    reg         read_side;
 
     wire       sent       = m_axis_tvalid & m_axis_tready;
     wire [4:0] emit_bytes = (fill >= 6'd16) ? 5'd16 : fill[4:0];
     wire [15:0] emit_keep = (fill >= 6'd16) ? 16'hFFFF : keep;
 
     always @(posedge clk) begin
-        if (reset)
-            out_count <= 2'd0;
-        else
+        if (reset) begin
+            out_count  <= 2'd0;
+            write_side <= 1'b0;
+            read_side  <= 1'b0;
+        end else begin
             out_count <= out_count + {1'b0, emit} - {1'b0, sent};
+            if (emit)
+                write_side <= ~write_side;
+            if (sent)
+                read_side <= ~read_side;
+        end
     end
 
     always @(posedge clk) begin
-        if (emit & ((out_count == 2'd0) | ((out_count == 2'd1) & sent))) begin
-            head_data  <= held[127:0];
-            head_keep  <= emit_keep;
-            head_last  <= emit_last;
-            head_kind  <= kind;
-            head_bytes <= emit_bytes;
-        end else if (sent & (out_count == 2'd2)) begin
-            head_data  <= next_data;
-            head_keep  <= next_keep;
-            head_last  <= next_last;
-            head_kind  <= next_kind;
-            head_bytes <= next_bytes;
-        end
-        if (emit & (out_count == 2'd1) & ~sent) begin
-            next_data  <= held[127:0];
-            next_keep  <= emit_keep;
-            next_last  <= emit_last;
-            next_kind  <= kind;
-            next_bytes <= emit_bytes;
+        if (emit) begin
+            beat_data[write_side]  <= held[127:0];
+            beat_keep[write_side]  <= emit_keep;
+            beat_last[write_side]  <= emit_last;
+            beat_kind[write_side]  <= kind;
+            beat_count[write_side] <= emit_bytes;
         end
     end
 
     assign m_axis_tvalid = (out_count != 2'd0) & ports_open;
-    assign m_axis_tdata  = head_data;
-    assign m_axis_tkeep  = head_keep;
-    assign m_axis_tlast  = head_last;
-    assign m_axis_tuser  = (head_kind != 2'd0);
+    assign m_axis_tdata  = beat_data[read_side];
+    assign m_axis_tkeep  = beat_keep[read_side];
+    assign m_axis_tlast  = beat_last[read_side];
+    assign m_axis_tuser  = (beat_kind[read_side] != 2'd0);
 
     // EVENTS
     always @(posedge clk) begin
@@ -163,10 +154,10 @@ module lzc_packer (
             block_sent <= 1'b0;
         end else begin
             beat_sent  <= sent;
-            block_sent <= sent & head_last;
+            block_sent <= sent & beat_last[read_side];
         end
-        beat_bytes <= head_bytes;
-        block_kind <= head_kind;
+        beat_bytes <= beat_count[read_side];
+        block_kind <= beat_kind[read_side];
     end
 
     // CHECKS

@@ -271,14 +271,30 @@ module lzc_stitch_plan #(
     // The lanes are scanned in order from the first lane with a match. Every
     // lane before it has no match and a skip of 0, so the first run is that
     // many whole segments plus the first matching lane's leading literals.
-    wire [6:0]  scan_skip  = capture_data[6:0];
-    wire [12:0] scan_lead  = capture_data[19:7];
-    wire [12:0] scan_len   = capture_data[44:32];
-    wire [12:0] scan_trail = capture_data[70:58];
-    wire        scan_valid = capture_valid & ~capture_wrapped & scan_needed;
-    wire        scan_first = (capture_lane == first_lane);
-    wire [15:0] scan_before = {3'd0, scan_lead} - {9'd0, scan_skip};
-    wire [15:0] scan_whole  = 16'd4096 - {9'd0, scan_skip};
+    // The differences are registered first, so that the running sum has one
+    // adder in its cycle.
+    reg         scan_valid;
+    reg         scan_first;
+    reg  [2:0]  scan_lane;
+    reg  [6:0]  scan_skip;
+    reg  [3:0]  scan_nibble;
+    reg  [15:0] scan_trail;
+    reg  [15:0] scan_before;
+    reg  [15:0] scan_whole;
+
+    always @(posedge clk) begin
+        if (reset)
+            scan_valid <= 1'b0;
+        else
+            scan_valid <= capture_valid & ~capture_wrapped & scan_needed;
+        scan_first  <= (capture_lane == first_lane);
+        scan_lane   <= capture_lane;
+        scan_skip   <= capture_data[6:0];
+        scan_nibble <= nibble(capture_data[44:32]);
+        scan_trail  <= {3'd0, capture_data[70:58]};
+        scan_before <= {3'd0, capture_data[19:7]} - {9'd0, capture_data[6:0]};
+        scan_whole  <= 16'd4096 - {9'd0, capture_data[6:0]};
+    end
 
     reg  [2:0]  scan_prev;
     reg  [15:0] scan_run;
@@ -291,7 +307,7 @@ module lzc_stitch_plan #(
             scan_end    <= 1'b0;
         end else begin
             first_ready <= 1'b0;
-            scan_end    <= scan_valid & (capture_lane == LAST_LANE);
+            scan_end    <= scan_valid & (scan_lane == LAST_LANE);
             if (take)
                 run_valid <= {LANES{1'b0}};
             if (block_start & ~scan_needed) begin
@@ -302,18 +318,18 @@ module lzc_stitch_plan #(
             if (scan_valid) begin
                 if (scan_first) begin
                     first_ready  <= 1'b1;
-                    first_length <= {capture_lane, 12'd0} + scan_before;
-                    first_nibble <= nibble(scan_len);
-                    scan_prev    <= capture_lane;
-                    scan_run     <= {3'd0, scan_trail};
-                end else if (block_nomatch[capture_lane]) begin
+                    first_length <= {1'b0, scan_lane, 12'd0} + scan_before;
+                    first_nibble <= scan_nibble;
+                    scan_prev    <= scan_lane;
+                    scan_run     <= scan_trail;
+                end else if (block_nomatch[scan_lane]) begin
                     scan_run <= scan_run + scan_whole;
                 end else begin
                     run_length[scan_prev*16 +: 16] <= scan_run + scan_before;
-                    run_nibble[scan_prev*4 +: 4]   <= nibble(scan_len);
+                    run_nibble[scan_prev*4 +: 4]   <= scan_nibble;
                     run_valid[scan_prev]           <= 1'b1;
-                    scan_prev <= capture_lane;
-                    scan_run  <= {3'd0, scan_trail};
+                    scan_prev <= scan_lane;
+                    scan_run  <= scan_trail;
                 end
             end
             if (scan_end) begin
