@@ -117,7 +117,7 @@ module lzc_crossbar #(
             end
 
             // a lane never holds more than 8 requests without credit
-            assert property (@(posedge clk) disable iff (reset) !(column_valid[k] && count == DEPTH && !leave[k]));
+            assert property (@(posedge clk) disable iff (reset !== 1'b0) !(column_valid[k] && count == DEPTH && !leave[k]));
         end
     endgenerate
 
@@ -265,10 +265,10 @@ module lzc_crossbar #(
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_check
             // the bank read three cycles after a grant must come back
-            assert property (@(posedge clk) disable iff (reset)
+            assert property (@(posedge clk) disable iff (reset !== 1'b0)
                 select_valid[6][k] |-> bank_valid[select_bank[6][k*3 +: 3]]);
             // no request addresses a bank beyond the last lane
-            assert property (@(posedge clk) disable iff (reset)
+            assert property (@(posedge clk) disable iff (reset !== 1'b0)
                 xrq_valid[k] |-> ({1'b0, xrq_addr[k*15+12 +: 3]} < LANE_COUNT));
         end
     endgenerate

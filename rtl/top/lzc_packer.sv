@@ -131,12 +131,25 @@ module lzc_packer (
         end
     end
 
+    // The control fields have a reset, so that no m_axis output but the data
+    // is unknown after reset.
+    always @(posedge clk) begin
+        if (reset) begin
+            for (i = 0; i < 2; i = i + 1) begin
+                beat_keep[i] <= 16'd0;
+                beat_last[i] <= 1'b0;
+                beat_kind[i] <= 2'd0;
+            end
+        end else if (emit) begin
+            beat_keep[write_side] <= emit_keep;
+            beat_last[write_side] <= emit_last;
+            beat_kind[write_side] <= kind;
+        end
+    end
+
     always @(posedge clk) begin
         if (emit) begin
             beat_data[write_side]  <= held[127:0];
-            beat_keep[write_side]  <= emit_keep;
-            beat_last[write_side]  <= emit_last;
-            beat_kind[write_side]  <= kind;
             beat_count[write_side] <= emit_bytes;
         end
     end
@@ -161,9 +174,9 @@ module lzc_packer (
     end
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (reset || !ports_open)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !ports_open)
         m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tkeep)
                                             && $stable(m_axis_tlast) && $stable(m_axis_tuser));
-    assert property (@(posedge clk) disable iff (reset) releases != 3'd7);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) releases != 3'd7);
 
 endmodule

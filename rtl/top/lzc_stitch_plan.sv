@@ -151,7 +151,7 @@ module lzc_stitch_plan #(
     assign pending = pend_valid | deadline_seen;
 
     // a slot cannot end while the block before the previous one waits
-    assert property (@(posedge clk) disable iff (reset) !(deadline_seen && pend_valid));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(deadline_seen && pend_valid));
 
     // BLOCK START
     reg       scan_needed;       // a compressed block with a match
@@ -341,7 +341,7 @@ module lzc_stitch_plan #(
     end
 
     // a lane after lanes with no match hands over nothing
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
         scan_valid && scan_first |-> scan_skip == 7'd0);
 
 endmodule

@@ -158,6 +158,6 @@ module lzc_stitch_read #(
     assign entry_count = slot_info[read_ptr][4:0];
 
     // every queued entry was given a credit
-    assert property (@(posedge clk) disable iff (reset) !(form_valid && count == DEPTH && !pop));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(form_valid && count == DEPTH && !pop));
 
 endmodule

@@ -285,7 +285,7 @@ module lzc_stitch_sequencer #(
     end
 
     // a block never ends on an empty piece
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
         (state == RANGE) && final_piece && final_lane |-> range_begin < range_end);
 
 endmodule

@@ -740,7 +740,7 @@ module lzc_top #(
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_check
             // no window write reaches a lane in reset
-            assert property (@(posedge clk) wr_valid[k] |-> !lane_reset[k] && sts_ready[k]);
+            assert property (@(posedge clk) wr_valid[k] === 1'b1 |-> lane_reset[k] === 1'b0 && sts_ready[k] === 1'b1);
         end
     endgenerate
 
