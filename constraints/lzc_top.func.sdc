@@ -75,5 +75,13 @@ set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 
 # SCAN PORTS
-# The chain outputs carry test data only, which shift mode times.
+# No chain captures its scan input while scan_en is held at 0, and the chain
+# outputs carry test data only, though the lanes' timing models keep their
+# scan arcs. The chain ports keep their shift-mode delays here and are cut;
+# shift mode times them.
+set_input_delay {*}$core_outside -max 2500 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 2500 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

@@ -9,7 +9,8 @@ TOP_PLATFORM_DIR = $(TECH_PLATFORM)
 
 # LANE VIEWS
 # Until the lane flow hands over views of its own, the top takes an abstract of
-# the placed lane, written here one corner a session. The lane's constraints go
+# the placed lane, written here one corner a session (the typical one for
+# sign-off's early run). The lane's constraints go
 # in without their driving cells, which would count the clock port's driver
 # into every arc.
 TOP_LANE_DIR := $(TOP_BUILD)/lane_views
@@ -31,6 +32,7 @@ $(TOP_LANE_DIR)/lzc_lane.done: $(LANE_DIR)/place.done
 	grep -v '^set_driving_cell' $(LANE_RESULTS)/3_place.sdc > $(TOP_LANE_RESULTS)/3_place.sdc
 	$(TOP_LANE_ABSTRACT) CORNERS=slow do-generate_abstract
 	$(TOP_LANE_ABSTRACT) CORNERS=fast do-generate_abstract
+	$(TOP_LANE_ABSTRACT) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(LANE_MACRO_LIBS)' do-generate_abstract
 	touch $@
 
 $(TOP_LANE_RESULTS)/lzc_lane.lef $(TOP_LANE_RESULTS)/lzc_lane_slow.lib $(TOP_LANE_RESULTS)/lzc_lane_fast.lib: $(TOP_LANE_DIR)/lzc_lane.done ;
