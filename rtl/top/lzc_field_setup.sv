@@ -37,10 +37,10 @@ module lzc_field_setup (
     reg        stage2_two;
     reg [15:0] stage2_prefix;
     reg        stage2_extend;
-    reg [15:0] stage2_excess;
+    reg [7:0]  stage2_excess;
     reg [7:0]  stage2_ones;
 
-    wire [15:0] quotient = (stage1_excess + 16'd1 + {8'd0, stage1_excess[15:8]}) >> 8;
+    wire [15:0] quotient_sum = stage1_excess + 16'd1 + {8'd0, stage1_excess[15:8]};
 
     always @(posedge clk) begin
         if (reset)
@@ -50,15 +50,15 @@ module lzc_field_setup (
         stage2_two    <= stage1_two;
         stage2_prefix <= stage1_prefix;
         stage2_extend <= stage1_extend;
-        stage2_excess <= stage1_excess;
-        stage2_ones   <= stage1_extend ? quotient[7:0] : 8'd0;
+        stage2_excess <= stage1_excess[7:0];
+        stage2_ones   <= stage1_extend ? quotient_sum[15:8] : 8'd0;
     end
 
     // STAGE 3: LAST BYTE AND LENGTH
     // excess - 255 * ones, taken modulo 256 since it is below 255
-    wire [7:0] rest   = stage2_excess[7:0] + stage2_ones;
-    wire [8:0] length = {7'd0, stage2_two ? 2'd2 : 2'd1} + (stage2_extend ? {1'b0, stage2_ones} + 9'd1 : 9'd0);
-    wire [8:0] final_byte = length - 9'd1;
+    wire [7:0] rest   = stage2_excess + stage2_ones;
+    wire [7:0] length = (stage2_two ? 8'd2 : 8'd1) + (stage2_extend ? stage2_ones + 8'd1 : 8'd0);
+    wire [7:0] final_byte = length - 8'd1;
 
     always @(posedge clk) begin
         if (reset)

@@ -243,7 +243,7 @@ module lzc_stitch_plan #(
     reg         capture_valid;
     reg [2:0]   capture_lane;
     reg         capture_wrapped;
-    reg [70:0]  capture_data;
+    reg [45:0]  capture_data;      // {trail, first_len, lead, skip}
 
     always @(posedge clk) begin
         if (reset) begin
@@ -262,7 +262,7 @@ module lzc_stitch_plan #(
             descriptor[group_lane*71 +: 71] <= group_data[70:0];
         capture_lane    <= group_lane;
         capture_wrapped <= group_wrapped;
-        capture_data    <= group_data[70:0];
+        capture_data    <= {group_data[70:58], group_data[44:32], group_data[19:0]};
         cycles_value    <= group_data[83:71];
         cycles_last     <= group_valid & ~fetch_active;
     end
@@ -290,8 +290,8 @@ module lzc_stitch_plan #(
         scan_first  <= (capture_lane == first_lane);
         scan_lane   <= capture_lane;
         scan_skip   <= capture_data[6:0];
-        scan_nibble <= nibble(capture_data[44:32]);
-        scan_trail  <= {3'd0, capture_data[70:58]};
+        scan_nibble <= nibble(capture_data[32:20]);
+        scan_trail  <= {3'd0, capture_data[45:33]};
         scan_before <= {3'd0, capture_data[19:7]} - {9'd0, capture_data[6:0]};
         scan_whole  <= 16'd4096 - {9'd0, capture_data[6:0]};
     end

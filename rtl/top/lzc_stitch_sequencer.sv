@@ -127,7 +127,7 @@ module lzc_stitch_sequencer #(
     // The leading literals need no adder, so piece 0 goes straight to COPY.
     wire [13:0] lead_begin    = stored ? 14'd0 : {7'd0, skip};
     wire [13:0] lead_stop     = only_lead ? 14'd4096 : {1'b0, lead};
-    wire [13:0] lead_end_less = lead_stop - 14'd1;
+    wire [11:0] lead_end_less = lead_stop[11:0] - 12'd1;      // last byte, modulo 4,096
 
     wire piece_over = ((state == COPY) & issue & copy_end)
                     | ((state == FIELD) & issue & field_end)
@@ -162,7 +162,7 @@ module lzc_stitch_sequencer #(
     // the match field (1), its body (2), the token of the next run (3) and its
     // trailing literals (4). A stored block is lane segments only.
     wire [13:0] lead_end = {1'b0, lead} + {1'b0, body};
-    wire [13:0] range_end_less = range_end - 14'd1;
+    wire [11:0] range_end_less = range_end[11:0] - 12'd1;
 
     always @(posedge clk) begin
         if (reset) begin
