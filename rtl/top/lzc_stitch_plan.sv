@@ -235,8 +235,6 @@ module lzc_stitch_plan #(
         group_east <= east_select;
     end
 
-    assign planning = fetch_active | group_valid | capture_valid;
-
     // CAPTURE
     wire [83:0] group_data = in_west(group_lane) ? group_west : group_east;
 
@@ -244,6 +242,8 @@ module lzc_stitch_plan #(
     reg [2:0]   capture_lane;
     reg         capture_wrapped;
     reg [45:0]  capture_data;      // {trail, first_len, lead, skip}
+
+    assign planning = fetch_active | group_valid | capture_valid;
 
     always @(posedge clk) begin
         if (reset) begin
