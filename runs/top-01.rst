@@ -47,12 +47,12 @@ are the input registers of ``s_axis_tdata`` and feed every lane themselves, so
 pinned at the west edge they cross the die in one cycle.
 
 In top-01 the placer reported that a region holding cells is closed to all
-other cells, whatever its type (GPL-9040). With only registers in the groups,
+other cells, whatever its type. With only registers in the groups,
 every gate of the crossbar, the stitcher and the AHB block was pushed out of
 the boxes of its own registers. The repair then strung buffers over the
 detours and the global route overflowed by 160,622 tracks. A looser try with
-the halves of the spine as regions failed at once (GPL-0301, 127% of the rows
-left outside the regions).
+the halves of the spine as regions stopped global placement at once: the
+cells outside the regions needed 127% of the rows left to them.
 
 Without regions (top-02) the timing-driven placer put the blocks in the
 plan's order by itself: the splitter's registers around x = 82 um, the
