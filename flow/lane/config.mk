@@ -10,7 +10,7 @@ export LANE_SDC = $(SDC_FILE)
 
 # LIBRARIES
 # Slow corner for synthesis and setup, fast corner for hold. The memories have
-# one typical view, which serves both corners.
+# one typical view, which serves every corner.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export LANE_MACRO_LEFS = $(LANE_PLATFORM)/lef/fakeram_256x64.lef $(LANE_PLATFORM)/lef/fakeregfile_128x64.lef
@@ -20,6 +20,8 @@ export ADDITIONAL_LIBS = $(LANE_MACRO_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_MACRO_LIBS)
+# The typical corner serves the timing view of that corner alone.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
@@ -50,3 +52,9 @@ export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/lane/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export NUM_CORES = 8
+
+# LATER STAGES
+# Their settings stand in files of their own, so that a change redoes only the
+# stages from the one it belongs to.
+include $(LANE_ROOT)/flow/lane/cts.mk
+include $(LANE_ROOT)/flow/lane/route.mk

@@ -6,6 +6,8 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set ::middle_x [expr {($core_left + $core_right) / 2}]
+set ::middle_y [expr {($core_bottom + $core_top) / 2}]
 
 # Channels beside a macro are at least 14 um of rows wide after the halos, so
 # that they get taps.
@@ -37,9 +39,26 @@ foreach {kind count} {window 4 output 4 hash 2} {
   }
 }
 
+# TRACKS
+# The memories' pins are 24 nm squares on M4 at their long edge, 48 nm apart
+# from 60 nm above the macro's corner. They are reached only where an M4
+# track (offset 12 nm, pitch 48 nm) runs through them and an M5 track passes
+# over them, so a macro's corner is moved onto that grid, toward the middle of
+# the core.
+set ::pitch 0.048
+proc on_grid {value offset toward_higher} {
+  set steps [expr {($value - $offset) / $::pitch}]
+  set steps [expr {$toward_higher ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  expr {$offset + $steps * $::pitch}
+}
+
 # The kit's memories have their pins on the west edge in R0, so MY faces them east.
 proc place_one {name x y orientation} {
   set inst [[ord::get_db_block] findInst $name]
+  set width [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set x_offset [expr {$orientation eq "MY" ? fmod(0.024 - $width, $::pitch) + $::pitch : 0.0}]
+  set x [on_grid $x $x_offset [expr {$x < $::middle_x}]]
+  set y [on_grid $y 0.0 [expr {$y < $::middle_y}]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts "macros.tcl: $name at [format {%.3f %.3f} $x $y] $orientation"
@@ -84,14 +103,13 @@ dict for {name role} $roles {
 
 # HASH TABLE
 # The two banks face each other across the hasher's bucket loop in the middle.
-set middle_x [expr {($core_left + $core_right) / 2}]
 set y [expr {($core_bottom + $core_top - $file_height) / 2}]
 dict for {name role} $roles {
   lassign $role kind bank
   if {$kind ne "hash"} continue
   if {$bank == 0} {
-    place_one $name [expr {$middle_x - $channel / 2 - $file_width}] $y MY
+    place_one $name [expr {$::middle_x - $channel / 2 - $file_width}] $y MY
   } else {
-    place_one $name [expr {$middle_x + $channel / 2}] $y R0
+    place_one $name [expr {$::middle_x + $channel / 2}] $y R0
   }
 }
