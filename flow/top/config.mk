@@ -32,7 +32,7 @@ export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # ROUTING LAYERS
-# Signals use M1 to M7; M7 is the only layer that crosses a lane.
+# Signals route on M2 to M7; M7 is the only layer that crosses a lane.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -1,8 +1,3 @@
-# Die and core of the top from the lane outline and count; prints make settings.
-# Lanes stand in two rows around the spine, with channels between them and a
-# margin to the die edge, so the die follows from the lane's LEF.
-# usage: tclsh outline.tcl LANE_LEF NETLIST
-
 lassign $argv lane_lef netlist
 
 set margin $env(TOP_EDGE_MARGIN_UM)
@@ -28,6 +23,8 @@ if {$lanes < 2 || $lanes % 2} {
 set columns [expr {$lanes / 2}]
 
 # DIE
+# Lanes stand in two rows around the spine, with channels between them and a
+# margin to the die edge.
 set width [expr {2 * $margin + $columns * $lane_width + ($columns - 1) * $channel}]
 set height [expr {2 * $margin + 2 * $lane_height + $spine}]
 
@@ -36,5 +33,6 @@ proc snap {value step} { format %.3f [expr {ceil($value / $step - 1e-6) * $step}
 set width [snap $width 0.054]
 set height [snap $height 0.27]
 
+# make settings for the flow
 puts "DIE_AREA = 0 0 $width $height"
 puts "CORE_AREA = $core_inset $core_inset [format %.3f [expr {$width - $core_inset}]] [format %.3f [expr {$height - $core_inset}]]"

@@ -1,9 +1,9 @@
-# Picture of a layout from its DEF, for the run records: lanes, cells and
-# pins, without the supply grid.
 foreach lef $::env(TOP_PICTURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(TOP_PICTURE_DEF)
+
+# lanes, cells and pins, without the supply grid
 save_image -width 1000 \
     -display_option {{Misc/Detailed view} true} \
     -display_option {Nets/Power false} \

@@ -1,6 +1,3 @@
-# Placed top after timing repair: cell count and area, slow-corner slack with
-# the worst paths and their lengths, and congestion and slack from a global
-# route that is not kept.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_6_place_repair_timing.odb 3_place.sdc
 estimate_parasitics -placement
@@ -59,36 +56,41 @@ close $file
 report_checks -path_delay max -scene slow -group_path_count 3 -fields {fanout capacitance slew} \
     -digits 1 > $out.paths.rpt
 
-# CROSSBAR HOPS
-# Worst path of each cycle of a window read that crosses the spine, with its
-# length, from the lane's request to its response.
+# SPINE HOPS
+# Worst path of each register-to-register hop that crosses the spine: the
+# cycles of a window read from the lane's request to its response, the
+# window writes from the splitter, and the stitcher's reads of the lanes.
 set hops {
-    "0-1 request to column"       {*u_lane*/clk}                {u_crossbar.column_*}
-    "1-2 column to arbiter"       {u_crossbar.column_*}         {u_crossbar.g_* u_crossbar.select_* u_crossbar.bkq_* u_crossbar.xrs_credit*}
-    "2-3 grant to bank lane"      {u_crossbar.bkq_*}            {*u_lane*/bkq_*}
-    "5-6 bank lane to column"     {*u_lane*/clk}                {u_crossbar.bank_*}
-    "6-7 column to return"        {u_crossbar.bank_*}           {u_crossbar.return_*}
-    "7-8 return to column"        {u_crossbar.return_*}         {u_crossbar.xrs_*}
-    "8-9 column to lane"          {u_crossbar.xrs_*}            {*u_lane*/xrs_*}
+    "read 0-1 request to column"   {*u_lane*/clk}                {u_crossbar.column_*}
+    "read 1-2 column to arbiter"   {u_crossbar.column_*}         {u_crossbar.g_* u_crossbar.select_* u_crossbar.bkq_* u_crossbar.xrs_credit*}
+    "read 2-3 grant to bank lane"  {u_crossbar.bkq_*}            {*u_lane*/bkq_*}
+    "read 5-6 bank lane to column" {*u_lane*/clk}                {u_crossbar.bank_*}
+    "read 6-7 column to return"    {u_crossbar.bank_*}           {u_crossbar.return_*}
+    "read 7-8 return to column"    {u_crossbar.return_*}         {u_crossbar.xrs_*}
+    "read 8-9 column to lane"      {u_crossbar.xrs_*}            {*u_lane*/xrs_*}
+    "write, splitter to lane"      {u_splitter.*}                {*u_lane*/wr_*}
+    "stitcher, lane to group"      {*u_lane*/clk}                {u_stitcher.*.group_*}
+    "stitcher, west group onward"  {u_stitcher.*.group_west*}    {u_stitcher.*}
 }
-set file [open $out.crossbar.rpt w]
-puts $file [format "%-26s %9s %10s  %s" cycles "slack/ps" "length/um" "start -> end"]
-foreach {cycles from to} $hops {
+set file [open $out.spine.rpt w]
+puts $file [format "%-30s %9s %10s  %s" hop "slack/ps" "length/um" "start -> end"]
+foreach {hop from to} $hops {
     set from_objects [expr {[string match */* [lindex $from 0]] ? [get_pins $from] : [get_cells $from]}]
     set to_objects [expr {[string match */* [lindex $to 0]] ? [get_pins $to] : [get_cells $to]}]
     set path [lindex [find_timing_paths -from $from_objects -to $to_objects -path_delay max -group_path_count 1] 0]
     if {$path eq ""} {
-        puts $file [format "%-26s %9s" $cycles "no path"]
+        puts $file [format "%-30s %9s" $hop "no path"]
         continue
     }
     lassign [location [$path startpoint]] x0 y0
     lassign [location [$path endpoint]] x1 y1
-    puts $file [format "%-26s %9.1f %10.1f  %s -> %s" $cycles [sta::time_sta_ui [$path slack]] \
+    puts $file [format "%-30s %9.1f %10.1f  %s -> %s" $hop [sta::time_sta_ui [$path slack]] \
         [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
 }
 close $file
 
 # CONGESTION
+# The global route is not kept.
 global_route -congestion_report_file $out.congestion.rpt -allow_congestion -verbose
 
 # SLACK ON THE GLOBAL ROUTE
