@@ -11,7 +11,6 @@ set core [$block getCoreArea]
 set die_width [expr {double([$die xMax]) / $units}]
 set die_height [expr {double([$die yMax]) / $units}]
 set core_x [expr {double([$core xMin]) / $units}]
-set core_y [expr {double([$core yMin]) / $units}]
 
 # BUMPS
 # Each rail has a bump every 50 um both ways, VDD and VSS alternating 25 um
