@@ -1,6 +1,6 @@
 // Launet-LZC engine: the lanes and the spine logic between them.
 module lzc_top #(
-    parameter LANES = 8
+    parameter LANES = 7
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
