@@ -33,7 +33,7 @@ module lzc_splitter #(
     output reg                slot_end,         // last cycle of the slot
 
     // EVENTS AND STATUS
-    output wire               beat_taken,
+    output reg                beat_taken,
     output reg                chunk_taken,
     output reg                framing_error,
     output wire               input_ready
@@ -61,7 +61,6 @@ module lzc_splitter #(
     wire early_end  = accept & ~discard & ~final_beat & s_axis_tlast;
     wire missing_end = accept & ~discard & final_beat & ~s_axis_tlast;
 
-    assign beat_taken  = accept;
     assign input_ready = lanes_ready & config_valid;
 
     // FAR SIGNALS
@@ -87,9 +86,11 @@ module lzc_splitter #(
             load_half     <= 1'b0;
             framing_error <= 1'b0;
             chunk_taken   <= 1'b0;
+            beat_taken    <= 1'b0;
         end else begin
             framing_error <= early_end | missing_end;
             chunk_taken   <= good_end;
+            beat_taken    <= accept;
             if (accept) begin
                 if (discard) begin
                     if (s_axis_tlast)

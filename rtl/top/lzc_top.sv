@@ -145,6 +145,63 @@ module lzc_top #(
         .input_ready       (input_ready)
     );
 
+    // WINDOW WRITES TO THE LANES
+    // Lane k stands in column k of the upper row or in column 2*COLUMNS-1-k
+    // of the lower row, counted from the west end, where the splitter sits.
+    // The lanes of the eastern columns take the write bus from a register at
+    // the spine centre, one cycle after the others. Window writes have no
+    // latency at the ports, and the splitter's holds only ever delay a write,
+    // so a later write still comes after the stitcher's read of that half.
+    localparam COLUMNS = (LANES + 1) / 2;
+
+    wire [LANES-1:0]     lane_wr_valid;
+    wire [LANES-1:0]     lane_wr_half;
+    wire [LANES*8-1:0]   lane_wr_line;
+    wire [LANES*128-1:0] lane_wr_data;
+    wire [LANES-1:0]     far_write;
+    reg                  far_half;
+    reg  [7:0]           far_line;
+    reg  [127:0]         far_data;
+
+    always @(posedge clk) begin
+        if (|far_write) begin
+            far_half <= wr_half;
+            far_line <= wr_line;
+            far_data <= wr_data;
+        end
+    end
+
+    genvar k;
+
+    generate
+        for (k = 0; k < LANES; k = k + 1) begin : g_write
+            localparam COLUMN = (k < COLUMNS) ? k : 2 * COLUMNS - 1 - k;
+
+            if (2 * COLUMN >= COLUMNS) begin : g_far
+                reg far_valid;
+
+                always @(posedge clk) begin
+                    if (splitter_reset)
+                        far_valid <= 1'b0;
+                    else
+                        far_valid <= wr_valid[k];
+                end
+
+                assign far_write[k]               = wr_valid[k];
+                assign lane_wr_valid[k]           = far_valid;
+                assign lane_wr_half[k]            = far_half;
+                assign lane_wr_line[k*8 +: 8]     = far_line;
+                assign lane_wr_data[k*128 +: 128] = far_data;
+            end else begin : g_near
+                assign far_write[k]               = 1'b0;
+                assign lane_wr_valid[k]           = wr_valid[k];
+                assign lane_wr_half[k]            = wr_half;
+                assign lane_wr_line[k*8 +: 8]     = wr_line;
+                assign lane_wr_data[k*128 +: 128] = wr_data;
+            end
+        end
+    endgenerate
+
     // CROSSBAR
     lzc_crossbar #(.LANES(LANES)) u_crossbar (
         .clk        (clk),
@@ -186,8 +243,6 @@ module lzc_top #(
     wire                cycles_valid;
     wire                cycles_last;
     wire [12:0]         cycles_value;
-
-    genvar k;
 
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_descriptor
@@ -316,10 +371,10 @@ module lzc_top #(
         .sts_ready      (sts_ready[0]),
         .sts_done       (sts_done[0]),
         .sts_cycles     (sts_cycles[0 +: 13]),
-        .wr_valid       (wr_valid[0]),
-        .wr_half        (wr_half),
-        .wr_line        (wr_line),
-        .wr_data        (wr_data),
+        .wr_valid       (lane_wr_valid[0]),
+        .wr_half        (lane_wr_half[0]),
+        .wr_line        (lane_wr_line[0 +: 8]),
+        .wr_data        (lane_wr_data[0 +: 128]),
         .xrq_valid      (xrq_valid[0]),
         .xrq_half       (xrq_half[0]),
         .xrq_addr       (xrq_addr[0 +: 15]),
@@ -369,10 +424,10 @@ module lzc_top #(
         .sts_ready      (sts_ready[1]),
         .sts_done       (sts_done[1]),
         .sts_cycles     (sts_cycles[13 +: 13]),
-        .wr_valid       (wr_valid[1]),
-        .wr_half        (wr_half),
-        .wr_line        (wr_line),
-        .wr_data        (wr_data),
+        .wr_valid       (lane_wr_valid[1]),
+        .wr_half        (lane_wr_half[1]),
+        .wr_line        (lane_wr_line[8 +: 8]),
+        .wr_data        (lane_wr_data[128 +: 128]),
         .xrq_valid      (xrq_valid[1]),
         .xrq_half       (xrq_half[1]),
         .xrq_addr       (xrq_addr[15 +: 15]),
@@ -422,10 +477,10 @@ module lzc_top #(
         .sts_ready      (sts_ready[2]),
         .sts_done       (sts_done[2]),
         .sts_cycles     (sts_cycles[26 +: 13]),
-        .wr_valid       (wr_valid[2]),
-        .wr_half        (wr_half),
-        .wr_line        (wr_line),
-        .wr_data        (wr_data),
+        .wr_valid       (lane_wr_valid[2]),
+        .wr_half        (lane_wr_half[2]),
+        .wr_line        (lane_wr_line[16 +: 8]),
+        .wr_data        (lane_wr_data[256 +: 128]),
         .xrq_valid      (xrq_valid[2]),
         .xrq_half       (xrq_half[2]),
         .xrq_addr       (xrq_addr[30 +: 15]),
@@ -475,10 +530,10 @@ module lzc_top #(
         .sts_ready      (sts_ready[3]),
         .sts_done       (sts_done[3]),
         .sts_cycles     (sts_cycles[39 +: 13]),
-        .wr_valid       (wr_valid[3]),
-        .wr_half        (wr_half),
-        .wr_line        (wr_line),
-        .wr_data        (wr_data),
+        .wr_valid       (lane_wr_valid[3]),
+        .wr_half        (lane_wr_half[3]),
+        .wr_line        (lane_wr_line[24 +: 8]),
+        .wr_data        (lane_wr_data[384 +: 128]),
         .xrq_valid      (xrq_valid[3]),
         .xrq_half       (xrq_half[3]),
         .xrq_addr       (xrq_addr[45 +: 15]),
@@ -528,10 +583,10 @@ module lzc_top #(
         .sts_ready      (sts_ready[4]),
         .sts_done       (sts_done[4]),
         .sts_cycles     (sts_cycles[52 +: 13]),
-        .wr_valid       (wr_valid[4]),
-        .wr_half        (wr_half),
-        .wr_line        (wr_line),
-        .wr_data        (wr_data),
+        .wr_valid       (lane_wr_valid[4]),
+        .wr_half        (lane_wr_half[4]),
+        .wr_line        (lane_wr_line[32 +: 8]),
+        .wr_data        (lane_wr_data[512 +: 128]),
         .xrq_valid      (xrq_valid[4]),
         .xrq_half       (xrq_half[4]),
         .xrq_addr       (xrq_addr[60 +: 15]),
@@ -581,10 +636,10 @@ module lzc_top #(
         .sts_ready      (sts_ready[5]),
         .sts_done       (sts_done[5]),
         .sts_cycles     (sts_cycles[65 +: 13]),
-        .wr_valid       (wr_valid[5]),
-        .wr_half        (wr_half),
-        .wr_line        (wr_line),
-        .wr_data        (wr_data),
+        .wr_valid       (lane_wr_valid[5]),
+        .wr_half        (lane_wr_half[5]),
+        .wr_line        (lane_wr_line[40 +: 8]),
+        .wr_data        (lane_wr_data[640 +: 128]),
         .xrq_valid      (xrq_valid[5]),
         .xrq_half       (xrq_half[5]),
         .xrq_addr       (xrq_addr[75 +: 15]),
@@ -636,10 +691,10 @@ module lzc_top #(
                 .sts_ready      (sts_ready[6]),
                 .sts_done       (sts_done[6]),
                 .sts_cycles     (sts_cycles[78 +: 13]),
-                .wr_valid       (wr_valid[6]),
-                .wr_half        (wr_half),
-                .wr_line        (wr_line),
-                .wr_data        (wr_data),
+                .wr_valid       (lane_wr_valid[6]),
+                .wr_half        (lane_wr_half[6]),
+                .wr_line        (lane_wr_line[48 +: 8]),
+                .wr_data        (lane_wr_data[768 +: 128]),
                 .xrq_valid      (xrq_valid[6]),
                 .xrq_half       (xrq_half[6]),
                 .xrq_addr       (xrq_addr[90 +: 15]),
@@ -693,10 +748,10 @@ module lzc_top #(
                 .sts_ready      (sts_ready[7]),
                 .sts_done       (sts_done[7]),
                 .sts_cycles     (sts_cycles[91 +: 13]),
-                .wr_valid       (wr_valid[7]),
-                .wr_half        (wr_half),
-                .wr_line        (wr_line),
-                .wr_data        (wr_data),
+                .wr_valid       (lane_wr_valid[7]),
+                .wr_half        (lane_wr_half[7]),
+                .wr_line        (lane_wr_line[56 +: 8]),
+                .wr_data        (lane_wr_data[896 +: 128]),
                 .xrq_valid      (xrq_valid[7]),
                 .xrq_half       (xrq_half[7]),
                 .xrq_addr       (xrq_addr[105 +: 15]),
