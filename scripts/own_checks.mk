@@ -1,0 +1,87 @@
+# OWN SIGN-OFF CHECKS
+# Targets that sign-off does not measure: SLVT share, top channels, flat
+# timing and skew across the hierarchy, and the scan shift simulation. Each
+# reads the final databases that sign-off writes; any of them can be pointed
+# at another database on make's command line.
+include $(ROOT)/tools/own_checks.mk
+
+OWN_DIR := $(BUILD)/own
+OWN_LANE_OUT ?= $(BUILD)/signoff/lzc_lane
+OWN_TOP_OUT ?= $(BUILD)/signoff/lzc_top
+OWN_LANE_DEF ?= $(OWN_LANE_OUT)/layout/final.def
+OWN_TOP_DEF ?= $(OWN_TOP_OUT)/layout/final.def
+OWN_LANE_NETLIST ?= $(OWN_LANE_OUT)/layout/final.v
+OWN_TOP_NETLIST ?= $(OWN_TOP_OUT)/layout/final.v
+OWN_LANE_LEF ?= $(BUILD)/lane/views/lzc_lane.lef
+own_lane_spef = $(OWN_LANE_OUT)/parasitics/$(1).spef
+own_top_spef = $(OWN_TOP_OUT)/parasitics/$(1).spef
+
+.PHONY: own-checks own-slvt own-channels own-flat-timing own-skew own-scan
+own-checks: own-slvt own-channels own-flat-timing own-skew
+
+# SLVT SHARE
+own-slvt:
+	@mkdir -p $(OWN_DIR)
+	set -o pipefail; tclsh scripts/slvt_share.tcl $(OWN_LANE_DEF) $(OWN_TOP_DEF) | tee $(OWN_DIR)/slvt_share.log
+
+# TOP CHANNELS
+own-channels:
+	@mkdir -p $(OWN_DIR)
+	set -o pipefail; tclsh scripts/channels.tcl $(OWN_TOP_DEF) $(OWN_LANE_LEF) | tee $(OWN_DIR)/channels.log
+
+# LIBERTY FOR FLAT TIMING
+# A run-time copy of the sequential libraries without the condition on the
+# clock gates' clock arcs: with their enable or test enable held at 1 the timer
+# passes no rising edge through them, and the registers behind them would go
+# untimed in shift mode. Each library must hold exactly 40 such conditions.
+OWN_LIBERTY := $(OWN_DIR)/liberty
+OWN_NLDM = $(TECH_PLATFORM)/lib/NLDM
+OWN_VTS := LVT RVT SLVT
+
+$(OWN_LIBERTY)/done: $(TECH_DONE) scripts/own_checks.mk
+	rm -rf $(OWN_LIBERTY)
+	mkdir -p $(OWN_LIBERTY)
+	for library in $(OWN_NLDM)/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib; do \
+	  copy=$(OWN_LIBERTY)/$$(basename $$library); \
+	  sed -e '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $$library > $$copy; \
+	  removed=$$(( $$(wc -l < $$library) - $$(wc -l < $$copy) )); \
+	  test $$removed -eq 40 || { echo "$$library: $$removed clock gate conditions removed, 40 expected"; exit 1; }; \
+	done
+	touch $@
+
+# The Liberty files of one corner (SS, FF or TT), listed when the recipe runs.
+own_liberty = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,$(OWN_VTS),$(wildcard $(OWN_NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz))) \
+  $(foreach vt,$(OWN_VTS),$(wildcard $(OWN_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_*.lib)) \
+  $(OWN_NLDM)/fakeram_256x64.lib $(OWN_NLDM)/fakeregfile_128x64.lib
+
+own_flat_environment = FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=constraints/lzc_top.$(1).sdc \
+  FLAT_LIBERTY="$(call own_liberty,$(2))" \
+  FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_LANE_NETLIST=$(OWN_LANE_NETLIST) \
+  FLAT_TOP_SPEF=$(call own_top_spef,$(2)) FLAT_LANE_SPEF=$(call own_lane_spef,$(2))
+
+# FLAT TIMING
+# Setup and hold of both modes at the slow and the fast corner, one session each.
+OWN_FLAT_MODES := func shift
+OWN_FLAT_CORNERS := SS FF
+own-flat-timing: $(OWN_LIBERTY)/done
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	$(foreach mode,$(OWN_FLAT_MODES),$(foreach corner,$(OWN_FLAT_CORNERS), \
+	  $(call own_flat_environment,$(mode),$(corner)) $(OWN_TIMER) scripts/flat_timing.tcl \
+	    > $(OWN_DIR)/flat_timing_$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep -E '^flat timing|^$(mode) $(corner) ' $(OWN_DIR)/flat_timing_$(mode)_$(corner).log \
+	    || { echo "flat timing: FAIL, $(mode) $(corner) printed no result, see $(OWN_DIR)/flat_timing_$(mode)_$(corner).log"; status=1; };)) \
+	exit $$status
+
+# CORE CLOCK SKEW
+# Every flop and memory clock pin of the top and of every lane copy, at each corner.
+OWN_SKEW_CORNERS := SS FF TT
+own-skew: $(OWN_LIBERTY)/done
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	$(foreach corner,$(OWN_SKEW_CORNERS), \
+	  $(call own_flat_environment,func,$(corner)) $(OWN_TIMER) scripts/skew.tcl \
+	    > $(OWN_DIR)/skew_$(corner).log 2>&1 || status=1; \
+	  grep -E '^skew' $(OWN_DIR)/skew_$(corner).log \
+	    || { echo "skew: FAIL, $(corner) printed no result, see $(OWN_DIR)/skew_$(corner).log"; status=1; };) \
+	exit $$status
