@@ -27,3 +27,23 @@ Top channels, on a top whose upper lanes stand 14 um apart::
 
 Both also fail when a database is missing
 (``slvt_share: FAIL, cannot read build/signoff/lzc_lane/layout/final.def``).
+
+Scan shift, on a copy of the routed lane netlist (written from the flow's
+5_route database) whose first SI pin is cut from its chain and tied low by
+tests/cases/own/scan_cut_first_si.sed. With the chains traced on the intact
+netlist, the simulation alone finds the break::
+
+   $ sed -f tests/cases/own/scan_cut_first_si.sed LANE.v > build/own/lane_broken.v
+   $ make own-scan-lane OWN_LANE_NETLIST=LANE.v OWN_SCAN_LANE_NETLIST=build/own/lane_broken.v
+   chain  1:  3097 flops, 26 of 64 bits wrong at scan_out[1]
+   [3160000] %Fatal: scan_tb.sv:115: Assertion failed in scan_tb.unnamedblk1: scan shift: FAIL, 1 of 4 chains
+
+Traced on the broken netlist, the trace fails first::
+
+   $ make own-scan-lane OWN_LANE_NETLIST=build/own/lane_broken.v
+   9433 of 12386 scan flops on the 4 chains
+   scan chains: FAIL, lzc_lane, 2 faults
+
+The same simulation with every chain length given one flop too many fails on
+all four chains (27 to 38 of 64 bits wrong), so a pass means the pattern
+comes out after exactly the traced length.

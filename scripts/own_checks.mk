@@ -17,7 +17,7 @@ own_lane_spef = $(OWN_LANE_OUT)/parasitics/$(1).spef
 own_top_spef = $(OWN_TOP_OUT)/parasitics/$(1).spef
 
 .PHONY: own-checks own-slvt own-channels own-flat-timing own-skew own-scan
-own-checks: own-slvt own-channels own-flat-timing own-skew
+own-checks: own-slvt own-channels own-flat-timing own-skew own-scan
 
 # SLVT SHARE
 own-slvt:
@@ -85,3 +85,51 @@ own-skew: $(OWN_LIBERTY)/done
 	  grep -E '^skew' $(OWN_DIR)/skew_$(corner).log \
 	    || { echo "skew: FAIL, $(corner) printed no result, see $(OWN_DIR)/skew_$(corner).log"; status=1; };) \
 	exit $$status
+
+# SCAN SHIFT
+# The chains are traced on the final netlists, and a random pattern is then
+# shifted through each of them in simulation, with the kit's cell models read
+# where they lie. The kit models the RVT cells only; the LVT and SLVT cells,
+# which differ only in their suffix, get run-time copies.
+OWN_SCAN := $(OWN_DIR)/scan
+OWN_CELLS = $(TECH_PLATFORM)/verilog/stdcell
+OWN_SCAN_LANE_NETLIST ?= $(OWN_LANE_NETLIST)
+OWN_SCAN_TOP_NETLIST ?= $(OWN_TOP_NETLIST)
+
+$(OWN_SCAN)/cells/done: $(TECH_DONE)
+	rm -rf $(OWN_SCAN)/cells
+	mkdir -p $(OWN_SCAN)/cells
+	for model in $(OWN_CELLS)/asap7sc7p5t_*.v $(OWN_CELLS)/empty.v; do \
+	  for vt in L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(OWN_SCAN)/cells/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	touch $@
+
+own_scan_models = tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v \
+  $(wildcard $(OWN_CELLS)/asap7sc7p5t_*.v) $(OWN_CELLS)/empty.v $(wildcard $(OWN_SCAN)/cells/*.v)
+
+# $(1) level, $(2) design, $(3) netlists traced, $(4) netlists simulated, $(5) defines
+define own_scan
+	@mkdir -p $(OWN_SCAN)/$(1)
+	@SCAN_DESIGN=$(2) SCAN_LIBERTY="$(call own_liberty,SS)" SCAN_NETLISTS="$(3)" SCAN_CHAINS=$(OWN_SCAN)/$(1)/chains.txt \
+	  $(OWN_TIMER) scripts/scan_shift.tcl > $(OWN_SCAN)/$(1)/trace.log 2>&1; status=$$?; \
+	  grep -E '^chain|^scan chains|scan flops|without scan' $(OWN_SCAN)/$(1)/trace.log \
+	    || echo "scan chains: FAIL, no result, see $(OWN_SCAN)/$(1)/trace.log"; \
+	  exit $$status
+	rm -rf $(OWN_SCAN)/$(1)/build
+	$(call own_sim_build,$(OWN_SCAN)/$(1)/build,-DSCAN_CHAINS=$$(wc -l < $(OWN_SCAN)/$(1)/chains.txt) $(5) \
+	  tests/scan/scan_tb.sv $(4) $(own_scan_models)) > $(OWN_SCAN)/$(1)/build.log 2>&1 \
+	  || { tail -30 $(OWN_SCAN)/$(1)/build.log; exit 1; }
+	set -o pipefail; $(OWN_SCAN)/$(1)/build/scan $(OWN_SIM_RUN_OPTIONS) +chains=$(OWN_SCAN)/$(1)/chains.txt \
+	  | tee $(OWN_SCAN)/$(1)/shift.log
+	grep -q '^scan shift: PASS' $(OWN_SCAN)/$(1)/shift.log
+endef
+
+.PHONY: own-scan-lane own-scan-top
+own-scan: own-scan-lane own-scan-top
+own-scan-lane: $(OWN_LIBERTY)/done $(OWN_SCAN)/cells/done
+	$(call own_scan,lane,lzc_lane,$(OWN_LANE_NETLIST),$(OWN_SCAN_LANE_NETLIST),)
+
+own-scan-top: $(OWN_LIBERTY)/done $(OWN_SCAN)/cells/done
+	$(call own_scan,top,lzc_top,$(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST),$(OWN_LANE_NETLIST) $(OWN_SCAN_TOP_NETLIST),-DSCAN_TOP)
