@@ -36,7 +36,7 @@ netlist, the simulation alone finds the break::
    $ sed -f tests/cases/own/scan_cut_first_si.sed LANE.v > build/own/lane_broken.v
    $ make own-scan-lane OWN_LANE_NETLIST=LANE.v OWN_SCAN_LANE_NETLIST=build/own/lane_broken.v
    chain  1:  3097 flops, 26 of 64 bits wrong at scan_out[1]
-   [3160000] %Fatal: scan_tb.sv:115: Assertion failed in scan_tb.unnamedblk1: scan shift: FAIL, 1 of 4 chains
+   scan shift: FAIL, 1 of 4 chains
 
 Traced on the broken netlist, the trace fails first::
 
