@@ -1,12 +1,7 @@
-# Flat timing of the whole engine: the top's netlist with every lane copy
-# linked in, each level with its own parasitics, in one mode at one corner.
-# Setup and hold slack must not be negative.
-#
-# Environment: FLAT_MODE and FLAT_CORNER (labels), FLAT_LIBERTY (the corner's
-# Liberty files), FLAT_SDC (the mode's top constraints), FLAT_TOP_NETLIST,
-# FLAT_LANE_NETLIST, FLAT_TOP_SPEF and FLAT_LANE_SPEF. A SPEF given as "none"
-# leaves that level without parasitics, for trials; the run then fails.
-# skew.tcl sources this file with flat_load_only set, for the loading alone.
+# Flat timing of the engine in one mode at one corner: the top's netlist with
+# every lane copy linked in, each level with its own parasitics. Setup and
+# hold slack must not be negative. The FLAT_* settings come from
+# scripts/own_checks.mk, and skew.tcl sources this file for the loading alone.
 
 proc flat_fail {message} {
   puts "flat timing: FAIL, $message"
@@ -66,6 +61,8 @@ if {[dict size $boxes]} {
 
 # PARASITICS
 # Each lane copy gets the lane's own SPEF under its instance path.
+# A SPEF given as "none" leaves its level without parasitics, for trials
+# only: the run then fails.
 set without {}
 set top_spef [setting FLAT_TOP_SPEF]
 if {$top_spef eq "none"} {
@@ -107,8 +104,7 @@ foreach {side check} {max setup min hold} {
   }
   puts [format "%s %-5s WNS %9.1f ps  TNS %11.1f ps  %s" $label $check $worst $total $verdict]
   if {$verdict eq "FAIL"} {
-    report_checks -path_delay $side -group_path_count 3 -format end
-    report_checks -path_delay $side -fields {slew cap fanout} -digits 1
+    report_checks -path_delay $side -sort_by_slack -group_path_count 10 -format end
   }
 }
 

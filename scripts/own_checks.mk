@@ -54,7 +54,8 @@ own_liberty = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,$(OWN_VTS),$(wild
   $(foreach vt,$(OWN_VTS),$(wildcard $(OWN_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_*.lib)) \
   $(OWN_NLDM)/fakeram_256x64.lib $(OWN_NLDM)/fakeregfile_128x64.lib
 
-own_flat_environment = FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=constraints/lzc_top.$(1).sdc \
+own_flat_sdc = constraints/lzc_top.$(1).sdc
+own_flat_environment = FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=$(call own_flat_sdc,$(1)) \
   FLAT_LIBERTY="$(call own_liberty,$(2))" \
   FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_LANE_NETLIST=$(OWN_LANE_NETLIST) \
   FLAT_TOP_SPEF=$(call own_top_spef,$(2)) FLAT_LANE_SPEF=$(call own_lane_spef,$(2))

@@ -1,11 +1,9 @@
-# Scan chains of a netlist, traced for the shift simulation: from each
-# scan_in[k] through buffers, inverters and the SI pin of each scan flop to
-# scan_out[k]. Writes one line a chain (index, flops, inverting stages) for
-# the testbench, and fails on a chain that does not reach its own output, a
-# chain count other than the plan's, or a flop left off the chains.
-#
-# Environment: SCAN_DESIGN (lzc_lane or lzc_top), SCAN_LIBERTY, SCAN_NETLISTS
-# (the lane's first) and SCAN_CHAINS, the file to write.
+# Scan chains of a final netlist, traced for the shift simulation from each
+# scan_in[k] through buffers, inverters and scan flops to scan_out[k]. Fails
+# on a chain that misses its own output, a chain count other than the plan's,
+# or a flop off the chains; otherwise writes one line a chain (index, flops,
+# inverting stages) for the testbench. The SCAN_* settings come from
+# scripts/own_checks.mk.
 
 proc scan_fail {message} {
   puts "scan chains: FAIL, $message"
