@@ -79,6 +79,35 @@ if {$lane_spef eq "none"} {
   }
 }
 
+# PARASITIC COVERAGE
+# Every driver that has loads must have parasitics. Drivers of unloaded nets
+# (spare outputs of half adders, for one) have none and do not count.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  flat_fail "no parasitic annotation report"
+}
+set bare 0
+set listed [string range $annotation 0 [string first "Found $partial partially" $annotation]-1]
+foreach name [lrange [split $listed \n] 1 end] {
+  set name [string trim $name]
+  if {$name eq ""} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    flat_fail "unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_fanout -from $net -pin_levels 1 -trace_arcs all]] == 0} continue
+  incr bare
+}
+puts "$label: $unannotated drivers without parasitics, $bare of them with loads; $partial drivers with parasitics in part"
+if {$bare && ![llength $without]} {
+  flat_fail "$label: $bare drivers with loads have no parasitics"
+}
+
 # CONSTRAINTS
 # The top's constraints with propagated clocks, the tree counted as built for
 # the port budgets, as at sign-off.
