@@ -49,9 +49,10 @@ $(OWN_LIBERTY)/done: $(TECH_DONE) scripts/own_checks.mk
 	done
 	touch $@
 
-# The Liberty files of one corner (SS, FF or TT), listed when the recipe runs.
-own_liberty = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,$(OWN_VTS),$(wildcard $(OWN_NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz))) \
-  $(foreach vt,$(OWN_VTS),$(wildcard $(OWN_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_*.lib)) \
+# The Liberty files of one corner (SS, FF or TT), of the releases the flow reads.
+own_liberty = $(foreach vt,$(OWN_VTS),$(OWN_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(OWN_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(OWN_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(OWN_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(OWN_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(OWN_NLDM)/fakeram_256x64.lib $(OWN_NLDM)/fakeregfile_128x64.lib
 
 own_flat_sdc = constraints/lzc_top.$(1).sdc
