@@ -11,8 +11,11 @@ gds = "build/lane/final/lzc_lane.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# The lane is laid out with its own copy of the fakeregfile abstract, whose M4
+# obstruction reaches the macro's edges (flow/lane/lane.mk).
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/lane/lef/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 [[mode]]

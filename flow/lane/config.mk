@@ -13,7 +13,10 @@ export LANE_SDC = $(SDC_FILE)
 # one typical view, which serves every corner.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export LANE_MACRO_LEFS = $(LANE_PLATFORM)/lef/fakeram_256x64.lef $(LANE_PLATFORM)/lef/fakeregfile_128x64.lef
+# The fakeregfile's abstract is the lane's copy with M4 obstructed up to its
+# edges (lane.mk).
+export LANE_REGFILE_LEF ?= $(LANE_ROOT)/build/lane/lef/fakeregfile_128x64.lef
+export LANE_MACRO_LEFS = $(LANE_PLATFORM)/lef/fakeram_256x64.lef $(LANE_REGFILE_LEF)
 export LANE_MACRO_LIBS = $(LANE_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(LANE_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(LANE_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(LANE_MACRO_LIBS)

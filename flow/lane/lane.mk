@@ -11,6 +11,7 @@ NETLISTS_TO_CHECK += $(LANE_SYNTH_NETLIST)
 # every thread count at 8. DONT_USE_CELLS goes on the command line, where the
 # platform cannot overwrite it.
 LANE_FLOW_VARIABLES = LANE_ROOT=$(ROOT) LANE_PLATFORM=$(TECH_PLATFORM) LANE_NETLIST=$(LANE_SYNTH_NETLIST) \
+  LANE_REGFILE_LEF=$(LANE_REGFILE_LEF) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 LANE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -26,15 +27,28 @@ LANE_FLOW = $(LANE_ORFS_MAKE) WORK_HOME=$(LANE_ORFS) \
 LANE_PLACE_INPUTS = flow/lane/config.mk flow/lane/pins.tcl flow/lane/scan_swap.tcl flow/lane/macros.tcl \
   flow/lane/pdn.tcl flow/lane/scan_stitch.tcl constraints/lzc_lane.func.sdc
 LANE_CTS_INPUTS = flow/lane/cts.mk flow/lane/clock_detach.tcl flow/lane/clock_attach.tcl
-LANE_ROUTE_INPUTS = flow/lane/route.mk
+LANE_ROUTE_INPUTS = flow/lane/route.mk flow/lane/route_setup.tcl
 
 $(LANE_DIR)/flow_variables.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(subst ','',$(LANE_FLOW_VARIABLES))" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(LANE_DIR)/flow.sha256: FORCE $(LANE_SYNTH_DIR)/synth.done $(LANE_DIR)/flow_variables.txt
-	$(call content_hash,$(LANE_PLACE_INPUTS) $(LANE_DIR)/flow_variables.txt $(LANE_SYNTH_NETLIST) $(TECH_DIR)/inputs.sha256 /opt/signoff/sdc.tcl)
+# FAKEREGFILE ABSTRACT
+# The kit's fakeregfile_128x64 leaves M4 free for 100 nm along its edges,
+# where its supply bars start beside and in line with the signal pins, and
+# wires brought to those pins break spacing to the bars. The lane's copy
+# obstructs M4 over the whole macro, as the kit's fakeram does, so that the
+# pins are reached from outside the macro alone.
+LANE_REGFILE_LEF := $(LANE_DIR)/lef/fakeregfile_128x64.lef
+$(LANE_REGFILE_LEF): $(TECH_DONE)
+	mkdir -p $(@D)
+	sed 's/^    RECT 0.1 0 8.260 33.600 ;$$/    RECT 0 0 8.360 33.600 ;/' $(TECH_PLATFORM)/lef/fakeregfile_128x64.lef > $@.new
+	test "$$(grep -c '^    RECT 0 0 8.360 33.600 ;$$' $@.new)" = 4 || { echo "fakeregfile LEF: M4 obstruction not found"; exit 1; }
+	mv $@.new $@
+
+$(LANE_DIR)/flow.sha256: FORCE $(LANE_SYNTH_DIR)/synth.done $(LANE_DIR)/flow_variables.txt $(LANE_REGFILE_LEF)
+	$(call content_hash,$(LANE_PLACE_INPUTS) $(LANE_DIR)/flow_variables.txt $(LANE_REGFILE_LEF) $(LANE_SYNTH_NETLIST) $(TECH_DIR)/inputs.sha256 /opt/signoff/sdc.tcl)
 
 $(LANE_DIR)/cts.sha256: FORCE
 	$(call content_hash,$(LANE_CTS_INPUTS))
@@ -79,6 +93,7 @@ $(LANE_DIR)/grt.done: $(LANE_DIR)/cts.done $(LANE_DIR)/route.sha256
 
 $(LANE_DIR)/route.done: $(LANE_DIR)/grt.done
 	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@count=$$(grep -c "violation type" $(LANE_REPORTS)/5_route_drc.rpt); echo "detailed route: $$count violations"; test $$count = 0
 	touch $@
 
 # FINISH AND GDS
@@ -94,9 +109,10 @@ $(LANE_DIR)/final.done: $(LANE_DIR)/route.done
 	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/lzc_lane.v
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_FINAL)/lzc_lane.sdc
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_FINAL)/lzc_lane.spef
-	LANE_PLATFORM=$(TECH_PLATFORM) LANE_DEF=$(LANE_FINAL)/lzc_lane.def LANE_PICTURE=$(LANE_DIR)/lane_route.png \
+	LANE_PLATFORM=$(TECH_PLATFORM) LANE_DEF=$(LANE_FINAL)/lzc_lane.def LANE_PICTURE=$(LANE_DIR)/lane_route_full.png \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit -no_splash flow/lane/picture.tcl \
 	  > $(LANE_LOGS)/6_picture.log 2>&1 || { tail -20 $(LANE_LOGS)/6_picture.log; exit 1; }
+	convert $(LANE_DIR)/lane_route_full.png -resize 560x -colors 32 PNG8:$(LANE_DIR)/lane_route.png
 	touch $@
 
 # VIEWS FOR THE TOP

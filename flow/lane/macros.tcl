@@ -74,11 +74,13 @@ lassign [size_of fakeregfile_128x64] file_width file_height
 
 # WINDOW
 # In the south corners beside the band along the spine edge. Half 0 at the
-# corner, half 1 above it; both halves of a word share a column.
+# corner, half 1 above it; both halves of a word share a column. Half 1 stands
+# one halo above half 0: abutted, the lowest pins of half 1 had no room
+# beside the obstruction of half 0 (run lane-12).
 dict for {name role} $roles {
   lassign $role kind half word
   if {$kind ne "window"} continue
-  set y [expr {$core_bottom + $half * $ram_height}]
+  set y [expr {$core_bottom + $half * ($ram_height + $halo)}]
   if {$word eq "low"} {
     place_one $name $core_left $y MY
   } else {
