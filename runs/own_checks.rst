@@ -7,6 +7,67 @@ databases, prints one figure against its limit, and exits non-zero on a miss
 or when it cannot run. Each was seen to fail once on a bad input from
 tests/cases/own/, as recorded below.
 
+Figures
+-------
+
+The lane is the final lane of sign-off's own export (its layout/final.v and
+final.def, and parasitics/SS, FF and TT.spef, which are one extraction). The
+top had not been routed yet, so the top's figures come from its database
+after the clock tree and global route (5_1_grt), with parasitics estimated
+from the global routes. These are estimates, and the checks must be run again
+on the routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - SLVT share, lane / top / engine (7 lanes)
+     - 4.6% / 3.4% / 4.4% (14,009 of 315,949 cells; top placed)
+     - 35%
+     - pass
+   * - Lane utilization (placed lane, scripts/check_floorplan.tcl)
+     - 52.9%
+     - 52%, within 2 points
+     - pass
+   * - Widest channel between lanes (7 lanes, 4 over 3)
+     - 10.04 um; spine 69.93 um high
+     - 12 um
+     - pass
+   * - Core clock skew, SS / FF / TT
+     - 59.3 ps at SS (95,644 clock pins, 70 of them memories)
+     - 100 ps
+     - pass (estimate)
+   * - Flat timing, func, SS
+     - setup +22.0 ps, hold +15.5 ps
+     - 0
+     - pass (estimate)
+   * - Flat timing, func, FF
+     - setup +231.3 ps, hold +5.3 ps
+     - 0
+     - pass (estimate)
+   * - Flat timing, shift, SS
+     - setup +638.4 ps, hold -69.7 ps
+     - 0
+     - fail (estimate)
+   * - Flat timing, shift, FF
+     - setup +794.2 ps, hold -35.6 ps
+     - 0
+     - fail (estimate)
+   * - Scan shift, lane (4 chains) and engine (36 chains)
+     - 95,885 scan flops, every chain shifts its pattern out after its
+       traced length
+     - every chain
+     - pass
+
+The shift-mode hold misses are inside the top: the scan input of
+``u_splitter.wr_data[22]`` (-69.7 ps at SS, -35.6 ps at FF) and of
+``u_reset.lane_reset[0]`` (-3.2 ps at FF). The top's flow repairs hold with
+the functional constraints only, where scan_en is held at 0, so no shift path
+is repaired there.
+
 Seen to fail
 ------------
 
@@ -47,3 +108,21 @@ Traced on the broken netlist, the trace fails first::
 The same simulation with every chain length given one flop too many fails on
 all four chains (27 to 38 of 64 bits wrong), so a pass means the pattern
 comes out after exactly the traced length.
+
+Core clock skew, on the estimated top and the final lane, with lane 0's clock
+made 300 ps late by tests/cases/own/skew_late_lane.sdc::
+
+   $ make own-skew OWN_SKEW_CORNERS=SS own_flat_sdc=tests/cases/own/skew_late_lane.sdc ...
+     u_lane0             12396 pins  earliest   667.2  mean   691.3  latest   707.2 ps
+   skew: FAIL, SS 344.6 ps, limit 100 ps
+
+Flat timing, on the same databases with nearly a whole period of uncertainty
+from tests/cases/own/flat_uncertainty.sdc::
+
+   $ make own-flat-timing OWN_FLAT_MODES=func OWN_FLAT_CORNERS=SS own_flat_sdc=tests/cases/own/flat_uncertainty.sdc ...
+   func SS setup WNS    -850.0 ps  TNS -49767798.1 ps  FAIL
+   func SS hold  WNS    -876.5 ps  TNS -157358703.2 ps  FAIL
+   flat timing: FAIL, func SS
+
+Both also fail when a level has no parasitics, and print their figure with
+that reason (``skew: FAIL, SS 1168.8 ps without parasitics for top``).
