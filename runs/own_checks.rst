@@ -37,7 +37,7 @@ on the routed top.
      - 12 um
      - pass
    * - Core clock skew, SS / FF / TT
-     - 59.3 ps at SS (95,644 clock pins, 70 of them memories)
+     - 59.3 / 40.1 / 42.7 ps (95,644 clock pins, 70 of them memories)
      - 100 ps
      - pass (estimate)
    * - Flat timing, func, SS
