@@ -114,6 +114,7 @@ own_scan_models = tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v \
 # $(1) level, $(2) design, $(3) netlists traced, $(4) netlists simulated, $(5) defines
 define own_scan
 	@mkdir -p $(OWN_SCAN)/$(1)
+	@rm -f $(OWN_SCAN)/$(1)/chains.txt $(OWN_SCAN)/$(1)/shift.log
 	@SCAN_DESIGN=$(2) SCAN_LIBERTY="$(call own_liberty,SS)" SCAN_NETLISTS="$(3)" SCAN_CHAINS=$(OWN_SCAN)/$(1)/chains.txt \
 	  $(OWN_TIMER) scripts/scan_shift.tcl > $(OWN_SCAN)/$(1)/trace.log 2>&1; status=$$?; \
 	  grep -E '^chain|^scan chains|scan flops|without scan' $(OWN_SCAN)/$(1)/trace.log \
