@@ -312,8 +312,19 @@ module lzc_hasher (
     arrival_issue <= response_issue_cycle;
   end
 
+  // The checks start after seven cycles of clear in a row, since a random
+  // start state means nothing before the reset has reached it.
+  reg [2:0] reset_cycles = 3'd0;
+
   always @(posedge clk) begin
-    if (arrival_valid && !arrival_waited)
+    if (clear && reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else if (!clear && reset_cycles != 3'd7)
+      reset_cycles <= 3'd0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd7 && arrival_valid && !arrival_waited)
       window_round_trip_hasher: assert ((cycle_count - arrival_issue) <= 8'd10) else $error("hasher window read took more than 10 cycles");
   end
 

@@ -645,10 +645,21 @@ module lzc_match_extender (
     compare_issue <= response_issue_cycle;
   end
 
+  // The checks start after seven cycles of clear in a row, since a random
+  // start state means nothing before the reset has reached it.
+  reg [2:0] reset_cycles = 3'd0;
+
   always @(posedge clk) begin
-    if (compare_loaded && !compare_waited)
+    if (clear && reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else if (!clear && reset_cycles != 3'd7)
+      reset_cycles <= 3'd0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd7 && compare_loaded && !compare_waited)
       window_round_trip: assert ((cycle_count - compare_issue) <= 8'd10) else $error("window read took more than 10 cycles to the comparator");
-    if (match_valid)
+    if (reset_cycles == 3'd7 && match_valid)
       match_offset_range: assert (match_offset != 12'd0 && match_offset <= match_position) else $error("match offset is 0 or past the segment start");
   end
 

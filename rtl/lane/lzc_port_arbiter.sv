@@ -167,8 +167,19 @@ module lzc_port_arbiter (
   end
 
   // ASSERTIONS
+  // The checks start after seven cycles of reset_q in a row, since a random
+  // start state means nothing before the reset has reached it.
+  reg [2:0] reset_cycles = 3'd0;
+
   always @(posedge clk) begin
-    if (response_current)
+    if (reset_q && reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else if (!reset_q && reset_cycles != 3'd7)
+      reset_cycles <= 3'd0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd7 && response_current)
       response_without_request: assert (!owner_empty) else $error("crossbar response with no request in flight");
   end
 

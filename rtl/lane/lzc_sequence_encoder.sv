@@ -436,8 +436,19 @@ module lzc_sequence_encoder (
     literal_issue <= response_issue_cycle;
   end
 
+  // The checks start after seven cycles of clear in a row, since a random
+  // start state means nothing before the reset has reached it.
+  reg [2:0] reset_cycles = 3'd0;
+
   always @(posedge clk) begin
-    if (literal_loaded && !literal_waited)
+    if (clear && reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else if (!clear && reset_cycles != 3'd7)
+      reset_cycles <= 3'd0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd7 && literal_loaded && !literal_waited)
       window_round_trip_literals: assert ((cycle_count - literal_issue) <= 8'd10) else $error("literal window read took more than 10 cycles");
   end
 

@@ -96,8 +96,19 @@ module lzc_window_memory (
   assign stitch_data = stitch_data_half ? read_data[1] : read_data[0];
 
   // ASSERTIONS
+  // The checks start after seven cycles of reset_q in a row, since a random
+  // start state means nothing before the reset has reached it.
+  reg [2:0] reset_cycles = 3'd0;
+
   always @(posedge clk) begin
-    if (write_valid_q)
+    if (reset_q && reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else if (!reset_q && reset_cycles != 3'd7)
+      reset_cycles <= 3'd0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd7 && write_valid_q)
       window_write_in_reset: assert (!reset_q) else $error("window write while the lane is in reset");
   end
 

@@ -65,6 +65,18 @@ module lzc_crossbar #(
             current_half <= slot_half;
     end
 
+    // CHECK START
+    // The checks start after seven cycles of reset in a row, since a random
+    // start state means nothing before the reset has reached it.
+    reg [2:0] reset_cycles = 3'd0;
+
+    always @(posedge clk) begin
+        if (reset && reset_cycles != 3'd7)
+            reset_cycles <= reset_cycles + 3'd1;
+        else if (!reset && reset_cycles != 3'd7)
+            reset_cycles <= 3'd0;
+    end
+
     // QUEUES
     // An empty queue passes the column register straight to the arbiter, so
     // an uncontended request is granted in the cycle it reaches the centre.
@@ -117,7 +129,7 @@ module lzc_crossbar #(
             end
 
             // a lane never holds more than 8 requests without credit
-            assert property (@(posedge clk) disable iff (reset !== 1'b0) !(column_valid[k] && count == DEPTH && !leave[k]));
+            assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7) !(column_valid[k] && count == DEPTH && !leave[k]));
         end
     endgenerate
 
@@ -265,10 +277,10 @@ module lzc_crossbar #(
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_check
             // the bank read three cycles after a grant must come back
-            assert property (@(posedge clk) disable iff (reset !== 1'b0)
+            assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7)
                 select_valid[6][k] |-> bank_valid[select_bank[6][k*3 +: 3]]);
             // no request addresses a bank beyond the last lane
-            assert property (@(posedge clk) disable iff (reset !== 1'b0)
+            assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7)
                 xrq_valid[k] |-> ({1'b0, xrq_addr[k*15+12 +: 3]} < LANE_COUNT));
         end
     endgenerate

@@ -174,9 +174,20 @@ module lzc_packer (
     end
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !ports_open)
+    // The checks start after seven cycles of reset in a row, since a random
+    // start state means nothing before the reset has reached it.
+    reg [2:0] reset_cycles = 3'd0;
+
+    always @(posedge clk) begin
+        if (reset && reset_cycles != 3'd7)
+            reset_cycles <= reset_cycles + 3'd1;
+        else if (!reset && reset_cycles != 3'd7)
+            reset_cycles <= 3'd0;
+    end
+
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7 || !ports_open)
         m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tkeep)
                                             && $stable(m_axis_tlast) && $stable(m_axis_tuser));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) releases != 3'd7);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7) releases != 3'd7);
 
 endmodule

@@ -150,8 +150,19 @@ module lzc_stitch_plan #(
 
     assign pending = pend_valid | deadline_seen;
 
+    // The checks start after seven cycles of reset in a row, since a random
+    // start state means nothing before the reset has reached it.
+    reg [2:0] reset_cycles = 3'd0;
+
+    always @(posedge clk) begin
+        if (reset && reset_cycles != 3'd7)
+            reset_cycles <= reset_cycles + 3'd1;
+        else if (!reset && reset_cycles != 3'd7)
+            reset_cycles <= 3'd0;
+    end
+
     // a slot cannot end while the block before the previous one waits
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(deadline_seen && pend_valid));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7) !(deadline_seen && pend_valid));
 
     // BLOCK START
     reg       scan_needed;       // a compressed block with a match
@@ -341,7 +352,7 @@ module lzc_stitch_plan #(
     end
 
     // a lane after lanes with no match hands over nothing
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7)
         scan_valid && scan_first |-> scan_skip == 7'd0);
 
 endmodule

@@ -157,7 +157,18 @@ module lzc_stitch_read #(
     assign entry_kind  = slot_info[read_ptr][6:5];
     assign entry_count = slot_info[read_ptr][4:0];
 
+    // The checks start after seven cycles of reset in a row, since a random
+    // start state means nothing before the reset has reached it.
+    reg [2:0] reset_cycles = 3'd0;
+
+    always @(posedge clk) begin
+        if (reset && reset_cycles != 3'd7)
+            reset_cycles <= reset_cycles + 3'd1;
+        else if (!reset && reset_cycles != 3'd7)
+            reset_cycles <= 3'd0;
+    end
+
     // every queued entry was given a credit
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(form_valid && count == DEPTH && !pop));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7) !(form_valid && count == DEPTH && !pop));
 
 endmodule

@@ -284,8 +284,19 @@ module lzc_stitch_sequencer #(
         end
     end
 
+    // The checks start after seven cycles of reset in a row, since a random
+    // start state means nothing before the reset has reached it.
+    reg [2:0] reset_cycles = 3'd0;
+
+    always @(posedge clk) begin
+        if (reset && reset_cycles != 3'd7)
+            reset_cycles <= reset_cycles + 3'd1;
+        else if (!reset && reset_cycles != 3'd7)
+            reset_cycles <= 3'd0;
+    end
+
     // a block never ends on an empty piece
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7)
         (state == RANGE) && final_piece && final_lane |-> range_begin < range_end);
 
 endmodule

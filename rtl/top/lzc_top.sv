@@ -794,8 +794,23 @@ module lzc_top #(
     // CHECKS
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_check
+            // The checks start after seven cycles of the lane's reset in a
+            // row, since a random start state means nothing before it.
+            reg [2:0] reset_cycles = 3'd0;
+
+            always @(posedge clk) begin
+                if (lane_reset[k] && reset_cycles != 3'd7)
+                    reset_cycles <= reset_cycles + 3'd1;
+                else if (!lane_reset[k] && reset_cycles != 3'd7)
+                    reset_cycles <= 3'd0;
+            end
+
             // no window write reaches a lane in reset
-            assert property (@(posedge clk) wr_valid[k] === 1'b1 |-> lane_reset[k] === 1'b0 && sts_ready[k] === 1'b1);
+            assert property (@(posedge clk) disable iff (reset_cycles != 3'd7)
+                wr_valid[k] === 1'b1 |-> lane_reset[k] === 1'b0 && sts_ready[k] === 1'b1);
+            // nor one delayed for an eastern column
+            assert property (@(posedge clk) disable iff (reset_cycles != 3'd7)
+                lane_wr_valid[k] === 1'b1 |-> lane_reset[k] === 1'b0 && sts_ready[k] === 1'b1);
         end
     endgenerate
 
