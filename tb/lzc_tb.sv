@@ -222,6 +222,7 @@ module lzc_tb;
   beat_t source_queue [$];
   pending_t pending [$];
   longint final_cycles [$];
+  longint block_end_cycles [$];
   longint beats_accepted = 0;
   int chunks_accepted = 0;
   int reset_low_edges = 0;
@@ -230,6 +231,7 @@ module lzc_tb;
 
   bit sink_throttle = 1'b0;
   longint stall_until = 0;
+  int sink_period = 0;
   bit check_latency = 1'b0;
   bit sink_always_ready = 1'b1;
   logic [15:0] lfsr = 16'hACE1;
@@ -300,9 +302,11 @@ module lzc_tb;
       s_axis_tlast <= 1'b0;
     end
 
-    // sink: ready, or ready three cycles in four, and low until stall_until
+    // sink: ready, or ready three cycles in four, or one in sink_period, and
+    // low until stall_until
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
     if (cycle < stall_until) m_axis_tready <= 1'b0;
+    else if (sink_period > 0) m_axis_tready <= cycle % sink_period == 0;
     else if (sink_throttle) m_axis_tready <= lfsr[1:0] != 2'b00;
     else m_axis_tready <= 1'b1;
     if (!m_axis_tready) sink_always_ready = 1'b0;
@@ -390,6 +394,7 @@ module lzc_tb;
     entry = pending.pop_front();
     c = entry.c;
     blocks_done++;
+    block_end_cycles.push_back(cycle);
     latency = block_first_valid - entry.final_cycle;
 
     // byte for byte against the model
@@ -727,6 +732,7 @@ module lzc_tb;
     blocks_stored = 0;
     bytes_sent = 0;
     final_cycles.delete();
+    block_end_cycles.delete();
   endtask
 
   task automatic wait_ready();
@@ -818,17 +824,20 @@ module lzc_tb;
     check_counters(4, 3, 1, 0, beats_accepted * 16, bytes_sent, 0);
   endtask
 
-  // R5: core reset alone in mid-block output and mid-chunk input
+  // R5: core reset alone in mid-block output and mid-chunk input. The block
+  // cut by the reset is stored, so the stitcher's last read before the reset
+  // is of window half 0, the half that the next chunk loads and compresses.
   task automatic test_core_reset();
     logic [31:0] value;
     int remainder;
     int c;
     int tries;
-    send("random", "random");
+    send("slow", "slow");
     send("text1", "text1");
     send("text2", "text2");
     while (!(block_open && block_beats >= 600)) @(posedge clk);
     if (blocks_done != 0 || chunks_accepted != 2) fail("core reset not placed in mid-traffic");
+    if (block_user !== 1'b1) fail("core reset not placed in a stored block");
     remainder = source_queue.size();
     $display("core reset at block beat %0d with %0d input beats of the chunk left", block_beats, remainder);
     if (remainder <= 0 || remainder >= beats) fail("core reset not placed in mid-chunk input");
@@ -944,6 +953,12 @@ module lzc_tb;
     core_reset_release();
     wait_blocks(1);
     ahb_expect(REG_SKIP_SHIFT, 1, "SKIP_SHIFT after the core reset");
+
+    // SKIP_SHIFT 0 grows the step after every miss, from the first position
+    ahb_write(REG_SKIP_SHIFT, 0);
+    ahb_wait(20);
+    send("text2", "text2_s0");
+    wait_blocks(2);
   endtask
 
   // Early and missing tlast, the counters and CLEAR
@@ -986,18 +1001,31 @@ module lzc_tb;
     check_counters(4, 2, 1, 1, beats_accepted * 16, bytes_sent, 0);
   endtask
 
-  // Long stretches of m_axis_tready low while the host keeps sending
+  // Long stretches of m_axis_tready low while the host keeps sending. The
+  // block of chunk 1 then drains so slowly that chunk 2 finishes compressing
+  // first, and it ends at one beat in 200 cycles: the stitcher's buffer is
+  // full when it has read the last line of half 1, so chunk 3 loads into
+  // half 1 and compresses while the stitcher's last read still names half 1.
   task automatic test_backpressure();
     longint longest;
+    int tail;
     sink_throttle = 1'b1;
     send("text1", "text1");
     send("text3", "text3");
     send("page_b", "page_b");
+    send("text0", "text0");
+    tail = load_case("text3", "text3");
     while (!block_open) @(posedge clk);
     stall_until = cycle + 8000;
     while (!(block_open && blocks_done == 1)) @(posedge clk);
+    sink_period = 16;
+    while (!(block_open && blocks_done == 1 && rx_length >= case_length[tail] - 320)) @(posedge clk);
+    sink_period = 200;
+    wait_blocks(2);
+    sink_period = 0;
+    while (!(block_open && blocks_done == 2)) @(posedge clk);
     stall_until = cycle + 3000;
-    wait_blocks(3);
+    wait_blocks(4);
 
     // a final beat waits for a free output half, so the slots spread apart
     longest = 0;
@@ -1005,7 +1033,9 @@ module lzc_tb;
       if (final_cycles[index] - final_cycles[index - 1] > longest) longest = final_cycles[index] - final_cycles[index - 1];
     if (longest < SLOT + 1000) fail($sformatf("final input beats at most %0d cycles apart under backpressure", longest));
     $display("final input beats up to %0d cycles apart", longest);
-    check_counters(3, 3, 0, 0, beats_accepted * 16, bytes_sent, 0);
+    if (final_cycles.size() == 4 && final_cycles[3] >= block_end_cycles[1])
+      fail("chunk 3 was taken only after the block of chunk 1 had ended");
+    check_counters(4, 4, 0, 0, beats_accepted * 16, bytes_sent, 0);
   endtask
 
   // Every lane reading its neighbour's bank at once, then a timeout with

@@ -302,7 +302,7 @@ def make_chunks():
 # chunk_sN.hex for a SKIP_SHIFT N other than 5
 EXPECTED = [
     ("text0", 5, COMPRESSED), ("text1", 5, COMPRESSED), ("text2", 5, COMPRESSED), ("text3", 5, COMPRESSED),
-    ("text0", 3, COMPRESSED), ("text1", 7, COMPRESSED),
+    ("text0", 3, COMPRESSED), ("text1", 7, COMPRESSED), ("text2", 0, COMPRESSED),
     ("zeros", 5, COMPRESSED), ("random", 5, COMPRESSED),
     ("mixed036", 5, COMPRESSED), ("mixed036", 1, COMPRESSED), ("mixed1245", 5, COMPRESSED),
     ("runs_a", 5, COMPRESSED), ("runs_b", 5, COMPRESSED),
@@ -314,7 +314,7 @@ EXPECTED = [
 # Blocks that must differ, or a run could not tell the two settings apart:
 # (chunk, SKIP_SHIFT used, SKIP_SHIFT it must differ from)
 DIFFERENT = [
-    ("text0", 3, 5), ("text1", 7, 5),
+    ("text0", 3, 5), ("text1", 7, 5), ("text2", 0, 5), ("text2", 0, 1),
     ("mixed036", 1, 5), ("mixed036", 1, 9),
 ]
 
