@@ -26,6 +26,11 @@ sdc = ["constraints/lzc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/lzc_lane.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["xrs_waited"]
+reason = "xrs_waited tells the lane that a crossbar read waited at the spine; only the round-trip assertions of the hasher and the extender read it, so the netlist keeps no logic behind it"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -66,3 +71,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[fault]]
+patch = "tests/faults/round_trip_stage.patch"
+fails = "bench"
+
+[[fault]]
+name = "control_register_without_reset"
+patch = "tests/faults/xcheck_no_reset.patch"
+command = "make -s -f tests/xcheck.mk xcheck"
+says = "XCHECK FAIL"

@@ -20,6 +20,18 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # MEMORIES
 # Their supply pins are M4 bars across the whole macro, joined to the M5 straps
 # that pass over them.
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x64 \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# HASH-TABLE MEMORIES
+# 2.4 mW over 281 um2, three times the density of a fakeram. With the core's
+# straps alone, one or two pairs cross each of them, and the static drop there
+# was 0.87% on VDD against the lane's 0.8% (run lane-13). Six more pairs of
+# M5 straps stand over each, clear of the pin edges, joined to the M4 bars
+# below and the M6 straps above.
+define_pdn_grid -name hash_table -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid hash_table -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.3 -number_of_straps 6
+add_pdn_connect -grid hash_table -layers {M4 M5}
+add_pdn_connect -grid hash_table -layers {M5 M6}

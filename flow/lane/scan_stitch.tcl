@@ -50,6 +50,7 @@ proc driver_of {net} {
   return NULL
 }
 
+set port_buffers 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
@@ -106,6 +107,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $net
     }
   }
+
+  # A tie straight at the port leaves the chain's last flop driving it, while
+  # every output port has a buffer of its own: put one in at the port.
+  if {$load eq $out} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_port_$chain]
+    $out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set load [$buffer findITerm A]
+    set pin [$out getBBox]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
   $load connect $previous
   puts "scan_stitch.tcl: chain $chain has [llength $ordered] flops"
+}
+if {$port_buffers} {
+  global_connect
+  puts "scan_stitch.tcl: $port_buffers scan outputs buffered at their ports"
 }
