@@ -1,8 +1,9 @@
 # LANES
-# Lanes 0 to n-1 stand in the upper row from west to east and lanes n to 2n-1
-# in the lower row from east to west, so every handoff goes to a neighbour.
-# The lower row is mirrored about the x axis, so that the pin edge of every
-# lane (its south edge) faces the spine between the rows.
+# With n columns, lanes 0 to n-1 stand in the upper row from west to east and
+# the rest in the lower row from east to west, so every handoff goes to a
+# neighbour. With an odd count the lower row's west place stays free for the
+# splitter (spine.tcl). The lower row is mirrored about the x axis, so that
+# the pin edge of every lane (its south edge) faces the spine between the rows.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -14,7 +15,7 @@ foreach inst [$block getInsts] {
     }
 }
 set lanes [lsort -integer -index 0 $lanes]
-set columns [expr {[llength $lanes] / 2}]
+set columns [expr {([llength $lanes] + 1) / 2}]
 
 set master [[lindex $lanes 0 1] getMaster]
 set lane_width [expr {double([$master getWidth]) / $units}]

@@ -14,13 +14,15 @@ if {![regexp {MACRO lzc_lane.*?SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> lane_widt
 }
 
 # LANE COUNT
+# The upper row holds the first half of the lanes, rounded up; with an odd
+# count the lower row has a free place at its west end.
 set file [open $netlist]
 set lanes [regexp -all -line {^\s*lzc_lane\s} [read $file]]
 close $file
-if {$lanes < 2 || $lanes % 2} {
-    error "$netlist holds $lanes lanes; the floorplan needs an even count of two or more"
+if {$lanes < 2} {
+    error "$netlist holds $lanes lanes; the floorplan needs two or more"
 }
-set columns [expr {$lanes / 2}]
+set columns [expr {($lanes + 1) / 2}]
 
 # DIE
 # Lanes stand in two rows around the spine, with channels between them and a

@@ -8,16 +8,28 @@ NETLISTS_TO_CHECK += $(TOP_NETLIST)
 TOP_PLATFORM_DIR = $(TECH_PLATFORM)
 
 # LANE VIEWS
-# Until the lane flow hands over views of its own, the top takes an abstract of
-# the placed lane, written here one corner a session (the typical one for
-# sign-off's early run). The lane's constraints go
-# in without their driving cells, which would count the clock port's driver
-# into every arc.
+# The top takes the routed lane's views and GDS, which the lane flow writes
+# one corner a session (lane.mk). Until they exist, TOP_LANE_SOURCE=placed
+# takes an abstract of the placed lane, written here the same way (the
+# typical corner for sign-off's early run), with ideal clocks inside the lane.
+# Either way the lane's constraints go in without their driving cells, which
+# would count the clock port's driver into every arc.
+TOP_LANE_SOURCE ?= routed
 TOP_LANE_DIR := $(TOP_BUILD)/lane_views
 TOP_LANE_RESULTS := $(TOP_LANE_DIR)/results/asap7/lzc_lane/base
+ifeq ($(TOP_LANE_SOURCE),placed)
 TOP_LANE_LEF ?= $(TOP_LANE_RESULTS)/lzc_lane.lef
 TOP_LANE_SLOW_LIB ?= $(TOP_LANE_RESULTS)/lzc_lane_slow.lib
 TOP_LANE_FAST_LIB ?= $(TOP_LANE_RESULTS)/lzc_lane_fast.lib
+TOP_LANE_GDS ?=
+TOP_LANE_DONE := $(TOP_LANE_DIR)/lzc_lane.done
+else
+TOP_LANE_LEF ?= $(LANE_VIEWS)/lzc_lane.lef
+TOP_LANE_SLOW_LIB ?= $(LANE_VIEWS)/lzc_lane_slow.lib
+TOP_LANE_FAST_LIB ?= $(LANE_VIEWS)/lzc_lane_fast.lib
+TOP_LANE_GDS ?= $(LANE_FINAL)/lzc_lane.gds
+TOP_LANE_DONE := $(LANE_DIR)/views.done
+endif
 TOP_LANE_VIEWS := $(TOP_LANE_LEF) $(TOP_LANE_SLOW_LIB) $(TOP_LANE_FAST_LIB)
 
 TOP_LANE_ABSTRACT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -35,7 +47,7 @@ $(TOP_LANE_DIR)/lzc_lane.done: $(LANE_DIR)/place.done
 	$(TOP_LANE_ABSTRACT) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(LANE_MACRO_LIBS)' do-generate_abstract
 	touch $@
 
-$(TOP_LANE_RESULTS)/lzc_lane.lef $(TOP_LANE_RESULTS)/lzc_lane_slow.lib $(TOP_LANE_RESULTS)/lzc_lane_fast.lib: $(TOP_LANE_DIR)/lzc_lane.done ;
+$(TOP_LANE_VIEWS): $(TOP_LANE_DONE) ;
 
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/lzc_top/base
 TOP_OUTLINE_MK := $(TOP_BUILD)/outline.mk
@@ -48,27 +60,61 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) TOP_PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
 	TOP_OUTLINE_MK=$(TOP_OUTLINE_MK) TOP_LANE_LEF=$(TOP_LANE_LEF) \
 	TOP_LANE_SLOW_LIB=$(TOP_LANE_SLOW_LIB) TOP_LANE_FAST_LIB=$(TOP_LANE_FAST_LIB) \
-	OPENROAD_EXE=$(PNR_EXE) \
+	TOP_LANE_GDS=$(TOP_LANE_GDS) OPENROAD_EXE=$(PNR_EXE) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/lzc_top/base
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_PICTURE = QT_QPA_PLATFORM=offscreen \
+	TOP_PICTURE_LEFS="$(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TOP_LANE_LEF)" \
+	$(PICTURE_EXE) -no_splash -exit $(TOP_FLOW)/picture.tcl
 
-.PHONY: top-floorplan top-place top-place-report
+.PHONY: top-floorplan top-place top-place-report top-cts top-grt top-route top-final
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUTLINE_MK)
 	$(TOP_ORFS) floorplan
 
-# Placement ends with the flow's timing repair on the placed design.
+# Placement ends with the flow's timing repair on the placed design, which
+# the clock tree then starts from.
 top-place: $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUTLINE_MK)
 	$(TOP_ORFS) place
-	$(TOP_ORFS) $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	if [ ! $(TOP_RESULTS)/3_6_place_repair_timing.odb -nt $(TOP_RESULTS)/3_5_place_dp.odb ]; then \
+	  $(TOP_ORFS) $(TOP_RESULTS)/3_6_place_repair_timing.odb && \
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb; fi
 
 # Slack, worst paths, congestion and a picture of the placed top.
 top-place-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/place_report.tcl RUN_LOG_NAME_STEM=top_place_report
-	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(TOP_RESULTS)/3_6_place_repair_timing.def \
-		TOP_PICTURE_LEFS="$(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TOP_LANE_LEF)" \
-		TOP_PICTURE_PNG=$(TOP_BUILD)/place.png \
-		$(PICTURE_EXE) -no_splash -exit $(TOP_FLOW)/picture.tcl
+	TOP_PICTURE_DEF=$(TOP_RESULTS)/3_6_place_repair_timing.def TOP_PICTURE_PNG=$(TOP_BUILD)/place.png $(TOP_PICTURE)
 	magick $(TOP_BUILD)/place.png -colors 32 -strip $(TOP_BUILD)/place.png
+
+# Clock tree, then timing repaired against the port budgets at the mean clock
+# arrival (cts.mk).
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+# Detailed routing starts only from a global route without overflow.
+top-grt: top-cts
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+	@awk '/Final congestion report/ {final = 1} final && /^Total/ {print "global route: total overflow " $$NF; exit ($$NF != 0)}' \
+	  $(TOP_LOGS)/5_1_grt.log || { echo "global route: overflow, see $(TOP_LOGS)/5_1_grt.log"; exit 1; }
+
+top-route: top-grt
+	$(TOP_ORFS) route
+
+# Finish, GDS merged with the lanes' GDS, and the files that sign-off reads.
+# The supply bumps of the drawn die go to the sign-off configuration's power
+# sources, a generated file that is committed.
+top-final: top-route
+	test -n "$(TOP_LANE_GDS)" || { echo "top-final: the lanes' GDS is missing (TOP_LANE_SOURCE=$(TOP_LANE_SOURCE))"; exit 1; }
+	$(TOP_ORFS) finish
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/lzc_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/lzc_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/lzc_top.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/lzc_top.sdc
+	cp $(TOP_BUILD)/power_sources.toml $(ROOT)/signoff/lzc_top.power.toml
+	TOP_PICTURE_DEF=$(TOP_FINAL)/lzc_top.def TOP_PICTURE_PNG=$(TOP_BUILD)/route.png $(TOP_PICTURE)
+	magick $(TOP_BUILD)/route.png -colors 32 -strip $(TOP_BUILD)/route.png
 
 # NETLIST INTO THE FLOW
 $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/synth.done ;
