@@ -13,9 +13,9 @@ Figures
 The lane is the final lane of sign-off's own export (its layout/final.v and
 final.def, and parasitics/SS, FF and TT.spef, which are one extraction). The
 top had not been routed yet, so the top's figures come from its database
-after the clock tree and global route (5_1_grt), with parasitics estimated
-from the global routes. These are estimates, and the checks must be run again
-on the routed top.
+after the clock tree and global route (5_1_grt, written at 18:18), with
+parasitics estimated from the global routes. These are estimates, and the
+checks must be run again on the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -37,23 +37,23 @@ on the routed top.
      - 12 um
      - pass
    * - Core clock skew, SS / FF / TT
-     - 59.3 / 40.1 / 42.7 ps (95,644 clock pins, 70 of them memories)
+     - 105.2 / 72.9 / 82.1 ps (95,644 clock pins, 70 of them memories)
      - 100 ps
-     - pass (estimate)
+     - fail at SS (estimate)
    * - Flat timing, func, SS
      - setup +22.0 ps, hold +15.5 ps
      - 0
      - pass (estimate)
    * - Flat timing, func, FF
-     - setup +231.3 ps, hold +5.3 ps
+     - setup +215.1 ps, hold +5.3 ps
      - 0
      - pass (estimate)
    * - Flat timing, shift, SS
-     - setup +638.4 ps, hold -69.7 ps
+     - setup +622.3 ps, hold -10.2 ps
      - 0
      - fail (estimate)
    * - Flat timing, shift, FF
-     - setup +794.2 ps, hold -35.6 ps
+     - setup +796.0 ps, hold -4.2 ps
      - 0
      - fail (estimate)
    * - Scan shift, lane (4 chains) and engine (36 chains)
@@ -62,11 +62,17 @@ on the routed top.
      - every chain
      - pass
 
-The shift-mode hold misses are inside the top: the scan input of
-``u_splitter.wr_data[22]`` (-69.7 ps at SS, -35.6 ps at FF) and of
-``u_reset.lane_reset[0]`` (-3.2 ps at FF). The top's flow repairs hold with
-the functional constraints only, where scan_en is held at 0, so no shift path
-is repaired there.
+At SS the skew runs from the top's stitcher registers, clocked first
+(``u_stitcher.u_plan.group_west[4]`` at 346.7 ps), to lane 1, clocked last
+(451.9 ps): the lanes' mean arrivals spread from 386 ps (lane 3) to 436 ps
+(lanes 1 and 6), so the top's tree does not yet balance the lane clock pins.
+
+The shift-mode hold misses are inside the top, at the scan input of
+``u_splitter.wr_data[21]`` (-10.2 ps at SS, -4.2 ps at FF). The top's flow
+repairs hold with the functional constraints only, where scan_en is held at
+0, so no shift path is repaired there. An earlier top database (before a new
+clock tree) gave a skew of 59.3 ps at SS and a shift hold miss of -69.7 ps at
+another splitter register (``wr_data[22]``).
 
 Seen to fail
 ------------
