@@ -25,7 +25,7 @@ checks must be run again on the routed top.
      - Limit
      - Result
    * - SLVT share, lane / top / engine (7 lanes)
-     - 4.6% / 3.4% / 4.4% (14,009 of 315,949 cells; top placed)
+     - 4.6% / 5.8% / 4.8% (15,647 of 327,842 cells)
      - 35%
      - pass
    * - Lane utilization (placed lane, scripts/check_floorplan.tcl)
