@@ -807,11 +807,13 @@ module lzc_tb;
     if (blocks_stored != 0) fail("a chunk with random lanes was sent stored");
   endtask
 
-  // R3: literal runs of 14, 15, 16, 270 and 4,096 bytes across lines
+  // R3: literal runs of 14, 15, 16, 270 and 4,096 bytes across lines, and a
+  // first run of 525 bytes, whose token extension ends in 0xFF and 0
   task automatic test_literal_runs();
     send("runs_a", "runs_a");
     send("runs_b", "runs_b");
-    wait_blocks(2);
+    send("first_run", "first_run");
+    wait_blocks(3);
   endtask
 
   // R4: same page layout at different data, and a chunk after a missed slot

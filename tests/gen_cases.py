@@ -258,6 +258,29 @@ def literal_runs_chunk(seed, alignments):
     return bytes(data)
 
 
+def first_run_chunk(seed):
+    # Lane 0 is random but for one copied line, so the block's first literal
+    # run is exactly 15 + 255 k bytes: its token extension then ends in a
+    # 0xFF byte and a zero, the one length at which the quotient by 255 needs
+    # its rounding term. The other lanes hold log text.
+    generator = random.Random(seed)
+    data = bytearray(log_text(seed, CHUNK))
+    data[0:SEGMENT] = random_data(seed + 1, SEGMENT)
+    positions, _, _ = lzc_model.search_segment(bytes(data), 0, 5)
+    visited = set(positions)
+    for count in range(1, 16):
+        position = 15 + 255 * count
+        if position not in visited:
+            continue
+        sources = [p for p in positions if lzc_model.MARGIN <= p <= position - 32]
+        for candidate in generator.sample(sources, len(sources)):
+            trial = bytearray(data)
+            trial[position:position + 16] = data[candidate:candidate + 16]
+            if lane_matches(bytes(trial), 0)[:1] == [(position, candidate, 16)]:
+                return bytes(trial)
+    raise AssertionError("no first literal run of 15 + 255 k bytes could be placed")
+
+
 def contention_segment(seed):
     # The segment's tail repeats a 96-byte pattern that the next segment's
     # first 64 bytes continue, so the lane's last match runs 64 bytes into its
@@ -295,6 +318,7 @@ def make_chunks():
     contend_slow = bytearray(contend * 8)
     contend_slow[2 * SEGMENT:3 * SEGMENT] = slow_segment(91)
     chunks["contend_slow"] = bytes(contend_slow)
+    chunks["first_run"] = first_run_chunk(100)
     return chunks
 
 
@@ -308,7 +332,7 @@ EXPECTED = [
     ("runs_a", 5, COMPRESSED), ("runs_b", 5, COMPRESSED),
     ("page_a", 5, COMPRESSED), ("page_b", 5, COMPRESSED), ("page_c", 5, COMPRESSED),
     ("slow", 5, TIMEOUT), ("overflow", 5, OVERFLOW),
-    ("contend", 5, COMPRESSED), ("contend_slow", 5, TIMEOUT),
+    ("contend", 5, COMPRESSED), ("contend_slow", 5, TIMEOUT), ("first_run", 5, COMPRESSED),
 ]
 
 # Blocks that must differ, or a run could not tell the two settings apart:
@@ -350,6 +374,9 @@ def check_chunks(chunks):
                       if start // LINE != (start + count - 1) // LINE]
             for length in (14, 15, 16, 270, 4096):
                 assert length in counts, "%s: no literal run of %d" % (name, length)
+
+        _, sequences = decode(compress_chunk(chunks["first_run"][:size], lanes, 5).block)
+        assert sequences[0][1] % 255 == 15 and sequences[0][1] > 255, "first run of %d" % sequences[0][1]
 
         for name, skip_shift, other in DIFFERENT:
             first = compress_chunk(chunks[name][:size], lanes, skip_shift).block
