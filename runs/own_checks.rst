@@ -12,10 +12,10 @@ Figures
 
 The lane is the final lane of sign-off's own export (its layout/final.v and
 final.def, and parasitics/SS, FF and TT.spef, which are one extraction). The
-top had not been routed yet, so the top's figures come from its database
-after the clock tree and global route (5_1_grt, written at 18:18), with
-parasitics estimated from the global routes. These are estimates, and the
-checks must be run again on the routed top.
+top has no sign-off export yet, so its figures come from the flow's final
+top (6_final.v, .def and .spef of the run finished at 18:26, one extraction
+for every corner). Both levels' parasitics were read in full: every driver
+with loads is annotated, and no net is annotated in part.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ checks must be run again on the routed top.
      - Limit
      - Result
    * - SLVT share, lane / top / engine (7 lanes)
-     - 4.6% / 5.8% / 4.8% (15,647 of 327,842 cells)
+     - 4.6% / 6.2% / 4.8% (15,770 of 326,976 cells)
      - 35%
      - pass
    * - Lane utilization (placed lane, scripts/check_floorplan.tcl)
@@ -37,42 +37,43 @@ checks must be run again on the routed top.
      - 12 um
      - pass
    * - Core clock skew, SS / FF / TT
-     - 105.2 / 72.9 / 82.1 ps (95,644 clock pins, 70 of them memories)
+     - 80.0 / 50.2 / 56.3 ps (95,644 clock pins, 70 of them memories)
      - 100 ps
-     - fail at SS (estimate)
+     - pass
    * - Flat timing, func, SS
      - setup +22.0 ps, hold +15.5 ps
      - 0
-     - pass (estimate)
+     - pass
    * - Flat timing, func, FF
-     - setup +215.1 ps, hold +5.3 ps
+     - setup +208.8 ps, hold +5.3 ps
      - 0
-     - pass (estimate)
+     - pass
    * - Flat timing, shift, SS
-     - setup +622.3 ps, hold -10.2 ps
+     - setup +566.3 ps, hold -17.7 ps
      - 0
-     - fail (estimate)
+     - fail
    * - Flat timing, shift, FF
-     - setup +796.0 ps, hold -4.2 ps
+     - setup +746.9 ps, hold -20.8 ps
      - 0
-     - fail (estimate)
+     - fail
    * - Scan shift, lane (4 chains) and engine (36 chains)
      - 95,885 scan flops, every chain shifts its pattern out after its
        traced length
      - every chain
      - pass
 
-At SS the skew runs from the top's stitcher registers, clocked first
-(``u_stitcher.u_plan.group_west[4]`` at 346.7 ps), to lane 1, clocked last
-(451.9 ps): the lanes' mean arrivals spread from 386 ps (lane 3) to 436 ps
-(lanes 1 and 6), so the top's tree does not yet balance the lane clock pins.
+At SS the core clock reaches the top's registers first (the earliest,
+``u_counter_cdc.held[13]``, at 390.1 ps) and lane 2 last (470.1 ps). The
+lanes' mean arrivals spread from 431 ps (lane 0) to 454 ps (lane 2), and each
+lane's own spread is 40 ps.
 
-The shift-mode hold misses are inside the top, at the scan input of
-``u_splitter.wr_data[21]`` (-10.2 ps at SS, -4.2 ps at FF). The top's flow
+The shift-mode hold misses are one endpoint inside the top, the scan input of
+``u_splitter.wr_data[13]`` (-17.7 ps at SS, -20.8 ps at FF). The top's flow
 repairs hold with the functional constraints only, where scan_en is held at
-0, so no shift path is repaired there. An earlier top database (before a new
-clock tree) gave a skew of 59.3 ps at SS and a shift hold miss of -69.7 ps at
-another splitter register (``wr_data[22]``).
+0, so no shift path is repaired there. Earlier top databases after global
+route, timed with estimated parasitics, missed at other splitter registers
+(``wr_data[21]`` by 10.2 ps, ``wr_data[22]`` by 69.7 ps), and one of them
+had a skew of 105.2 ps at SS.
 
 Seen to fail
 ------------
@@ -115,7 +116,7 @@ The same simulation with every chain length given one flop too many fails on
 all four chains (27 to 38 of 64 bits wrong), so a pass means the pattern
 comes out after exactly the traced length.
 
-Core clock skew, on the estimated top and the final lane, with lane 0's clock
+Core clock skew, on a top after global route and the final lane, with lane 0's clock
 made 300 ps late by tests/cases/own/skew_late_lane.sdc::
 
    $ make own-skew OWN_SKEW_CORNERS=SS own_flat_sdc=tests/cases/own/skew_late_lane.sdc ...
