@@ -116,19 +116,22 @@ The same simulation with every chain length given one flop too many fails on
 all four chains (27 to 38 of 64 bits wrong), so a pass means the pattern
 comes out after exactly the traced length.
 
-Core clock skew, on a top after global route and the final lane, with lane 0's clock
+Core clock skew, on the routed top and the final lane, with lane 0's clock
 made 300 ps late by tests/cases/own/skew_late_lane.sdc::
 
    $ make own-skew OWN_SKEW_CORNERS=SS own_flat_sdc=tests/cases/own/skew_late_lane.sdc ...
-     u_lane0             12396 pins  earliest   667.2  mean   691.3  latest   707.2 ps
-   skew: FAIL, SS 344.6 ps, limit 100 ps
+   skew: FAIL, SS 351.6 ps, limit 100 ps
+
+The same late lane in flat timing breaks setup and hold across the lane
+boundary (func SS setup -222.4 ps, hold -136.3 ps), which shows that the two
+levels are timed as one design.
 
 Flat timing, on the same databases with nearly a whole period of uncertainty
 from tests/cases/own/flat_uncertainty.sdc::
 
    $ make own-flat-timing OWN_FLAT_MODES=func OWN_FLAT_CORNERS=SS own_flat_sdc=tests/cases/own/flat_uncertainty.sdc ...
-   func SS setup WNS    -850.0 ps  TNS -49767798.1 ps  FAIL
-   func SS hold  WNS    -876.5 ps  TNS -157358703.2 ps  FAIL
+   func SS setup WNS    -850.0 ps  TNS -49764925.7 ps  FAIL
+   func SS hold  WNS    -876.5 ps  TNS -157362991.6 ps  FAIL
    flat timing: FAIL, func SS
 
 Both also fail when a level has no parasitics, and print their figure with
