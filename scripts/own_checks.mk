@@ -84,7 +84,7 @@ own-skew: $(OWN_LIBERTY)/done
 	$(foreach corner,$(OWN_SKEW_CORNERS), \
 	  $(call own_flat_environment,func,$(corner)) $(OWN_TIMER) scripts/skew.tcl \
 	    > $(OWN_DIR)/skew_$(corner).log 2>&1 || status=1; \
-	  grep -E '^skew' $(OWN_DIR)/skew_$(corner).log \
+	  grep -E '^skew|^flat timing: FAIL' $(OWN_DIR)/skew_$(corner).log \
 	    || { echo "skew: FAIL, $(corner) printed no result, see $(OWN_DIR)/skew_$(corner).log"; status=1; };) \
 	exit $$status
 
