@@ -12,6 +12,7 @@ include flow/tech.mk
 include flow/lane/lane.mk
 include flow/top/top.mk
 include tests/tests.mk
+include scripts/own_checks.mk
 
 .PHONY: clean
 clean:
