@@ -1,4 +1,6 @@
-include = "signoff/lzc_top.limits.toml"
+# The power sources are the supply bumps, which the top's grid script writes
+# for the drawn die.
+include = ["signoff/lzc_top.limits.toml", "signoff/lzc_top.power.toml"]
 design = "designs/lzc_top.json"
 patience = 4
 

@@ -1,10 +1,10 @@
 # LANE CLOCK PINS
 # The tree builder balances a lane's clock pin against the top's registers
 # only roughly (the lanes next to the root came 40 ps early), and the lanes'
-# own registers spread 50 ps behind the pin at SS. Each lane's pin is delayed
-# by buffers in front of it until the middle of its registers' arrivals,
-# pin plus the view's min_ and max_clock_tree_path, stands within 8 ps of the
-# top registers' mean at the slow corner.
+# own registers spread 50 to 60 ps behind the pin at SS. Each lane's pin is
+# delayed by buffers in front of it, about 26 ps each, while the middle of its
+# registers' arrivals (pin plus the view's min_ and max_clock_tree_path) stands
+# more than half a buffer before the top registers' mean at the slow corner.
 source $::env(TOP_FLOW)/report_stage.tcl
 
 set balance_buffer BUFx4_ASAP7_75t_L
@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
     set arrival [top_clock_arrival $pin slow]
     set before $arrival
     set added 0
-    while {$target - $arrival > 8 && $added < $balance_limit} {
+    while {$target - $arrival > 13 && $added < $balance_limit} {
         insert_buffer -buffer_cell $balance_buffer -load_pins $pin -location [list $x $y] \
             -buffer_name lane_clock_delay_$index -net_name lane_clock_delay_$index
         incr index

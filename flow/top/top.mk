@@ -92,10 +92,11 @@ top-place-report: top-place
 top-cts: top-place
 	$(TOP_ORFS) cts
 
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow, judged
+# on the last whole route (route_report.tcl).
 top-grt: top-cts
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
-	@awk '/Final congestion report/ {final = 1} final && /^Total/ {print "global route: total overflow " $$NF; exit ($$NF != 0)}' \
+	@awk '/Final congestion report/ {final = 1} final && /^Total/ {total = $$NF; final = 0} END {print "global route: total overflow " total; exit (total != 0)}' \
 	  $(TOP_LOGS)/5_1_grt.log || { echo "global route: overflow, see $(TOP_LOGS)/5_1_grt.log"; exit 1; }
 
 top-route: top-grt
