@@ -10,3 +10,12 @@ top-02,2026-12-20,lzc_top,detailed placement and repair,45.1,0,,40,,5867.3,42193
 top-03,2026-12-20,lzc_top,detailed placement and repair,74.4,0,,3854,,6433.6,46859,"RTL 377eefa, block borders kept, 34,683 cells; whole-block regions (splitter west, stitcher east, AHB block centre); -119.3 ps on the global route into the stitcher's west group; barred xp cells in the repair"
 top-04,2026-12-20,lzc_top,detailed placement and repair,54.4,0,,563,,6327.5,45510,"as top-03 with u_read.group_west and its gates out of the stitcher region; +17.8 ps on the global route; barred xp cells in the repair"
 top-05,2026-12-20,lzc_top,detailed placement and repair,62.9,0,14.3,1929,,6437.5,45908,"RTL aba4fc9, 33,839 cells from synthesis; lane-06 abstract, die 711.990 x 378.810 um; both west groups out of the stitcher region, barred cells kept out of the repair; -187.7 ps before the repair, +63.5 ps on the global route; slow corner, ideal clocks; hold before the clock tree"
+lane-07,2026-12-20,lzc_lane,clock tree,4.2,0,12.1,,,7494.4,44152,"RTL fdcc186; memories on BUFx4 copies of their nearest leaf buffer, clocked 245-275 ps against a register mean of 224 ps (SS); hold margin 15 ps: hold repair stopped at its limit of 7,360 buffers; utilization 56.0%; estimated wires"
+lane-08,2026-12-20,lzc_lane,clock tree (global route stopped),22.1,0,8.0,,,7256.3,41010,"memory clock buffers BUFx12f, memories 215-240 ps, spread over registers and memories 31.1 ps (SS); hold margin 8 ps, 4,183 hold buffers; utilization 55.1%; global route stopped on DRT-0073, no access to 1,532 memory pins"
+lane-09,2026-12-20,lzc_lane,detailed route (stopped),12.9,0,8.1,0,707,7485.3,43487,"memories moved onto the M4/M5 track grid; figures at global route; 707 router violations at the fakeregfile pin edges"
+lane-10,2026-12-20,lzc_lane,global route (stopped),,,,1,,,,"M4 blockage at the memory edges; one track of overflow on M6 beside the west window column"
+lane-11,2026-12-20,lzc_lane,detailed route (stopped),14.7,0,8.0,0,1092,7480.2,43474,"M6 held back 15% at global route; figures at global route; 1,092 router violations, still at the fakeregfile pin edges"
+lane-12,2026-12-20,lzc_lane,detailed route (stopped),,,,0,4,,,"lane's own fakeregfile abstract, M4 obstructed to its edges; 4 router violations at the joint of the stacked window macros"
+lane-13,2026-12-20,lzc_lane,GDS and views,15.5,0,5.9,0,0,7379.3,42707,"window halves one halo apart; extracted, each corner with its own SPEF: setup SS +15.5 ps, hold SS +14.9 ps and FF +5.9 ps; skew over registers and memories 36.6 ps (SS), 24.3 ps (FF); insertion 198-235 ps (SS); port registers within 16.0 ps of the mean; 5,802 hold buffers; utilization 53.1% placed, 55.6% routed"
+lane-14,2026-12-20,lzc_lane,GDS and views,27.7,0,1.4,0,0,7319.5,42289,"hash-table memories get six more M5 strap pairs each; scan_out ports buffered; extracted, each corner with its own SPEF: setup SS +27.7 ps, hold SS +5.1 ps and FF +1.4 ps; skew over registers and memories 46.4 ps (SS, tree builder 44.9 ps), 28.0 ps (FF); insertion 199-245 ps (SS); port registers within 15.1 ps of the mean; 5,460 hold buffers; utilization 53.1% placed, 55.3% routed"
+lane-14s,2026-12-20,lzc_lane,sign-off of lane-14,34.0,0,1.8,0,0,7224.4,39026,"signoff --only logic,timing,layout,decks,gatesim --record: 22 checks pass (SIGNOFF PARTIAL); hold SS +6.9 ps, FF +1.8 ps; clock latency 217.5 ps, skew 41.2 ps, port skew 26.4 ps, clock slew 39.0 ps; IR 0.755%; power 66.8 mW; the whole run of lane-13 before it failed structure, electrical, gatesim, ir and record"
