@@ -37,7 +37,8 @@ and stopped there.
      - at the joint of the two stacked window macros (y = 43.1 um)
    * - lane-13
      - window half 1 one halo (2 um) above half 0
-     - see lane-13
+     - GDS and views
+     - no overflow and no router violation (run lane-13)
 
 Track grid (lane-08). The macros were placed at the core corners, 1.08 um
 from the die edge, which puts their pins 24 nm off the M4 tracks (offset
@@ -77,3 +78,6 @@ layers are the kit's.
    * - lane-12
      - 0
      - 4
+   * - lane-13
+     - 0
+     - 0

@@ -1,5 +1,5 @@
 lane-13 and lane-14: first routed lane and its first full sign-off
-=================================================================
+==================================================================
 
 lane-13 is the first lane routed to GDS (RTL fdcc186): global route without
 overflow, detailed route without violations, fill cells, the GDS merge with
