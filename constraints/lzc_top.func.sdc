@@ -77,11 +77,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 # SCAN PORTS
 # No chain captures its scan input while scan_en is held at 0, and the chain
 # outputs carry test data only, though the lanes' timing models keep their
-# scan arcs. The chain ports keep their shift-mode delays here and are cut;
-# shift mode times them.
-set_input_delay {*}$core_outside -max 2500 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 2500 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# scan arcs. The chain ports keep their shift-mode delays and clocks here
+# (chain 7 holds the AHB register file) and are cut; shift mode times them.
+set ahb_chain 7
+set core_scan_in [get_ports -filter "name != scan_in\[$ahb_chain\]" scan_in*]
+set core_scan_out [get_ports -filter "name != scan_out\[$ahb_chain\]" scan_out*]
+set_input_delay {*}$core_outside -max 2500 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 2500 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$ahb_outside -max 2500 [get_ports scan_in\[$ahb_chain\]]
+set_input_delay {*}$ahb_outside -min 0 [get_ports scan_in\[$ahb_chain\]]
+set_output_delay {*}$ahb_outside -max 2500 [get_ports scan_out\[$ahb_chain\]]
+set_output_delay {*}$ahb_outside -min 0 [get_ports scan_out\[$ahb_chain\]]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

@@ -5,15 +5,19 @@
 # delayed by buffers in front of it, about 26 ps each, while the middle of its
 # registers' arrivals (pin plus the view's min_ and max_clock_tree_path) stands
 # more than half a buffer before the top registers' mean at the slow corner.
+# With estimated wires the top registers read 20 to 40 ps later against the
+# lane pins than once extracted (runs top-10 and top-11), so the pins are
+# aimed 20 ps earlier than that.
 source $::env(TOP_FLOW)/report_stage.tcl
 
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_limit 6
+set extraction_offset 20.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [top_lane_insertion $::env(TOP_LANE_SLOW_LIB)] earliest latest
 set registers [dict get [::clock_arrival::sinks core_clk] slow]
-set target [expr {[::clock_arrival::mean $registers] - ($earliest + $latest) / 2.0}]
+set target [expr {[::clock_arrival::mean $registers] - ($earliest + $latest) / 2.0 - $extraction_offset}]
 puts [format "clock_balance.tcl: top registers at %.1f ps, lane pins aimed at %.1f ps" \
     [::clock_arrival::mean $registers] $target]
 

@@ -48,6 +48,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/dont_use.tcl
+# Slew and capacitance are repaired to 80% of their limits: with estimated
+# wires the scan_en leaves in the stitcher region came out 7% over the
+# limit once extracted.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # LATER STAGES
 # Their settings stand in files of their own, like the lane's.

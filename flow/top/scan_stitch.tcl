@@ -149,3 +149,53 @@ for {set band 0} {$band < $bands} {incr band} {
 
 # AHB CHAIN
 stitch $ahb_chain [chain_end [snake $ahb_flops]]
+
+# PORT BUFFERS
+# The flow buffers no constant or unloaded port, and the RTL ties the top's
+# own chain ports, so each of them gets its buffer here, placed at its port.
+proc port_location {bterm} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    list $x $y
+}
+
+proc port_buffer {name direction} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$direction eq "input"} {
+        foreach iterm [$net getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} return
+        }
+    } else {
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} return
+    }
+    regsub {\[(\d+)\]} $name {_\1} plain
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${plain}_buffer]
+    set inner [odb::dbNet_create $block ${plain}_buffered]
+    if {$direction eq "input"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    $buffer setLocation {*}[port_location $bterm]
+    $buffer setPlacementStatus PLACED
+    puts "scan_stitch.tcl: buffer at $name"
+}
+
+foreach chain [concat $core_chains $ahb_chain] {
+    port_buffer scan_in\[$chain\] input
+    port_buffer scan_out\[$chain\] output
+}
