@@ -19,3 +19,10 @@ lane-12,2026-12-20,lzc_lane,detailed route (stopped),,,,0,4,,,"lane's own fakere
 lane-13,2026-12-20,lzc_lane,GDS and views,15.5,0,5.9,0,0,7379.3,42707,"window halves one halo apart; extracted, each corner with its own SPEF: setup SS +15.5 ps, hold SS +14.9 ps and FF +5.9 ps; skew over registers and memories 36.6 ps (SS), 24.3 ps (FF); insertion 198-235 ps (SS); port registers within 16.0 ps of the mean; 5,802 hold buffers; utilization 53.1% placed, 55.6% routed"
 lane-14,2026-12-20,lzc_lane,GDS and views,27.7,0,1.4,0,0,7319.5,42289,"hash-table memories get six more M5 strap pairs each; scan_out ports buffered; extracted, each corner with its own SPEF: setup SS +27.7 ps, hold SS +5.1 ps and FF +1.4 ps; skew over registers and memories 46.4 ps (SS, tree builder 44.9 ps), 28.0 ps (FF); insertion 199-245 ps (SS); port registers within 15.1 ps of the mean; 5,460 hold buffers; utilization 53.1% placed, 55.3% routed"
 lane-14s,2026-12-20,lzc_lane,sign-off of lane-14,34.0,0,1.8,0,0,7224.4,39026,"signoff --only logic,timing,layout,decks,gatesim --record: 22 checks pass (SIGNOFF PARTIAL); hold SS +6.9 ps, FF +1.8 ps; clock latency 217.5 ps, skew 41.2 ps, port skew 26.4 ps, clock slew 39.0 ps; IR 0.755%; power 66.8 mW; the whole run of lane-13 before it failed structure, electrical, gatesim, ir and record"
+top-06,2026-12-20,lzc_top,detailed placement and repair,23.8,0,6.5,60,,,,"RTL 749749b, seven lanes, 30,693 cells from synthesis; splitter in the lower row's free place, stitcher region over the whole spine height, AHB region at the centre; no scan; +11.4 ps on the global route; placed-lane abstract"
+top-07,2026-12-20,lzc_top,detailed placement and repair,-172.4,-572.7,14.1,1276,,6340.8,39841,"as top-06 with the top's flops swapped to scan flops and stitched; m_axis paths through buffers placed west of the stitcher region; -93.3 ps on the global route"
+top-08,2026-12-20,lzc_top,detailed placement and repair,84.1,0,14.1,34,,6443.8,40697,"trial 5 of top-06.rst: stitcher region 12 um clear of both lane pin edges, AHB block in the free place with its pins over the channel between lanes 0 and 1; +61.3 ps on the global route; placed-lane abstract"
+top-09,2026-12-20,lzc_top,global route,39.1,0,11.2,17,,7429.5,58952,"lane-13 views; clock tree balanced to the lanes by their insertion; both levels' registers spread 103.5 ps at SS; AHB pins stood over lane 0; stock global route reserve"
+top-10,2026-12-20,lzc_top,GDS,24.9,0,9.8,0,0,7345.1,58193,"lane clock pins delayed by buffers; global route reserve 5% on M4 and M6, 15% on M2; 2 tracks over after the repairs' incremental route; extracted, each corner its own SPEF: hold SS +29.0 ps; top register spread 44.4 ps, both levels 90.1 ps (SS)"
+top-11,2026-12-20,lzc_top,GDS,50.6,0,8.5,0,0,7360.4,58228,"lane-14 views and GDS; whole global route again after the repairs; extracted: hold SS +28.2 ps; both levels 84.6 ps (SS), 47.2 ps (FF); sign-off timing subset failed shift hold at scan_in[0] (-65.7 ps), 37 scan_en pin slews, two unbuffered chain ports, one unbounded crossing"
+top-12,2026-12-20,lzc_top,GDS,8.9,0,10.1,0,0,7183.4,55622,"RTL 749749b, func SDC 3473581; chain 7 ports on ahb_clk, chain port hold repaired, chain port buffers, repair at 80% of slew limits; extracted: hold SS +23.5 ps; top register spread 36.7 ps, both levels 91.1 ps (SS), 67.4 ps (FF); placed WNS +26.8 ps"
