@@ -798,12 +798,14 @@ module lzc_tb;
     if (!sink_always_ready) fail("the sink was not ready throughout");
   endtask
 
-  // R2: random lanes between and after lanes with matches
+  // R2: random lanes between and after lanes with matches, and one match in
+  // the whole chunk, early in lane 0, whose closing run spans every lane
   task automatic test_random_lanes();
     send("mixed036", "mixed036");
     send("mixed1245", "mixed1245");
     send("random", "random");
-    wait_blocks(3);
+    send("late_run", "late_run");
+    wait_blocks(4);
     if (blocks_stored != 0) fail("a chunk with random lanes was sent stored");
   endtask
 

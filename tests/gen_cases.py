@@ -281,6 +281,22 @@ def first_run_chunk(seed):
     raise AssertionError("no first literal run of 15 + 255 k bytes could be placed")
 
 
+def late_run_chunk(seed):
+    # Random data but for one copied line early in lane 0: the block is two
+    # sequences, and the final literal run starts in lane 0 and spans every
+    # other lane to the chunk end.
+    generator = random.Random(seed)
+    data = bytearray(random_data(seed + 1, CHUNK))
+    positions, _, _ = lzc_model.search_segment(bytes(data), 0, 5)
+    for position in [p for p in positions if lzc_model.MARGIN <= p < 128]:
+        for candidate in generator.sample(positions[:32], 32):
+            trial = bytearray(data)
+            trial[position:position + 16] = data[candidate:candidate + 16]
+            if lane_matches(bytes(trial), 0) == [(position, candidate, 16)]:
+                return bytes(trial)
+    raise AssertionError("no early match could be placed in lane 0")
+
+
 def contention_segment(seed):
     # The segment's tail repeats a 96-byte pattern that the next segment's
     # first 64 bytes continue, so the lane's last match runs 64 bytes into its
@@ -319,6 +335,7 @@ def make_chunks():
     contend_slow[2 * SEGMENT:3 * SEGMENT] = slow_segment(91)
     chunks["contend_slow"] = bytes(contend_slow)
     chunks["first_run"] = first_run_chunk(100)
+    chunks["late_run"] = late_run_chunk(110)
     return chunks
 
 
@@ -333,6 +350,7 @@ EXPECTED = [
     ("page_a", 5, COMPRESSED), ("page_b", 5, COMPRESSED), ("page_c", 5, COMPRESSED),
     ("slow", 5, TIMEOUT), ("overflow", 5, OVERFLOW),
     ("contend", 5, COMPRESSED), ("contend_slow", 5, TIMEOUT), ("first_run", 5, COMPRESSED),
+    ("late_run", 5, COMPRESSED),
 ]
 
 # Blocks that must differ, or a run could not tell the two settings apart:
@@ -377,6 +395,9 @@ def check_chunks(chunks):
 
         _, sequences = decode(compress_chunk(chunks["first_run"][:size], lanes, 5).block)
         assert sequences[0][1] % 255 == 15 and sequences[0][1] > 255, "first run of %d" % sequences[0][1]
+
+        result = compress_chunk(chunks["late_run"][:size], lanes, 5)
+        assert len(result.lanes[0].matches) == 1 and all(lane.nomatch for lane in result.lanes[1:])
 
         for name, skip_shift, other in DIFFERENT:
             first = compress_chunk(chunks[name][:size], lanes, skip_shift).block
