@@ -81,3 +81,8 @@ name = "control_register_without_reset"
 patch = "tests/faults/xcheck_no_reset.patch"
 command = "make -s -f tests/xcheck.mk xcheck"
 says = "XCHECK FAIL"
+
+[[coverage.exclude]]
+module = "lzc_match_extender"
+text = ["if (squash) begin"]
+reason = "a pair is held only on the distance of the last pair dispatched before it, and dispatched pairs pop their results in queue order, so when a held pair resolves the known compare is always that pair's and no mispredict can occur"

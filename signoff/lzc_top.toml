@@ -51,3 +51,18 @@ name = "control_register_without_reset"
 patch = "tests/faults/xcheck_no_reset.patch"
 command = "make -s -f tests/xcheck.mk xcheck"
 says = "XCHECK FAIL"
+
+[[coverage.exclude]]
+module = "lzc_match_extender"
+text = ["if (squash) begin"]
+reason = "a pair is held only on the distance of the last pair dispatched before it, and dispatched pairs pop their results in queue order, so when a held pair resolves the known compare is always that pair's and no mispredict can occur"
+
+[[coverage.exclude]]
+module = "lzc_stitch_sequencer"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and only ever given the six named codes, so the arm for the two unused codes is never taken (the piece case's own default arm, which runs, matches the same text)"
+
+[[coverage.exclude]]
+module = "lzc_stitch_sequencer"
+text = ["if (run_valid[lane])"]
+reason = "the scan sums a lane's closing run at most LANES + 4 cycles after the descriptor fetch starts, while the sequencer reaches that lane's next token only after at least 64 leading bytes, the match field and the body, so it never waits for the run"
