@@ -17,3 +17,18 @@ include scripts/own_checks.mk
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/*
+
+# SIGN-OFF OF BOTH LEVELS
+# The lane first: the top's levels check reads the lane's whole run.
+.PHONY: signoff signoff-lane signoff-top
+signoff: signoff-top
+	$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory -f tests/xcheck.mk xcheck
+
+signoff-lane:
+	$(MAKE) --no-print-directory lane-gds lane-views
+	$(SIGNOFF) run signoff/lzc_lane.toml -j 8 --out $(BUILD)/signoff/lzc_lane
+
+signoff-top: signoff-lane
+	$(MAKE) --no-print-directory top-final
+	$(SIGNOFF) run signoff/lzc_top.toml -j 8 --out $(BUILD)/signoff/lzc_top
