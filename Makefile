@@ -23,7 +23,7 @@ clean:
 .PHONY: signoff signoff-lane signoff-top
 signoff: signoff-top
 	$(MAKE) --no-print-directory -k own-checks
-	$(MAKE) --no-print-directory -f tests/xcheck.mk xcheck
+	$(MAKE) --no-print-directory xcheck
 
 signoff-lane:
 	$(MAKE) --no-print-directory lane-gds lane-views

@@ -70,3 +70,4 @@ $(CI_DIR)/lane-place.pass: | $(CI_DIR)/lane-synth.pass
 $(CI_DIR)/lane-check-floorplan.pass $(CI_DIR)/lane-equiv.pass $(CI_DIR)/early-lane.pass: | $(CI_DIR)/lane-place.pass
 $(CI_DIR)/early-top.pass: | $(CI_DIR)/top-synth.pass
 $(CI_DIR)/check-withdrawn.pass: | $(CI_DIR)/lane-equiv.pass $(CI_DIR)/top-synth.pass
+include tests/xcheck.mk
