@@ -2,15 +2,32 @@ Launet-LZC plan
 ===============
 
 Launet-LZC is one of the two LZ4 engines of the storage-array controller. It
-takes 32 KB chunks on a 128-bit AXI4-Stream input, compresses each into one LZ4
-block and sends the block on a 128-bit AXI4-Stream output. Eight lanes work on
-one chunk at once, each on its own 4 KB segment. The lanes are eight copies of
-the hardened partition ``lzc_lane`` under the top ``lzc_top``. The process is
+takes chunks of ``LANES`` x 4 KB on a 128-bit AXI4-Stream input, compresses
+each into one LZ4 block and sends the block on a 128-bit AXI4-Stream output.
+The lanes work on one chunk at once, each on its own 4 KB segment, and are
+copies of the hardened partition ``lzc_lane`` under the top ``lzc_top``. The
+plan called for eight lanes and accepted six to eight. The design is built
+with seven, so a chunk is 28 KB (1,792 beats). The process is
 ASAP7 and the core clock is 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C.
 
 Ports, registers and the order of requests that meet are in the interface
 notes (Launet-LZC interface). This note is the specification of the function,
 the structure and the budgets.
+
+Status
+------
+
+The RTL is frozen at commit cf54f95. A later change to the RTL needs a reason
+from a run record, a review finding or a failing test, and the commit that
+makes it says which.
+
+At the freeze ``LANES`` is 7, chosen from the first synthesis (section `Cells
+and lane count`_). The lane outline that gives the planned 52% utilization is
+a die of 167.994 x 149.31 µm with a core of 165.834 x 147.15 µm. Placed, it
+measured 52.9% on run lane-06 and 53.1% on run lane-14. The top's die is
+711.99 x 378.81 µm, the outline of runs top-05 to top-12. The engine comes to
+239,060 cells at synthesis, 7% over the 224,000 of the plan. This is the
+count's open issue. The design is neither padded nor cut to reach the figure.
 
 Chunk pipeline
 --------------
@@ -278,7 +295,8 @@ window rather than held.
      - 2
      - One bucket a row. Hash bit 0 selects the macro and bits 7:1 the row
 
-A lane holds eight single-port and two 1R1W macros, and eight lanes hold 80.
+A lane holds eight single-port and two 1R1W macros, so the seven lanes hold 70
+(56 single-port and 14 1R1W).
 Each macro sits behind its wrapper (``lzc_sram_sp_256x64``,
 ``lzc_sram_1r1w_128x64``). The window halves take writes from the splitter
 (``wr_``), crossbar reads (``bkq_``, ``bkr_``) and stored-data reads of the
@@ -353,7 +371,7 @@ Top
 ---
 
 The top (``lzc_top``) holds ``LANES`` copies of the lane, ``u_lane0`` to
-``u_lane7`` at eight lanes, and the logic between them, all of it in the
+``u_lane6`` at seven lanes, and the logic between them, all of it in the
 spine. It holds no macro.
 
 .. list-table::
@@ -374,8 +392,9 @@ spine. It holds no macro.
        each bank, the grant delay and the return multiplexers at the spine
        centre (section `Crossbar`_)
    * - Handoff chain
-     - Joins ``ho_`` of lane ``k`` to ``hi_`` of lane ``k + 1`` with no logic,
-       between neighbouring lanes
+     - Registers ``ho_`` of lane ``k`` once at the top (``lzc_handoff``) and
+       drives ``hi_`` of lane ``k + 1`` from that register, between
+       neighbouring lanes
    * - Stitcher
      - Reads the descriptors after the deadline, builds the block by the rules
        of section `Stitching`_, reads output halves or stored window halves
@@ -472,8 +491,8 @@ Scan
 
 * The design is full scan. Each lane has four chains and the top has eight,
   and each chain lies in one clock domain.
-* ``scan_in`` and ``scan_out`` are ``4 * LANES + 8`` bits wide at the top (40
-  at eight lanes). Bits 7:0 are the top's chains and bits ``8 + 4k`` to
+* ``scan_in`` and ``scan_out`` are ``4 * LANES + 8`` bits wide at the top (36
+  at seven lanes). Bits 7:0 are the top's chains and bits ``8 + 4k`` to
   ``11 + 4k`` those of lane ``k``. The scan ports are declared in the RTL,
   with ``scan_out`` tied low until the chains are stitched after placement.
 * The reset synchronizer's flops stay off the chains, since they have no scan
@@ -485,33 +504,41 @@ Scan
 Floorplan
 ---------
 
-The top is about 640 × 350 µm, about twice as wide as it is tall. The lanes
-stand in two rows of four around a spine 70 µm high. Lanes 0 to 3 sit in the
-upper row from west to east and lanes 4 to 7 in the lower row from east to
-west, so every handoff goes to a neighbour, lane 3 to lane 4 across the east
-end of the spine. The lower row is mirrored about the x axis, so every lane
-faces the spine with its pin edge.
+The top's die is 711.99 x 378.81 µm, about twice as wide as it is tall. The
+lanes stand in two rows around a spine 69.93 µm high, four in the upper row
+and three in the lower. Lanes 0 to 3 sit in the upper row from west to east
+and lanes 4 to 6 in the lower row from east to west, so every handoff goes to
+a neighbour, lane 3 to lane 4 across the east end of the spine. The lower row
+is mirrored about the x axis, so every lane faces the spine with its pin
+edge. The channels between lanes are 10.04 µm wide.
 
-The spine carries the splitter at its west end beside the ``s_axis`` pins, the
-crossbar at its centre and the stitcher at its east end beside the ``m_axis``
-pins. The register file sits beside the centre, below the AHB pins, which
-reach it through the channel between lanes 1 and 2. The crossbar's column
-registers sit in the spine beside each lane's crossbar pins.
-
-The figures here are for eight lanes. With fewer, the rows are shortened and
-the die is redrawn for the chosen count.
+The lower row's west place, left free by the seventh lane, holds the splitter
+beside the ``s_axis`` pins and the AHB block (register file, counters and both
+crossings). The AHB pins stand on the north edge over the channel between
+lanes 0 and 1, which leads down to that block. The crossbar sits at the spine
+centre, with its column registers beside each lane's crossbar pins, and the
+stitcher at the east end beside the ``m_axis`` pins. The stitcher's region
+keeps 12 µm clear of both lane pin edges, so that wires and buffers to the
+eastern lanes and the ports can pass it. This arrangement was kept on
+run top-08, after the trials of run top-06 showed that an AHB block at the
+spine centre and a stitcher region over the whole spine height crowded the
+lane pin edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Edge
-   * - ``s_axis_*``, ``scan_in``
+   * - ``s_axis_*``
+     - West, beside the lower row's free place, just below the spine
+   * - ``scan_in``
      - West, within the spine's height
    * - ``m_axis_*``, ``scan_out``
      - East, within the spine's height
-   * - ``ahb_*``, ``rst_n``, ``scan_en``, ``scan_mode``
-     - North, over the centre channel
+   * - ``ahb_*``
+     - North, over the channel between lanes 0 and 1
+   * - ``rst_n``, ``scan_en``, ``scan_mode``
+     - North, over the centre
    * - ``clk``
      - North, at the centre, so that the tree runs down the centre channel
        to the middle of the spine
@@ -536,8 +563,8 @@ mirrored about the y axis for this.
 
 Utilization is the standard-cell area (scan flops, taps and endcaps included)
 plus the macro area, over the core area, measured on the placed database
-before clock-tree synthesis. The lane outline is set at RTL freeze to give
-52%.
+before clock-tree synthesis. The lane's outline was set to give 52% (section
+`Lane area and outline`_).
 
 Power and layers
 ----------------
@@ -551,7 +578,9 @@ Power and layers
   straps under the bumps, which stand on a 50 µm pitch for each rail, VDD and
   VSS alternating 25 µm apart. Each bump is taken as several points along the
   strap under its pad, not one, since a single point concentrates the current
-  of a bump and overstates the drop.
+  of a bump and overstates the drop. On the drawn die there are 98 VDD and
+  91 VSS bumps, each taken as five points, which the top's grid script writes
+  into the sign-off configuration as its power sources.
 * The static IR-drop budget is 2.5% for each rail (15.8 mV at 0.63 V). A cell
   in a lane sees the top's drop at the lane's M6 pins plus the lane's own, so
   the drops of the two levels add. We give 0.8% (5.0 mV) to the lane and 1.7%
@@ -563,9 +592,10 @@ Sizes and budgets
 -----------------
 
 The figures in this section are first estimates, derived here from the plan
-to show the margins. Measured figures are recorded in the runs table in
-runs/ and in the README, and where they differ from an estimate here, the
-measured figure holds.
+to show the margins. Each part ends with the measured figures and the runs
+that made them, and where a measured figure differs from an estimate, the
+measured figure holds. Every figure through an SRAM rests on the macros'
+typical-only view and is an estimate.
 
 Cells and lane count
 ~~~~~~~~~~~~~~~~~~~~
@@ -597,6 +627,41 @@ nearest 224,000 cells, and the record of that synthesis is kept in runs/.
 
 With the top at 16,000 cells, eight lanes stay nearest up to about 27,700
 cells a lane, seven up to 32,000, and six above that.
+
+The first synthesis of both levels at full size (the synthesis record in
+runs/) gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - 1.5 times the estimate
+     - Synthesized
+     - Sign-off limit
+   * - ``lzc_lane``
+     - 26,000
+     - 39,000
+     - 29,822 (12,386 registers)
+     - 52,000
+   * - ``lzc_top``, seven lanes
+     - 16,000
+     - 24,000
+     - 30,306
+     - 32,000
+   * - Engine, seven lanes
+     - 198,000
+     - none
+     - 239,060
+     - none
+
+Seven lanes bring the engine nearest 224,000 cells, so ``LANES`` is 7, with
+the engine 15,060 cells (7%) over. The lane is 15% over its estimate, mostly
+the hit queue, which carries the current 16 bytes with each pair. The top is
+about 1.9 times its estimate, mostly the crossbar's request queues and the
+128-bit spine registers of each lane, and it misses the 1.5 times budget of
+24,000. The design is neither padded nor cut to reach these figures. At RTL
+749749b the top synthesized to 30,693 cells (run top-06).
 
 The crossbar alone holds about 4,400 flops at eight lanes. These are the
 column registers of cycles 1, 6 and 8 (about 280 bits a lane), the return
@@ -631,6 +696,12 @@ the columns, 42 µm deep. The macros cover 31% of the core, and the cells fill
 about 30% of what is left, so the lane's crowding is at the spine-edge band
 rather than in its area.
 
+The lane as built is larger than this estimate. It synthesized to 29,822
+cells, and placed on run lane-06 its cells take 6,739.5 µm². Its outline is a
+die of 167.994 x 149.31 µm and a core of 165.834 x 147.15 µm (24,402 µm²),
+which gave 52.9% placed on run lane-06, by the floorplan check, and 53.1% on
+run lane-14, against the planned 52%.
+
 Die, channels and spine
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -645,6 +716,13 @@ Die, channels and spine
   640 vertical tracks on M3, M5 and M7 in 10 µm.
 * Spine. The spine holds the top's 16,000 cells (about 2,600 µm²) in
   44,000 µm², so its height is set by wires, not cells.
+
+The drawn die is 711.99 x 378.81 µm, with channels of 10.04 µm and a spine of
+69.93 µm (the own-checks record in runs/, on the routed top). It is wider and
+taller than the estimate because the lane is, and seven lanes keep the
+outline that run top-05 drew for eight, with the lower row's free place in
+use (section `Floorplan`_). The AHB wires now come down the channel between
+lanes 0 and 1 rather than the centre channel.
 
 Long wires along the spine run on M4 and M6, the horizontal layers below the
 mesh. A 70 µm spine has 1,458 M4 tracks (0.048 µm pitch) and 1,094 M6 tracks
@@ -675,6 +753,13 @@ the spine's own logic. It holds only if the far lanes' stitcher data and
 descriptors cross the centre on shared buses. A separate 128-bit return for
 each lane would add 384 wires and use 75% of the tracks. The global route of
 the top decides this figure.
+
+The global route of run top-09, with the stock reserve of a quarter of every
+layer, found M4 and M6 about a fifth full and 17 gcell edges one track over,
+all along the lane pin edges rather than across the centre cut. With 5% of M4
+and M6 and 15% of M2 reserved, and the whole design routed globally again
+after the repairs, runs top-11 and top-12 end the global route with no
+overflow and the detailed route with no violation.
 
 Round trip
 ~~~~~~~~~~
@@ -728,6 +813,13 @@ fixed at 10 cycles, so a stage that does not close is mended by buffering or
 placement, never by a stage more. The placed timing of the top at SS checks
 these figures.
 
+On the placed top of run top-05 (eight lanes, ideal clocks) every hop across
+the spine met with at least 100 ps to spare. The longest read hop, 343 µm
+from a lane's request register to its column register, had +273 ps, and the
+window write to lane 4, 545 µm, had +101 ps. The worst path was inside the
+stitcher, not a hop. Routed and extracted at seven lanes, run top-12 ends
+with setup at SS of +8.9 ps and no stage was added.
+
 Throughput
 ~~~~~~~~~~
 
@@ -736,8 +828,8 @@ Throughput
 
    * - Rate
      - Figure
-   * - Sustained input, 32,768 bytes in 5,500 cycles
-     - 5.96 bytes a cycle
+   * - Sustained input, 28,672 bytes in 5,500 cycles (seven lanes)
+     - 5.21 bytes a cycle
    * - A lane over the slot, 4,096 bytes in 5,500 cycles
      - 0.745 bytes a cycle
    * - A lane by its deadline, 4,096 bytes in 5,484 cycles
@@ -747,8 +839,8 @@ Throughput
    * - Extender on a long match, two lines for every 16 bytes through one
        port
      - 8 bytes a cycle
-   * - Stored block, 32,898 bytes in 2,057 beats
-     - 37% of the slot's cycles on ``m_axis``
+   * - Stored block, 28,786 bytes in 1,800 beats (seven lanes)
+     - 33% of the slot's cycles on ``m_axis``
 
 The lane deadline is the binding figure. A lane whose segment takes up to
 5,484 cycles is in time, which is 0.747 bytes a cycle, slightly more than
@@ -767,13 +859,15 @@ another bank only when a match runs past its segment end, for a few lines of
 the next bank, so contention between lanes is rare.
 
 The workload measures the real figure as ``FIGURE lane_bytes_per_cycle``
-(4,096 divided by the largest lane cycle count), against at least 0.745.
+(4,096 divided by the largest lane cycle count), against at least 0.745. The
+bench's workload run (``test=workload``) gives 0.871 bytes a cycle, so no
+lane takes more than about 4,700 of the 5,484 cycles to its deadline.
 
 Power
 ~~~~~
 
 * A lane's macros draw 8 × 1.8 + 2 × 2.4 = 19.2 mW, about 30 mA at 0.63 V,
-  and eight lanes 154 mW. Standard-cell power comes from the workload's
+  and seven lanes 134 mW. Standard-cell power comes from the workload's
   activity and is recorded with the runs.
 * The stated macro powers give 2.6 W/mm² over a single-port macro and
   8.5 W/mm² over a 1R1W macro, against about 1 W/mm² for the macros averaged
@@ -784,6 +878,13 @@ Power
   grid carries only its own current over 150 µm.
 * Over 640 × 350 µm, a 50 µm pitch gives about 85 bumps a rail.
 
+Sign-off of run lane-14 (run lane-14s) gives the lane 66.8 mW at TT with the
+workload's activity, and a static drop of 0.755% against the lane's 0.8%.
+The power is an estimate, because the SRAMs' Liberty is typical only and
+their power is the figure stated above. Run lane-13 had dropped 0.87% over
+the hash-table macros, and lane-14 gave each of them six more pairs of M5
+straps. The top's drop has not been measured yet.
+
 Timing, Vt and skew
 ~~~~~~~~~~~~~~~~~~~
 
@@ -792,19 +893,38 @@ Timing, Vt and skew
 
    * - Budget
      - Figure
+     - Measured
    * - Placed slack at SS, with scan, clock gates, OCV and uncertainty
      - Within 5% of the period (47 ps) at the trial netlist, then met
+     - Placed: lane +19.0 ps (run lane-06), top +26.8 ps (run top-12).
+       Routed and extracted: lane +34.0 ps (run lane-14s), top +8.9 ps
+       (run top-12)
    * - Core-domain skew across the hierarchy, over every flop and SRAM clock
        pin, flat
      - 100 ps
+     - 80.0 ps at SS, 50.2 ps at FF, 56.3 ps at TT
    * - SLVT cells
      - At most 35% of the cells of each level and of the whole
+     - 4.6% of the lane, 6.2% of the top, 4.8% of the engine
    * - Hold at every SRAM input
      - 50 ps, at every corner (typical view)
+     - Not reported on its own
+
+The skew and SLVT figures are those of the own-checks record in runs/, on the
+lane that sign-off exported from run lane-14 and the routed top of the flow
+that the record names, which came before run top-12. Inside the lane, sign-off
+of run lane-14 (run lane-14s) gives a clock latency of 217.5 ps at the
+registers, a skew of 41.2 ps and port registers within 26.4 ps of the mean.
+Figures through an SRAM rest on its typical view and are estimates.
 
 The lane ports have no logic between the port and its flop, so skew between
 the levels turns directly into hold buffers at FF. Flat hold timing at FF
-across the hierarchy checks this.
+across the hierarchy checks this. On the same databases as the skew, the
+functional mode holds with +5.3 ps at FF and +15.5 ps at SS. The shift mode
+misses hold at one scan input inside the top, that of the splitter register
+``wr_data[13]``, by 17.7 ps at SS and 20.8 ps at FF, because the top's flow
+repairs hold with the functional constraints only. The own checks have not
+been run on run top-12, so this miss stays open.
 
 Technology change
 -----------------
