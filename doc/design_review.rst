@@ -63,8 +63,9 @@ results of the covering runs are recorded in the runs table (runs/).
        The beat is lost and stale bytes are compressed without an error.
      - ``s_axis_tready`` rises only when every lane reports ``sts_ready`` and
        the first configuration copy has arrived.
-     - ``test=core_reset``, and the assertion that no window write reaches a
-       lane in reset
+     - ``test=core_reset``, the assertion that no window write reaches a
+       lane in reset, and the four-state check, in which no control output
+       of either level is unknown after reset
    * - R6
      - Serious
      - ``ahb_hresetn`` taken through a two-flop synchronizer keeps the slave
@@ -89,19 +90,23 @@ results of the covering runs are recorded in the runs table (runs/).
      - Beat count, framing, bank decode, scan width and handoff chain derive
        from ``LANES``, and the floorplan is drawn for the chosen count.
      - ``test=framing``, with the chunk derived from the design's ``LANES``,
-       and the synthesis record of the ``LANES`` choice in runs/
+       the synthesis record of the ``LANES`` choice in runs/ (seven lanes),
+       and the scan shift check through all 36 chains of the engine
    * - R9
      - Minor
      - About 1,441 wires cross the spine centre against 2,187 M4 and M6
        tracks of a 60 µm spine (66%), on the layers the crossbar also needs.
      - Spine of 70 µm (2,552 tracks) and a die of about 640 × 350 µm.
-     - Global route of the top with its congestion map (not yet run)
+     - Global route of the top: 17 edges over along the lane pin edges in
+       run top-09, none in runs top-11 and top-12 with part of M2, M4 and
+       M6 reserved
    * - R10
      - Minor
      - (4,200 + 6,180) / 19,800 µm² is 52.4%, not 52%.
      - Lane core of about 150 × 133 µm. The outline is set at RTL freeze from
        the synthesized area.
-     - Utilization of the placed lane, by the floorplan check script
+     - Utilization of the placed lane by the floorplan check, 52.9% on run
+       lane-06 (53.1% on run lane-14)
    * - R11
      - Minor
      - A long match needs a candidate line and a current line for every 16
@@ -113,14 +118,17 @@ results of the covering runs are recorded in the runs table (runs/).
      - The hop from the spine centre to the far lane is about 345 µm, not
        under 300 µm.
      - The plan states about 350 µm, about 225 ps at SS.
-     - Placed timing of the top at SS
+     - Placed timing of the top at SS, every spine hop met by at least
+       100 ps in run top-05. Routed and extracted, +8.9 ps in run top-12
    * - R13
      - Minor
      - Lane ports reach the spine registers with no logic, so skew between
        the levels turns into hold buffers at FF.
      - None. The registered ports keep the round trip at 10 cycles, and the
        hold buffers are the accepted cost. Listed as a risk.
-     - Flat hold timing at FF across the hierarchy (not yet run)
+     - Flat hold timing at FF across the hierarchy, by the project's own
+       script: +5.3 ps in functional mode. In shift mode one splitter scan
+       input misses by 20.8 ps at FF (own-checks record), which is open
    * - R14
      - Serious
      - A read that loses crossbar arbitration is overtaken or overwritten by
