@@ -1,9 +1,9 @@
 Launet-LZC interface
 ====================
 
-Launet-LZC compresses 32 KB chunks (``LANES`` x 4 KB) from a 128-bit AXI4-Stream
-input into LZ4 blocks on a 128-bit AXI4-Stream output. This note gives what is
-seen at the ports and registers of both levels, ``lzc_top`` and the hardened
+Launet-LZC compresses chunks of ``LANES`` x 4 KB (28 KB at the built seven
+lanes) from a 128-bit AXI4-Stream input into LZ4 blocks on a 128-bit
+AXI4-Stream output. This note gives what is seen at the ports and registers of both levels, ``lzc_top`` and the hardened
 lane partition ``lzc_lane``. Cycle counts are core clock (``core_clk``) cycles
 unless an AHB clock is named. The algorithm that decides the output bytes is in
 the plan, section "Search and encoding rules".
@@ -11,8 +11,9 @@ the plan, section "Search and encoding rules".
 Top-level ports
 ---------------
 
-``LANES`` is a parameter of ``lzc_top`` (6 to 8, default 8). ``N`` below is
-``4 * LANES + 8``, the number of scan chains.
+``LANES`` is a parameter of ``lzc_top`` (6 to 8, default 7, the count built).
+``N`` below is ``4 * LANES + 8``, the number of scan chains (36 at seven
+lanes).
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +175,10 @@ A chunk is exactly ``LANES * 256`` beats. Beat ``b`` of a chunk goes to lane
 ``b / 256``, line ``b % 256`` of the lane's window half. The splitter counts
 beats. It holds ``s_axis_tready`` low:
 
-* while the core is in reset, and after reset until every lane reports
-  ``sts_ready`` and the first configuration copy has arrived;
+* while the core is in reset, and after ``rst_n`` rises until every lane
+  reports ``sts_ready`` and the first configuration copy has arrived. This
+  takes a few tens of core cycles, and the latency is not fixed, since the
+  copy crosses from the AHB clock;
 * on a final beat (beat ``LANES * 256 - 1``), until the previous chunk's
   compression is in its last cycle, or idle, and the output half of this
   chunk is free (drained);
@@ -378,13 +381,19 @@ Resets
        configuration copy returns to the register reset values.
        ``s_axis_tready`` and ``m_axis_tvalid`` are low during reset and
        ``s_axis_tready`` stays low until every lane reports ready and the
-       first configuration copy has arrived. The AHB side keeps working; reads
-       of counters return the last snapshot, then zeros
+       first configuration copy has arrived (section "Input stream"). The
+       AHB side keeps working; reads of counters return the last snapshot,
+       then zeros
    * - ``ahb_hresetn`` alone
      - The registers return to their reset values. The core finishes the
        current chunk with the configuration it sampled at slot start; the reset
-       values reach it for the next slot. Counters are not cleared. An access
-       in the first cycle after the reset ends is taken
+       values reach it for the next slot. The core's counters are not
+       cleared, but the AHB side's copy of them reads 0 after the reset until
+       the next snapshot arrives a few cycles later. An access in the first
+       cycle after the reset ends is taken
+   * - ``ahb_hresetn`` during a configuration transfer that carries a
+       ``CLEAR``
+     - The clear can be lost, and the counters keep their counts
 
 Lane partition ports
 --------------------
@@ -561,7 +570,7 @@ the cycle the result is presented at another.
    * - ``ob_skip``
      - out
      - 7
-     - Leading bytes the stitcher drops (the previous lane's ``hi_over``)
+     - Leading bytes the stitcher drops (the lane's ``hi_over``)
    * - ``ob_nomatch``
      - out
      - 1
@@ -573,19 +582,20 @@ the cycle the result is presented at another.
    * - ``ob_first_off``
      - out
      - 12
-     - Offset of the first match
+     - Offset of the first match; 0 when the lane has no match
    * - ``ob_first_len``
      - out
      - 13
-     - Length of the first match
+     - Length of the first match; 0 when the lane has no match
    * - ``ob_body_len``
      - out
      - 13
-     - Encoded body bytes after the leading literals
+     - Encoded body bytes after the leading literals; 0 when the lane has no
+       match
    * - ``ob_trail_len``
      - out
      - 13
-     - Trailing literals after the body
+     - Trailing literals after the body; 0 when the lane has no match
    * - ``ob_overflow``
      - out
      - 1
@@ -608,4 +618,10 @@ the cycle the result is presented at another.
      - Chain outputs, tied low in the RTL
 
 The descriptor outputs (``ob_*`` other than ``ob_rd_data``), ``ho_*`` and
-``sts_cycles`` are stable from ``sts_done`` until the next ``ctl_start``.
+``sts_cycles`` are stable from ``sts_done`` until the next ``ctl_start``. With
+``ob_nomatch`` high the stitcher ignores the first match, body and trailing
+lengths.
+
+The handoff chain has one register stage at the top (``lzc_handoff``). The
+``hi_*`` inputs of lane ``k + 1`` follow the ``ho_*`` outputs of lane ``k``
+one cycle later, and the stitcher reads ``ob_skip`` only after the deadline.
