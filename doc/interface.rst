@@ -3,9 +3,10 @@ Launet-LZC interface
 
 Launet-LZC compresses chunks of ``LANES`` x 4 KB (28 KB at the built seven
 lanes) from a 128-bit AXI4-Stream input into LZ4 blocks on a 128-bit
-AXI4-Stream output. This note gives what is seen at the ports and registers of both levels, ``lzc_top`` and the hardened
-lane partition ``lzc_lane``. Cycle counts are core clock (``core_clk``) cycles
-unless an AHB clock is named. The algorithm that decides the output bytes is in
+AXI4-Stream output. This note gives what is seen at the ports and registers
+of both levels, ``lzc_top`` and the hardened lane partition ``lzc_lane``.
+Cycle counts are core clock (``core_clk``) cycles unless an AHB clock is
+named. The algorithm that decides the output bytes is in
 the plan, section "Search and encoding rules".
 
 Top-level ports
