@@ -58,3 +58,34 @@ wide, and the floorplan is drawn for seven lanes. The choice is narrow. The two 
 distance from 224,000, and each lane cell counts seven times against six, so a
 lane that grows by about 210 cells (or a top that grows by about 2,800) would
 make six lanes the nearest. The count is taken again at RTL freeze.
+
+Count at RTL freeze
+-------------------
+
+We synthesized both levels again on the frozen RTL (cf54f95), with the same
+scripts. The lane gives 29,822 cells (12,386 registers), as before, since the
+changes after the first count touched only timing paths of the top and
+assertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Top cells
+     - Engine cells
+     - From 224,000
+   * - 6
+     - 27,943
+     - 206,875
+     - -17,125
+   * - 7
+     - 30,693
+     - 239,447
+     - +15,447
+   * - 8
+     - 34,264
+     - 272,840
+     - +48,840
+
+Seven lanes stay the nearest, and ``LANES`` stays 7. The sign-off size check
+counts 29,812 cells for the lane because it leaves out tie cells.
