@@ -1,4 +1,5 @@
 name,figure,value
+lzc_lane,bench_lane_bytes_per_cycle,0.871
 lzc_lane,cell_area_um2,7224.39
 lzc_lane,core_area_um2,24402.5
 lzc_lane,die_area_um2,25083.2
