@@ -26,7 +26,8 @@ and lane count`_). The lane outline that gives the planned 52% utilization is
 a die of 167.994 x 149.31 µm with a core of 165.834 x 147.15 µm. Placed, it
 measured 52.9% on run lane-06 and 53.1% on run lane-14. The top's die is
 711.99 x 378.81 µm, the outline of runs top-05 to top-12. The engine comes to
-239,060 cells at synthesis, 7% over the 224,000 of the plan. This is the
+239,447 cells at the synthesis of the frozen RTL, 7% over the 224,000 of the
+plan. This is the
 count's open issue. The design is neither padded nor cut to reach the figure.
 
 Chunk pipeline
