@@ -116,3 +116,69 @@ top-12
 lanes, 8,872 core and 313 AHB registers of the top on 245 and 11 clock
 buffers. Setup at SS +8.9 ps, hold +23.5 ps at SS and +10.1 ps at FF. The
 picture is ``runs/top_route.png``.
+
+top-13
+------
+
+The whole sign-off run on top-12 (stopped in its DRC windows, see below)
+failed electrical on 66 ``SE`` pins at 342 ps against 320 ps. The
+constraints hold ``scan_en`` at 0 by case analysis, and repair leaves a net
+of constant value alone, so the 9,183 scan enable pins had never been
+buffered for slew. ``scan_enable.tcl`` lifts the case analysis for the
+placement's repair of slew, capacitance and wire length (562 buffers in 508
+nets at that step, against 859 in 773 before), and the next stage reads the
+constraints afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-12
+     - top-13
+   * - Placed WNS (SS, ideal clocks)
+     - +26.8 ps
+     - +20.0 ps
+   * - Core clock buffers
+     - 245
+     - 400
+   * - Setup SS, extracted
+     - +8.9 ps
+     - +30.5 ps
+   * - Hold SS / FF, extracted
+     - +23.5 / +10.1 ps
+     - +29.6 / +9.2 ps
+   * - Top register spread SS
+     - 36.7 ps
+     - 45.4 ps
+   * - Both levels SS (FF)
+     - 91.1 ps (67.4 ps)
+     - 69.1 ps (43.2 ps)
+   * - Lane clock pins SS
+     - 196.4 to 225.7 ps
+     - 225.1 to 232.5 ps
+   * - Global route overflow, last whole route
+     - 0
+     - 1 (x 427.5 um, y 204 um, at the crossbar)
+   * - Router violations
+     - 0
+     - 0
+   * - Cells, area (fill left out)
+     - 55,622, 7,183.4 um2
+     - 54,768, 7,197.3 um2
+
+top-13 went on to detailed routing and GDS despite the one track over
+capacity at global route, for lack of time; the detailed router finished
+with no violation.
+
+Sign-off
+--------
+
+The whole run on top-12 passed lock, size, design, equiv, placement, grid,
+bench, macros, coverage, rtl, parasitics, slack (42 of 42), corners, lvs,
+power, exceptions, clocks, constrained, sdc, ir, routing and gatesim, and
+failed structure, crossings and electrical. It was stopped in drc after
+58 of its 548 windows had run in about 16 minutes (about two and a half
+hours for all); those windows held markers of the rules V5.M6.AUX.2,
+V7.M8.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2, V2.M3.AUX.2, LIG.S.4-5, M4.S.5,
+GATE.S.1 and a few others, which were not compared with a stock block's
+classes. Mutants, levels, goals, record and faults had not run by then.

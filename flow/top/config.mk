@@ -47,10 +47,10 @@ export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/scan_enable.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/dont_use.tcl
-# Slew and capacitance are repaired to 80% of their limits: with estimated
-# wires the scan_en leaves in the stitcher region came out 7% over the
-# limit once extracted.
+# Slew and capacitance are repaired to 80% of their limits, for the step
+# from estimated to extracted wires.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
