@@ -182,3 +182,13 @@ hours for all); those windows held markers of the rules V5.M6.AUX.2,
 V7.M8.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2, V2.M3.AUX.2, LIG.S.4-5, M4.S.5,
 GATE.S.1 and a few others, which were not compared with a stock block's
 classes. Mutants, levels, goals, record and faults had not run by then.
+
+The run on top-13 left out coverage, mutants and drc, and recorded its
+figures in runs/signoff.csv. It passed 21 checks, electrical and slack
+(42 of 42) among them: setup slack +44.1 ps and hold slack +9.5 ps over both
+modes and all corners, by the lane's views. It failed structure (two
+constant AHB outputs and 58 unread inputs that the interface notes make so,
+with no [[allow]] entry yet), crossings (329 crossings with no [[crossing]]
+entry), and power, ir and levels, which found no lane report: the lane's own
+whole run was under way and had emptied its folder. The lines are in
+``runs/top_signoff_excerpt.txt``, the open rows in tb/pending.
