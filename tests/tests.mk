@@ -17,10 +17,10 @@ bench-lane:
 	$(SIGNOFF) run signoff/lzc_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/lane.bench
 
 function-top:
-	$(SIGNOFF) run signoff/lzc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top.function
+	$(SIGNOFF) run signoff/lzc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top.function
 
 function-lane:
-	$(SIGNOFF) run signoff/lzc_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/lane.function
+	$(SIGNOFF) run signoff/lzc_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/lane.function
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed lane, and constraints of the top on its
