@@ -105,8 +105,9 @@ ends with a summary of every part and its time.
 | `early-lane`, `early-top` | Sign-off's early run on the placed lane and on the top's synthesized netlist |
 | `check-withdrawn` | No netlist holds the withdrawn `fakeram_256x128` |
 
-From an empty build folder the target took about 23 minutes on a loaded
-machine.
+From an empty build folder, in a fresh clone with an empty HOME, the target
+took 41 minutes at commit bf2e2cb with every part passing; the top's function checks
+took 25 of them.
 
 ## Repository
 
