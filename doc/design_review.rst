@@ -119,7 +119,7 @@ results of the covering runs are recorded in the runs table (runs/).
        under 300 µm.
      - The plan states about 350 µm, about 225 ps at SS.
      - Placed timing of the top at SS, every spine hop met by at least
-       100 ps in run top-05. Routed and extracted, +8.9 ps in run top-12
+       100 ps in run top-05. Routed, +44.1 ps at sign-off of run top-13
    * - R13
      - Minor
      - Lane ports reach the spine registers with no logic, so skew between
@@ -127,8 +127,7 @@ results of the covering runs are recorded in the runs table (runs/).
      - None. The registered ports keep the round trip at 10 cycles, and the
        hold buffers are the accepted cost. Listed as a risk.
      - Flat hold timing at FF across the hierarchy, by the project's own
-       script: +5.3 ps in functional mode. In shift mode one splitter scan
-       input misses by 20.8 ps at FF (own-checks record), which is open
+       script on runs lane-14 and top-13: +1.8 ps in both modes
    * - R14
      - Serious
      - A read that loses crossbar arbitration is overtaken or overwritten by

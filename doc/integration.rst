@@ -223,8 +223,9 @@ block's timing treats the macros with 10% of derate each way in place of the
 values.
 
 The plan gives its estimates with the measured figures beside them, each with
-the run that made it. The block is not signed off. The lane's last sign-off
-run (run lane-14s) passed the 22 checks that it ran, not the whole set, and
-the top has a record of a sign-off timing subset only (run top-11, whose
-three failures run top-12 mended in the flow). The runs table in runs/ holds
+the run that made it. The block is not signed off. The lane passed its whole
+sign-off run (run lane-14). The top passed every check in partial runs on run
+top-13 except two: its static drop check, which puts each lane's current at
+the lane's centre and reads 4.11% (at the lane pins the top's drop is 1.05%),
+and DRC, whose whole run had not finished. The runs table in runs/ holds
 every run's figures.

@@ -897,23 +897,22 @@ Timing, Vt and skew
      - Measured
    * - Placed slack at SS, with scan, clock gates, OCV and uncertainty
      - Within 5% of the period (47 ps) at the trial netlist, then met
-     - Placed: lane +19.0 ps (run lane-06), top +26.8 ps (run top-12).
-       Routed and extracted: lane +34.0 ps (run lane-14s), top +8.9 ps
-       (run top-12)
+     - Placed: lane +19.0 ps (run lane-06), top +20.0 ps (run top-13).
+       Routed, at sign-off: lane +34.0 ps (run lane-14), top +44.1 ps
+       (run top-13), flat +33.9 ps
    * - Core-domain skew across the hierarchy, over every flop and SRAM clock
        pin, flat
      - 100 ps
-     - 80.0 ps at SS, 50.2 ps at FF, 56.3 ps at TT
+     - 59.8 ps at SS, 38.9 ps at FF, 44.4 ps at TT
    * - SLVT cells
      - At most 35% of the cells of each level and of the whole
-     - 4.6% of the lane, 6.2% of the top, 4.8% of the engine
+     - 3.6% of the lane, 6.6% of the top, 4.0% of the engine
    * - Hold at every SRAM input
      - 50 ps, at every corner (typical view)
      - Not reported on its own
 
-The skew and SLVT figures are those of the own-checks record in runs/, on the
-lane that sign-off exported from run lane-14 and the routed top of the flow
-that the record names, which came before run top-12. Inside the lane, sign-off
+The skew and SLVT figures come from the own checks (runs/own_checks_final.txt)
+on the databases that sign-off exported from runs lane-14 and top-13. Inside the lane, sign-off
 of run lane-14 (run lane-14s) gives a clock latency of 217.5 ps at the
 registers, a skew of 41.2 ps and port registers within 26.4 ps of the mean.
 Figures through an SRAM rest on its typical view and are estimates.
@@ -921,11 +920,10 @@ Figures through an SRAM rest on its typical view and are estimates.
 The lane ports have no logic between the port and its flop, so skew between
 the levels turns directly into hold buffers at FF. Flat hold timing at FF
 across the hierarchy checks this. On the same databases as the skew, the
-functional mode holds with +5.3 ps at FF and +15.5 ps at SS. The shift mode
-misses hold at one scan input inside the top, that of the splitter register
-``wr_data[13]``, by 17.7 ps at SS and 20.8 ps at FF, because the top's flow
-repairs hold with the functional constraints only. The own checks have not
-been run on run top-12, so this miss stays open.
+worst hold is +1.8 ps at FF and +6.9 ps at SS, in the functional and the shift
+mode alike, and setup is met by +33.9 ps at SS. An earlier top, before run
+top-13 repaired the hold of the chain ports, missed shift-mode hold at one
+splitter scan input by 20.8 ps at FF (runs/own_checks.rst).
 
 Technology change
 -----------------
