@@ -925,6 +925,33 @@ mode alike, and setup is met by +33.9 ps at SS. An earlier top, before run
 top-13 repaired the hold of the chain ports, missed shift-mode hold at one
 splitter scan input by 20.8 ps at FF (runs/own_checks.rst).
 
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port is a register with no logic between the port and its flop. At
+the other end of each port path stands a top register at the lane's column,
+except for ``bkq_``, which comes from the grant register at the spine centre.
+We split each path as follows.
+
+* The top's worst side is the ``bkq_`` hop from the spine centre to the far
+  lane, about 350 µm or 225 ps of buffered wire at SS. With about 55 ps of
+  clock-to-output and the 100 ps skew budget between the levels it needs about
+  380 ps. The short hops of the other interfaces, at most about 100 µm, need
+  about 220 ps.
+* The lane's side is a port buffer, up to about 60 µm of wire in the spine-edge
+  band, and the flop's setup or clock-to-output, about 100 to 150 ps.
+* Every lane interface therefore gives 65% of the period, 613 ps, to the top,
+  as input and output delay (``-max``; ``-min`` is 0). The lane keeps
+  943 - 613 - 28 = 302 ps.
+* ``scan_en`` and ``scan_mode`` give the top 35% (330 ps) in functional mode,
+  so the lane keeps about 585 ps for the ``scan_en`` buffer tree.
+* In shift mode the top gets 5.0 ns of the 10 ns period each way, since it
+  also carries the chip's own 2.5 ns scan pin delay.
+
+The budgets stand in the lane's sign-off configuration. On run lane-06 the
+worst lane output, ``bkr_data[74]``, used 222 of its 302 ps (+79.6 ps), the
+``bkq_`` inputs had +218.7 ps and ``scan_en`` +128.3 ps.
+
 Technology change
 -----------------
 
