@@ -14,8 +14,8 @@ AHB-Lite port. The lanes are seven copies of the hardened partition `lzc_lane`
 GDS. The lane's whole sign-off run ends in SIGNOFF PASS (run lane-14,
 runs/lane_signoff_pass.txt). The top has passed every check of the sign-off
 command in partial runs on run top-13 except two: its static IR drop check,
-which we take to be a fault of the command (tb/pending), and DRC, which has not
-finished in the time of this work (runs/top_signoff_excerpt.txt). The figures
+which we take to be a fault of the command, and DRC, with 60 markers of one
+M4 spacing rule inside a lane (tb/pending, runs/top_drc_excerpt.txt). The figures
 below come from the frozen RTL (commit cf54f95) and the layouts named in each
 row.
 
@@ -57,10 +57,10 @@ Closed:
 
 Open:
 
-- The top's DRC: a whole check of its 548 windows runs for hours, and it has
-  not finished in the time of this work. The windows that finished on run
-  top-12 held markers in via rules (runs/top-07.rst), not yet compared with
-  the classes a stock block breaks.
+- The top's DRC (run top-13, runs/top_drc_excerpt.txt) finds 60 markers of
+  the M4 spacing rule inside lane 1, beside its window macros, in the 548
+  windows that the deck sampled of 2,736; the lane's own sample did not cover
+  that place. The cause is not found yet (tb/pending).
 - The top's IR check reads 4.11% against 1.7%. It puts each lane's current on
   one node at the lane's centre, which reaches the grid through the thin rows
   between the lane and the die edge; at the lanes' own M6 supply pins the
