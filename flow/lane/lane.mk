@@ -28,6 +28,7 @@ LANE_PLACE_INPUTS = flow/lane/config.mk flow/lane/pins.tcl flow/lane/scan_swap.t
   flow/lane/pdn.tcl flow/lane/scan_stitch.tcl constraints/lzc_lane.func.sdc
 LANE_CTS_INPUTS = flow/lane/cts.mk flow/lane/clock_detach.tcl flow/lane/clock_attach.tcl
 LANE_ROUTE_INPUTS = flow/lane/route.mk flow/lane/route_setup.tcl
+LANE_ECO_INPUTS = flow/lane/eco_supply_vias.tcl
 
 $(LANE_DIR)/flow_variables.txt: FORCE
 	@mkdir -p $(@D)
@@ -55,6 +56,9 @@ $(LANE_DIR)/cts.sha256: FORCE
 
 $(LANE_DIR)/route.sha256: FORCE
 	$(call content_hash,$(LANE_ROUTE_INPUTS))
+
+$(LANE_DIR)/eco.sha256: FORCE
+	$(call content_hash,$(LANE_ECO_INPUTS))
 
 # FLOORPLAN TO DETAILED PLACEMENT
 # A changed input redoes the whole run, from a clean folder.
@@ -94,13 +98,24 @@ $(LANE_DIR)/grt.done: $(LANE_DIR)/cts.done $(LANE_DIR)/route.sha256
 $(LANE_DIR)/route.done: $(LANE_DIR)/grt.done
 	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@count=$$(grep -c "violation type" $(LANE_REPORTS)/5_route_drc.rpt); echo "detailed route: $$count violations"; test $$count = 0
+	cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_routed.odb
+	touch $@
+
+# ECO ON THE ROUTED DATABASE
+# Supply vias that the grid drops at a memory's pin edge are removed
+# (eco_supply_vias.tcl says why). The stage reads the router's database, kept
+# aside, and writes the one that the finishing stage reads.
+$(LANE_DIR)/eco.done: $(LANE_DIR)/route.done $(LANE_DIR)/eco.sha256
+	LANE_ECO_IN=$(LANE_RESULTS)/5_route_routed.odb LANE_ECO_OUT=$(LANE_RESULTS)/5_route.odb \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lane/eco_supply_vias.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep "supply vias removed" $(LANE_LOGS)/5_4_eco.log
 	touch $@
 
 # FINISH AND GDS
 # The kit's fakeram and fakeregfile have no layout, so the merge allows them
 # empty (GDS_ALLOW_EMPTY). The final layout, netlist and SDC are copied where
 # sign-off reads them.
-$(LANE_DIR)/final.done: $(LANE_DIR)/route.done
+$(LANE_DIR)/final.done: $(LANE_DIR)/eco.done
 	$(LANE_FLOW) do-finish
 	$(LANE_FLOW) do-gds
 	mkdir -p $(LANE_FINAL)
@@ -118,10 +133,13 @@ $(LANE_DIR)/final.done: $(LANE_DIR)/route.done
 # VIEWS FOR THE TOP
 # One session for each corner: with several corners loaded, every timing view
 # gets the slow corner's clock-to-output. The SDC goes in without its driving
-# cells, which would count the clock port's driver into every arc.
+# cells, which would count the clock port's driver into every arc. A view
+# whose content is unchanged keeps its date, so that an ECO that leaves the
+# lane's timing and abstract alone does not redo the top from the start.
 LANE_VIEW_CORNERS = slow fast typical
+copy_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 $(LANE_DIR)/views.done: $(LANE_DIR)/final.done
-	rm -rf $(LANE_DIR)/views_work $(LANE_VIEWS)
+	rm -rf $(LANE_DIR)/views_work
 	mkdir -p $(LANE_VIEWS)
 	for corner in $(LANE_VIEW_CORNERS); do \
 	  work=$(LANE_DIR)/views_work/$$corner; \
@@ -130,9 +148,9 @@ $(LANE_DIR)/views.done: $(LANE_DIR)/final.done
 	  cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $$results/; \
 	  grep -v '^set_driving_cell' $(LANE_RESULTS)/6_final.sdc > $$results/6_final.sdc; \
 	  $(LANE_ORFS_MAKE) WORK_HOME=$$work CORNERS=$$corner ABSTRACT_SOURCE=6_final do-generate_abstract || exit 1; \
-	  cp $$results/lzc_lane_$$corner.lib $(LANE_VIEWS)/lzc_lane_$$corner.lib; \
+	  $(call copy_if_changed,$$results/lzc_lane_$$corner.lib,$(LANE_VIEWS)/lzc_lane_$$corner.lib); \
 	done
-	cp $(LANE_DIR)/views_work/slow/results/asap7/lzc_lane/base/lzc_lane.lef $(LANE_VIEWS)/lzc_lane.lef
+	$(call copy_if_changed,$(LANE_DIR)/views_work/slow/results/asap7/lzc_lane/base/lzc_lane.lef,$(LANE_VIEWS)/lzc_lane.lef)
 	touch $@
 
 .PHONY: lane-cts lane-grt lane-route lane-gds lane-views
