@@ -14,12 +14,14 @@ set core_x [expr {double([$core xMin]) / $units}]
 
 # BUMPS
 # Each rail has a bump every 50 um both ways, VDD and VSS alternating 25 um
-# apart in a checkerboard centred on the die. Every bump column gets an M9
-# strap of its rail, and the bumps feed those straps.
+# apart in a checkerboard centred on the die, out to 12 um from the die edge
+# (a 16 um pad and 4 um of margin). Each bump feeds the M9 straps of its rail
+# that pass under its pad.
 set bump_pitch 50.0
 set half [expr {$bump_pitch / 2}]
-set columns [expr {int(floor($die_width / $half - 0.5))}]
-set rows [expr {int(floor($die_height / $half - 0.5))}]
+set bump_margin 12.0
+set columns [expr {int(floor(($die_width - 2 * $bump_margin) / $half)) + 1}]
+set rows [expr {int(floor(($die_height - 2 * $bump_margin) / $half)) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $half) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $half) / 2}]
 
@@ -32,14 +34,23 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 runs over the lanes too, across their M6 supply pins
+# M7 over the spine and the free place; over the lanes, the lanes' own grid
+# below takes its place.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# M8 and M9 mesh over the whole die
-set strap 1.6
-add_pdn_stripe -grid top -layer M8 -width $strap -spacing [expr {5.4 - $strap}] -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width $strap -spacing [expr {$half - $strap}] -pitch $bump_pitch \
-    -offset [expr {$first_x - $core_x}]
+# M8 and M9 mesh over the whole die. Both are 0.4 ohm a square, and a strap
+# may be at most 2 um wide, so the mesh is made of many straps: M9 alternates
+# VDD and VSS every 3 um and M8 every 2.7 um, each strap 1 um from the next.
+# One 1.6 um M9 strap a bump column and an M8 pair every 10.8 um dropped
+# 2.1% at the lane pins with the lanes' current spread over their pins
+# (run top-13's grid), against the top's 1.7%.
+set m8_width 1.7
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {2.7 - $m8_width}] -pitch 5.4 -offset 1.0
+set m9_width 2.0
+set m9_pitch 6.0
+set m9_offset 3.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch \
+    -offset $m9_offset
 
 # Vias above M6 on the pitches the rule deck accepts.
 add_pdn_connect -grid top -layers {M1 M2}
@@ -50,15 +61,23 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
-# Each lane has its supply pins on M6; the top's M7 straps join them.
+# Each lane has its supply pins on M6, and draws 95 mA through the vias where
+# M7 straps cross them. Over each lane a pair of M7 straps every 2.7 um gives
+# about 1,800 such crossings a rail, and leaves M7 60% free for the wires that
+# cross the lanes (2.4% of M7 was used). The same density over the spine
+# left a gcell at a lane's pin edge a track over on M7 (run top-15),
+# so the spine keeps the top grid's M7 every 10.8 um.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells lzc_lane \
     -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
 
 # SUPPLY SOURCES
-# Sign-off feeds each rail at its bumps: five points along the M9 strap under
-# each 16 um pad. They are written as the [power] sources of the top's
-# sign-off configuration, which holds a copy (top.mk, top-final).
+# Sign-off feeds each rail at its bumps: five points along each M9 strap of
+# the rail that lies within 7 um of the bump's centre, under its 16 um pad.
+# They are written as the [power] sources of the top's sign-off
+# configuration, which holds a copy (top.mk, top-final).
 set sources {VDD {} VSS {}}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
@@ -66,8 +85,12 @@ for {set column 0} {$column < $columns} {incr column} {
         set net [expr {$column % 2 ? "VSS" : "VDD"}]
         set x [expr {$first_x + $column * $half}]
         set y [expr {$first_y + $row * $half}]
-        foreach step {-8 -4 0 4 8} {
-            dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
+        set first_strap [expr {$core_x + $m9_offset + ($net eq "VSS" ? $m9_pitch / 2 : 0.0)}]
+        set j [expr {int(ceil(($x - 7.0 - $first_strap) / $m9_pitch))}]
+        for {set strap_x [expr {$first_strap + $j * $m9_pitch}]} {$strap_x <= $x + 7.0} {set strap_x [expr {$strap_x + $m9_pitch}]} {
+            foreach step {-8 -4 0 4 8} {
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step}]]
+            }
         }
     }
 }

@@ -120,7 +120,19 @@ top-final: top-route
 # NETLIST INTO THE FLOW
 $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/synth.done ;
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_VIEWS) | $(TECH_DONE)
+# FLOW INPUTS
+# The flow's own makefile goes by dates and is told never to remake anything
+# for the netlist (-o). A change in the content of the netlist, the lanes'
+# views, or the top's scripts and constraints therefore clears the flow's
+# folders, and every stage is redone from the floorplan. Picture and report
+# scripts that change no database are left out.
+TOP_FLOW_INPUTS = $(filter-out %/picture.tcl %/place_report.tcl,$(sort $(wildcard flow/top/*.tcl flow/top/*.mk))) \
+	constraints/lzc_top.func.sdc constraints/lzc_top.shift.sdc
+$(TOP_BUILD)/flow.sha256: FORCE
+	$(call content_hash,$(TOP_FLOW_INPUTS))
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_BUILD)/flow.sha256 | $(TECH_DONE)
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $@
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
