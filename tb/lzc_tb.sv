@@ -818,7 +818,9 @@ module lzc_tb;
     wait_blocks(3);
   endtask
 
-  // R4: same page layout at different data, and a chunk after a missed slot
+  // R4: same page layout at different data, and a chunk after a missed slot.
+  // At SKIP_SHIFT 0 the page chunk contends for the banks long enough that a
+  // lane going past its 8 credits would overfill its queue at the spine.
   task automatic test_stale_hash();
     send("page_a", "page_a");
     send("page_b", "page_b");
@@ -826,6 +828,10 @@ module lzc_tb;
     send("page_c", "page_c");
     wait_blocks(4);
     check_counters(4, 3, 1, 0, beats_accepted * 16, bytes_sent, 0);
+    ahb_write(REG_SKIP_SHIFT, 0);
+    ahb_wait(20);
+    send("page_a", "page_a_s0");
+    wait_blocks(5);
   endtask
 
   // R5: core reset alone in mid-block output and mid-chunk input. The block

@@ -347,7 +347,7 @@ EXPECTED = [
     ("zeros", 5, COMPRESSED), ("random", 5, COMPRESSED),
     ("mixed036", 5, COMPRESSED), ("mixed036", 1, COMPRESSED), ("mixed1245", 5, COMPRESSED),
     ("runs_a", 5, COMPRESSED), ("runs_b", 5, COMPRESSED),
-    ("page_a", 5, COMPRESSED), ("page_b", 5, COMPRESSED), ("page_c", 5, COMPRESSED),
+    ("page_a", 5, COMPRESSED), ("page_b", 5, COMPRESSED), ("page_c", 5, COMPRESSED), ("page_a", 0, COMPRESSED),
     ("slow", 5, TIMEOUT), ("overflow", 5, OVERFLOW),
     ("contend", 5, COMPRESSED), ("contend_slow", 5, TIMEOUT), ("first_run", 5, COMPRESSED),
     ("late_run", 5, COMPRESSED),
