@@ -38,10 +38,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
 
-[[mutants.keep]]
-module = "lzc_stitch_plan"
-reason = "tool: the bench simulator reads Yosys's form of the indexed descriptor and run-length writes (a part-select wider than its source, at a negative offset) as if the offset were 0, so with no mutant on every run fails; simulated as written, the Yosys reading of every other module passes all twelve runs"
-
 [[fault]]
 patch = "tests/faults/round_trip_stage.patch"
 fails = "bench"

@@ -45,6 +45,8 @@ module lzc_stitch_plan #(
     localparam [2:0]  LAST_LANE = LANES[2:0] - 3'd1;
 
     integer i;
+    integer lane_i;   // lane loop of the descriptor writes
+    integer run_i;    // lane loop of the run writes
 
     // Lanes 0, 1 and the last two sit at the west end of the die.
     function in_west;
@@ -265,12 +267,16 @@ module lzc_stitch_plan #(
             if (take)
                 fetched <= {LANES{1'b0}};
             else if (group_valid)
-                fetched[group_lane] <= 1'b1;
+                for (lane_i = 0; lane_i < LANES; lane_i = lane_i + 1)
+                    if (group_lane == lane_i)
+                        fetched[lane_i] <= 1'b1;
             capture_valid <= group_valid;
             cycles_valid  <= group_valid;
         end
         if (group_valid)
-            descriptor[group_lane*71 +: 71] <= group_data[70:0];
+            for (lane_i = 0; lane_i < LANES; lane_i = lane_i + 1)
+                if (group_lane == lane_i)
+                    descriptor[lane_i*71 +: 71] <= group_data[70:0];
         capture_lane    <= group_lane;
         capture_wrapped <= group_wrapped;
         capture_data    <= {group_data[70:58], group_data[44:32], group_data[19:0]};
@@ -336,18 +342,23 @@ module lzc_stitch_plan #(
                 end else if (block_nomatch[scan_lane]) begin
                     scan_run <= scan_run + scan_whole;
                 end else begin
-                    run_length[scan_prev*16 +: 16] <= scan_run + scan_before;
-                    run_nibble[scan_prev*4 +: 4]   <= scan_nibble;
-                    run_valid[scan_prev]           <= 1'b1;
+                    for (run_i = 0; run_i < LANES; run_i = run_i + 1)
+                        if (scan_prev == run_i) begin
+                            run_length[run_i*16 +: 16] <= scan_run + scan_before;
+                            run_nibble[run_i*4 +: 4]   <= scan_nibble;
+                            run_valid[run_i]           <= 1'b1;
+                        end
                     scan_prev <= scan_lane;
                     scan_run  <= scan_trail;
                 end
             end
-            if (scan_end) begin
-                run_length[scan_prev*16 +: 16] <= scan_run;
-                run_nibble[scan_prev*4 +: 4]   <= 4'd0;
-                run_valid[scan_prev]           <= 1'b1;
-            end
+            if (scan_end)
+                for (run_i = 0; run_i < LANES; run_i = run_i + 1)
+                    if (scan_prev == run_i) begin
+                        run_length[run_i*16 +: 16] <= scan_run;
+                        run_nibble[run_i*4 +: 4]   <= 4'd0;
+                        run_valid[run_i]           <= 1'b1;
+                    end
         end
     end
 
