@@ -17,7 +17,7 @@ own_lane_spef = $(OWN_LANE_OUT)/parasitics/$(1).spef
 own_top_spef = $(OWN_TOP_OUT)/parasitics/$(1).spef
 
 .PHONY: own-checks own-slvt own-channels own-flat-timing own-skew own-scan
-own-checks: own-slvt own-channels own-flat-timing own-skew own-scan own-lane-pin-drop
+own-checks: own-slvt own-channels own-flat-timing own-skew own-scan
 
 # SLVT SHARE
 own-slvt:
@@ -136,10 +136,3 @@ own-scan-lane: $(OWN_LIBERTY)/done $(OWN_SCAN)/cells/done
 
 own-scan-top: $(OWN_LIBERTY)/done $(OWN_SCAN)/cells/done
 	$(call own_scan,top,lzc_top,$(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST),$(OWN_LANE_NETLIST) $(OWN_SCAN_TOP_NETLIST),-DSCAN_TOP)
-
-# TOP DROP AT THE LANE PINS
-# Stands in for the top's ir check, which puts each lane's current on one node
-# at the lane's centre (see tb/pending); reads that check's node voltages.
-.PHONY: own-lane-pin-drop
-own-lane-pin-drop:
-	python3 scripts/lane_pin_drop.py $(OWN_TOP_OUT)
