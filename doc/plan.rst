@@ -19,7 +19,10 @@ Status
 
 The RTL is frozen at commit cf54f95. A later change to the RTL needs a reason
 from a run record, a review finding or a failing test, and the commit that
-makes it says which.
+makes it says which. One such change followed (commit aebd43f): the stitch
+plan's writes at a variable lane index became loops over the lanes, because
+the sign-off mutants check could not mutate that module as written (run
+record mutants-top). Synthesis gives the same netlist, byte for byte.
 
 At the freeze ``LANES`` is 7, chosen from the first synthesis (section `Cells
 and lane count`_). The lane outline that gives the planned 52% utilization is
@@ -575,17 +578,21 @@ Power and layers
   M4 stripes across their width, which the M5 straps cross.
 * The top routes signals on M1 to M7. Over a lane only M7 is free, and it
   carries the top's signals and the straps that join the lanes' M6 pins.
-* An M8 and M9 mesh covers the whole die. Its supply sources are the M9
-  straps under the bumps, which stand on a 50 µm pitch for each rail, VDD and
-  VSS alternating 25 µm apart. Each bump is taken as several points along the
-  strap under its pad, not one, since a single point concentrates the current
-  of a bump and overstates the drop. On the drawn die there are 98 VDD and
-  91 VSS bumps, each taken as five points, which the top's grid script writes
-  into the sign-off configuration as its power sources.
+* An M8 and M9 mesh covers the whole die: 2 µm M9 straps (the widest the
+  rules allow) alternating VDD and VSS every 3 µm, and 1.7 µm M8 straps every
+  2.7 µm. Over each lane, M7 straps of each rail stand every 2.7 µm across the
+  lane's M6 pins; over the spine, every 10.8 µm. Its supply sources are the
+  M9 straps under the bumps, which stand on a 50 µm pitch for each rail, VDD
+  and VSS alternating 25 µm apart in a checkerboard out to 12 µm from the die
+  edge. Each bump is taken as five points along each strap of its rail under
+  its 16 µm pad, not one, since a single point concentrates the current of a
+  bump and overstates the drop. The top's grid script writes these points
+  into the sign-off configuration as its power sources (1,280 for VDD and
+  1,155 for VSS on the drawn die).
 * The static IR-drop budget is 2.5% for each rail (15.8 mV at 0.63 V). A cell
   in a lane sees the top's drop at the lane's M6 pins plus the lane's own, so
-  the drops of the two levels add. We give 0.8% (5.0 mV) to the lane and 1.7%
-  (10.7 mV) to the top.
+  the drops of the two levels add. The lane gets 0.8% (5.0 mV) and the top 1.7%
+  (10.7 mV).
 * Static IR is analysed with 1.8 mW for each single-port macro and 2.4 mW for
   each 1R1W macro, and the standard cells at the workload's activity.
 
@@ -749,7 +756,7 @@ wires of the four lanes on one side.
    * - Total
      - about 1,540
 
-The total is 60% of the tracks, the most we planned for, which leaves 40% to
+The total is 60% of the tracks, the most the plan allows, which leaves 40% to
 the spine's own logic. It holds only if the far lanes' stitcher data and
 descriptors cross the centre on shared buses. A separate 128-bit return for
 each lane would add 384 wires and use 75% of the tracks. The global route of
@@ -884,7 +891,11 @@ workload's activity, and a static drop of 0.755% against the lane's 0.8%.
 The power is an estimate, because the SRAMs' Liberty is typical only and
 their power is the figure stated above. Run lane-13 had dropped 0.87% over
 the hash-table macros, and lane-14 gave each of them six more pairs of M5
-straps. The top's drop has not been measured yet.
+straps. The top's drop is 1.36% on VDD and 1.41% on VSS by the sign-off
+check on run top-16, which takes each lane's power as one load joined to its
+pin landings; with the power spread over the landings, the project's grid
+study reads 0.42% and 0.38% on the same grid (run record top-14, where the
+earlier grid's 4.11% is explained).
 
 Timing, Vt and skew
 ~~~~~~~~~~~~~~~~~~~
@@ -931,7 +942,7 @@ Lane port budgets
 Every lane port is a register with no logic between the port and its flop. At
 the other end of each port path stands a top register at the lane's column,
 except for ``bkq_``, which comes from the grant register at the spine centre.
-We split each path as follows.
+Each path is split as follows.
 
 * The top's worst side is the ``bkq_`` hop from the spine centre to the far
   lane, about 350 µm or 225 ps of buffered wire at SS. With about 55 ps of

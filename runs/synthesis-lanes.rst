@@ -1,7 +1,7 @@
 Synthesis count and the lane count
 ==================================
 
-We set ``LANES`` from the first synthesis of both levels at full size, at the
+``LANES`` was set from the first synthesis of both levels at full size, at the
 slow corner with registers kept (the synthesis scripts in ``tools/``). The lane
 was synthesized alone and the top with the lanes as black boxes, once for each
 accepted lane count.
@@ -62,7 +62,7 @@ make six lanes the nearest. The count is taken again at RTL freeze.
 Count at RTL freeze
 -------------------
 
-We synthesized both levels again on the frozen RTL (cf54f95), with the same
+Both levels were synthesized again on the frozen RTL (cf54f95), with the same
 scripts. The lane gives 29,822 cells (12,386 registers), as before, since the
 changes after the first count touched only timing paths of the top and
 assertions.
