@@ -3,6 +3,10 @@
 # estimates. The summary hook adds the stage's figures.
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_report.tcl
 
+# DETAILED ROUTE
+# A repair on the extracted wires follows the router (routed_repair.tcl).
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/routed_repair.tcl
+
 # FINISH
 # The lanes' own GDS goes into the merge; their memories have no layout, so
 # the merge allows them empty. The mesh layers get their resistance before the
