@@ -1,5 +1,5 @@
-top-14: global route overflow and the top's supply grid (runs top-14 to top-16)
-===============================================================================
+top-14: global route overflow, the top's supply grid and the last repairs (runs top-14 to top-18)
+================================================================================================
 
 These runs take the top from its synthesized netlist to GDS again, on the
 lane's views of run lane-14 (unchanged by the ECO of lane-14e) and its new
@@ -108,5 +108,33 @@ flow's final report, 56,410 cells and 7,329.2 um2 of cells. The lanes'
 register clocks spread over 100.4 ps at SS in that report, which estimates a
 lane's registers from its view; the own skew check times them flat.
 
-The sign-off command's checks on run top-16 are in runs/runs.csv and
+Scan enable, chain ports and a detoured net (top-17, top-18)
+-------------------------------------------------------------
+
+Run top-16's sign-off, in parts, passed DRC over its 548 windows (nothing
+outside the rules that stock blocks break; the M4.S.2 markers are gone) and
+IR (1.36% VDD, 1.41% VSS), but failed two checks:
+
+* electrical: 44 scan enable pins at 321 to 333 ps of slew against the
+  cells' 320 ps. The functional constraints hold ``scan_en`` at 0, and repair
+  leaves constant nets alone, so the tree was last repaired at placement;
+  on placement estimates the worst pin already read 335 ps by the time of the
+  route.
+* slack: shift-mode hold from ``scan_in[7]`` to its first flop, 0.6 ps short
+  at SS and 6.9 ps at FF. The path read +25.4 ps on placement estimates,
+  where the chain ports' hold had been repaired, and -6.3 ps on extracted
+  wires.
+
+Run top-17 repairs the scan enable tree again on the global route's
+estimates with the case analysis lifted, and puts delay buffers in front of
+the first flop of each chain port under 40 ps of hold there (12 buffers on
+ports 0, 4, 6 and 7). Its whole sign-off run passed slack in every mode and
+corner, but electrical found one pin over: ``rebuffer986/A`` at 370 ps (SS),
+on a 124 um net that the router took in jogs along the strip under the upper
+lanes' pin edge. Run top-18 adds a repair on extracted parasitics right
+after detailed routing (``routed_repair.tcl``, at most two rounds, with
+incremental routing), so that limits broken only by the real wires are
+mended before the fill cells go in.
+
+The sign-off command's checks on the final run are in runs/runs.csv and
 runs/signoff-final.rst.
