@@ -223,9 +223,7 @@ block's timing treats the macros with 10% of derate each way in place of the
 values.
 
 The plan gives its estimates with the measured figures beside them, each with
-the run that made it. The block is not signed off. The lane passed its whole
-sign-off run (run lane-14). The top passed every check in partial runs on run
-top-13 except two: its static drop check, which puts each lane's current at
-the lane's centre and reads 4.11% (at the lane pins the top's drop is 1.05%),
-and DRC, whose whole run had not finished. The runs table in runs/ holds
-every run's figures.
+the run that made it. Both levels pass their whole sign-off runs, the lane on
+run lane-14e and the top on run top-18. The top's static drop is 1.36% on
+VDD and 1.41% on VSS against its 1.7%, and a lane adds 0.755% of its own
+within its 0.8%. The runs table in runs/ holds every run's figures.

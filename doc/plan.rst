@@ -909,21 +909,25 @@ Timing, Vt and skew
    * - Placed slack at SS, with scan, clock gates, OCV and uncertainty
      - Within 5% of the period (47 ps) at the trial netlist, then met
      - Placed: lane +19.0 ps (run lane-06), top +20.0 ps (run top-13).
-       Routed, at sign-off: lane +34.0 ps (run lane-14), top +44.1 ps
-       (run top-13), flat +33.9 ps
+       Routed, at sign-off: lane +34.0 ps (run lane-14e), top +31.9 ps
+       (run top-18), flat +33.9 ps
    * - Core-domain skew across the hierarchy, over every flop and SRAM clock
        pin, flat
      - 100 ps
-     - 59.8 ps at SS, 38.9 ps at FF, 44.4 ps at TT
+     - 88.4 ps at SS, 47.4 ps at FF, 60.2 ps at TT (run top-18; 59.8 ps at
+       SS on run top-13)
    * - SLVT cells
      - At most 35% of the cells of each level and of the whole
-     - 3.6% of the lane, 6.6% of the top, 4.0% of the engine
+     - 3.6% of the lane, 5.8% of the top, 3.9% of the engine
    * - Hold at every SRAM input
      - 50 ps, at every corner (typical view)
      - Not reported on its own
 
 The skew and SLVT figures come from the own checks (runs/own_checks_final.txt)
-on the databases that sign-off exported from runs lane-14 and top-13. Inside the lane, sign-off
+on the databases that sign-off exported from runs lane-14e and top-18. The
+top's lane clock pins came 20 to 40 ps apart once the grid and placement
+changed (runs top-14 to top-18), which took the skew from 59.8 ps to 88.4 ps;
+the clock balance aims each lane's pin on estimated wires. Inside the lane, sign-off
 of run lane-14 (run lane-14s) gives a clock latency of 217.5 ps at the
 registers, a skew of 41.2 ps and port registers within 26.4 ps of the mean.
 Figures through an SRAM rest on its typical view and are estimates.

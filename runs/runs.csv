@@ -34,3 +34,5 @@ top-14,2026-12-20,lzc_top,GDS,38.1,0,9.5,0,0,7158.4,54593,"top-13's netlist (byt
 top-15,2026-12-20,lzc_top,global route,,,,1,,,,"new supply grid (M8 and M9 straps, bumps to 12 um from the edge, M7 pair every 2.7 um over the whole die): one track over on M7 at lane 5's pin edge; stopped at global route"
 top-16,2026-12-20,lzc_top,GDS,38.1,0,10.5,0,0,7329.2,56410,"as top-15 with the dense M7 over the lanes only (runs/top-14.rst); extracted hold SS +25.5 ps; both levels 100.4 ps (SS) by the flow's report, 94.3 ps by the own flat skew check; sign-off ir 1.36% VDD, 1.41% VSS; sign-off drc on 548 windows: no marker outside the rules that stock blocks break; electrical and shift-mode hold fail (see top-17)"
 top-17,2026-12-20,lzc_top,GDS,38.4,0,10.7,0,0,7340.7,56588,"as top-16 with the scan enable tree repaired again on the global route (case analysis lifted) and 12 delay buffers on the chain ports under 40 ps of hold (scan_in 0, 4, 6, 7); top-16's sign-off found 44 scan enable pins over 320 ps of slew and scan_in[7] 0.6 to 6.9 ps short of hold in shift mode, and its DRC (548 windows) clean; both levels 97.6 ps (SS) by the flow's report"
+top-18,2026-12-21,lzc_top,GDS,32.1,0,10.7,0,0,7341.0,56610,"as top-17 with a repair on extracted parasitics after detailed routing (13 pins at or over limits before it, 1 after, by the router's extraction); both levels 97.6 ps (SS) by the flow's report, 88.4 ps by the own flat skew check"
+top-18w,2026-12-21,lzc_top,whole sign-off,31.9,0,10.6,0,0,7127.4,49285,"SIGNOFF PASS, 30 checks passed, record written (--record) (runs/top_signoff_pass.txt); ir 1.36% VDD, 1.41% VSS; DRC 548 of 2,736 windows; 491.2 mW; own checks all pass (runs/own_checks_final.txt)"

@@ -1,14 +1,17 @@
-Sign-off of both levels at RTL freeze
-=====================================
+Sign-off of both levels
+=======================
 
-We ran the lane's whole sign-off twice on run lane-14 at the frozen RTL
+At RTL freeze (runs lane-14 and top-13)
+---------------------------------------
+
+The lane's whole sign-off ran twice on run lane-14 at the frozen RTL
 (cf54f95). The first run failed one check only::
 
     FAIL  record       13 of 14 items passed, 0 s
             fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_lane_bytes_per_cycle
 
-The bench figure had never been recorded. We recorded it with a bench-only
-run, committed runs/signoff.csv and ran the whole set again::
+The bench figure had never been recorded. A bench-only run recorded it,
+runs/signoff.csv was committed, and the whole set ran again::
 
     SIGNOFF PASS lzc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals
 
@@ -22,14 +25,13 @@ the lane's own run had emptied its folder at the same time. With the lane's
 passing report in place, structure, crossings, power and levels pass
 (runs/top_signoff_fix.txt).
 
-The ir check then reads 4.11% on VDD and 3.97% on VSS against the top's 1.7%.
-Its node voltages show why. Each lane's current enters at one node at the
-lane's centre on M1 (``u_lane1`` at 267.0, 299.2 um reads 0.6712 V), and the
-cells with the next lowest voltage are fill cells in the thin rows between
-lane 1 and the die edge, which are the only M1 rails near that node. The
-lane's own supply pins, its M6 straps, read at most 7.3 mV (1.05%) below the
-supply. We take this to be a fault of the check, list it in tb/pending with a
-``tool:`` reason, and let ``make own-lane-pin-drop`` stand in.
+The ir check then read 4.11% on VDD and 3.97% on VSS against the top's 1.7%.
+This was first taken for a fault of the check, which was said to feed each
+lane at one M1 node at its centre, with an own check standing in that read
+1.05% "at the lane pins". Both were wrong: the own check read tie cells named
+after the lanes, and the check joins a lane's load to the landings on its
+pins, so the old grid itself dropped 2.13% at the lane pins. The grid was
+redrawn (run record top-14).
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +53,48 @@ supply. We take this to be a fault of the check, list it in tb/pending with a
      - pass, 491.2 mW
    * - Top ir
      - no lane report
-     - 4.11% by the check, 1.05% at the lane pins
+     - 4.11% by the check
 
-The top's DRC has not finished. A whole run checks 548 windows, about ten a
-minute on ten threads, and the windows of run top-12 that finished held
-markers in via rules that we have not yet compared with the classes a stock
-block breaks.
+The top's DRC on top-13 later finished: 60 markers of M4.S.2 inside the lanes
+(runs/top_drc_excerpt.txt), mended by the lane's ECO of run lane-14e.
+
+Final runs (lane-14e and top-18)
+--------------------------------
+
+The lane's whole run on run lane-14e (the supply-via ECO of run record
+lane-14e), at commit aebd43f with the bench of 5b1c750, ends in SIGNOFF PASS
+with 29 checks passed (runs/lane_signoff_pass.txt). Its second DRC draw
+(``--seed 2``, 51 other windows) passed too.
+
+The top went through runs top-14 to top-18 (run record top-14): no overflow
+at global route, a new supply grid, the scan enable tree and chain ports
+repaired on the global route, and a repair on extracted wires after detailed
+routing. On the way, run top-16's DRC over 548 windows found nothing judged,
+and the last pending row was removed. The top's whole run on top-18, with
+``--record``, ends in SIGNOFF PASS with 30 checks passed; record is not
+applicable in a run that writes the figures (runs/top_signoff_pass.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane (lane-14e)
+     - Top (top-18)
+   * - Setup slack, SS
+     - +34.0 ps
+     - +31.9 ps
+   * - Hold slack, worst corner
+     - +1.8 ps (FF)
+     - +10.6 ps (FF)
+   * - Static drop
+     - 0.755%
+     - 1.36% VDD, 1.41% VSS
+   * - Power on the workload, TT
+     - 66.8 mW
+     - 491.2 mW, the lanes included
+   * - DRC windows sampled
+     - 51 of 255 (and 51 more with seed 2)
+     - 548 of 2,736
+   * - Mutants caught, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 19 of 20

@@ -13,15 +13,16 @@ lzc_lane,synth_cells,29812
 lzc_lane,timed_endpoints,64347
 lzc_lane,wire_length_um,295029
 lzc_top,bench_lane_bytes_per_cycle,0.871
-lzc_top,cell_area_um2,6983.67
+lzc_top,cell_area_um2,7127.43
 lzc_top,core_area_um2,267357
 lzc_top,die_area_um2,269709
 lzc_top,excepted_endpoints,1272
 lzc_top,exceptions,18
-lzc_top,hold_slack_ns,0.009541
+lzc_top,hold_slack_ns,0.010576
 lzc_top,max_delays_ns,0.943
 lzc_top,period_ns,0.943
-lzc_top,setup_slack_ns,0.04414
+lzc_top,power_mw,491.189
+lzc_top,setup_slack_ns,0.031939
 lzc_top,synth_cells,30686
 lzc_top,timed_endpoints,41384
-lzc_top,wire_length_um,1.01738e+06
+lzc_top,wire_length_um,1.02081e+06

@@ -10,71 +10,74 @@ AHB-Lite port. The lanes are seven copies of the hardened partition `lzc_lane`
 
 ![The routed top: lanes 0 to 3 above the spine, lanes 4 to 6 mirrored below it, the splitter and the AHB block in the free place at the lower left](runs/top_route.png)
 
-**Status: the lane is signed off; the top is not.** Both levels are routed to
-GDS. The lane's whole sign-off run ends in SIGNOFF PASS (run lane-14,
-runs/lane_signoff_pass.txt). The top has passed every check of the sign-off
-command in partial runs on run top-13 except two: its static IR drop check,
-which we take to be a fault of the command, and DRC, with 60 markers of one
-M4 spacing rule inside a lane (tb/pending, runs/top_drc_excerpt.txt). The figures
-below come from the frozen RTL (commit cf54f95) and the layouts named in each
-row.
+**Status: both levels pass their whole sign-off runs** (SIGNOFF PASS): the
+lane on run lane-14e (runs/lane_signoff_pass.txt) and the top on run top-18
+(runs/top_signoff_pass.txt). Nothing stands on the pending list. The figures
+below come from the RTL at commit aebd43f (the frozen RTL of cf54f95 with one
+later change whose netlist is identical, doc/plan.rst, "Status"), the bench
+of 5b1c750 and the layouts named in each row.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns, 28 ps uncertainty, 5% OCV | lane +34.0 ps; top +44.1 ps; flat +33.9 ps | lane-14 and top-13 sign-off; own flat timing |
-| Hold, every mode, SS and FF | 8 ps uncertainty | lane +1.8 ps; top +9.5 ps; flat +1.8 ps (FF, func and shift) | lane-14 and top-13 sign-off; own flat timing |
-| Core-domain skew across the hierarchy | 100 ps | 59.8 ps SS, 38.9 ps FF, 44.4 ps TT | own skew check on lane-14 and top-13 |
-| SLVT share | at most 35% | lane 3.6%, top 6.6%, engine 4.0% | own SLVT check on lane-14 and top-13 |
+| Core clock at SS, setup | 0.943 ns, 28 ps uncertainty, 5% OCV | lane +34.0 ps; top +31.9 ps; flat +33.9 ps | lane-14e and top-18 sign-off; own flat timing |
+| Hold, every mode, SS and FF | 8 ps uncertainty | lane +1.8 ps; top +10.6 ps; flat +1.8 ps (FF) | lane-14e and top-18 sign-off; own flat timing |
+| Core-domain skew across the hierarchy | 100 ps | 88.4 ps SS, 47.4 ps FF, 60.2 ps TT | own skew check on lane-14e and top-18 |
+| SLVT share | at most 35% | lane 3.6%, top 5.8%, engine 3.9% | own SLVT check on lane-14e and top-18 |
 | Lane utilization at RTL freeze | 52% | 52.9% placed (lane-06), 53.1% (lane-14) | floorplan check |
-| Channels between lanes | at most 12 µm | 10.04 µm | own channel check on top-13 |
-| Static IR drop | 2.5% a rail: 0.8% lane, 1.7% top | lane 0.755%; top 1.05% at the lane pins (own check), 4.11% by the sign-off command (see Open) | lane-14 sign-off; top-13 |
+| Channels between lanes | at most 12 µm | 10.04 µm | own channel check on top-18 |
+| Static IR drop | 2.5% a rail: 0.8% lane, 1.7% top | lane 0.755%; top 1.36% VDD, 1.41% VSS | lane-14e and top-18 sign-off |
 | Lane throughput | at least 0.745 bytes a cycle | 0.871 | bench `test=workload` |
-| Power on the workload, TT | none | lane 66.8 mW; engine 491 mW | lane-14 and top-13 sign-off |
+| Power on the workload, TT | none | lane 66.8 mW; engine 491.2 mW | lane-14e and top-18 sign-off |
 | Cells | about 224,000 (26,000 a lane, 16,000 top) | 239,447 at synthesis with 7 lanes (lane 29,822, top 30,693) | runs/synthesis-lanes.rst |
 | Layers | lane M1-M6, top M1-M7, M8/M9 power | as specified | sign-off routing check |
 | Withdrawn macro | in no netlist | none | `make check-withdrawn` |
-| Scan | full scan, 4 chains a lane, 8 at the top | 36 chains shift a pattern through 95,885 flops | own scan shift check on lane-14 and top-13 |
+| Scan | full scan, 4 chains a lane, 8 at the top | 36 chains shift a pattern through 95,885 flops | own scan shift check on lane-14e and top-18 |
 
 ## What is closed and what is open
 
 Closed:
 
-- The RTL of both levels, bit-exact to the reference model (`model/`), frozen
-  at cf54f95. The self-checking testbench (`tb/`) passes its twelve runs on
-  both levels, with every test owed by the design review
-  (doc/design_review.rst). Mutants pass both bars on both levels, and line and
-  branch coverage are 100% and at least 99.8%.
-- The lane, signed off (SIGNOFF PASS) with its views for the top.
-- The top's timing in both modes at every corner, clocks, electrical rules,
-  constraints, crossings, structure, routing, LVS trace, equivalence,
-  gate-level simulation, power and levels, in partial sign-off runs on
-  run top-13.
+- The RTL of both levels, bit-exact to the reference model (`model/`). The
+  self-checking testbench (`tb/`) passes its twelve runs on both levels, with
+  every test owed by the design review (doc/design_review.rst). Mutants pass
+  both bars on both levels with every module drawn from (top 26 of 30 and 19
+  of 20, lane 26 of 30 and 18 of 20); coverage is 100% of lines on both
+  levels and 99.88% and 100% of branches. Every survivor is explained in
+  runs/mutants-top.rst and runs/mutants-lane.rst.
+- The lane, signed off with its views for the top (run lane-14e). The supply
+  vias that broke M4 spacing at its memories' pin edges are removed by an ECO
+  stage on the routed database (runs/lane-14e.rst).
+- The top, signed off (run top-18): DRC, LVS trace, IR, timing in both modes
+  at every corner, clocks, electrical rules, constraints, crossings,
+  structure, routing, equivalence, gate-level simulation, power and levels.
+  Its grid was redrawn (runs/top-14.rst): the old one dropped 4.11%, and the
+  top's drop is now 1.36% VDD, 1.41% VSS against 1.7%.
 - The project's own checks on the final databases: flat timing, skew, SLVT
-  share, channels, scan shift through all 36 chains, the four-state check and
-  the top's drop at the lane pins (runs/own_checks_final.txt).
+  share, channels, scan shift through all 36 chains and the four-state check
+  (runs/own_checks_final.txt).
 
-Open:
+Open, and what limits the figures:
 
-- The top's DRC (run top-13, runs/top_drc_excerpt.txt) finds 60 markers of
-  the M4 spacing rule inside lane 1, beside its window macros, in the 548
-  windows that the deck sampled of 2,736; the lane's own sample did not cover
-  that place. The cause is not found yet (tb/pending).
-- The top's IR check reads 4.11% against 1.7%. It puts each lane's current on
-  one node at the lane's centre, which reaches the grid through the thin rows
-  between the lane and the die edge; at the lanes' own M6 supply pins the
-  top's drop is 1.05%. It stands in tb/pending with a `tool:` reason, and
-  `make own-lane-pin-drop` stands in for it.
 - The engine is 7% over its planned cell count with seven lanes, and the top
   is about 1.9 times its estimate (doc/plan.rst, "Cells and lane count").
-- The mutants of `lzc_stitch_plan` are not drawn: the sign-off command's
-  simulator misreads the form in which Yosys writes its indexed writes, so
-  the module is simulated as written (`[[mutants.keep]]` with a `tool:`
-  reason). Writing those writes as loops over the lanes would let it be
-  mutated; that is an RTL change after the freeze and is not done.
+- DRC is sampled by the sign-off command: 548 of the top's 2,736 windows and
+  51 of the lane's 255 (a second draw of 51 more lane windows also passed).
+  The M4 spacing fault that the top's sample found in run top-13 had been
+  missed by the lane's own sample.
+- The margins that are thin: hold inside the lane +1.8 ps at FF, and skew
+  across the hierarchy 88.4 ps of 100 ps at SS.
+- Five of the top's surviving mutants and six of the lane's cannot be caught
+  by a test that keeps to the specification (the run records say why); two
+  would become testable if the specification fixed the reset release latency
+  and a bound on a lane's slowest chunk.
 - The timing and power figures rest on the SRAM macros' typical-only Liberty
   and are estimates.
+- `make signoff` from a clean checkout (both flows, both whole sign-off runs
+  and the own checks, several hours) has not been run end to end; every
+  stage of it has run, and the layouts of lane-14e and top-18 come from
+  `make lane-gds lane-views` and `make top-final`.
 
 ## Build and test
 
@@ -88,7 +91,7 @@ with the step each one runs.
 | `make lane-gds lane-views` | The lane from RTL to GDS and its abstract and timing views |
 | `make top-final` | The top from RTL to GDS, merged with the lanes |
 | `make signoff` | Both levels from a clean checkout to GDS, their whole sign-off runs and the project's own checks |
-| `make own-checks`, `make xcheck` | The project's own checks: SLVT share, channels, flat timing, skew, scan shift, the top's drop at the lane pins; four-state check |
+| `make own-checks`, `make xcheck` | The project's own checks: SLVT share, channels, flat timing, skew, scan shift; four-state check |
 
 `make ci` is the test command; `.ci/run` installs its packages and calls it.
 Each part runs in a make of its own and is timed. A part that fails, or that
@@ -105,9 +108,10 @@ ends with a summary of every part and its time.
 | `early-lane`, `early-top` | Sign-off's early run on the placed lane and on the top's synthesized netlist |
 | `check-withdrawn` | No netlist holds the withdrawn `fakeram_256x128` |
 
-From an empty build folder, in a fresh clone with an empty HOME, the target
-took 41 minutes at commit bf2e2cb with every part passing; the top's function checks
-took 25 of them.
+From an empty build folder, in a fresh clone with an empty HOME, `.ci/run`
+took 42 minutes at commit f39a86b with every part passing; the top's function
+checks took 26 of them. The later commits change only the top's layout
+scripts and the records, which no part of `make ci` runs.
 
 ## Repository
 
