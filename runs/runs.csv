@@ -28,7 +28,7 @@ top-11,2026-12-20,lzc_top,GDS,50.6,0,8.5,0,0,7360.4,58228,"lane-14 views and GDS
 top-12,2026-12-20,lzc_top,GDS,8.9,0,10.1,0,0,7183.4,55622,"RTL 749749b, func SDC 3473581; chain 7 ports on ahb_clk, chain port hold repaired, chain port buffers, repair at 80% of slew limits; extracted: hold SS +23.5 ps; top register spread 36.7 ps, both levels 91.1 ps (SS), 67.4 ps (FF); placed WNS +26.8 ps"
 top-13,2026-12-20,lzc_top,GDS,30.5,0,9.2,1,0,7197.3,54768,"as top-12 with the scan_en case analysis lifted for the placement's slew repair; 400 core clock buffers; extracted: hold SS +29.6 ps; top register spread 45.4 ps, both levels 69.1 ps (SS), 43.2 ps (FF); one track over at the last whole global route, detailed route clean; placed WNS +20.0 ps"
 lane-14w,2026-12-20,lzc_lane,whole sign-off,34.0,0,1.8,0,0,7224.4,39026,"frozen RTL cf54f95; SIGNOFF PASS, 29 checks pass (runs/lane_signoff_pass.txt); the run before failed only its record check, for the bench figure missing from runs/signoff.csv"
-top-13s,2026-12-20,lzc_top,sign-off in parts,44.1,0,9.5,1,,6983.7,,"every check passes in partial runs except ir (4.11% VDD, a tool: row with the lane-pin check standing in at 1.05%) and drc (whole run not finished); structure and crossings pass once the constant and unread AHB ports and the crossings are listed (runs/top_signoff_fix.txt)"
+top-13s,2026-12-20,lzc_top,sign-off in parts,44.1,0,9.5,1,,6983.7,,"every check passes in partial runs except ir (4.11% VDD, a tool: row with the lane-pin check standing in at 1.05%) and drc (whole run not finished); structure and crossings pass once the constant and unread AHB ports and the crossings are listed (runs/top_signoff_fix.txt); the tool: reading of ir and the lane-pin figure were later found wrong (runs/top-14.rst)"
 lane-14e,2026-12-20,lzc_lane,whole sign-off,34.0,0,1.8,0,0,7224.4,39026,"lane-14 with the supply-via ECO stage (165 VIA45 removed at the west memories' pin edges, runs/lane-14e.rst); views unchanged byte for byte; SIGNOFF PASS on commit aebd43f and the bench of 5b1c750 (runs/lane_signoff_pass.txt); DRC with --seed 2 on 51 more windows passes"
 top-14,2026-12-20,lzc_top,GDS,38.1,0,9.5,0,0,7158.4,54593,"top-13's netlist (byte for byte) with M2 reserve 10% at global route: no overflow (top-13: one track over at the crossbar); extracted hold SS +24.0 ps; both levels 87.1 ps (SS) by the flow's report"
 top-15,2026-12-20,lzc_top,global route,,,,1,,,,"new supply grid (M8 and M9 straps, bumps to 12 um from the edge, M7 pair every 2.7 um over the whole die): one track over on M7 at lane 5's pin edge; stopped at global route"
