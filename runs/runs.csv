@@ -29,10 +29,11 @@ top-12,2026-12-20,lzc_top,GDS,8.9,0,10.1,0,0,7183.4,55622,"RTL 749749b, func SDC
 top-13,2026-12-20,lzc_top,GDS,30.5,0,9.2,1,0,7197.3,54768,"as top-12 with the scan_en case analysis lifted for the placement's slew repair; 400 core clock buffers; extracted: hold SS +29.6 ps; top register spread 45.4 ps, both levels 69.1 ps (SS), 43.2 ps (FF); one track over at the last whole global route, detailed route clean; placed WNS +20.0 ps"
 lane-14w,2026-12-20,lzc_lane,whole sign-off,34.0,0,1.8,0,0,7224.4,39026,"frozen RTL cf54f95; SIGNOFF PASS, 29 checks pass (runs/lane_signoff_pass.txt); the run before failed only its record check, for the bench figure missing from runs/signoff.csv"
 top-13s,2026-12-20,lzc_top,sign-off in parts,44.1,0,9.5,1,,6983.7,,"every check passes in partial runs except ir (4.11% VDD, a tool: row with the lane-pin check standing in at 1.05%) and drc (whole run not finished); structure and crossings pass once the constant and unread AHB ports and the crossings are listed (runs/top_signoff_fix.txt); the tool: reading of ir and the lane-pin figure were later found wrong (runs/top-14.rst)"
-lane-14e,2026-12-20,lzc_lane,whole sign-off,34.0,0,1.8,0,0,7224.4,39026,"lane-14 with the supply-via ECO stage (165 VIA45 removed at the west memories' pin edges, runs/lane-14e.rst); views unchanged byte for byte; SIGNOFF PASS on commit aebd43f and the bench of 5b1c750 (runs/lane_signoff_pass.txt); DRC with --seed 2 on 51 more windows passes"
+lane-14e,2026-12-20,lzc_lane,whole sign-off,34.0,0,1.8,0,0,7224.4,39026,"lane-14 with the supply-via ECO stage (165 VIA45 removed at the west memories' pin edges, runs/lane-14e.rst); views unchanged byte for byte; SIGNOFF PASS on commit aebd43f and the bench of 5b1c750 (runs/lane_signoff_pass.txt); DRC with --seed 2 and --seed 3, 51 windows each, passes"
 top-14,2026-12-20,lzc_top,GDS,38.1,0,9.5,0,0,7158.4,54593,"top-13's netlist (byte for byte) with M2 reserve 10% at global route: no overflow (top-13: one track over at the crossbar); extracted hold SS +24.0 ps; both levels 87.1 ps (SS) by the flow's report"
 top-15,2026-12-20,lzc_top,global route,,,,1,,,,"new supply grid (M8 and M9 straps, bumps to 12 um from the edge, M7 pair every 2.7 um over the whole die): one track over on M7 at lane 5's pin edge; stopped at global route"
 top-16,2026-12-20,lzc_top,GDS,38.1,0,10.5,0,0,7329.2,56410,"as top-15 with the dense M7 over the lanes only (runs/top-14.rst); extracted hold SS +25.5 ps; both levels 100.4 ps (SS) by the flow's report, 94.3 ps by the own flat skew check; sign-off ir 1.36% VDD, 1.41% VSS; sign-off drc on 548 windows: no marker outside the rules that stock blocks break; electrical and shift-mode hold fail (see top-17)"
 top-17,2026-12-20,lzc_top,GDS,38.4,0,10.7,0,0,7340.7,56588,"as top-16 with the scan enable tree repaired again on the global route (case analysis lifted) and 12 delay buffers on the chain ports under 40 ps of hold (scan_in 0, 4, 6, 7); top-16's sign-off found 44 scan enable pins over 320 ps of slew and scan_in[7] 0.6 to 6.9 ps short of hold in shift mode, and its DRC (548 windows) clean; both levels 97.6 ps (SS) by the flow's report"
 top-18,2026-12-21,lzc_top,GDS,32.1,0,10.7,0,0,7341.0,56610,"as top-17 with a repair on extracted parasitics after detailed routing (13 pins at or over limits before it, 1 after, by the router's extraction); both levels 97.6 ps (SS) by the flow's report, 88.4 ps by the own flat skew check"
 top-18w,2026-12-21,lzc_top,whole sign-off,31.9,0,10.6,0,0,7127.4,49285,"SIGNOFF PASS, 30 checks passed, record written (--record) (runs/top_signoff_pass.txt); ir 1.36% VDD, 1.41% VSS; DRC 548 of 2,736 windows; 491.2 mW; own checks all pass (runs/own_checks_final.txt)"
+top-18r,2026-12-21,lzc_top,whole sign-off,31.9,0,10.6,0,0,7127.4,49285,"second whole run on top-18 after the figures were committed: SIGNOFF PASS, 31 checks passed, record 16 of 16 (runs/top_signoff_pass.txt)"

@@ -63,8 +63,8 @@ Final runs (lane-14e and top-18)
 
 The lane's whole run on run lane-14e (the supply-via ECO of run record
 lane-14e), at commit aebd43f with the bench of 5b1c750, ends in SIGNOFF PASS
-with 29 checks passed (runs/lane_signoff_pass.txt). Its second DRC draw
-(``--seed 2``, 51 other windows) passed too.
+with 29 checks passed (runs/lane_signoff_pass.txt). Two more DRC draws
+(``--seed 2`` and ``--seed 3``, 51 windows each) passed too.
 
 The top went through runs top-14 to top-18 (run record top-14): no overflow
 at global route, a new supply grid, the scan enable tree and chain ports
@@ -72,7 +72,9 @@ repaired on the global route, and a repair on extracted wires after detailed
 routing. On the way, run top-16's DRC over 548 windows found nothing judged,
 and the last pending row was removed. The top's whole run on top-18, with
 ``--record``, ends in SIGNOFF PASS with 30 checks passed; record is not
-applicable in a run that writes the figures (runs/top_signoff_pass.txt).
+applicable in a run that writes the figures. A second whole run on the same
+layout, after those figures were committed, compares them and ends in
+SIGNOFF PASS with 31 checks passed (runs/top_signoff_pass.txt).
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +95,7 @@ applicable in a run that writes the figures (runs/top_signoff_pass.txt).
      - 66.8 mW
      - 491.2 mW, the lanes included
    * - DRC windows sampled
-     - 51 of 255 (and 51 more with seed 2)
+     - 51 of 255 (and 51 each with seeds 2 and 3)
      - 548 of 2,736
    * - Mutants caught, all and control
      - 26 of 30, 18 of 20

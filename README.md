@@ -11,8 +11,9 @@ AHB-Lite port. The lanes are seven copies of the hardened partition `lzc_lane`
 ![The routed top: lanes 0 to 3 above the spine, lanes 4 to 6 mirrored below it, the splitter and the AHB block in the free place at the lower left](runs/top_route.png)
 
 **Status: both levels pass their whole sign-off runs** (SIGNOFF PASS): the
-lane on run lane-14e (runs/lane_signoff_pass.txt) and the top on run top-18
-(runs/top_signoff_pass.txt). Nothing stands on the pending list. The figures
+lane on run lane-14e (runs/lane_signoff_pass.txt, 29 checks) and the top on
+run top-18 (runs/top_signoff_pass.txt, 31 checks, its figures compared with
+runs/signoff.csv). Nothing stands on the pending list. The figures
 below come from the RTL at commit aebd43f (the frozen RTL of cf54f95 with one
 later change whose netlist is identical, doc/plan.rst, "Status"), the bench
 of 5b1c750 and the layouts named in each row.
@@ -63,7 +64,8 @@ Open, and what limits the figures:
 - The engine is 7% over its planned cell count with seven lanes, and the top
   is about 1.9 times its estimate (doc/plan.rst, "Cells and lane count").
 - DRC is sampled by the sign-off command: 548 of the top's 2,736 windows and
-  51 of the lane's 255 (a second draw of 51 more lane windows also passed).
+  51 of the lane's 255 in its whole run (two more draws, `--seed 2` and
+  `--seed 3`, of 51 windows each also passed).
   The M4 spacing fault that the top's sample found in run top-13 had been
   missed by the lane's own sample.
 - The margins that are thin: hold inside the lane +1.8 ps at FF, and skew
