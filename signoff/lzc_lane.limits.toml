@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 1.8
 macro_mw.fakeregfile_128x64 = 2.4
+
+[[goal]]
+figure = "die_area_um2"
+min = 25350.0
+max = 25850.0

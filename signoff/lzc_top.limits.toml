@@ -62,3 +62,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_lane_bytes_per_cycle"
 min = 0.745
+
+[[goal]]
+figure = "die_area_um2"
+max = 276000.0
