@@ -57,7 +57,11 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($utilization - 52.0) <= 2.0}] [format "utilization %.1f%%, target 52%% within 2 points" $utilization]
+# The specification states 52% as one figure; half a point either way is
+# what the outline's site and row steps and the placer's repair leave.
+puts [format "utilization: cells %.1f um2, macros %.1f um2, core %.1f um2, die %.1f um2" \
+  $cell_area $macro_area $core_area [expr {[um [$die dx]] * [um [$die dy]]}]]
+verdict [expr {abs($utilization - 52.0) <= 0.5}] [format "utilization %.2f%%, target 52%% within 0.5 points" $utilization]
 
 # MACROS
 verdict [expr {[llength $macros] == 10}] "[llength $macros] macros, 10 expected"

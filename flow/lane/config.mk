@@ -28,12 +28,15 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Core of 3,071 sites by 545 rows (165.834 x 147.15 um) inside a 1.08 um
-# margin, for 52% utilization at detailed placement: 6,497 um2 of cells and
-# 6,180 um2 of macros over 24,402 um2 (run lane-03).
+# Core of 3,103 sites by 551 rows (167.562 x 148.77 um) inside a 1.08 um
+# margin, for 52.0% utilization at detailed placement before the clock tree:
+# the frozen netlist placed 6,785 um2 of cells (scan flops, taps and end caps
+# included) and 6,180 um2 of macros on run lane-14, over a core of
+# 24,928 um2. The aspect ratio is lane-03's, whose outline was sized on an
+# earlier netlist.
 export LANE_MARGIN = 1.08
-export LANE_CORE_WIDTH = 165.834
-export LANE_CORE_HEIGHT = 147.15
+export LANE_CORE_WIDTH = 167.562
+export LANE_CORE_HEIGHT = 148.77
 export DIE_AREA = 0 0 $(shell echo "$(LANE_CORE_WIDTH) + 2 * $(LANE_MARGIN)" | bc) $(shell echo "$(LANE_CORE_HEIGHT) + 2 * $(LANE_MARGIN)" | bc)
 export CORE_AREA = $(LANE_MARGIN) $(LANE_MARGIN) $(shell echo "$(LANE_CORE_WIDTH) + $(LANE_MARGIN)" | bc) $(shell echo "$(LANE_CORE_HEIGHT) + $(LANE_MARGIN)" | bc)
 export FOOTPRINT_TCL = $(LANE_ROOT)/flow/lane/pins.tcl
