@@ -19,16 +19,18 @@ clean:
 	rm -rf $(BUILD)/*
 
 # SIGN-OFF OF BOTH LEVELS
-# The lane first: the top's levels check reads the lane's whole run.
+# The lane first: the top's levels check reads the lane's whole run. The top's
+# layout needs only the lane's views, so with make -j 2 it is built while the
+# lane's sign-off runs. SIGNOFF_FLAGS takes --release or --record.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-lane signoff-top
 signoff: signoff-top
 	$(MAKE) --no-print-directory -k own-checks
 	$(MAKE) --no-print-directory xcheck
 
-signoff-lane:
-	$(MAKE) --no-print-directory lane-gds lane-views
-	$(SIGNOFF) run signoff/lzc_lane.toml -j 8 --out $(BUILD)/signoff/lzc_lane
+signoff-lane: lane-gds lane-views
+	$(SIGNOFF) run signoff/lzc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lzc_lane
 
-signoff-top: signoff-lane
-	$(MAKE) --no-print-directory top-final
-	$(SIGNOFF) run signoff/lzc_top.toml -j 8 --out $(BUILD)/signoff/lzc_top
+signoff-top: signoff-lane top-final
+	$(SIGNOFF) run signoff/lzc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lzc_top
