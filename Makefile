@@ -13,6 +13,7 @@ include flow/lane/lane.mk
 include flow/top/top.mk
 include tests/tests.mk
 include scripts/own_checks.mk
+include scripts/hold_census.mk
 
 .PHONY: clean
 clean:

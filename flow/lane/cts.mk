@@ -12,9 +12,12 @@ export PRE_CTS_TCL = $(LANE_ROOT)/flow/lane/clock_detach.tcl
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built, so timing is repaired in the hook after the SDC is read
 # again. The fakeram inputs need about 50 ps of hold at every corner, which
-# their Liberty states. The margin covers the difference to extracted wires;
-# at 15 ps it buffered 5,000 scan inputs that met hold by less (run lane-07).
+# their Liberty states. The margin covers the difference to extracted wires
+# and the 4 to 6 ps that flat timing at the top finds beyond the lane's own.
+# At 15 ps it once buffered 5,000 scan inputs (run lane-07), whose chains then
+# linked flops under different clock gates; with chains ordered by clock gate
+# (scan_stitch.tcl) those links are few.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_ROOT)/flow/lane/clock_attach.tcl
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 14
 export SKIP_REPORT_METRICS = 1

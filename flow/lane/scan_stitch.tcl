@@ -58,12 +58,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set middle [lindex $stripe [expr {[llength $stripe] / 2}] 1]
 
   # ORDER ALONG THE STRIPE
-  # Up the west half and back down the east half, band by band in alternating
-  # directions, so that the chain starts and ends near the scan pins.
-  set keyed {}
+  # Flops on one clock net (one clock gate, or clk itself) stay together, so
+  # that each scan input and the flop before it share a branch of the tree.
+  # Across gates, the ends of a link see 80 to 100 ps of clock path apart,
+  # whose derating and skew left half of such links short of hold (run
+  # lane-14). The groups follow the serpentine by their centres, up the west
+  # half and back down the east half, and each group is walked from the flop
+  # nearest to the last one.
+  set groups {}
   foreach flop $stripe {
-    lassign $flop inst x y
-    set row_band [expr {$y / $band}]
+    set clock_net [[[lindex $flop 0] findITerm CLK] getNet]
+    dict lappend groups [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}] $flop
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set row_band [expr {$sum_y / [llength $members] / $band}]
     if {$x < $middle} {
       set step $row_band
       set along [expr {$row_band % 2 ? -$x : $x}]
@@ -71,9 +87,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set step [expr {1000000 - $row_band}]
       set along [expr {$row_band % 2 ? $x : -$x}]
     }
-    lappend keyed [list $inst $step $along]
+    lappend keyed [list $members $step $along]
   }
-  set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  set pin [[$block findBTerm scan_in\[$chain\]] getBBox]
+  set here_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set here_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set ordered {}
+  foreach group [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    set left [lindex $group 0]
+    while {[llength $left]} {
+      set nearest 0
+      set best -1
+      set index 0
+      foreach member $left {
+        set distance [expr {abs([lindex $member 1] - $here_x) + abs([lindex $member 2] - $here_y)}]
+        if {$best < 0 || $distance < $best} {
+          set nearest $index
+          set best $distance
+        }
+        incr index
+      }
+      lassign [lindex $left $nearest] inst here_x here_y
+      lappend ordered [list $inst]
+      set left [lreplace $left $nearest $nearest]
+    }
+  }
 
   # STITCH
   # QN feeds the next SI, so every stage inverts.
