@@ -33,35 +33,57 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/lzc_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/top.early
 
 # CONTINUOUS INTEGRATION
-# Each part runs in a make of its own, in this order, and is timed. A part
-# whose prerequisite part failed is not run and counts as failed, and any
-# failed part fails ci.
+# Each part runs in a make of its own and is timed. Two parts run at a time:
+# the top's function checks on ten cores, and beside them every other part in
+# the order below, a signoff run on five cores (the lane's synthesis and
+# placement keep the eight threads of their own settings). A part whose
+# prerequisite part failed is not run and counts as failed, and any failed
+# part fails ci.
 CI_DIR := $(BUILD)/ci
-CI_JOBS := 4
-CI_PARTS := model-test function-lane function-top tech lane-synth lane-place lane-check-floorplan \
+CI_SLOTS := 2
+CI_JOBS := 5
+CI_JOBS_function-top := 10
+CI_PARTS := function-top model-test tech lane-synth lane-place function-lane lane-check-floorplan \
   lane-equiv early-lane top-synth early-top check-withdrawn
+
+# The flow's parts hash the kit and the lane's inputs again in each make, and
+# two makes writing one hash at once can redo a stage under a running part,
+# so they take a lock and run one at a time.
+CI_LOCKED_PARTS := tech lane-synth lane-place lane-check-floorplan lane-equiv early-lane top-synth early-top
+
+# A part's own make runs one recipe at a time, as it does alone.
+CI_PART_MAKE = MAKEFLAGS="$(filter-out -j% -O% --jobserver-auth=% --sync-mutex=%,$(MAKEFLAGS))" \
+  $(MAKE) --no-print-directory
 
 .PHONY: ci
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	-$(MAKE) --no-print-directory -k $(CI_PARTS:%=$(CI_DIR)/%.pass)
-	@echo "CI SUMMARY"
-	@failed=0; \
+	@date +%s > $(CI_DIR)/start
+	-$(MAKE) --no-print-directory -k -j$(CI_SLOTS) --output-sync=line $(CI_PARTS:%=$(CI_DIR)/%.pass)
+	@echo "CI SUMMARY (start and end in seconds from the start of ci)"
+	@failed=0; ci_start=$$(cat $(CI_DIR)/start); \
 	for part in $(CI_PARTS); do \
 	  if [ -e $(CI_DIR)/$$part.pass ]; then result=PASS; \
-	  elif [ -e $(CI_DIR)/$$part.seconds ]; then result=FAIL; failed=$$((failed + 1)); \
+	  elif [ -e $(CI_DIR)/$$part.times ]; then result=FAIL; failed=$$((failed + 1)); \
 	  else result="FAIL, not run after a failed part"; failed=$$((failed + 1)); fi; \
-	  printf '%-22s %6s s  %s\n' $$part "$$(cat $(CI_DIR)/$$part.seconds 2>/dev/null || echo -)" "$$result"; \
+	  if [ -e $(CI_DIR)/$$part.times ]; then read start end < $(CI_DIR)/$$part.times; \
+	    times="$$((start - ci_start)) $$((end - ci_start)) $$((end - start))"; else times="- - -"; fi; \
+	  printf '%-22s %6s %6s %6s s  %s\n' $$part $$times "$$result"; \
 	done; \
+	echo "ci: $$(( $$(date +%s) - ci_start )) s"; \
 	test $$failed -eq 0 || { echo "ci: $$failed of $(words $(CI_PARTS)) parts failed"; exit 1; }
 
+# With line output, the first line shows at once and the part's log when it ends.
 $(CI_DIR)/%.pass:
-	@echo "CI PART $*"
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_JOBS) $*; status=$$?; \
-	echo $$(($$(date +%s) - start)) > $(CI_DIR)/$*.seconds; \
-	exit $$status
+	@echo "CI PART $* queued at $$(date +%T)"
+	@{ $(if $(filter $*,$(CI_LOCKED_PARTS)),flock 9 || exit 1;) \
+	  start=$$(date +%s); \
+	  $(CI_PART_MAKE) SIGNOFF_JOBS=$(or $(CI_JOBS_$*),$(CI_JOBS)) $*; status=$$?; \
+	  end=$$(date +%s); \
+	  echo "$$start $$end" > $(CI_DIR)/$*.times; \
+	  echo "CI PART $* $$(test $$status -eq 0 && echo PASS || echo FAIL), $$(date -d @$$start +%T) to $$(date -d @$$end +%T), $$((end - start)) s"; \
+	  exit $$status; } 9> $(CI_DIR)/flow.lock
 	@touch $@
 
 # Parts that need another part
