@@ -1,0 +1,105 @@
+Hand-off views: the top's timing model against its database (top-18)
+=====================================================================
+
+``make handoff`` was run on copies of the final databases of run top-18 and
+of the lane it holds, since both levels were being rebuilt at the time: the
+top's 6_final files, the lane's 6_final files of run lane-14 and the lane's
+views of run lane-14e, which the supply-via ECO left unchanged. Every view
+was built, and every check of the target passed, with one stand-in. The GDS
+check found that the lane-14 GDS has 165 more ``VIA_VIA45`` than the lane
+cell merged into top-18, which are the supply vias that the ECO of lane-14e
+removed. The lane-14e GDS itself was not kept, so this run took the lane
+cell out of top-18's GDS as the lane's GDS. The lane's routing and its
+signal nets are the same in both, so its netlist, DEF and extraction are
+those of lane-14.
+
+Timing model against the database
+---------------------------------
+
+The top's SS model (``lzc_top_SS.lib``) was written in a session of its own
+from the final database, the lanes' slow views, the SS extraction and the
+functional constraints without their driving cells. The check then times the
+setup slack from every budgeted input port to its registers twice, at SS:
+
+* on the final database, with the lanes' slow views, the SS extraction and
+  the hand-off's functional constraints;
+* on the model, instantiated in a wrapper with the same ports, under the same
+  constraints. The wrapper has no register inside the block to count the
+  budgets from, so each input launches at its budget after that register's
+  clock arrival on the database (528.8 ps for ``core_clk``, 188.6 ps for
+  ``ahb_clk``, both late arrivals at SS), as the chip's neighbouring logic
+  does once its clock is balanced to the block's.
+
+146 inputs reach a register: 130 of the input stream, ``m_axis_tready`` and
+15 AHB inputs (the other AHB inputs are read by no logic).
+
+.. list-table:: Worst input-port-to-register setup slack at SS, top-18, functional mode
+   :header-rows: 1
+
+   * - Timed on
+     - Slack
+     - Path
+   * - Final database, lanes as their slow views, SS extraction
+     - 38.63 ps
+     - ``s_axis_tvalid`` to ``u_splitter.framing_error``
+   * - Flat, both levels' netlists and extractions, linked as scripts/flat_timing.tcl links them (one-off session)
+     - 38.63 ps
+     - the same
+   * - Timing model ``lzc_top_SS.lib`` in the wrapper
+     - 38.69 ps
+     - ``s_axis_tvalid``
+
+Port by port, the model is at most 0.20 ps optimistic (``s_axis_tdata[5]``)
+and at most 2.1 ps pessimistic on the core-clock inputs. On the AHB inputs it
+is 8 to 11.6 ps pessimistic (``ahb_haddr[6]``: 719.6 ps on the database,
+708.0 ps on the model). These ports have the longest wires from the north
+edge, and the model gives the chip's driver the whole wire as one lumped load
+(23.2 fF on ``ahb_haddr[6]`` against 8.5 fF on an input-stream port), which
+slows the driver. Timed without driving cells on both sides, every one of
+the 146 ports agreed within 0.06 ps. The check passes when the worst slacks
+agree within 5 ps and the model is nowhere more than 5 ps optimistic, so a
+pessimistic long-wire port is accepted.
+
+The check was seen to fail on a bad input: the FF model against the SS
+database gave a worst slack only 3.9 ps off (34.72 ps), but it was 163.9 ps
+optimistic on ``ahb_hresetn``, and the check failed. The other checks of the
+target were also run on bad inputs once, and each failed: a constraint file
+with its ``source`` line, a rewritten constraint file with one budget
+changed, an extraction with half its nets left out, a top abstract without
+its ``VSS`` pin, a rules file with two models, the lane-14 GDS (above), a
+file in the folder that is not a view, a lane DEF without the memories, and
+an RTL slice of 127:63.
+
+Figures of the model sessions
+-----------------------------
+
+Each session also times the database it models, with the constraints
+without driving cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+   * - SS
+     - 32.1 ps
+     - 25.3 ps
+   * - FF
+     - 236.0 ps
+     - 10.7 ps
+   * - TT
+     - 172.4 ps
+     - 17.6 ps
+
+What was not checked
+--------------------
+
+* The views of the rebuilt databases. ``make handoff`` must be run again on
+  them.
+* The FF and TT models against their database. Only the SS model went
+  through the wrapper check.
+* The top's abstract in a chip-level router. It reads back in the router's
+  LEF reader with its 465 pins and both supplies.
+* Corner-dependent extraction. The kit has one rules file with one model, so
+  the three extractions of each level are identical.
