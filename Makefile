@@ -14,6 +14,7 @@ include flow/top/top.mk
 include tests/tests.mk
 include scripts/own_checks.mk
 include scripts/hold_census.mk
+include flow/handoff/handoff.mk
 
 .PHONY: clean
 clean:
