@@ -12,6 +12,7 @@ include flow/tech.mk
 include flow/lane/lane.mk
 include flow/top/top.mk
 include tests/tests.mk
+include tests/figures.mk
 include scripts/own_checks.mk
 include scripts/hold_census.mk
 include flow/handoff/handoff.mk
