@@ -33,23 +33,27 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/lzc_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/top.early
 
 # CONTINUOUS INTEGRATION
-# Each part runs in a make of its own and is timed. Two parts run at a time:
-# the top's function checks on ten cores, and beside them every other part in
-# the order below, a signoff run on five cores (the lane's synthesis and
-# placement keep the eight threads of their own settings). A part whose
-# prerequisite part failed is not run and counts as failed, and any failed
-# part fails ci.
+# Each part runs in a make of its own and is timed. The top's function checks
+# run on nine cores. Beside them the other parts run one at a time, in the
+# order below, each signoff run on six cores. The lane's synthesis and
+# placement keep the eight threads of their own settings and come first, while
+# the top's checks still prepare their mutants on one or two threads. A part
+# whose prerequisite part failed is not run and counts as failed, and any
+# failed part fails ci.
 CI_DIR := $(BUILD)/ci
-CI_SLOTS := 2
-CI_JOBS := 5
-CI_JOBS_function-top := 10
-CI_PARTS := function-top model-test tech lane-synth lane-place function-lane lane-check-floorplan \
-  lane-equiv early-lane top-synth early-top check-withdrawn
+CI_JOBS := 6
+CI_JOBS_function-top := 9
+CI_OTHER_PARTS := model-test tech lane-synth lane-place lane-check-floorplan lane-equiv early-lane \
+  top-synth early-top check-withdrawn function-lane
+CI_PARTS := function-top $(CI_OTHER_PARTS)
 
-# The flow's parts hash the kit and the lane's inputs again in each make, and
-# two makes writing one hash at once can redo a stage under a running part,
-# so they take a lock and run one at a time.
-CI_LOCKED_PARTS := tech lane-synth lane-place lane-check-floorplan lane-equiv early-lane top-synth early-top
+# The flow's parts never run side by side: each make hashes the kit and the
+# lane's inputs again, and two makes writing one hash at once could redo a
+# stage under a running part. .WAIT keeps the order and still runs a part
+# after an unrelated part has failed.
+.PHONY: ci-other-parts
+ci-other-parts: $(firstword $(CI_OTHER_PARTS:%=$(CI_DIR)/%.pass)) \
+  $(foreach part,$(wordlist 2,$(words $(CI_OTHER_PARTS)),$(CI_OTHER_PARTS)),.WAIT $(CI_DIR)/$(part).pass)
 
 # A part's own make runs one recipe at a time, as it does alone.
 CI_PART_MAKE = MAKEFLAGS="$(filter-out -j% -O% --jobserver-auth=% --sync-mutex=%,$(MAKEFLAGS))" \
@@ -60,7 +64,7 @@ ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	@date +%s > $(CI_DIR)/start
-	-$(MAKE) --no-print-directory -k -j$(CI_SLOTS) --output-sync=line $(CI_PARTS:%=$(CI_DIR)/%.pass)
+	-$(MAKE) --no-print-directory -k -j2 --output-sync=line $(CI_DIR)/function-top.pass ci-other-parts
 	@echo "CI SUMMARY (start and end in seconds from the start of ci)"
 	@failed=0; ci_start=$$(cat $(CI_DIR)/start); \
 	for part in $(CI_PARTS); do \
@@ -76,14 +80,13 @@ ci:
 
 # With line output, the first line shows at once and the part's log when it ends.
 $(CI_DIR)/%.pass:
-	@echo "CI PART $* queued at $$(date +%T)"
-	@{ $(if $(filter $*,$(CI_LOCKED_PARTS)),flock 9 || exit 1;) \
-	  start=$$(date +%s); \
-	  $(CI_PART_MAKE) SIGNOFF_JOBS=$(or $(CI_JOBS_$*),$(CI_JOBS)) $*; status=$$?; \
-	  end=$$(date +%s); \
-	  echo "$$start $$end" > $(CI_DIR)/$*.times; \
-	  echo "CI PART $* $$(test $$status -eq 0 && echo PASS || echo FAIL), $$(date -d @$$start +%T) to $$(date -d @$$end +%T), $$((end - start)) s"; \
-	  exit $$status; } 9> $(CI_DIR)/flow.lock
+	@echo "CI PART $* started at $$(date +%T)"
+	@start=$$(date +%s); \
+	$(CI_PART_MAKE) SIGNOFF_JOBS=$(or $(CI_JOBS_$*),$(CI_JOBS)) $*; status=$$?; \
+	end=$$(date +%s); \
+	echo "$$start $$end" > $(CI_DIR)/$*.times; \
+	echo "CI PART $* $$(test $$status -eq 0 && echo PASS || echo FAIL), $$(date -d @$$start +%T) to $$(date -d @$$end +%T), $$((end - start)) s"; \
+	exit $$status
 	@touch $@
 
 # Parts that need another part
