@@ -69,7 +69,7 @@ TOP_PICTURE = QT_QPA_PLATFORM=offscreen \
 	TOP_PICTURE_LEFS="$(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TOP_LANE_LEF)" \
 	$(PICTURE_EXE) -no_splash -exit $(TOP_FLOW)/picture.tcl
 
-.PHONY: top-floorplan top-place top-place-report top-cts top-grt top-route top-final
+.PHONY: top-floorplan top-place top-place-report top-cts top-grt top-route top-trim top-final
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUTLINE_MK)
 	$(TOP_ORFS) floorplan
 
@@ -102,10 +102,25 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_ORFS) route
 
+# The lanes' clock pins are balanced again on the extracted wires
+# (lane_clock_trim.tcl). The stage reads the router's database, kept aside,
+# and writes the one that the finishing stage reads. Its script is hashed on
+# its own, so that a change there redoes this stage and the finish alone.
+TOP_TRIM_DONE = $(TOP_RESULTS)/5_4_trim.done
+$(TOP_BUILD)/trim.sha256: FORCE
+	$(call content_hash,flow/top/lane_clock_trim.tcl)
+
+top-trim: top-route $(TOP_BUILD)/trim.sha256
+	if [ ! $(TOP_TRIM_DONE) -nt $(TOP_RESULTS)/5_route.odb ]; then \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb && rm -f $(TOP_TRIM_DONE); fi
+	if [ ! -e $(TOP_TRIM_DONE) ] || [ $(TOP_BUILD)/trim.sha256 -nt $(TOP_TRIM_DONE) ]; then \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/lane_clock_trim.tcl RUN_LOG_NAME_STEM=5_4_trim && \
+	  grep "^lane_clock_trim.tcl: wrote" $(TOP_LOGS)/5_4_trim.log && touch $(TOP_TRIM_DONE); fi
+
 # Finish, GDS merged with the lanes' GDS, and the files that sign-off reads.
 # The supply bumps of the drawn die go to the sign-off configuration's power
 # sources, a generated file that is committed.
-top-final: top-route
+top-final: top-trim
 	test -n "$(TOP_LANE_GDS)" || { echo "top-final: the lanes' GDS is missing (TOP_LANE_SOURCE=$(TOP_LANE_SOURCE))"; exit 1; }
 	$(TOP_ORFS) finish
 	mkdir -p $(TOP_FINAL)
@@ -125,8 +140,9 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/synth.done ;
 # for the netlist (-o). A change in the content of the netlist, the lanes'
 # views, or the top's scripts and constraints therefore clears the flow's
 # folders, and every stage is redone from the floorplan. Picture and report
-# scripts that change no database are left out.
-TOP_FLOW_INPUTS = $(filter-out %/picture.tcl %/place_report.tcl,$(sort $(wildcard flow/top/*.tcl flow/top/*.mk))) \
+# scripts that change no database are left out, and so is the lane clock
+# trim, which has a hash of its own.
+TOP_FLOW_INPUTS = $(filter-out %/picture.tcl %/place_report.tcl %/lane_clock_trim.tcl,$(sort $(wildcard flow/top/*.tcl flow/top/*.mk))) \
 	constraints/lzc_top.func.sdc constraints/lzc_top.shift.sdc
 $(TOP_BUILD)/flow.sha256: FORCE
 	$(call content_hash,$(TOP_FLOW_INPUTS))
