@@ -25,13 +25,13 @@ the sign-off mutants check could not mutate that module as written (run
 record mutants-top). Synthesis gives the same netlist, byte for byte.
 
 At the freeze ``LANES`` is 7, chosen from the first synthesis (section `Cells
-and lane count`_). The lane outline that gives the planned 52% utilization is
-a die of 167.994 x 149.31 µm with a core of 165.834 x 147.15 µm. Placed, it
-measured 52.9% on run lane-06 and 53.1% on run lane-14. The top's die is
-711.99 x 378.81 µm, the outline of runs top-05 to top-12. The engine comes to
-239,447 cells at the synthesis of the frozen RTL, 7% over the 224,000 of the
-plan. This is the
-count's open issue. The design is neither padded nor cut to reach the figure.
+and lane count`_). The lane outline that gives the planned 52% utilization on
+the frozen netlist is a die of 169.722 x 150.93 µm with a core of
+167.562 x 148.77 µm, 51.99% placed on run lane-15. The top's die follows
+from it, 718.902 x 382.05 µm (274,656 µm²) from run top-19 on. The engine
+comes to 239,447 cells at the synthesis of the frozen RTL, 7% over the
+224,000 of the plan. This is the count's open issue. The design is neither
+padded nor cut to reach the figure.
 
 Chunk pipeline
 --------------
@@ -705,10 +705,14 @@ about 30% of what is left, so the lane's crowding is at the spine-edge band
 rather than in its area.
 
 The lane as built is larger than this estimate. It synthesized to 29,822
-cells, and placed on run lane-06 its cells take 6,739.5 µm². Its outline is a
-die of 167.994 x 149.31 µm and a core of 165.834 x 147.15 µm (24,402 µm²),
-which gave 52.9% placed on run lane-06, by the floorplan check, and 53.1% on
-run lane-14, against the planned 52%.
+cells, and placed on run lane-14 its cells take 6,785.4 µm², taps, end caps
+and scan flops included, beside 6,179.7 µm² of macros. At 52% that asks for
+a core of 24,933 µm². Drawn at the aspect ratio of the first outline, it is
+3,103 sites by 551 rows, a core of 167.562 x 148.77 µm (24,928 µm²) inside a
+1.08 µm margin, and a die of 169.722 x 150.93 µm (25,616 µm²). Placed on run
+lane-15, before the clock tree, it measures 51.99% by the floorplan check,
+which holds the target within half a point. The outline of runs lane-03 to
+lane-14 (core 165.834 x 147.15 µm) measured 53.1% on the frozen netlist.
 
 Die, channels and spine
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -37,3 +37,6 @@ top-17,2026-12-20,lzc_top,GDS,38.4,0,10.7,0,0,7340.7,56588,"as top-16 with the s
 top-18,2026-12-21,lzc_top,GDS,32.1,0,10.7,0,0,7341.0,56610,"as top-17 with a repair on extracted parasitics after detailed routing (13 pins at or over limits before it, 1 after, by the router's extraction); both levels 97.6 ps (SS) by the flow's report, 88.4 ps by the own flat skew check"
 top-18w,2026-12-21,lzc_top,whole sign-off,31.9,0,10.6,0,0,7127.4,49285,"SIGNOFF PASS, 30 checks passed, record written (--record) (runs/top_signoff_pass.txt); ir 1.36% VDD, 1.41% VSS; DRC 548 of 2,736 windows; 491.2 mW; own checks all pass (runs/own_checks_final.txt)"
 top-18r,2026-12-21,lzc_top,whole sign-off,31.9,0,10.6,0,0,7127.4,49285,"second whole run on top-18 after the figures were committed: SIGNOFF PASS, 31 checks passed, record 16 of 16 (runs/top_signoff_pass.txt)"
+lane-15,2026-12-21,lzc_lane,GDS,14.4,0,6.3,0,0,7381.0,42617,"outline redrawn at 52%: core 167.562 x 148.77 um, die 25,616 um2, 51.99% placed by the floorplan check (lane-14: 53.13%, fails the new 0.5-point tolerance); M3 reserve 20% (at 25%, one track over at global route); hold census: 5,868 hold buffers, 4,509 on scan inputs (runs/lane-16.rst)"
+lane-16,2026-12-21,lzc_lane,GDS,39.1,0,12.3,0,0,7136.4,39189,"lane-15 with chains ordered by clock gate, hold margin 14 ps and M3 reserve 15% (at 20%, one track over beside an M5 strap): 188 scan links across clock gates (lane-15: 7,809), 2,364 hold buffers (runs/lane-16.rst)"
+lane-16s,2026-12-21,lzc_lane,whole sign-off,45.5,0,11.8,0,0,7040.3,35895,"29 checks passed, record failed on the four figures that the new outline changes (cell area, core and die area, wire length; recorded on lane-14e); goals pass (die 25,616 um2); ir 0.773%, 67.3 mW; DRC 51 windows"
