@@ -9,12 +9,13 @@ NETLISTS_TO_CHECK += $(LANE_SYNTH_NETLIST)
 
 # The flow's own makefile, on the platform copy and the lane's netlist, with
 # every thread count at 8. DONT_USE_CELLS goes on the command line, where the
-# platform cannot overwrite it.
+# platform cannot overwrite it. The flow runs one step at a time (-j1) under a
+# parallel make, since its stages share files that its rules do not name.
 LANE_FLOW_VARIABLES = LANE_ROOT=$(ROOT) LANE_PLATFORM=$(TECH_PLATFORM) LANE_NETLIST=$(LANE_SYNTH_NETLIST) \
   LANE_REGFILE_LEF=$(LANE_REGFILE_LEF) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
-LANE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LANE_ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk $(LANE_FLOW_VARIABLES)
 
 # The lane's own run, whose synthesis step is passed over (-o).

@@ -32,7 +32,7 @@ TOP_LANE_DONE := $(LANE_DIR)/views.done
 endif
 TOP_LANE_VIEWS := $(TOP_LANE_LEF) $(TOP_LANE_SLOW_LIB) $(TOP_LANE_FAST_LIB)
 
-TOP_LANE_ABSTRACT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_LANE_ABSTRACT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(TOP_LANE_DIR) \
 	LANE_ROOT=$(ROOT) LANE_PLATFORM=$(TECH_PLATFORM) LANE_NETLIST=$(LANE_SYNTH_NETLIST) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4 ABSTRACT_SOURCE=3_place
@@ -53,9 +53,10 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/lzc_top/base
 TOP_OUTLINE_MK := $(TOP_BUILD)/outline.mk
 include $(TOP_FLOW)/floorplan.mk
 
-# Stages run in the placer with four threads. DFFHQx4 has no scan twin, so
-# repair may not size a flop into it.
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Stages run in the placer with four threads, and one at a time (-j1) under a
+# parallel make. DFFHQx4 has no scan twin, so repair may not size a flop into
+# it.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD) \
 	TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) TOP_PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
 	TOP_OUTLINE_MK=$(TOP_OUTLINE_MK) TOP_LANE_LEF=$(TOP_LANE_LEF) \
