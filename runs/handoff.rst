@@ -92,11 +92,28 @@ without driving cells:
      - 172.4 ps
      - 17.6 ps
 
+Final databases (top-21 and lane-16)
+------------------------------------
+
+``make handoff RUN_NAME=top-21 LANE_RUN_NAME=lane-16`` was then run on the
+final databases at the standard locations, in 83 s. It wrote 25 views, and
+every check of the target passed. The SS model against its database:
+
+::
+
+  handoff: database SS, 146 budgeted inputs, worst port-to-register setup slack 61.73 ps (s_axis_tvalid)
+  handoff: model SS, 146 budgeted inputs, worst port-to-register setup slack 61.74 ps (s_axis_tvalid)
+  handoff: on one port the model is at most 0.06 ps optimistic (ahb_haddr[6]) and 1.79 ps pessimistic (s_axis_tdata[76]), tolerance 5.0 ps
+  handoff: PASS, timing model of lzc_top agrees with its database at SS
+
+The model sessions time the database at setup WNS 63.4 ps and hold WNS
+29.0 ps at SS, 238.5 and 8.8 ps at FF, and 186.3 and 20.2 ps at TT, on the
+router's extraction. Sign-off's own extraction gives the top +59.4 ps of
+setup at SS and +8.3 ps of hold at FF.
+
 What was not checked
 --------------------
 
-* The views of the rebuilt databases. ``make handoff`` must be run again on
-  them.
 * The FF and TT models against their database. Only the SS model went
   through the wrapper check.
 * The top's abstract in a chip-level router. It reads back in the router's
