@@ -164,3 +164,58 @@ results of the covering runs are recorded in the runs table (runs/).
        The extender drops entries inside a confirmed match, and the skip step
        uses results with a lag of 8 positions.
      - ``test=workload``, figure ``lane_bytes_per_cycle``
+
+Closure findings
+----------------
+
+A later review of the signed-off build (commit 140f1d6: documents,
+constraints, scripts, run records and pictures) found six items. Each is
+answered as shown, and the answer is covered by the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Finding
+     - Answer
+     - Covered by
+   * - C1
+     - The lane outline was sized on an earlier netlist and measures 53.1%
+       placed on the frozen one. The floorplan check took 52% within 2
+       points, which would also pass 54%.
+     - The core is drawn again from lane-14's placed area at 52.0%, and the
+       check holds 52% within 0.5 points. It fails on lane-14's placement
+       (53.13%) and passes on lane-15's (51.99%).
+     - ``make lane-check-floorplan``; the die area goal in sign-off; runs
+       lane-15 and lane-16
+   * - C2
+     - Hold inside the lane was +1.8 ps at FF, and flat hold across the
+       hierarchy was the same path.
+     - The endpoints that set it were scan inputs fed by flops under another
+       clock gate. The chains are now ordered by clock gate, and the repair
+       keeps 14 ps of margin.
+     - ``make hold-census``, before and after (run record lane-16); sign-off
+       slack; own flat timing
+   * - C3
+     - Skew across the hierarchy was 88.4 ps of 100 ps at SS, because the
+       lane clock pins spread 20 to 40 ps once extracted.
+     - A stage after detailed routing balances the lane clock pins on
+       extracted wires (flow/top/lane_clock_trim.tcl).
+     - Own skew check at SS, FF and TT (run record top-21)
+   * - C4
+     - The lane carried about 5,460 hold buffers, 13% of its placed cells.
+     - 4,244 of them served scan inputs. With chains ordered by clock gate
+       the lane carries 2,364.
+     - ``make hold-census`` (run record lane-16)
+   * - C5
+     - The sign-off DRC samples a fifth of the windows.
+     - Further draws with ``--seed 1`` to ``--seed 4`` on both levels' final
+       databases, each recorded.
+     - Run records lane-16 and top-21
+   * - C6
+     - ``.ci/run`` took 42 minutes, 26 of them in the top's function checks.
+     - The top's function checks run beside the other parts, which run one
+       at a time, with pinned core counts. No part, run or mutant draw was
+       dropped.
+     - The measured time in the README

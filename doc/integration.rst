@@ -96,8 +96,8 @@ Port budgets
 The budgets are the external delays that the block is signed off against, at
 the slow and fast corners. They count from the block's clock at its port
 registers, so the chip must balance its clock at the neighbouring logic to the
-block's insertion delay. The routed top gives that delay; the top has no
-Liberty view yet.
+block's insertion delay. The top's timing models carry that delay (section
+`Hand-off views`_).
 
 .. list-table::
    :header-rows: 1
@@ -132,16 +132,16 @@ Liberty view yet.
 Floorplan and pins
 ------------------
 
-The block is a rectangle of 711.99 x 378.81 µm, the die of the top's runs
-top-05 to top-12, and the top's DEF gives the exact outline and pins. Seven
-lanes stand in two rows, four over three, around a spine of 69.93 µm. The
-input stream enters on the west edge just below the spine, beside the
-splitter in the lower row's free place, and the output stream leaves on the
-east edge within the spine's height. The AHB pins are on the north edge over
-the channel between the first two upper lanes, and ``rst_n``, ``scan_en``
-and ``scan_mode`` on the north edge over the centre, with ``clk`` at the
-north centre. ``scan_in`` is on the west edge and ``scan_out`` on the east,
-both within the spine's height.
+The block is a rectangle of 718.902 x 382.05 µm (runs top-19 to top-21), and
+its LEF abstract and DEF give the exact outline and pins. Seven lanes stand
+in two rows, four over three, around the spine. The input stream enters on
+the west edge just below the spine, beside the splitter in the lower row's
+free place, and the output stream leaves on the east edge within the spine's
+height. The AHB pins are on the north edge over the channel between the
+first two upper lanes, and ``rst_n``, ``scan_en`` and ``scan_mode`` on the
+north edge over the centre, with ``clk`` at the north centre. ``scan_in`` is
+on the west edge and ``scan_out`` on the east, both within the spine's
+height.
 
 The block routes signals on M1 to M7 and uses M8 and M9 for its supply mesh
 over the whole outline. No chip wire may cross the block.
@@ -149,53 +149,77 @@ over the whole outline. No chip wire may cross the block.
 Power
 -----
 
-* The supplies are ``VDD`` and ``VSS``, as the M9 straps of the block's mesh.
-  The bumps stand over them on a 50 µm pitch for each rail, ``VDD`` and
-  ``VSS`` alternating 25 µm apart: 98 ``VDD`` and 91 ``VSS`` bumps on the
-  drawn die. These bumps, each taken as five points along its strap, are the
-  power sources of the top's sign-off configuration. The top's grid script
-  writes them for the drawn die, and ``make top-final`` copies them into
-  the configuration, a generated file that is committed.
+* The supplies are ``VDD`` and ``VSS``, taken from the M9 straps of the
+  block's mesh. The bumps stand over them on a 50 µm pitch for each rail,
+  ``VDD`` and ``VSS`` alternating 25 µm apart in a checkerboard that reaches
+  to 12 µm from the block's edge: 112 ``VDD`` and 98 ``VSS`` bumps on the
+  drawn die, each a 16 µm pad over two or three straps of its rail. These
+  bumps, each taken as five points along every strap under its pad, are the
+  power sources of the top's sign-off configuration, which the top's grid
+  script writes for the drawn die.
 * The static IR-drop budget of 2.5% for each rail runs from the bumps to the
-  cells, 1.7% in the top's mesh and 0.8% inside a lane. The drop of the
-  package and the bumps is outside it. A lane drops 0.755% (sign-off of run
-  lane-14, run lane-14s). The top's drop has not been measured yet.
+  cells, 1.7% in the top's mesh and 0.8% inside a lane. The top drops 1.33%
+  and a lane 0.773% on the workload (sign-off of runs top-21 and lane-16).
+  The drop of the package, the bumps and the chip's own supply is outside
+  the block and must stay within what is left of the chip's budget.
 * The macro power is taken as 1.8 mW for each of the 56 single-port macros and
-  2.4 mW for each of the 14 1R1W macros, 134 mW in all at seven lanes. A lane
-  draws 66.8 mW at TT with the workload's activity, macros included (run
-  lane-14s). The top's power has not been measured yet.
+  2.4 mW for each of the 14 1R1W macros, 134 mW in all at seven lanes. On the
+  workload at TT, with the workload's activity, the engine draws 494.0 mW and
+  a lane 67.3 mW, macros included (sign-off of runs top-21 and lane-16).
+  These are estimates (section `Limitations`_).
 
 Hand-off views
 --------------
 
-``make`` builds the views from a clean checkout, the lane first, since the top
-takes the routed lane's views and GDS.
+``make handoff`` builds every view of both levels from the signed-off
+databases into ``build/handoff/``, after the flows (``make lane-views
+top-final``). It writes ``manifest.csv`` beside them, which gives each file's
+level, generator, run and checksum, and redoes a group of views only when the
+content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
+   * - View
      - Files
-     - Folder
-   * - ``make lane-gds``
-     - ``lzc_lane.gds``, ``.def``, ``.v``, ``.sdc`` and ``.spef``
-     - ``build/lane/final/``
-   * - ``make lane-views``
-     - ``lzc_lane.lef``, and ``lzc_lane_slow.lib``, ``lzc_lane_fast.lib`` and
-       ``lzc_lane_typical.lib``, each written in a session of its own
-     - ``build/lane/views/``
-   * - ``make top-final``
-     - ``lzc_top.gds`` with the lanes' GDS merged in, ``lzc_top.def``,
-       ``lzc_top.v`` and ``lzc_top.sdc``
-     - ``build/top/final/``
-   * - ``make signoff``
-     - Both levels to GDS, the sign-off run of each, the lane first, then
-       the project's own checks and the four-state check
-     - ``build/signoff/``
+     - Notes
+   * - GDS
+     - ``lzc_top.gds``, ``lzc_lane.gds``
+     - The top with the seven lanes' layout merged in. The kit's memories
+       are empty cells.
+   * - LEF abstract
+     - ``lzc_top.lef``, ``lzc_lane.lef``
+     - Signal pins on their designed edges, M1 to M7 obstructed over the
+       whole outline, every M8 and M9 strap a ``VDD`` or ``VSS`` pin.
+   * - Liberty
+     - ``lzc_top_{SS,FF,TT}.lib``, ``lzc_lane_{SS,FF,TT}.lib``
+     - Functional mode, one session for each corner, from the routed and
+       extracted database, written without input drivers
+   * - Netlist
+     - ``lzc_top.v``, ``lzc_lane.v``
+     - Final, with the scan chains stitched
+   * - SPEF
+     - One for each level and corner
+     - The kit has one set of extraction rules, so the three corners'
+       extractions are equal.
+   * - SDC
+     - ``*.func.sdc``, ``*.shift.sdc`` and ``*.flow.sdc`` of each level
+     - The functional and shift constraints with every budget naming its
+       reference register, and the constraints that the flow wrote for the
+       final database. None names a path outside the hand-off.
 
-The lane's sign-off run also exports its final netlist, DEF and one
-extraction for each corner, which the project's checks across the hierarchy
-read. The top has no abstract, Liberty view or sign-off export yet.
+The block is placed as the hard macro ``lzc_top`` from ``lzc_top.lef``, and
+the chip's grid lands on its M8 and M9 straps. Chip timing reads one of
+``lzc_top_SS.lib``, ``_FF.lib`` or ``_TT.lib`` for each analysis. The block's
+clock insertion is included in the models' arcs. Every port budget counts
+from one reference register a clock, named in the hand-off constraints with
+its clock arrival, so the chip must clock the neighbouring registers as late
+as the block clocks that register. The hand-off constraints give that
+arrival for each corner.
+For flat checks, read ``lzc_top.v`` and ``lzc_lane.v``, each level's SPEF of
+the corner (the lane's under every lane instance), and ``lzc_top.func.sdc``
+or ``lzc_top.shift.sdc``. The top's SS model gives the worst input-to-register
+slack within a few picoseconds of the database's (run record handoff).
 
 Scan
 ----
@@ -211,19 +235,486 @@ Scan
   of them.
 * The two flops of the ``rst_n`` synchronizer are not on a chain.
 
-Estimates
----------
+Window round trip
+-----------------
 
-The kit gives the SRAM macros a typical view only (0.7 V, 25 C). Every timing
-figure at SS or FF that passes through a macro, the lane's Liberty views and
-every power figure that includes the macros therefore rest on that view, and
-are estimates, the lane's 66.8 mW and its drop of 0.755% among them. The
-block's timing treats the macros with 10% of derate each way in place of the
-5% OCV. The macro powers above are the stated assumptions, not characterized
-values.
+A lane's candidate check reads the window of another lane's segment through
+the crossbar, and the plan allows 10 cycles from the request register to the
+comparator when no other read is in the way. The testbench measures each
+read at the lane's crossbar port, from the request (cycle 0) to the line in
+the comparator, two lane registers after the response. A read is
+uncontended when its response returns with ``xrs_waited`` low, and contended
+when it waited at the spine centre for a bank or behind an earlier read of
+its lane. ``make figures`` prints both maxima as ``FIGURE
+window_round_trip_max`` and ``FIGURE window_round_trip_contended_max`` for
+every run on the RTL and for the workload and contention runs on the lane's
+synthesized netlist and on the final netlists of runs top-21 and lane-16,
+and fails when an uncontended read takes more than 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Uncontended, longest
+     - Contended, longest
+     - Reads, uncontended and contended
+   * - workload
+     - RTL, lane netlist, final netlists
+     - 10 cycles
+     - 17 cycles
+     - 67,401 and 284
+   * - contention
+     - RTL, lane netlist, final netlists
+     - 10 cycles
+     - 17 cycles
+     - 60,840 and 295
+
+The three levels give the same figures and counts. Over the other ten runs
+on the RTL the uncontended maximum is 10 cycles and the contended one 14 to
+20. On the netlists, where the RTL's assertions are absent, these figures
+are the evidence of the round trip. The sign-off bench may not bind into the
+design, so they are printed by a monitor of their own (tests/figures.mk).
+
+Withdrawn macro map
+-------------------
+
+The earlier architecture gave each lane four ``fakeram_256x128``: window
+halves 0 and 1 and output halves 0 and 1. Each is now two ``fakeram_256x64``
+at the same address. The table below is generated by scripts/macro_map.py
+(``make macro-map``) from the final DEFs of runs top-21 and lane-16, and is
+copied here unchanged. CI checks that no netlist holds the withdrawn shape
+(``make check-withdrawn``).
+
+.. Generated by scripts/macro_map.py from the final DEFs of lzc_top (run top-21) and lzc_lane (run lane-16); do not edit.
+
+Each withdrawn fakeram_256x128 of the old architecture is two fakeram_256x64 at the same row address,
+``u_low`` with data bits 63:0 and ``u_high`` with bits 127:64. A location is the lower-left
+corner of the macro's placed outline in the block's coordinates, in um.
+
+.. list-table:: Lane 0 (``u_lane0``, N)
+   :header-rows: 1
+
+   * - Withdrawn macro
+     - Replacement
+     - Bits
+     - x (um)
+     - y (um)
+     - Orientation
+   * - lane 0 window half 0
+     - ``u_lane0/u_window.g_half[0].u_low.u_macro``
+     - 63:0
+     - 6.152
+     - 227.094
+     - FN
+   * - lane 0 window half 0
+     - ``u_lane0/u_window.g_half[0].u_high.u_macro``
+     - 127:64
+     - 156.960
+     - 227.094
+     - N
+   * - lane 0 window half 1
+     - ``u_lane0/u_window.g_half[1].u_low.u_macro``
+     - 63:0
+     - 6.152
+     - 271.110
+     - FN
+   * - lane 0 window half 1
+     - ``u_lane0/u_window.g_half[1].u_high.u_macro``
+     - 127:64
+     - 156.960
+     - 271.110
+     - N
+   * - lane 0 output half 0
+     - ``u_lane0/u_output.g_half[0].u_low.u_macro``
+     - 63:0
+     - 6.152
+     - 333.798
+     - FN
+   * - lane 0 output half 0
+     - ``u_lane0/u_output.g_half[0].u_high.u_macro``
+     - 127:64
+     - 156.960
+     - 333.798
+     - N
+   * - lane 0 output half 1
+     - ``u_lane0/u_output.g_half[1].u_low.u_macro``
+     - 63:0
+     - 42.872
+     - 333.798
+     - FN
+   * - lane 0 output half 1
+     - ``u_lane0/u_output.g_half[1].u_high.u_macro``
+     - 127:64
+     - 120.240
+     - 333.798
+     - N
+
+.. list-table:: Lane 1 (``u_lane1``, N)
+   :header-rows: 1
+
+   * - Withdrawn macro
+     - Replacement
+     - Bits
+     - x (um)
+     - y (um)
+     - Orientation
+   * - lane 1 window half 0
+     - ``u_lane1/u_window.g_half[0].u_low.u_macro``
+     - 63:0
+     - 185.864
+     - 227.094
+     - FN
+   * - lane 1 window half 0
+     - ``u_lane1/u_window.g_half[0].u_high.u_macro``
+     - 127:64
+     - 336.672
+     - 227.094
+     - N
+   * - lane 1 window half 1
+     - ``u_lane1/u_window.g_half[1].u_low.u_macro``
+     - 63:0
+     - 185.864
+     - 271.110
+     - FN
+   * - lane 1 window half 1
+     - ``u_lane1/u_window.g_half[1].u_high.u_macro``
+     - 127:64
+     - 336.672
+     - 271.110
+     - N
+   * - lane 1 output half 0
+     - ``u_lane1/u_output.g_half[0].u_low.u_macro``
+     - 63:0
+     - 185.864
+     - 333.798
+     - FN
+   * - lane 1 output half 0
+     - ``u_lane1/u_output.g_half[0].u_high.u_macro``
+     - 127:64
+     - 336.672
+     - 333.798
+     - N
+   * - lane 1 output half 1
+     - ``u_lane1/u_output.g_half[1].u_low.u_macro``
+     - 63:0
+     - 222.584
+     - 333.798
+     - FN
+   * - lane 1 output half 1
+     - ``u_lane1/u_output.g_half[1].u_high.u_macro``
+     - 127:64
+     - 299.952
+     - 333.798
+     - N
+
+.. list-table:: Lane 2 (``u_lane2``, N)
+   :header-rows: 1
+
+   * - Withdrawn macro
+     - Replacement
+     - Bits
+     - x (um)
+     - y (um)
+     - Orientation
+   * - lane 2 window half 0
+     - ``u_lane2/u_window.g_half[0].u_low.u_macro``
+     - 63:0
+     - 365.624
+     - 227.094
+     - FN
+   * - lane 2 window half 0
+     - ``u_lane2/u_window.g_half[0].u_high.u_macro``
+     - 127:64
+     - 516.432
+     - 227.094
+     - N
+   * - lane 2 window half 1
+     - ``u_lane2/u_window.g_half[1].u_low.u_macro``
+     - 63:0
+     - 365.624
+     - 271.110
+     - FN
+   * - lane 2 window half 1
+     - ``u_lane2/u_window.g_half[1].u_high.u_macro``
+     - 127:64
+     - 516.432
+     - 271.110
+     - N
+   * - lane 2 output half 0
+     - ``u_lane2/u_output.g_half[0].u_low.u_macro``
+     - 63:0
+     - 365.624
+     - 333.798
+     - FN
+   * - lane 2 output half 0
+     - ``u_lane2/u_output.g_half[0].u_high.u_macro``
+     - 127:64
+     - 516.432
+     - 333.798
+     - N
+   * - lane 2 output half 1
+     - ``u_lane2/u_output.g_half[1].u_low.u_macro``
+     - 63:0
+     - 402.344
+     - 333.798
+     - FN
+   * - lane 2 output half 1
+     - ``u_lane2/u_output.g_half[1].u_high.u_macro``
+     - 127:64
+     - 479.712
+     - 333.798
+     - N
+
+.. list-table:: Lane 3 (``u_lane3``, N)
+   :header-rows: 1
+
+   * - Withdrawn macro
+     - Replacement
+     - Bits
+     - x (um)
+     - y (um)
+     - Orientation
+   * - lane 3 window half 0
+     - ``u_lane3/u_window.g_half[0].u_low.u_macro``
+     - 63:0
+     - 545.336
+     - 227.094
+     - FN
+   * - lane 3 window half 0
+     - ``u_lane3/u_window.g_half[0].u_high.u_macro``
+     - 127:64
+     - 696.144
+     - 227.094
+     - N
+   * - lane 3 window half 1
+     - ``u_lane3/u_window.g_half[1].u_low.u_macro``
+     - 63:0
+     - 545.336
+     - 271.110
+     - FN
+   * - lane 3 window half 1
+     - ``u_lane3/u_window.g_half[1].u_high.u_macro``
+     - 127:64
+     - 696.144
+     - 271.110
+     - N
+   * - lane 3 output half 0
+     - ``u_lane3/u_output.g_half[0].u_low.u_macro``
+     - 63:0
+     - 545.336
+     - 333.798
+     - FN
+   * - lane 3 output half 0
+     - ``u_lane3/u_output.g_half[0].u_high.u_macro``
+     - 127:64
+     - 696.144
+     - 333.798
+     - N
+   * - lane 3 output half 1
+     - ``u_lane3/u_output.g_half[1].u_low.u_macro``
+     - 63:0
+     - 582.056
+     - 333.798
+     - FN
+   * - lane 3 output half 1
+     - ``u_lane3/u_output.g_half[1].u_high.u_macro``
+     - 127:64
+     - 659.424
+     - 333.798
+     - N
+
+.. list-table:: Lane 4 (``u_lane4``, FS)
+   :header-rows: 1
+
+   * - Withdrawn macro
+     - Replacement
+     - Bits
+     - x (um)
+     - y (um)
+     - Orientation
+   * - lane 4 window half 0
+     - ``u_lane4/u_window.g_half[0].u_low.u_macro``
+     - 63:0
+     - 545.336
+     - 112.956
+     - S
+   * - lane 4 window half 0
+     - ``u_lane4/u_window.g_half[0].u_high.u_macro``
+     - 127:64
+     - 696.144
+     - 112.956
+     - FS
+   * - lane 4 window half 1
+     - ``u_lane4/u_window.g_half[1].u_low.u_macro``
+     - 63:0
+     - 545.336
+     - 68.940
+     - S
+   * - lane 4 window half 1
+     - ``u_lane4/u_window.g_half[1].u_high.u_macro``
+     - 127:64
+     - 696.144
+     - 68.940
+     - FS
+   * - lane 4 output half 0
+     - ``u_lane4/u_output.g_half[0].u_low.u_macro``
+     - 63:0
+     - 545.336
+     - 6.252
+     - S
+   * - lane 4 output half 0
+     - ``u_lane4/u_output.g_half[0].u_high.u_macro``
+     - 127:64
+     - 696.144
+     - 6.252
+     - FS
+   * - lane 4 output half 1
+     - ``u_lane4/u_output.g_half[1].u_low.u_macro``
+     - 63:0
+     - 582.056
+     - 6.252
+     - S
+   * - lane 4 output half 1
+     - ``u_lane4/u_output.g_half[1].u_high.u_macro``
+     - 127:64
+     - 659.424
+     - 6.252
+     - FS
+
+.. list-table:: Lane 5 (``u_lane5``, FS)
+   :header-rows: 1
+
+   * - Withdrawn macro
+     - Replacement
+     - Bits
+     - x (um)
+     - y (um)
+     - Orientation
+   * - lane 5 window half 0
+     - ``u_lane5/u_window.g_half[0].u_low.u_macro``
+     - 63:0
+     - 365.624
+     - 112.956
+     - S
+   * - lane 5 window half 0
+     - ``u_lane5/u_window.g_half[0].u_high.u_macro``
+     - 127:64
+     - 516.432
+     - 112.956
+     - FS
+   * - lane 5 window half 1
+     - ``u_lane5/u_window.g_half[1].u_low.u_macro``
+     - 63:0
+     - 365.624
+     - 68.940
+     - S
+   * - lane 5 window half 1
+     - ``u_lane5/u_window.g_half[1].u_high.u_macro``
+     - 127:64
+     - 516.432
+     - 68.940
+     - FS
+   * - lane 5 output half 0
+     - ``u_lane5/u_output.g_half[0].u_low.u_macro``
+     - 63:0
+     - 365.624
+     - 6.252
+     - S
+   * - lane 5 output half 0
+     - ``u_lane5/u_output.g_half[0].u_high.u_macro``
+     - 127:64
+     - 516.432
+     - 6.252
+     - FS
+   * - lane 5 output half 1
+     - ``u_lane5/u_output.g_half[1].u_low.u_macro``
+     - 63:0
+     - 402.344
+     - 6.252
+     - S
+   * - lane 5 output half 1
+     - ``u_lane5/u_output.g_half[1].u_high.u_macro``
+     - 127:64
+     - 479.712
+     - 6.252
+     - FS
+
+.. list-table:: Lane 6 (``g_lane6.u_lane6``, FS)
+   :header-rows: 1
+
+   * - Withdrawn macro
+     - Replacement
+     - Bits
+     - x (um)
+     - y (um)
+     - Orientation
+   * - lane 6 window half 0
+     - ``g_lane6.u_lane6/u_window.g_half[0].u_low.u_macro``
+     - 63:0
+     - 185.864
+     - 112.956
+     - S
+   * - lane 6 window half 0
+     - ``g_lane6.u_lane6/u_window.g_half[0].u_high.u_macro``
+     - 127:64
+     - 336.672
+     - 112.956
+     - FS
+   * - lane 6 window half 1
+     - ``g_lane6.u_lane6/u_window.g_half[1].u_low.u_macro``
+     - 63:0
+     - 185.864
+     - 68.940
+     - S
+   * - lane 6 window half 1
+     - ``g_lane6.u_lane6/u_window.g_half[1].u_high.u_macro``
+     - 127:64
+     - 336.672
+     - 68.940
+     - FS
+   * - lane 6 output half 0
+     - ``g_lane6.u_lane6/u_output.g_half[0].u_low.u_macro``
+     - 63:0
+     - 185.864
+     - 6.252
+     - S
+   * - lane 6 output half 0
+     - ``g_lane6.u_lane6/u_output.g_half[0].u_high.u_macro``
+     - 127:64
+     - 336.672
+     - 6.252
+     - FS
+   * - lane 6 output half 1
+     - ``g_lane6.u_lane6/u_output.g_half[1].u_low.u_macro``
+     - 63:0
+     - 222.584
+     - 6.252
+     - S
+   * - lane 6 output half 1
+     - ``g_lane6.u_lane6/u_output.g_half[1].u_high.u_macro``
+     - 127:64
+     - 299.952
+     - 6.252
+     - FS
+
+Limitations
+-----------
+
+* The signed-off modes are functional and shift, at SS, TT and FF. Capture
+  at speed, and any test mode other than shift, are not signed off.
+* The kit gives the SRAM macros a typical view only (0.7 V, 25 C). Every
+  timing figure at SS or FF that passes through a macro, the Liberty views of
+  both levels and every power figure that includes the macros rest on that
+  view and are estimates, among them the 494.0 mW of the engine, the lane's
+  67.3 mW and both drops. The block's timing treats the macros with 10% of
+  derate each way in place of the 5% OCV. The macro powers are the stated
+  assumptions, not characterized values.
+* The top's timing models are functional mode only. Shift at chip level
+  needs the netlists, the SPEF and the shift constraints.
+* The kit has one set of extraction rules, so the SPEF of the three corners
+  are equal, and corner differences come from the cells alone.
+* DRC is sampled by windows (runs/ records which draws ran and passed).
 
 The plan gives its estimates with the measured figures beside them, each with
-the run that made it. Both levels pass their whole sign-off runs, the lane on
-run lane-14e and the top on run top-18. The top's static drop is 1.36% on
-VDD and 1.41% on VSS against its 1.7%, and a lane adds 0.755% of its own
-within its 0.8%. The runs table in runs/ holds every run's figures.
+the run that made it. The runs table in runs/ holds every run's figures.
