@@ -28,7 +28,7 @@ At the freeze ``LANES`` is 7, chosen from the first synthesis (section `Cells
 and lane count`_). The lane outline that gives the planned 52% utilization on
 the frozen netlist is a die of 169.722 x 150.93 µm with a core of
 167.562 x 148.77 µm, 51.99% placed on run lane-15. The top's die follows
-from it, 718.902 x 382.05 µm (274,656 µm²) from run top-19 on. The engine
+from it, 718.902 x 382.05 µm (274,657 µm²) from run top-19 on. The engine
 comes to 239,447 cells at the synthesis of the frozen RTL, 7% over the
 224,000 of the plan. This is the count's open issue. The design is neither
 padded nor cut to reach the figure.
@@ -508,13 +508,13 @@ Scan
 Floorplan
 ---------
 
-The top's die is 711.99 x 378.81 µm, about twice as wide as it is tall. The
+The top's die is 718.902 x 382.05 µm, about twice as wide as it is tall. The
 lanes stand in two rows around a spine 69.93 µm high, four in the upper row
 and three in the lower. Lanes 0 to 3 sit in the upper row from west to east
 and lanes 4 to 6 in the lower row from east to west, so every handoff goes to
 a neighbour, lane 3 to lane 4 across the east end of the spine. The lower row
 is mirrored about the x axis, so every lane faces the spine with its pin
-edge. The channels between lanes are 10.04 µm wide.
+edge. The channels between lanes are 9.99 to 10.04 µm wide.
 
 The lower row's west place, left free by the seventh lane, holds the splitter
 beside the ``s_axis`` pins and the AHB block (register file, counters and both
@@ -729,12 +729,16 @@ Die, channels and spine
 * Spine. The spine holds the top's 16,000 cells (about 2,600 µm²) in
   44,000 µm², so its height is set by wires, not cells.
 
-The drawn die is 711.99 x 378.81 µm, with channels of 10.04 µm and a spine of
-69.93 µm (the own-checks record in runs/, on the routed top). It is wider and
-taller than the estimate because the lane is, and seven lanes keep the
-outline that run top-05 drew for eight, with the lower row's free place in
-use (section `Floorplan`_). The AHB wires now come down the channel between
-lanes 0 and 1 rather than the centre channel.
+The drawn die is 718.902 x 382.05 µm (274,657 µm², within the 276,000 µm²
+of the specification), with channels of 9.99 to 10.04 µm and a spine of
+69.93 µm (own channel check on run top-21). It follows from the lane's
+abstract: four lanes of 169.722 µm, three channels of 10 µm and a margin of
+5 µm on each side give the width, and two lanes of 150.93 µm, the spine and
+the margins give the height, each rounded up to the placement grid. It is
+wider and taller than the estimate because the lane is, and seven lanes keep
+the outline that run top-05 drew for eight, with the lower row's free place
+in use (section `Floorplan`_). The AHB wires now come down the channel
+between lanes 0 and 1 rather than the centre channel.
 
 Long wires along the spine run on M4 and M6, the horizontal layers below the
 mesh. A 70 µm spine has 1,458 M4 tracks (0.048 µm pitch) and 1,094 M6 tracks
