@@ -151,3 +151,40 @@ against those recorded on lane-14e: cell area 7,040.3 µm² (7,224.4), core
 (+30.7 ps at SS), static drop 0.773% against 0.8%, 67.3 mW. The drop rose
 from 0.755% with the larger core. The figures are recorded again on the
 release run.
+
+The run with ``--record`` on the same layout (commit b08e163) ends in
+SIGNOFF PASS with 29 checks (runs/lane_signoff_pass.txt), and its figures
+are the recorded ones.
+
+DRC draws
+---------
+
+The sign-off DRC runs the kit's deck on 55 of the lane's 272 windows. Four
+more draws ran on lane-16's GDS, each with ``--only drc``, its own seed and
+its own output folder. A clean clone builds the same DEF byte for byte, so
+these draws hold for the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Result
+   * - default (whole runs)
+     - 55 of 272
+     - pass, no marker outside the rules that stock blocks break
+   * - ``--seed 1``
+     - 55 of 272
+     - pass
+   * - ``--seed 2``
+     - 55 of 272
+     - pass
+   * - ``--seed 3``
+     - 55 of 272
+     - pass
+   * - ``--seed 4``
+     - 55 of 272
+     - pass
+
+The draws may overlap, so together they cover at most 275 window runs, not
+every window.

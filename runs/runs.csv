@@ -40,3 +40,7 @@ top-18r,2026-12-21,lzc_top,whole sign-off,31.9,0,10.6,0,0,7127.4,49285,"second w
 lane-15,2026-12-21,lzc_lane,GDS,14.4,0,6.3,0,0,7381.0,42617,"outline redrawn at 52%: core 167.562 x 148.77 um, die 25,616 um2, 51.99% placed by the floorplan check (lane-14: 53.13%, fails the new 0.5-point tolerance); M3 reserve 20% (at 25%, one track over at global route); hold census: 5,868 hold buffers, 4,509 on scan inputs (runs/lane-16.rst)"
 lane-16,2026-12-21,lzc_lane,GDS,39.1,0,12.3,0,0,7136.4,39189,"lane-15 with chains ordered by clock gate, hold margin 14 ps and M3 reserve 15% (at 20%, one track over beside an M5 strap): 188 scan links across clock gates (lane-15: 7,809), 2,364 hold buffers (runs/lane-16.rst)"
 lane-16s,2026-12-21,lzc_lane,whole sign-off,45.5,0,11.8,0,0,7040.3,35895,"29 checks passed, record failed on the four figures that the new outline changes (cell area, core and die area, wire length; recorded on lane-14e); goals pass (die 25,616 um2); ir 0.773%, 67.3 mW; DRC 51 windows"
+top-19,2026-12-21,lzc_top,GDS,16.4,0,10.1,0,0,7292.7,56560,"lane-15's views: die 718.902 x 382.05 um (274,657 um2); lane pins 221.4 to 240.0 ps at SS after extraction; spread of every register's arrival across both levels 72.7 ps (SS) by the flow's report"
+top-20,2026-12-21,lzc_top,GDS,63.4,0,8.8,0,0,,54243,lane-16's views (chains ordered by clock gate); lane pins 218.0 to 232.8 ps at SS; spread across both levels 61.2 ps (SS) by the flow's report
+top-21,2026-12-21,lzc_top,GDS,63.4,0,8.8,0,0,,54245,"top-20 with the lane clock balance on extracted wires (flow/top/lane_clock_trim.tcl): one BUFx12f_SL in front of lanes 1 and 6, pins 9.1 ps apart at SS (14.9 before); spread across both levels 55.4 ps (SS); own skew check 45.0, 34.3, 34.1 ps at SS, FF, TT; own flat timing setup +45.4 ps, hold +8.3 ps (FF) (runs/top-21.rst); a clean clone builds the same DEF byte for byte"
+lane-16r,2026-12-21,lzc_lane,whole sign-off,45.5,0,11.8,0,0,7040.3,35895,"--record at commit b08e163: SIGNOFF PASS, 29 checks (runs/lane_signoff_pass.txt); DRC 55 of 272 windows; further draws --seed 1 to --seed 4 (55 windows each) pass; a clean clone builds the same DEF, netlist and SPEF byte for byte"
