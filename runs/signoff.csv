@@ -1,28 +1,28 @@
 name,figure,value
 lzc_lane,bench_lane_bytes_per_cycle,0.871
-lzc_lane,cell_area_um2,7224.39
-lzc_lane,core_area_um2,24402.5
-lzc_lane,die_area_um2,25083.2
+lzc_lane,cell_area_um2,7040.35
+lzc_lane,core_area_um2,24928.2
+lzc_lane,die_area_um2,25616.1
 lzc_lane,excepted_endpoints,0
 lzc_lane,exceptions,2
-lzc_lane,hold_slack_ns,0.001785
+lzc_lane,hold_slack_ns,0.011817
 lzc_lane,period_ns,0.943
-lzc_lane,power_mw,66.8258
-lzc_lane,setup_slack_ns,0.03399
+lzc_lane,power_mw,67.286
+lzc_lane,setup_slack_ns,0.045537
 lzc_lane,synth_cells,29812
 lzc_lane,timed_endpoints,64347
-lzc_lane,wire_length_um,295029
+lzc_lane,wire_length_um,306201
 lzc_top,bench_lane_bytes_per_cycle,0.871
-lzc_top,cell_area_um2,7127.43
-lzc_top,core_area_um2,267357
-lzc_top,die_area_um2,269709
+lzc_top,cell_area_um2,6906.98
+lzc_top,core_area_um2,272283
+lzc_top,die_area_um2,274657
 lzc_top,excepted_endpoints,1272
 lzc_top,exceptions,18
-lzc_top,hold_slack_ns,0.010576
+lzc_top,hold_slack_ns,0.008264
 lzc_top,max_delays_ns,0.943
 lzc_top,period_ns,0.943
-lzc_top,power_mw,491.189
-lzc_top,setup_slack_ns,0.031939
+lzc_top,power_mw,494.017
+lzc_top,setup_slack_ns,0.059399
 lzc_top,synth_cells,30686
 lzc_top,timed_endpoints,41384
-lzc_top,wire_length_um,1.02081e+06
+lzc_top,wire_length_um,1.02367e+06
