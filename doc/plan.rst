@@ -894,16 +894,17 @@ Power
   grid carries only its own current over 150 µm.
 * Over 640 × 350 µm, a 50 µm pitch gives about 85 bumps a rail.
 
-Sign-off of run lane-14 (run lane-14s) gives the lane 66.8 mW at TT with the
-workload's activity, and a static drop of 0.755% against the lane's 0.8%.
-The power is an estimate, because the SRAMs' Liberty is typical only and
-their power is the figure stated above. Run lane-13 had dropped 0.87% over
-the hash-table macros, and lane-14 gave each of them six more pairs of M5
-straps. The top's drop is 1.36% on VDD and 1.41% on VSS by the sign-off
-check on run top-16, which takes each lane's power as one load joined to its
-pin landings; with the power spread over the landings, the project's grid
-study reads 0.42% and 0.38% on the same grid (run record top-14, where the
-earlier grid's 4.11% is explained).
+Sign-off of run lane-16 gives the lane 67.3 mW at TT with the workload's
+activity, and a static drop of 0.773% against the lane's 0.8% (lane-14:
+66.8 mW and 0.755% on the smaller core). The power is an estimate, because
+the SRAMs' Liberty is typical only and their power is the figure stated
+above. Run lane-13 had dropped 0.87% over the hash-table macros, and lane-14
+gave each of them six more pairs of M5 straps. The engine draws 494.0 mW on
+the workload, and the top drops 1.33% on VDD and 1.12% on VSS by the
+sign-off check on run top-21, which takes each lane's power as one load
+joined to its pin landings (run record top-14, where the earlier grid's
+4.11% is explained). The die of run top-21 carries 112 ``VDD`` and 98
+``VSS`` bumps.
 
 Timing, Vt and skew
 ~~~~~~~~~~~~~~~~~~~
@@ -916,35 +917,37 @@ Timing, Vt and skew
      - Measured
    * - Placed slack at SS, with scan, clock gates, OCV and uncertainty
      - Within 5% of the period (47 ps) at the trial netlist, then met
-     - Placed: lane +19.0 ps (run lane-06), top +20.0 ps (run top-13).
-       Routed, at sign-off: lane +34.0 ps (run lane-14e), top +31.9 ps
-       (run top-18), flat +33.9 ps
+     - Placed: lane +37.0 ps (run lane-16), top +20.0 ps (run top-13).
+       Routed, at sign-off: lane +45.5 ps (run lane-16), top +59.4 ps
+       (run top-21), flat +45.4 ps
    * - Core-domain skew across the hierarchy, over every flop and SRAM clock
        pin, flat
      - 100 ps
-     - 88.4 ps at SS, 47.4 ps at FF, 60.2 ps at TT (run top-18; 59.8 ps at
-       SS on run top-13)
+     - 45.0 ps at SS, 34.3 ps at FF, 34.1 ps at TT (run top-21; 88.4 ps at
+       SS on run top-18)
    * - SLVT cells
      - At most 35% of the cells of each level and of the whole
-     - 3.6% of the lane, 5.8% of the top, 3.9% of the engine
+     - 4.0% of the lane, 6.5% of the top, 4.4% of the engine
    * - Hold at every SRAM input
      - 50 ps, at every corner (typical view)
      - Not reported on its own
 
-The skew and SLVT figures come from the own checks (runs/own_checks_final.txt)
-on the databases that sign-off exported from runs lane-14e and top-18. The
-top's lane clock pins came 20 to 40 ps apart once the grid and placement
-changed (runs top-14 to top-18), which took the skew from 59.8 ps to 88.4 ps;
-the clock balance aims each lane's pin on estimated wires. Inside the lane, sign-off
-of run lane-14 (run lane-14s) gives a clock latency of 217.5 ps at the
-registers, a skew of 41.2 ps and port registers within 26.4 ps of the mean.
-Figures through an SRAM rest on its typical view and are estimates.
+The skew and SLVT figures come from the own checks on the databases of runs
+lane-16 and top-21. On run top-18 the top's lane clock pins came 20 to 40 ps
+apart once extracted, since the tree stage aims them on estimated wires, and
+skew across the hierarchy was 88.4 ps at SS. A stage after detailed routing
+now balances the pins on extracted wires (run record top-21). Inside the
+lane, the chains ordered by clock gate and the repair of run lane-16 leave
+the registers of a lane 26 ps apart at SS, where lane-14's spread about
+50 ps. Figures through an SRAM rest on its typical view and are estimates.
 
 The lane ports have no logic between the port and its flop, so skew between
 the levels turns directly into hold buffers at FF. Flat hold timing at FF
 across the hierarchy checks this. On the same databases as the skew, the
-worst hold is +1.8 ps at FF and +6.9 ps at SS, in the functional and the shift
-mode alike, and setup is met by +33.9 ps at SS. An earlier top, before run
+worst hold is +8.3 ps at FF and +28.2 ps at SS, in the functional and the
+shift mode alike, and setup is met by +45.4 ps at SS. Inside the lane alone
+hold is +11.8 ps at FF (run lane-16; +1.8 ps on lane-14e, set by scan inputs
+fed across clock gates, run record lane-16). An earlier top, before run
 top-13 repaired the hold of the chain ports, missed shift-mode hold at one
 splitter scan input by 20.8 ps at FF (runs/own_checks.rst).
 
