@@ -100,3 +100,91 @@ SIGNOFF PASS with 31 checks passed (runs/top_signoff_pass.txt).
    * - Mutants caught, all and control
      - 26 of 30, 18 of 20
      - 26 of 30, 19 of 20
+
+Closure at the 52% outline (lane-16 and top-21)
+-----------------------------------------------
+
+The lane was drawn again at 52% (run record lane-16), its chains ordered by
+clock gate, and the top rebuilt on its views with the lane clock pins
+balanced on extracted wires (run record top-21). Both whole runs, with
+``--record``, end in SIGNOFF PASS: the lane with 29 checks at commit b08e163
+(runs/lane_signoff_pass.txt), the top with 30 at 8f8d04c, which holds the
+same design (runs/top_signoff_pass.txt). Every target is held as it stood.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane, lane-14e
+     - Lane, lane-16
+     - Top, top-18
+     - Top, top-21
+   * - Setup slack, SS
+     - +34.0 ps
+     - +45.5 ps
+     - +31.9 ps
+     - +59.4 ps
+   * - Hold slack, FF
+     - +1.8 ps
+     - +11.8 ps
+     - +10.6 ps
+     - +8.3 ps
+   * - Static drop
+     - 0.755%
+     - 0.773%
+     - 1.36% VDD, 1.41% VSS
+     - 1.33% VDD, 1.12% VSS
+   * - Power on the workload, TT
+     - 66.8 mW
+     - 67.3 mW
+     - 491.2 mW
+     - 494.0 mW
+   * - Die
+     - 25,083 µm²
+     - 25,616 µm²
+     - 269,709 µm²
+     - 274,657 µm²
+   * - Utilization placed, lane
+     - 53.1%
+     - 52.0%
+     -
+     -
+   * - Skew across the hierarchy, SS / FF / TT (own check)
+     -
+     -
+     - 88.4 / 47.4 / 60.2 ps
+     - 45.0 / 34.3 / 34.1 ps
+   * - Flat timing, setup SS and hold FF (own check)
+     -
+     -
+     - +33.9 ps, +1.8 ps
+     - +45.4 ps, +8.3 ps
+   * - SLVT share, lane / top / engine
+     - 3.6%
+     - 4.0%
+     - 5.8%, 3.9% engine
+     - 6.5%, 4.4% engine
+   * - Mutants caught, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+
+The top's hold at FF fell by 2.3 ps; it is the worst hold of the engine,
+flat as well. The lane's drop rose with the larger core and the denser
+repair, to 0.773% of its 0.8%.
+
+DRC draws on the final databases. Besides the default draw of each whole
+run, the lane passed four draws (``--seed 1`` to ``--seed 4``, 55 of 272
+windows each, run record lane-16). On the top, ``--seed 1`` and ``--seed 2``
+ran at low priority beside the recorded run and were stopped after 252 and
+256 of their 548 windows, since a top draw takes about 7.5 core-hours of the
+deck and the release run needed the machine; they gave no verdict.
+``--seed 3`` and ``--seed 4`` were started and stopped within their first
+windows for the same reason. The top's DRC is therefore judged on its
+default draw of 548 windows (a fifth of 2,736) alone.
+
+Both flows repeat exactly: a clean clone built the lane's DEF, netlist and
+SPEF and the top's DEF, netlist and SDC byte for byte the same as these runs
+(GDS files differ in their time stamps), so the draws and own checks on these
+databases hold for the release.
