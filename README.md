@@ -10,31 +10,32 @@ AHB-Lite port. The lanes are seven copies of the hardened partition `lzc_lane`
 
 ![The routed top: lanes 0 to 3 above the spine, lanes 4 to 6 mirrored below it, the splitter and the AHB block in the free place at the lower left](runs/top_route.png)
 
-**Status: both levels pass their whole sign-off runs** (SIGNOFF PASS): the
-lane on run lane-14e (runs/lane_signoff_pass.txt, 29 checks) and the top on
-run top-18 (runs/top_signoff_pass.txt, 31 checks, its figures compared with
-runs/signoff.csv). Nothing stands on the pending list. The figures
-below come from the RTL at commit aebd43f (the frozen RTL of cf54f95 with one
-later change whose netlist is identical, doc/plan.rst, "Status"), the bench
-of 5b1c750 and the layouts named in each row.
+**Status: release 1.0, both levels signed off** (SIGNOFF PASS) on the lane
+of run lane-16 and the top of run top-21, built by `make signoff` from a
+clean clone of commit 3e83cc2 with the release bars (section "Release 1.0"
+below). Nothing stands on the pending list. The figures below come from
+those runs unless a row says otherwise.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns, 28 ps uncertainty, 5% OCV | lane +34.0 ps; top +31.9 ps; flat +33.9 ps | lane-14e and top-18 sign-off; own flat timing |
-| Hold, every mode, SS and FF | 8 ps uncertainty | lane +1.8 ps; top +10.6 ps; flat +1.8 ps (FF) | lane-14e and top-18 sign-off; own flat timing |
-| Core-domain skew across the hierarchy | 100 ps | 88.4 ps SS, 47.4 ps FF, 60.2 ps TT | own skew check on lane-14e and top-18 |
-| SLVT share | at most 35% | lane 3.6%, top 5.8%, engine 3.9% | own SLVT check on lane-14e and top-18 |
-| Lane utilization at RTL freeze | 52% | 52.9% placed (lane-06), 53.1% (lane-14) | floorplan check |
-| Channels between lanes | at most 12 µm | 10.04 µm | own channel check on top-18 |
-| Static IR drop | 2.5% a rail: 0.8% lane, 1.7% top | lane 0.755%; top 1.36% VDD, 1.41% VSS | lane-14e and top-18 sign-off |
+| Core clock at SS, setup | 0.943 ns, 28 ps uncertainty, 5% OCV | lane +45.5 ps; top +59.4 ps; flat +45.4 ps | lane-16 and top-21 sign-off; own flat timing |
+| Hold, every mode, SS and FF | 8 ps uncertainty | lane +11.8 ps; top +8.3 ps; flat +8.3 ps (FF) | lane-16 and top-21 sign-off; own flat timing |
+| Core-domain skew across the hierarchy | 100 ps | 45.0 ps SS, 34.3 ps FF, 34.1 ps TT (top-18: 88.4, 47.4, 60.2) | own skew check on lane-16 and top-21 |
+| SLVT share | at most 35% | lane 4.0%, top 6.5%, engine 4.4% | own SLVT check on lane-16 and top-21 |
+| Lane utilization at RTL freeze | 52% | 52.00% placed (lane-16; 51.99% on lane-15) | floorplan check, 52% within 0.5 points |
+| Lane die area | 25,350 to 25,850 µm² | 25,616 µm² (169.722 x 150.93 µm) | sign-off goal, lane-16 |
+| Top die area | at most 276,000 µm² | 274,657 µm² (718.902 x 382.05 µm) | sign-off goal, top-21 |
+| Channels between lanes | at most 12 µm | 9.99 to 10.04 µm (spine 69.93 µm) | own channel check on top-21 |
+| Static IR drop | 2.5% a rail: 0.8% lane, 1.7% top | lane 0.773%; top 1.33% VDD, 1.12% VSS | lane-16 and top-21 sign-off |
 | Lane throughput | at least 0.745 bytes a cycle | 0.871 | bench `test=workload` |
-| Power on the workload, TT | none | lane 66.8 mW; engine 491.2 mW | lane-14e and top-18 sign-off |
+| Window round trip | 10 cycles uncontended | 10 cycles (17 contended) on the RTL and the final netlists | `make figures` |
+| Power on the workload, TT | none | lane 67.3 mW; engine 494.0 mW | lane-16 and top-21 sign-off |
 | Cells | about 224,000 (26,000 a lane, 16,000 top) | 239,447 at synthesis with 7 lanes (lane 29,822, top 30,693) | runs/synthesis-lanes.rst |
 | Layers | lane M1-M6, top M1-M7, M8/M9 power | as specified | sign-off routing check |
 | Withdrawn macro | in no netlist | none | `make check-withdrawn` |
-| Scan | full scan, 4 chains a lane, 8 at the top | 36 chains shift a pattern through 95,885 flops | own scan shift check on lane-14e and top-18 |
+| Scan | full scan, 4 chains a lane, 8 at the top | 36 chains shift a pattern through 95,885 flops | own scan shift check on lane-16 and top-21 |
 
 ## What is closed and what is open
 
@@ -47,39 +48,78 @@ Closed:
   of 20, lane 26 of 30 and 18 of 20); coverage is 100% of lines on both
   levels and 99.88% and 100% of branches. Every survivor is explained in
   runs/mutants-top.rst and runs/mutants-lane.rst.
-- The lane, signed off with its views for the top (run lane-14e). The supply
-  vias that broke M4 spacing at its memories' pin edges are removed by an ECO
-  stage on the routed database (runs/lane-14e.rst).
-- The top, signed off (run top-18): DRC, LVS trace, IR, timing in both modes
-  at every corner, clocks, electrical rules, constraints, crossings,
-  structure, routing, equivalence, gate-level simulation, power and levels.
-  Its grid was redrawn (runs/top-14.rst): the old one dropped 4.11%, and the
-  top's drop is now 1.36% VDD, 1.41% VSS against 1.7%.
-- The project's own checks on the final databases: flat timing, skew, SLVT
-  share, channels, scan shift through all 36 chains and the four-state check
-  (runs/own_checks_final.txt).
+- The lane at the specification's 52%: its core was drawn again from the
+  frozen netlist's placed area, and the floorplan check now holds 52% within
+  half a point (runs/lane-16.rst).
+- Hold inside the lane, at its cause: the scan chains are ordered by clock
+  gate, so a scan input and the flop before it share a branch of the tree.
+  Hold at FF rose from +1.8 to +11.8 ps and the hold buffers fell from 5,460
+  to 2,364 (runs/lane-16.rst, with the census before and after).
+- Skew across the hierarchy: a stage on the routed top balances the lane
+  clock pins on extracted wires (runs/top-21.rst).
+- Both levels signed off, the lane on run lane-16 and the top on run top-21,
+  and the project's own checks on the final databases
+  (runs/signoff-final.rst).
+- The hand-off views of both levels from `make handoff`, with the top's
+  abstract and timing models, and the withdrawn-macro map
+  (doc/integration.rst, runs/handoff.rst).
 
 Open, and what limits the figures:
 
 - The engine is 7% over its planned cell count with seven lanes, and the top
-  is about 1.9 times its estimate (doc/plan.rst, "Cells and lane count").
-- DRC is sampled by the sign-off command: 548 of the top's 2,736 windows and
-  51 of the lane's 255 in its whole run (two more draws, `--seed 2` and
-  `--seed 3`, of 51 windows each also passed).
-  The M4 spacing fault that the top's sample found in run top-13 had been
-  missed by the lane's own sample.
-- The margins that are thin: hold inside the lane +1.8 ps at FF, and skew
-  across the hierarchy 88.4 ps of 100 ps at SS.
+  is about 1.9 times its estimate (doc/plan.rst, "Cells and lane count"). The
+  locked limits allow 52,000 cells a lane and 32,000 at the top, twice the
+  requirements' 26,000 and 16,000, so the sign-off size check does not hold
+  the design to the requirements' figure.
+- DRC is sampled by the sign-off command, a fifth of the windows in each
+  draw. The lane passed its default draw and four more (`--seed 1` to
+  `--seed 4`, 55 of 272 windows each). The top passed its default draw
+  (548 of 2,736 windows); two more draws (`--seed 1` and `--seed 2`)
+  were stopped after 252 and 256 of their 548 windows without a verdict, and
+  `--seed 3` and `--seed 4` were not run. A draw of the top takes about 7.5
+  core-hours of the deck, which the session's other runs left no room for
+  (runs/signoff-final.rst).
+- Margins that stay small: the top's hold at FF is +8.3 ps (+10.6 ps on
+  top-18), which is also the worst flat hold, and the lane's static drop is
+  0.773% of its 0.8%.
 - Five of the top's surviving mutants and six of the lane's cannot be caught
   by a test that keeps to the specification (the run records say why); two
   would become testable if the specification fixed the reset release latency
   and a bound on a lane's slowest chunk.
 - The timing and power figures rest on the SRAM macros' typical-only Liberty
-  and are estimates.
-- `make signoff` from a clean checkout (both flows, both whole sign-off runs
-  and the own checks, several hours) has not been run end to end; every
-  stage of it has run, and the layouts of lane-14e and top-18 come from
-  `make lane-gds lane-views` and `make top-final`.
+  and are estimates. The kit has one set of extraction rules, so the three
+  corners' parasitics are equal.
+- The top's timing models are functional mode only, and only the SS model
+  was checked against its database. The top's abstract was read back by the
+  router's LEF reader, not tried in a chip-level router.
+- The window round-trip figures are printed by a monitor outside the
+  sign-off bench, whose rules bar binding into the design.
+
+
+## Release 1.0
+
+Release 1.0 is commit 3e83cc2. Its design is that of commit b08e163: the
+RTL frozen at cf54f95 with the one later change of aebd43f, the lane of run
+lane-16 and the top of run top-21. The commits after b08e163 add run
+records, documents and the recorded figures only.
+
+| Run | What | Result |
+|---|---|---|
+| lane-16r | `signoff run signoff/lzc_lane.toml --record`, at b08e163 | SIGNOFF PASS, 29 checks (runs/lane_signoff_pass.txt) |
+| top-21r | `signoff run signoff/lzc_top.toml --record`, at 8f8d04c | SIGNOFF PASS, 30 checks (runs/top_signoff_pass.txt) |
+| release | `make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14` in a clean clone of 3e83cc2 (empty build folder, empty HOME): both flows, both whole runs with the release bars, the own checks and the four-state check | lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks (record 16 of 16); own checks and four-state check pass; exit 0 after 5,474 s (runs/release_signoff.txt) |
+| DRC draws | `--only drc --seed 1` to `--seed 4` | lane: four passes; top: two stopped unfinished, two not run (open list above) |
+
+The release run rebuilt both levels from the committed files and gave the
+same DEF, netlists and SPEF as the recorded runs, byte for byte, so every
+figure above holds for it. In a clone outside the project's folder the
+sign-off's lock check has nothing to compare and is not applicable;
+`signoff lock` in the working copy passes.
+
+Every open item stands in the list above, with its reason. None is on the
+pending list, which is empty, since each passes its bar; the thin margins,
+the unfinished DRC draws of the top and the limits of the views are
+recorded, not waived.
 
 ## Build and test
 
@@ -92,8 +132,12 @@ with the step each one runs.
 | `make ci` | The checks of every landing (below) |
 | `make lane-gds lane-views` | The lane from RTL to GDS and its abstract and timing views |
 | `make top-final` | The top from RTL to GDS, merged with the lanes |
-| `make signoff` | Both levels from a clean checkout to GDS, their whole sign-off runs and the project's own checks |
+| `make signoff` | Both levels from a clean checkout to GDS, their whole sign-off runs and the project's own checks (`make -j 2 signoff` builds the top while the lane's run goes on; `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make own-checks`, `make xcheck` | The project's own checks: SLVT share, channels, flat timing, skew, scan shift; four-state check |
+| `make handoff` | Every hand-off view of both levels, with a manifest, in `build/handoff/` (doc/integration.rst) |
+| `make macro-map`, `make path-excerpts` | The withdrawn-macro map, and the worst paths of both levels (`RUN_NAME=` names the run) |
+| `make figures` | The window round-trip figures on the RTL and the netlists |
+| `make hold-census` | Hold endpoints and hold buffers of the routed lane by class, at FF |
 
 `make ci` is the test command; `.ci/run` installs its packages and calls it.
 Each part runs in a make of its own and is timed. A part that fails, or that
@@ -111,9 +155,16 @@ ends with a summary of every part and its time.
 | `check-withdrawn` | No netlist holds the withdrawn `fakeram_256x128` |
 
 From an empty build folder, in a fresh clone with an empty HOME, `.ci/run`
-took 42 minutes at commit f39a86b with every part passing; the top's function
-checks took 26 of them. The later commits change only the top's layout
-scripts and the records, which no part of `make ci` runs.
+took 15 minutes (907 s) at commit 4a4ffd4 with every part passing, while
+layout and sign-off runs kept the machine's load average between 8 and 18 on
+its 15 cores. The top's function checks run on nine cores and are the
+longest part at 900 s, and the other parts run one at a time beside them with
+six cores for each sign-off run, so the same checks and mutant draws as
+before take about a third of the 42 minutes of commit f39a86b. At
+commit 02e754c, whose inputs to CI are those of release 1.0 (the commits
+after it hold run records only), a fresh-clone run passed in 25 minutes
+(1,499 s) at lowered priority beside a whole sign-off run, with the load
+between 14 and 22.
 
 ## Repository
 
@@ -123,8 +174,8 @@ scripts and the records, which no part of `make ci` runs.
 | `tb/`, `tests/` | Testbench and its models; generated cases with their generator; faults, scan and four-state benches |
 | `model/` | Reference model and its tests |
 | `constraints/` | SDC of each level by mode |
-| `flow/` | Technology set-up, floorplan, grid, scan, clock, route and report scripts of each level |
-| `scripts/` | Floorplan check and the project's own sign-off checks |
+| `flow/` | Technology set-up, floorplan, grid, scan, clock, route, ECO and report scripts of each level, and the hand-off views |
+| `scripts/` | Floorplan check, the project's own sign-off checks, hold census, macro map and path excerpts |
 | `signoff/` | Sign-off configuration of each level, with the locked limits |
 | `designs/` | Design descriptions read by the sign-off command |
 | `doc/` | Plan (the specification), interface, integration notes, design review |
