@@ -150,7 +150,7 @@ against those recorded on lane-14e: cell area 7,040.3 µm² (7,224.4), core
 (295.0). The die area goal passes. Setup +45.5 ps at SS, hold +11.8 ps at FF
 (+30.7 ps at SS), static drop 0.773% against 0.8%, 67.3 mW. The drop rose
 from 0.755% with the larger core. The figures are recorded again on the
-release run.
+run that follows.
 
 The run with ``--record`` on the same layout (commit b08e163) ends in
 SIGNOFF PASS with 29 checks (runs/lane_signoff_pass.txt), and its figures
