@@ -176,13 +176,13 @@ repair, to 0.773% of its 0.8%.
 
 DRC draws on the final databases. Besides the default draw of each whole
 run, the lane passed four draws (``--seed 1`` to ``--seed 4``, 55 of 272
-windows each, run record lane-16). On the top, ``--seed 1`` and ``--seed 2``
-ran at low priority beside the recorded run and were stopped after 252 and
-256 of their 548 windows, since a top draw takes about 7.5 core-hours of the
-deck and the release run needed the machine; they gave no verdict.
-``--seed 3`` and ``--seed 4`` were started and stopped within their first
-windows for the same reason. The top's DRC is therefore judged on its
-default draw of 548 windows (a fifth of 2,736) alone.
+windows each, run record lane-16). The top's default draw covers 562 of its
+2,808 windows. ``--seed 1`` and ``--seed 2`` first ran at low priority beside
+the recorded run and were stopped unfinished, since a top draw takes about
+7.5 core-hours of the deck and the release run needed the machine; after the
+release they ran again on top-21's GDS, on seven cores each, and both pass
+(562 windows each, about 97 minutes). ``--seed 3`` and ``--seed 4`` were not
+run.
 
 Both flows repeat exactly: a clean clone built the lane's DEF, netlist and
 SPEF and the top's DEF, netlist and SDC byte for byte the same as these runs
