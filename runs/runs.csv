@@ -44,6 +44,6 @@ top-19,2026-12-21,lzc_top,GDS,16.4,0,10.1,0,0,7292.7,56560,"lane-15's views: die
 top-20,2026-12-21,lzc_top,GDS,63.4,0,8.8,0,0,,54243,lane-16's views (chains ordered by clock gate); lane pins 218.0 to 232.8 ps at SS; spread across both levels 61.2 ps (SS) by the flow's report
 top-21,2026-12-21,lzc_top,GDS,63.4,0,8.8,0,0,,54245,"top-20 with the lane clock balance on extracted wires (flow/top/lane_clock_trim.tcl): one BUFx12f_SL in front of lanes 1 and 6, pins 9.1 ps apart at SS (14.9 before); spread across both levels 55.4 ps (SS); own skew check 45.0, 34.3, 34.1 ps at SS, FF, TT; own flat timing setup +45.4 ps, hold +8.3 ps (FF) (runs/top-21.rst); a clean clone builds the same DEF byte for byte"
 lane-16r,2026-12-21,lzc_lane,whole sign-off,45.5,0,11.8,0,0,7040.3,35895,"--record at commit b08e163: SIGNOFF PASS, 29 checks (runs/lane_signoff_pass.txt); DRC 55 of 272 windows; further draws --seed 1 to --seed 4 (55 windows each) pass; a clean clone builds the same DEF, netlist and SPEF byte for byte"
-top-21r,2026-12-21,lzc_top,whole sign-off,59.4,0,8.3,0,0,6907.0,46887,"--record at commit 8f8d04c (design of b08e163): SIGNOFF PASS, 30 checks (runs/top_signoff_pass.txt); ir 1.33% VDD, 1.12% VSS; 494.0 mW; DRC 562 of 2,808 windows; a first attempt was killed by the out-of-memory killer with four DRC draws beside it; --seed 1 and --seed 2 pass (562 windows each, run after the release), --seed 3 and 4 not run"
+top-21r,2026-12-21,lzc_top,whole sign-off,59.4,0,8.3,0,0,6907.0,46887,"--record at commit 8f8d04c (design of b08e163): SIGNOFF PASS, 30 checks (runs/top_signoff_pass.txt); ir 1.33% VDD, 1.12% VSS; 494.0 mW; DRC 562 of 2,808 windows; a first attempt was killed by the out-of-memory killer with four DRC draws beside it; --seed 1 to --seed 4 pass (562 windows each, run after the release, row top-21d)"
 release,2026-12-21,both,"whole sign-off, release bars",59.4,0,8.3,0,0,,,"make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14 in a clean clone of 3e83cc2 (release 1.0), empty build folder and HOME: lane SIGNOFF PASS (29), top SIGNOFF PASS (30, record 16 of 16), own checks and four-state check pass, 5,474 s (runs/release_signoff.txt); same DEF, netlists and SPEF as lane-16 and top-21"
-top-21d,2026-12-21,lzc_top,DRC draws,,,,,0,,,"--only drc --seed 1 and --seed 2 on top-21's GDS after the release, 7 cores each: both pass, 562 of 2,808 windows each (5,790 s and 5,848 s); --seed 3 and 4 not run"
+top-21d,2026-12-21,lzc_top,DRC draws,,,,,0,,,"--only drc --seed 1 to --seed 4 on top-21's GDS, 7 cores each, two side by side: all four pass, 562 of 2,808 windows each (5,790 s, 5,848 s, 4,922 s, 4,912 s); --seed 1 and 2 after the release run, --seed 3 and 4 later the same day (runs/top-21.rst)"

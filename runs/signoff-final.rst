@@ -181,8 +181,9 @@ windows each, run record lane-16). The top's default draw covers 562 of its
 the recorded run and were stopped unfinished, since a top draw takes about
 7.5 core-hours of the deck and the release run needed the machine; after the
 release they ran again on top-21's GDS, on seven cores each, and both pass
-(562 windows each, about 97 minutes). ``--seed 3`` and ``--seed 4`` were not
-run.
+(562 windows each, about 97 minutes). ``--seed 3`` and ``--seed 4`` ran the
+same way later and pass too (562 windows each, about 82 minutes); the table
+is in run record top-21.
 
 Both flows repeat exactly: a clean clone built the lane's DEF, netlist and
 SPEF and the top's DEF, netlist and SDC byte for byte the same as these runs

@@ -120,3 +120,54 @@ larger die. The stage alone, on top-18's database, took SS from 88.4 to
 Flat timing across the hierarchy on the same databases (own check) meets
 setup by +45.4 ps at SS and hold by +8.3 ps at FF, in the functional and the
 shift mode alike; the worst hold at SS is +28.2 ps.
+
+DRC draws
+---------
+
+The sign-off DRC runs the kit's deck on 562 of the top's 2,808 windows (a
+fifth). Besides the default draw of the recorded and the release runs, four
+more draws ran on top-21's GDS, each with ``--only drc``, its own seed, its
+own output folder and seven cores. A clean clone builds the same DEF byte for
+byte, so these draws hold for the release. Markers in the rules that stock
+blocks break too are counted by the sign-off command and not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Time
+     - Result
+     - Markers not judged
+   * - default (recorded run)
+     - 562 of 2,808
+     - 5,709 s
+     - pass
+     - 883,238 in 15 rules
+   * - ``--seed 1``
+     - 562 of 2,808
+     - 5,790 s
+     - pass
+     - 872,276 in 17 rules
+   * - ``--seed 2``
+     - 562 of 2,808
+     - 5,848 s
+     - pass
+     - 894,279 in 17 rules
+   * - ``--seed 3``
+     - 562 of 2,808
+     - 4,922 s
+     - pass
+     - 866,125 in 17 rules
+   * - ``--seed 4``
+     - 562 of 2,808
+     - 4,912 s
+     - pass
+     - 878,541 in 17 rules
+
+``--seed 1`` and ``--seed 2`` ran side by side after the release run;
+``--seed 3`` and ``--seed 4`` ran side by side later, on the same GDS file,
+which the top-21 flow wrote and nothing has written since. The verdicts
+stand in runs/top_drc_draws.txt. The draws may overlap,
+so together they cover at most 2,810 window runs, not every window; which
+windows each draw took was not read.

@@ -74,9 +74,9 @@ Open, and what limits the figures:
 - DRC is sampled by the sign-off command, a fifth of the windows in each
   draw. The lane passed its default draw and four more (`--seed 1` to
   `--seed 4`, 55 of 272 windows each). The top passed its default draw and
-  two more (`--seed 1` and `--seed 2`, 562 of 2,808 windows each, run after
-  the release); `--seed 3` and `--seed 4` were not run, since a draw of the
-  top takes about 7.5 core-hours of the deck (runs/signoff-final.rst).
+  four more (`--seed 1` to `--seed 4`, 562 of 2,808 windows each, run after
+  the release on top-21's GDS; runs/top-21.rst). The draws may overlap, and
+  no draw covers every window.
 - Margins that stay small: the top's hold at FF is +8.3 ps (+10.6 ps on
   top-18), which is also the worst flat hold, and the lane's static drop is
   0.773% of its 0.8%.
@@ -106,7 +106,7 @@ records, documents and the recorded figures only.
 | lane-16r | `signoff run signoff/lzc_lane.toml --record`, at b08e163 | SIGNOFF PASS, 29 checks (runs/lane_signoff_pass.txt) |
 | top-21r | `signoff run signoff/lzc_top.toml --record`, at 8f8d04c | SIGNOFF PASS, 30 checks (runs/top_signoff_pass.txt) |
 | release | `make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14` in a clean clone of 3e83cc2 (empty build folder, empty HOME): both flows, both whole runs with the release bars, the own checks and the four-state check | lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks (record 16 of 16); own checks and four-state check pass; exit 0 after 5,474 s (runs/release_signoff.txt) |
-| DRC draws | `--only drc --seed 1` to `--seed 4` | lane: four passes; top: `--seed 1` and `--seed 2` pass, 3 and 4 not run |
+| DRC draws | `--only drc --seed 1` to `--seed 4` | lane: four passes; top: four passes (run record top-21) |
 
 The release run rebuilt both levels from the committed files and gave the
 same DEF, netlists and SPEF as the recorded runs, byte for byte, so every
@@ -116,8 +116,7 @@ sign-off's lock check has nothing to compare and is not applicable;
 
 Every open item stands in the list above, with its reason. None is on the
 pending list, which is empty, since each passes its bar; the thin margins,
-the two DRC draws of the top not run and the limits of the views are
-recorded, not waived.
+the DRC sampling and the limits of the views are recorded, not waived.
 
 ## Build and test
 
