@@ -218,8 +218,10 @@ as the block clocks that register. The hand-off constraints give that
 arrival for each corner.
 For flat checks, read ``lzc_top.v`` and ``lzc_lane.v``, each level's SPEF of
 the corner (the lane's under every lane instance), and ``lzc_top.func.sdc``
-or ``lzc_top.shift.sdc``. The top's SS model gives the worst input-to-register
-slack within a few picoseconds of the database's (run record handoff).
+or ``lzc_top.shift.sdc``. Every timing model of both levels, at SS, FF and
+TT, was timed in a wrapper for setup and hold against its database: the worst
+input-to-register slack and the worst output arrival agree within 2.7 ps, and
+no port is more than 2 ps optimistic (run record handoff).
 
 Scan
 ----

@@ -111,11 +111,124 @@ The model sessions time the database at setup WNS 63.4 ps and hold WNS
 router's extraction. Sign-off's own extraction gives the top +59.4 ps of
 setup at SS and +8.3 ps of hold at FF.
 
+Every model of both levels at every corner (top-21 and lane-16)
+-----------------------------------------------------------------
+
+The check was then widened to every timing model of both levels: the top's
+``lzc_top_SS.lib``, ``_FF.lib`` and ``_TT.lib``, and the lane's three views,
+which are the views the lane flow wrote one corner a session and the top
+flow read. Each model is checked twice at its own corner, with the same
+wrapper and constraints as above:
+
+* setup (max): the setup slack from every budgeted input to its registers,
+  and the latest arrival at every budgeted output;
+* hold (min): the hold slack from every budgeted input to its registers, and
+  the earliest arrival at every budgeted output.
+
+An output's arrival is counted from the clock's edge at the block's clock
+port, through the block's tree, the register and the logic to the port. It
+does not depend on the output's budget, so the wrapper constrains each
+budgeted output at zero against its own clock after the inputs are timed,
+and the arrivals are compared directly. A model is optimistic where its
+input slack is larger than the database's, or where its output arrival is
+earlier (setup) or later (hold). The check passes when the worst figures
+agree within 5 ps and the model is nowhere more than 5 ps optimistic. A port
+that the database times and the model does not fails the check; a port that
+only the model times is listed and left out (the lane's ``scan_mode`` reaches
+only clock-gate enables inside the lane, which the model turns into a check
+at the port).
+
+``make handoff RUN_NAME=top-21 LANE_RUN_NAME=lane-16`` ran the twelve checks
+on the final databases in 66 s, and all pass. Figures in ps; "optimistic" is
+the largest gap on one port in the model's favour.
+
+.. list-table:: Timing models against their databases, functional mode
+   :header-rows: 1
+
+   * - Level, corner, check
+     - Worst input slack, database / model
+     - Inputs optimistic
+     - Worst output arrival, database / model
+     - Outputs optimistic
+   * - lane SS setup
+     - 59.68 / 61.39
+     - 1.84 (``wr_line[5]``)
+     - 459.10 / 461.57
+     - 0.00
+   * - lane SS hold
+     - 44.30 / 42.14
+     - 0.00
+     - 304.50 / 306.25
+     - 1.89 (``bkr_data[22]``)
+   * - lane FF setup
+     - 188.77 / 190.64
+     - 1.96 (``bkq_line[6]``)
+     - 247.85 / 250.46
+     - 0.00
+   * - lane FF hold
+     - 13.72 / 11.38
+     - 0.00
+     - 172.81 / 174.68
+     - 1.99 (``xrq_addr[7]``)
+   * - lane TT setup
+     - 148.25 / 149.94
+     - 1.82 (``bkq_line[6]``)
+     - 323.66 / 326.10
+     - 0.00
+   * - lane TT hold
+     - 25.37 / 23.22
+     - 0.00
+     - 219.65 / 221.51
+     - 1.87 (``bkr_data[103]``)
+   * - top SS setup
+     - 61.73 / 61.74
+     - 0.06 (``ahb_haddr[6]``)
+     - 849.01 / 849.38
+     - 0.00
+   * - top SS hold
+     - 61.90 / 61.91
+     - 1.53 (``s_axis_tdata[76]``)
+     - 437.49 / 437.28
+     - 0.00
+   * - top FF setup
+     - 231.86 / 231.73
+     - 0.01 (``ahb_hsel``)
+     - 514.12 / 514.25
+     - 0.00
+   * - top FF hold
+     - 26.56 / 26.61
+     - 1.44 (``s_axis_tdata[76]``)
+     - 250.84 / 250.67
+     - 0.00
+   * - top TT setup
+     - 176.79 / 176.68
+     - 0.03 (``ahb_haddr[6]``)
+     - 630.86 / 631.13
+     - 0.00
+   * - top TT hold
+     - 39.49 / 39.52
+     - 1.59 (``s_axis_tdata[76]``)
+     - 317.84 / 317.91
+     - 0.15 (``ahb_hrdata[19]``)
+
+The lane's fast view gives its earliest output 172.81 ps after the clock
+edge on the database and 174.68 ps on the model, against 304.50 and 306.25 ps
+at SS: the fast view carries the fast corner's clock-to-output. On the lane's
+outputs the views are up to 2 ps late for hold, which the top reads as up to
+2 ps of hold slack it does not have on a path that starts in a lane. The top's
+worst hold at FF is +8.3 ps by sign-off, and the own flat timing of both
+netlists, which reads no view, gives the same +8.3 ps (runs/signoff-final.rst).
+
+The output part of the check was seen to fail on a bad input: with the
+database's earliest arrival at ``ahb_hrdata[28]`` lowered from 250.84 to
+240.00 ps in its table, the FF hold check reported the model 10.67 ps
+optimistic there and failed. The SS model checked at FF for hold failed on
+its inputs (110.64 ps apart at the worst).
+
 What was not checked
 --------------------
 
-* The FF and TT models against their database. Only the SS model went
-  through the wrapper check.
+* The models in shift mode; they are functional mode only.
 * The top's abstract in a chip-level router. It reads back in the router's
   LEF reader with its 465 pins and both supplies.
 * Corner-dependent extraction. The kit has one rules file with one model, so

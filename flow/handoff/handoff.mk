@@ -196,23 +196,32 @@ $(HANDOFF_WORK)/liberty.done: $(HANDOFF_WORK)/liberty.sha256
 	touch $@
 
 # TIMING MODEL AGAINST ITS DATABASE
-# Setup slack from every budgeted input port to its registers at SS, on the
-# final database and on the model in a wrapper; the worst must agree, and the
-# model may be optimistic on no port, within the tolerance.
+# From every budgeted input port to its registers, setup (max) or hold (min)
+# slack, and at every budgeted output the latest (max) or earliest (min)
+# arrival from the clock port, on the final database and on the model in a
+# wrapper. The worst must agree, and the model may be optimistic on no port,
+# within the tolerance. Each corner's model of both levels is checked for
+# setup and hold: the lane's are the views that the top was built with.
 HANDOFF_CHECK_CORNER ?= SS
-HANDOFF_CHECK_MODEL ?= $(HANDOFF_DIR)/lzc_top_$(HANDOFF_CHECK_CORNER).lib
+HANDOFF_CHECK_DELAY ?= max
+HANDOFF_CHECK_DESIGN ?= lzc_top
+HANDOFF_CHECKS ?= SS:max SS:min FF:max FF:min TT:max TT:min
+HANDOFF_CHECK_MODEL ?= $(HANDOFF_DIR)/$(HANDOFF_CHECK_DESIGN)_$(HANDOFF_CHECK_CORNER).lib
 HANDOFF_TOLERANCE ?= 5
-HANDOFF_CHECK = $(HANDOFF_WORK)/port_slack_$(HANDOFF_CHECK_CORNER)
-handoff_port_slack = HANDOFF_CORNER=$(HANDOFF_CHECK_CORNER) HANDOFF_DESIGN=lzc_top HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
+HANDOFF_CHECK = $(HANDOFF_WORK)/port_slack_$(subst lzc_,,$(HANDOFF_CHECK_DESIGN))_$(HANDOFF_CHECK_CORNER)_$(HANDOFF_CHECK_DELAY)
+handoff_port_slack = HANDOFF_CORNER=$(HANDOFF_CHECK_CORNER) HANDOFF_CHECK_DELAY=$(HANDOFF_CHECK_DELAY) \
+  HANDOFF_DESIGN=$(HANDOFF_CHECK_DESIGN) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
   HANDOFF_WRAPPER_NETLIST=$(HANDOFF_CHECK)/wrapper.v HANDOFF_WRAPPER_SDC=$(HANDOFF_CHECK)/wrapper.sdc \
-  HANDOFF_SLACK_DATABASE=$(HANDOFF_CHECK)/database.csv HANDOFF_SLACK_MODEL=$(HANDOFF_CHECK)/model.csv
+  HANDOFF_SLACK_DATABASE=$(HANDOFF_CHECK)/database.csv HANDOFF_SLACK_MODEL=$(HANDOFF_CHECK)/model.csv \
+  HANDOFF_ARRIVAL_DATABASE=$(HANDOFF_CHECK)/database_outputs.csv HANDOFF_ARRIVAL_MODEL=$(HANDOFF_CHECK)/model_outputs.csv
 
 define handoff_model_check
 	mkdir -p $(HANDOFF_CHECK)
-	@echo "handoff: port slack of lzc_top at $(HANDOFF_CHECK_CORNER) on the final database, in $(HANDOFF_CHECK)"
-	@$(handoff_port_slack) HANDOFF_LIBERTY="$(call handoff_liberty,lzc_top,$(HANDOFF_CHECK_CORNER))" \
-	  HANDOFF_DB=$(call handoff_db,lzc_top,odb) HANDOFF_SPEF=$(HANDOFF_DIR)/lzc_top_$(HANDOFF_CHECK_CORNER).spef \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/lzc_top.func.sdc HANDOFF_NETLIST=$(HANDOFF_DIR)/lzc_top.v \
+	@echo "handoff: port slack of $(HANDOFF_CHECK_DESIGN) at $(HANDOFF_CHECK_CORNER) ($(HANDOFF_CHECK_DELAY)) on the final database, in $(HANDOFF_CHECK)"
+	@$(handoff_port_slack) HANDOFF_LIBERTY="$(call handoff_liberty,$(HANDOFF_CHECK_DESIGN),$(HANDOFF_CHECK_CORNER))" \
+	  HANDOFF_DB=$(call handoff_db,$(HANDOFF_CHECK_DESIGN),odb) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(HANDOFF_CHECK_DESIGN)_$(HANDOFF_CHECK_CORNER).spef \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(HANDOFF_CHECK_DESIGN).func.sdc HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_CHECK_DESIGN).v \
 	  $(HANDOFF_SESSION) flow/handoff/port_slack.tcl > $(HANDOFF_CHECK)/database.log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECK)/database.log; exit 1; }
 	@echo "handoff: port slack of $(HANDOFF_CHECK_MODEL) in a wrapper"
@@ -223,8 +232,22 @@ define handoff_model_check
 	  echo "handoff: FAIL, see $(HANDOFF_CHECK)/model.log"; exit 1
 endef
 
-$(HANDOFF_WORK)/model_check.done: $(HANDOFF_WORK)/copies.done $(HANDOFF_WORK)/liberty.done
-	$(handoff_model_check)
+$(HANDOFF_WORK)/model_checks.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_CHECKS) $(HANDOFF_TOLERANCE)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_WORK)/model_check.sha256: FORCE $(HANDOFF_WORK)/copies.done $(HANDOFF_WORK)/liberty.done \
+  $(HANDOFF_WORK)/model_checks.txt
+	$(call content_hash,$(foreach design,lzc_lane lzc_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(design)_$(corner).lib) \
+	  $(HANDOFF_DIR)/$(design).v $(HANDOFF_DIR)/$(design).func.sdc) $(HANDOFF_WORK)/model_checks.txt \
+	  flow/handoff/port_slack.tcl flow/handoff/common.tcl)
+
+$(HANDOFF_WORK)/model_check.done: $(HANDOFF_WORK)/model_check.sha256
+	@set -e; for design in lzc_lane lzc_top; do for check in $(HANDOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory handoff-model-check HANDOFF_CHECK_DESIGN=$$design \
+	    HANDOFF_CHECK_CORNER=$${check%:*} HANDOFF_CHECK_DELAY=$${check#*:}; \
+	done; done
 	touch $@
 
 .PHONY: handoff-model-check

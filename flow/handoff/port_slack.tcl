@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
-proc worst_from {port to} {
+proc worst_from {port to delay} {
   set worst ""
-  foreach path [find_timing_paths -from $port {*}$to -path_delay max -group_path_count 1] {
+  foreach path [find_timing_paths -from $port {*}$to -path_delay $delay -group_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -19,8 +19,61 @@ proc budgeted_inputs {sdc} {
   return [dict keys $ports]
 }
 
+# Output ports with a budget, each with the clock that the budget names.
+proc budgeted_outputs {sdc} {
+  set ports {}
+  foreach {- clock name} [regexp -all -inline \
+      {set_output_delay [^\n]*-clock \[get_clocks \{([^\}]+)\}\][^\n]*\[get_ports \{([^\}]+)\}\]} $sdc] {
+    dict set ports $name $clock
+  }
+  return $ports
+}
+
+# The latest (max) or earliest (min) arrival at an output port, counted from
+# the launching clock's edge at the block's clock port: the clock tree, the
+# register and the logic to the port. It does not depend on the port's
+# budget, so the database and the model can be compared on it directly.
+proc arrival_at {port delay} {
+  set found ""
+  foreach path [find_timing_paths -to $port -path_delay $delay -group_path_count 1] {
+    set points [get_property $path points]
+    if {![llength $points]} continue
+    set arrival [get_property [lindex $points end] arrival]
+    if {$found eq "" || ($delay eq "max" && $arrival > $found) || ($delay eq "min" && $arrival < $found)} {
+      set found $arrival
+    }
+  }
+  return $found
+}
+
+proc write_csv {path values} {
+  set file [open $path w]
+  dict for {name value} $values {
+    puts $file "$name,[format %.2f $value]"
+  }
+  close $file
+}
+
+proc read_csv {path} {
+  set file [open [readable $path]]
+  set values {}
+  foreach line [split [string trim [read $file]] \n] {
+    lassign [split $line ,] name value
+    dict set values $name $value
+  }
+  close $file
+  return $values
+}
+
 set corner [setting HANDOFF_CORNER]
 set design [setting HANDOFF_DESIGN]
+# max: setup slack and latest output arrivals; min: hold slack and earliest
+# output arrivals.
+set path_delay [setting HANDOFF_CHECK_DELAY]
+if {$path_delay ni {max min}} {
+  handoff_fail "HANDOFF_CHECK_DELAY is $path_delay, not max or min"
+}
+set check [expr {$path_delay eq "max" ? "setup" : "hold"}]
 read_libraries [setting HANDOFF_LIBERTY]
 # The final database (HANDOFF_DB) is timed first and writes the wrapper for
 # the timing model (HANDOFF_MODEL), whose session then compares the two.
@@ -63,6 +116,7 @@ if {$database_side} {
   # objects are left out.
   set kept {}
   set dropped 0
+  set outputs [budgeted_outputs $sdc]
   foreach line [split $sdc \n] {
     if {[regexp {^current_design } $line]} {
       lappend kept "current_design ${design}_wrapper"
@@ -83,6 +137,12 @@ if {$database_side} {
   set file [open [setting HANDOFF_WRAPPER_SDC] w]
   puts $file [join $kept \n]
   close $file
+  # The budgeted outputs and their clocks, for the model's session.
+  set file [open [setting HANDOFF_WRAPPER_SDC].outputs w]
+  dict for {name clock} $outputs {
+    puts $file "$name $clock"
+  }
+  close $file
   puts "handoff: wrapper constraints keep [llength $kept] lines and leave out $dropped"
 } else {
   # MODEL IN THE WRAPPER
@@ -100,7 +160,7 @@ if {$database_side} {
 set side [expr {$database_side ? "database" : "model"}]
 set slacks {}
 foreach name [lsort -dictionary [budgeted_inputs $sdc]] {
-  set slack [worst_from [get_ports $name] $to]
+  set slack [worst_from [get_ports $name] $to $path_delay]
   if {$slack ne ""} {
     dict set slacks $name $slack
   }
@@ -108,36 +168,79 @@ foreach name [lsort -dictionary [budgeted_inputs $sdc]] {
 if {![dict size $slacks]} {
   handoff_fail "$side: no budgeted input reaches a register"
 }
-set file [open [setting HANDOFF_SLACK_[string toupper $side]] w]
-dict for {name slack} $slacks {
-  puts $file "$name,[format %.2f $slack]"
-}
-close $file
+write_csv [setting HANDOFF_SLACK_[string toupper $side]] $slacks
 lassign [lsort -real -stride 2 -index 1 $slacks] worst_port worst
-puts [format "handoff: %s %s, %d budgeted inputs, worst port-to-register setup slack %.2f ps (%s)" \
-  $side $corner [dict size $slacks] $worst $worst_port]
+puts [format "handoff: %s %s, %d budgeted inputs, worst port-to-register %s slack %.2f ps (%s)" \
+  $side $corner [dict size $slacks] $check $worst $worst_port]
+
+# ARRIVAL BY OUTPUT PORT
+if {$database_side} {
+  set outputs [budgeted_outputs $sdc]
+} else {
+  # Each budgeted output is constrained at zero against its clock, once the
+  # inputs are timed, so that its paths are timed in the wrapper; only
+  # arrivals are compared.
+  set file [open [readable [setting HANDOFF_WRAPPER_SDC].outputs]]
+  set outputs {}
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name clock
+    dict set outputs $name $clock
+    set_output_delay 0 -clock [get_clocks $clock] [get_ports $name]
+  }
+  close $file
+}
+set arrivals {}
+dict for {name clock} $outputs {
+  set arrival [arrival_at [get_ports $name] $path_delay]
+  if {$arrival ne ""} {
+    dict set arrivals $name $arrival
+  }
+}
+if {![dict size $arrivals]} {
+  handoff_fail "$side: no budgeted output is reached from a register"
+}
+write_csv [setting HANDOFF_ARRIVAL_[string toupper $side]] $arrivals
+set order [expr {$path_delay eq "max" ? "-decreasing" : "-increasing"}]
+lassign [lsort -real $order -stride 2 -index 1 $arrivals] worst_output worst_arrival
+puts [format "handoff: %s %s, %d budgeted outputs, %s arrival %.2f ps (%s)" \
+  $side $corner [dict size $arrivals] [expr {$path_delay eq "max" ? "latest" : "earliest"}] $worst_arrival $worst_output]
 if {$database_side} {
   exit 0
 }
 
 # COMPARISON
 set tolerance [setting HANDOFF_TOLERANCE]
-set file [open [readable [setting HANDOFF_SLACK_DATABASE]]]
-set reference {}
-foreach line [split [string trim [read $file]] \n] {
-  lassign [split $line ,] name slack
-  dict set reference $name $slack
-}
-close $file
-set one_side {}
-foreach name [lsort -unique [concat [dict keys $reference] [dict keys $slacks]]] {
-  if {![dict exists $reference $name] || ![dict exists $slacks $name]} {
-    lappend one_side $name
+set reference [read_csv [setting HANDOFF_SLACK_DATABASE]]
+set reference_arrivals [read_csv [setting HANDOFF_ARRIVAL_DATABASE]]
+# A port timed on the database and not on the model is a check that the
+# model lost. A port timed on the model only is a check that the model adds,
+# such as an input that reaches only clock-gate enables inside the block,
+# which the model turns into a check at the port: it is listed and left out
+# of the comparison.
+foreach {what model database} [list inputs $slacks $reference outputs $arrivals $reference_arrivals] {
+  set lost {}
+  set added {}
+  foreach name [lsort -unique [concat [dict keys $model] [dict keys $database]]] {
+    if {![dict exists $model $name]} {
+      lappend lost $name
+    } elseif {![dict exists $database $name]} {
+      lappend added $name
+    }
+  }
+  if {[llength $lost]} {
+    handoff_fail "[llength $lost] $what timed on the database and not on the model: [lrange $lost 0 9]"
+  }
+  if {[llength $added]} {
+    puts "handoff: [llength $added] $what timed on the model only, not compared: [lrange $added 0 9]"
+    if {$what eq "inputs"} {
+      set slacks [dict remove $slacks {*}$added]
+    } else {
+      set arrivals [dict remove $arrivals {*}$added]
+    }
   }
 }
-if {[llength $one_side]} {
-  handoff_fail "[llength $one_side] ports timed on one side only: [lrange $one_side 0 9]"
-}
+lassign [lsort -real -stride 2 -index 1 $slacks] worst_port worst
+lassign [lsort -real $order -stride 2 -index 1 $arrivals] worst_output worst_arrival
 # The model may be pessimistic on a port: the chip's driver then sees the
 # port's wire as one lumped load. It must never be optimistic.
 set optimism 0.0
@@ -158,9 +261,37 @@ dict for {name slack} $slacks {
 set reference_worst [lindex [lsort -real -stride 2 -index 1 $reference] 1]
 puts [format "handoff: %s worst port-to-register slack %.2f ps on the database, %.2f ps on the model, %+.2f ps" \
   $corner $reference_worst $worst [expr {$worst - $reference_worst}]]
-puts [format "handoff: on one port the model is at most %.2f ps optimistic (%s) and %.2f ps pessimistic (%s), tolerance %.1f ps" \
+puts [format "handoff: on one input the model is at most %.2f ps optimistic (%s) and %.2f ps pessimistic (%s), tolerance %.1f ps" \
   $optimism $optimism_port $pessimism $pessimism_port $tolerance]
 if {abs($worst - $reference_worst) > $tolerance || $optimism > $tolerance} {
-  handoff_fail "the timing model and the database differ by more than $tolerance ps"
+  handoff_fail "the timing model and the database differ by more than $tolerance ps at the inputs"
 }
-puts "handoff: PASS, timing model of $design agrees with its database at $corner"
+
+# An output arrival is optimistic where the model's is earlier than the
+# database's for setup (max), or later for hold (min).
+set sign [expr {$path_delay eq "max" ? 1 : -1}]
+set late 0.0
+set late_port ""
+set early 0.0
+set early_port ""
+dict for {name arrival} $arrivals {
+  set gap [expr {$sign * ([dict get $reference_arrivals $name] - $arrival)}]
+  if {$gap > $late} {
+    set late $gap
+    set late_port $name
+  }
+  if {-$gap > $early} {
+    set early [expr {-$gap}]
+    set early_port $name
+  }
+}
+set reference_worst_arrival [lindex [lsort -real $order -stride 2 -index 1 $reference_arrivals] 1]
+puts [format "handoff: %s %s arrival at the outputs %.2f ps on the database, %.2f ps on the model, %+.2f ps" \
+  $corner [expr {$path_delay eq "max" ? "latest" : "earliest"}] $reference_worst_arrival $worst_arrival \
+  [expr {$worst_arrival - $reference_worst_arrival}]]
+puts [format "handoff: on one output the model is at most %.2f ps optimistic (%s) and %.2f ps pessimistic (%s), tolerance %.1f ps" \
+  $late $late_port $early $early_port $tolerance]
+if {abs($worst_arrival - $reference_worst_arrival) > $tolerance || $late > $tolerance} {
+  handoff_fail "the timing model and the database differ by more than $tolerance ps at the outputs"
+}
+puts "handoff: PASS, timing model of $design agrees with its database at $corner ($check)"

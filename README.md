@@ -87,8 +87,10 @@ Open, and what limits the figures:
 - The timing and power figures rest on the SRAM macros' typical-only Liberty
   and are estimates. The kit has one set of extraction rules, so the three
   corners' parasitics are equal.
-- The top's timing models are functional mode only, and only the SS model
-  was checked against its database. The top's abstract was read back by the
+- The top's timing models are functional mode only. Every model of both
+  levels at SS, FF and TT agrees with its database for setup and hold within
+  the check's 5 ps, the lane's views being up to 2 ps late on their outputs
+  for hold (runs/handoff.rst). The top's abstract was read back by the
   router's LEF reader, not tried in a chip-level router.
 - The window round-trip figures are printed by a monitor outside the
   sign-off bench, whose rules bar binding into the design.
