@@ -163,7 +163,9 @@ before take about a third of the 42 minutes of commit f39a86b. At
 commit 02e754c, whose inputs to CI are those of release 1.0 (the commits
 after it hold run records only), a fresh-clone run passed in 25 minutes
 (1,499 s) at lowered priority beside a whole sign-off run, with the load
-between 14 and 22.
+between 14 and 22. At commit 7f974ae, on an otherwise idle machine, a
+fresh-clone run with an empty HOME passed in 12.7 minutes (759 s), the
+top's function checks being the longest part at 759 s.
 
 ## Repository
 
