@@ -323,16 +323,70 @@ its data phase; a read in the following address phase returns the new value.
      - ``LANE_CYCLES_LAST``
      - RO
      - 0
-     - Largest cycle count of any lane for its segment in the last chunk
+     - Largest cycle count of any lane for its segment in the last chunk,
+       and from release 1.1 that lane's number
    * - 0x40
      - ``LANE_CYCLES_MAX``
      - RO
      - 0
-     - Largest such count since the counters were cleared
+     - Largest such count since the counters were cleared, and from
+       release 1.1 its lane's number
 
-Counters are 32 bits wide and ``LANE_CYCLES_LAST`` and ``LANE_CYCLES_MAX``
-hold 13-bit cycle counts in bits 12:0. Counters saturate at their width where
-they would otherwise wrap, except ``BYTES_IN`` and ``BYTES_OUT``.
+Counters are 32 bits wide. Counters saturate at their width where they would
+otherwise wrap, except ``BYTES_IN`` and ``BYTES_OUT``.
+
+``LANE_CYCLES_LAST`` and ``LANE_CYCLES_MAX`` hold a 13-bit cycle count in bits
+12:0. From release 1.1 they also give, in bits 18:16, the number of the lane
+whose count they hold, so that firmware can tell which segment of a chunk
+slowed the lanes. Their other bits read 0. In release 1.0 bits 18:16 read 0 as
+well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Release 1.0
+     - Release 1.1
+   * - 12:0
+     - Cycle count
+     - As below
+     - As below
+   * - 18:16
+     - Lane number
+     - 0
+     - Lane whose count is in bits 12:0
+   * - 31:19, 15:13
+     - Reserved
+     - 0
+     - 0
+
+``LANE_CYCLES_LAST`` is written once a chunk, with the largest count of any
+lane for that chunk. When two or more lanes share that count, the lowest lane
+number is given. ``LANE_CYCLES_MAX`` takes the count and lane of a chunk only
+when the count is strictly greater than the one it holds, so a later chunk
+with an equal count leaves its lane unchanged. Count and lane are written in
+the same core cycle, cleared together and carried in the same snapshot, so a
+read never returns the count of one chunk with the lane of another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events that meet (release 1.1)
+     - Outcome
+   * - Two or more lanes with the largest count of a chunk
+     - Bits 18:16 give the lowest of their lane numbers, in both registers
+   * - A ``CLEAR`` and the update of a chunk's count in one core cycle
+     - The clear wins: both registers read 0 in every bit, and that chunk's
+       count and lane are lost
+   * - ``rst_n`` asserted in the cycle of an update
+     - The reset wins: count and lane both return to 0
+   * - A snapshot taken in the cycle of an update
+     - The snapshot holds count and lane both from before the update; the
+       next snapshot holds both from after it
+   * - ``ahb_hresetn`` alone
+     - The AHB side's copy reads 0 in both fields until the next snapshot;
+       the core keeps its count and lane
 
 Configuration and counter crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
