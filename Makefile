@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/tech.mk
 include flow/lane/lane.mk
 include flow/top/top.mk
+include flow/eco/eco.mk
 include tests/tests.mk
 include tests/figures.mk
 include scripts/own_checks.mk

@@ -2,7 +2,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-OUT=build/verif/xcheck
+# Release 1.1 runs the top alone, on the patched RTL (XCHECK_LEVELS=top,
+# XCHECK_TOP_DESIGN=designs/lzc_top_eco.json, XCHECK_OUT).
+OUT=${XCHECK_OUT:-build/verif/xcheck}
+LEVELS=${XCHECK_LEVELS:-lane top}
 MODELS="tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_R.v"
 
 # The simulator command comes from tools/xcheck.mk
@@ -13,8 +16,11 @@ fi
 mkdir -p "$OUT" || exit 1
 
 failed=0
-for level in lane top; do
+for level in $LEVELS; do
     design=designs/lzc_$level.json
+    if [ $level = top ]; then
+        design=${XCHECK_TOP_DESIGN:-$design}
+    fi
     bench=tests/xcheck/${level}_xcheck_tb.sv
     list=$OUT/$level.f
     log=$OUT/$level.log

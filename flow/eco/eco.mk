@@ -1,0 +1,102 @@
+# RELEASE 1.1: FUNCTIONAL ECO ON THE ROUTED TOP
+# The frozen sources of release 1.0 stay as they are. The patches in eco/ are
+# applied, in name order, to a copy of the RTL, the model, the testbench and
+# the test cases under build/eco/src, which the ECO's synthesis and sign-off
+# read.
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc'))
+
+$(ECO_BUILD)/src.sha256: FORCE
+	$(call content_hash,$(ECO_PATCHES) $(ECO_SOURCES))
+
+$(ECO_SRC)/patched.done: $(ECO_BUILD)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched.done
+
+include $(ROOT)/tools/synth_eco.mk
+
+# PATCH
+# The cones of the changed and added registers, between the netlist that the
+# routed top was built from and the netlist of the patched RTL.
+ECO_LIB_DIR = $(TECH_PLATFORM)/lib/NLDM
+ECO_CELL_LEFS = $(wildcard $(TECH_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+ECO_CELL_LIBS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) \
+	$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+ECO_PATCH := $(ECO_BUILD)/patch.tcl
+
+$(ECO_BUILD)/cones.sha256: FORCE
+	$(call content_hash,flow/eco/cones.py)
+
+$(ECO_PATCH): $(TOP_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(TOP_FINAL)/lzc_top.def $(ECO_BUILD)/cones.sha256
+	python3 flow/eco/cones.py $(TOP_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) --lef $(ECO_CELL_LEFS) \
+	  --liberty $(ECO_CELL_LIBS) --start $(TOP_FINAL)/lzc_top.def --out $@.new | tee $(ECO_BUILD)/cones.log
+	mv $@.new $@
+
+# LAYOUT
+# The stock flow's finishing steps and GDS merge run with the top's own
+# settings in a work folder of the ECO's own. Its start is a copy of the
+# signed-off top's final database.
+ECO_WORK := $(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_WORK)/results/asap7/lzc_top/base
+ECO_LOGS := $(ECO_WORK)/logs/asap7/lzc_top/base
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_ORFS = $(subst WORK_HOME=$(TOP_BUILD),WORK_HOME=$(ECO_WORK),$(TOP_ORFS)) \
+	ECO_FLOW=$(ROOT)/flow/eco ECO_PATCH=$(ECO_PATCH)
+
+$(ECO_BUILD)/edit.sha256: FORCE
+	$(call content_hash,flow/eco/edit.tcl flow/eco/netlist.tcl flow/eco/place.tcl flow/eco/repeaters.tcl flow/eco/scan_clock.tcl \
+	  flow/top/dont_use.tcl flow/top/fastroute.tcl)
+$(ECO_BUILD)/route.sha256: FORCE
+	$(call content_hash,flow/eco/route.tcl flow/eco/repair.tcl)
+
+$(ECO_RESULTS)/5_0_start.odb: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $@
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_start.sdc
+
+$(ECO_RESULTS)/5_1_edit.odb: $(ECO_RESULTS)/5_0_start.odb $(ECO_PATCH) $(ECO_BUILD)/edit.sha256
+	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/edit.tcl RUN_LOG_NAME_STEM=5_1_edit
+	grep -q "^eco edit:" $(ECO_LOGS)/5_1_edit.log
+	test -e $@
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_edit.odb $(ECO_BUILD)/route.sha256
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_route
+	test -e $@
+	cp $(ECO_RESULTS)/5_0_start.sdc $(ECO_RESULTS)/5_route.sdc
+
+# Finish, GDS merged with the lanes' GDS of release 1.0, and the files that
+# sign-off reads.
+$(ECO_FINAL)/lzc_top.def: $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/lzc_top.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/lzc_top.v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL)/lzc_top.sdc
+	cp $(ECO_RESULTS)/6_final.def $@
+	TOP_PICTURE_DEF=$@ TOP_PICTURE_PNG=$(ECO_BUILD)/route.png $(TOP_PICTURE)
+	magick $(ECO_BUILD)/route.png -colors 32 -strip $(ECO_BUILD)/route.png
+
+.PHONY: top-eco top-eco-edit top-eco-route
+top-eco-edit: $(ECO_RESULTS)/5_1_edit.odb
+top-eco-route: $(ECO_RESULTS)/5_route.odb
+top-eco: $(ECO_FINAL)/lzc_top.def
+
+# A script of one's own on the ECO's results, with the flow's settings
+# (make top-eco-run ECO_RUN_SCRIPT=...).
+.PHONY: top-eco-run
+top-eco-run:
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(ECO_RUN_SCRIPT)))
