@@ -28,13 +28,23 @@ clean:
 # lane's sign-off runs. SIGNOFF_FLAGS takes --release or --record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top signoff-top-eco
 signoff: signoff-top
+	$(MAKE) --no-print-directory signoff-top-eco
 	$(MAKE) --no-print-directory -k own-checks
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory -k own-checks-eco
+	$(MAKE) --no-print-directory xcheck-eco
 
 signoff-lane: lane-gds lane-views
 	$(SIGNOFF) run signoff/lzc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lzc_lane
 
 signoff-top: signoff-lane top-final
 	$(SIGNOFF) run signoff/lzc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lzc_top
+
+# Release 1.1: the ECO'd top, after the top of release 1.0 that it starts
+# from. Its levels check reads the lane's whole run, which make signoff has
+# made by then.
+signoff-top-eco: top-eco
+	@test -s $(BUILD)/signoff/lzc_lane/report.json || { echo "signoff-top-eco: no whole run of the lane (make signoff-lane)"; exit 1; }
+	$(SIGNOFF) run signoff/lzc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lzc_top_eco

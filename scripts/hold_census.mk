@@ -1,24 +1,39 @@
 # HOLD CENSUS
-# Hold endpoints, hold buffers and clock arrivals of a routed lane at the fast
-# corner, one session for each mode. The libraries and the timer are those of
-# the own checks, because openroad cannot load the flow's database.
-HOLD_DIR := $(BUILD)/hold
-LANE_ODB ?= $(BUILD)/lane/orfs/results/asap7/lzc_lane/base/6_final.odb
-LANE_SPEF ?= $(BUILD)/lane/orfs/results/asap7/lzc_lane/base/6_final.spef
+# Hold endpoints, hold buffers and clock arrivals of a routed level at the
+# fast corner, one session for each mode. The libraries and the timer are
+# those of the own checks, because openroad cannot load the flow's database.
+# The top is timed with the lanes' fast views; it defaults to the ECO'd top
+# of release 1.1, and HOLD_TOP_ODB and HOLD_TOP_SPEF point it at another.
+HOLD_DIR ?= build/hold
+HOLD_TOP_DIR ?= build/hold_top
+LANE_ODB ?= build/lane/orfs/results/asap7/lzc_lane/base/6_final.odb
+LANE_SPEF ?= build/lane/orfs/results/asap7/lzc_lane/base/6_final.spef
+HOLD_TOP_ODB ?= $(call own_relative,$(ECO_RESULTS))/6_final.odb
+HOLD_TOP_SPEF ?= $(call own_relative,$(ECO_RESULTS))/6_final.spef
 HOLD_MODES := func shift
 HOLD_CORNER := FF
 
-hold_census_environment = HOLD_MODE=$(1) HOLD_CORNER=$(HOLD_CORNER) HOLD_SDC=constraints/lzc_lane.$(1).sdc \
-  HOLD_LIBERTY="$(call own_liberty,$(HOLD_CORNER))" HOLD_ODB=$(LANE_ODB) HOLD_SPEF=$(LANE_SPEF)
+# $(1) mode, $(2) level, $(3) database, $(4) parasitics
+hold_census_environment = HOLD_MODE=$(1) HOLD_CORNER=$(HOLD_CORNER) HOLD_SDC=constraints/lzc_$(2).$(1).sdc \
+  HOLD_LIBERTY="$(call own_liberty,$(HOLD_CORNER)) $(if $(filter top,$(2)),build/lane/views/lzc_lane_fast.lib)" \
+  HOLD_ODB=$(3) HOLD_SPEF=$(4)
 
-.PHONY: hold-census
-hold-census: $(OWN_LIBERTY)/done
-	@mkdir -p $(HOLD_DIR)
+# $(1) folder, $(2) level, $(3) database, $(4) parasitics
+define hold_census
+	@mkdir -p $(1)
 	@status=0; \
 	$(foreach mode,$(HOLD_MODES), \
-	  log=$(HOLD_DIR)/hold_census_$(mode).log; \
-	  $(call hold_census_environment,$(mode)) $(OWN_TIMER) scripts/hold_census.tcl > $$log 2>&1 || status=1; \
+	  log=$(1)/hold_census_$(mode).log; \
+	  $(call hold_census_environment,$(mode),$(2),$(3),$(4)) $(OWN_TIMER) scripts/hold_census.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^$(mode) $(HOLD_CORNER)|^  |^ *[0-9]+ |^hold census' $$log; \
 	  grep -q '^hold census: DONE' $$log \
 	    || { echo "hold census: FAIL, $(mode) $(HOLD_CORNER) gave no result, see $$log"; status=1; };) \
 	exit $$status
+endef
+
+.PHONY: hold-census hold-census-top
+hold-census: $(OWN_LIBERTY)/done
+	$(call hold_census,$(HOLD_DIR),lane,$(LANE_ODB),$(LANE_SPEF))
+
+hold-census-top: $(OWN_LIBERTY)/done
+	$(call hold_census,$(HOLD_TOP_DIR),top,$(HOLD_TOP_ODB),$(HOLD_TOP_SPEF))

@@ -300,10 +300,11 @@ proc clock_placement {launch capture} {
   return "other gate"
 }
 
-# The flow's hold repair names its buffers hold<N>.
+# The flow's hold repair names its buffers hold<N>; at the top it also uses
+# the kit's hold buffers (HB).
 set hold_pattern hold*
 proc is_hold_buffer {inst} {
-  expr {[string match $::hold_pattern [$inst getName]] && [string match BUF* [master_of $inst]]}
+  expr {[string match $::hold_pattern [$inst getName]] && [regexp {^(BUF|HB)} [master_of $inst]]}
 }
 
 # driver through buffers, and the hold buffers passed
@@ -567,7 +568,7 @@ foreach placement [lsort [dict keys $links]] {
 set hold_buffers {}
 foreach inst [$block getInsts] {
   if {![string match $hold_pattern [$inst getName]]} continue
-  if {![string match BUF* [master_of $inst]]} {
+  if {![regexp {^(BUF|HB)} [master_of $inst]]} {
     census_fail "[$inst getName] is a [master_of $inst], not a buffer"
   }
   lappend hold_buffers $inst

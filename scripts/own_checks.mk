@@ -2,22 +2,29 @@
 # Targets that sign-off does not measure: SLVT share, top channels, flat
 # timing and skew across the hierarchy, and the scan shift simulation. Each
 # reads the final databases that sign-off writes; any of them can be pointed
-# at another database on make's command line.
+# at another database on make's command line. Paths are relative to the
+# project's root, so that logs and records name no folder of this machine.
 include $(ROOT)/tools/own_checks.mk
 
-OWN_DIR := $(BUILD)/own
-OWN_LANE_OUT ?= $(BUILD)/signoff/lzc_lane
-OWN_TOP_OUT ?= $(BUILD)/signoff/lzc_top
+own_relative = $(patsubst $(ROOT)/%,%,$(1))
+OWN_DIR ?= build/own
+OWN_LANE_OUT ?= build/signoff/lzc_lane
+OWN_TOP_OUT ?= build/signoff/lzc_top
 OWN_LANE_DEF ?= $(OWN_LANE_OUT)/layout/final.def
 OWN_TOP_DEF ?= $(OWN_TOP_OUT)/layout/final.def
 OWN_LANE_NETLIST ?= $(OWN_LANE_OUT)/layout/final.v
 OWN_TOP_NETLIST ?= $(OWN_TOP_OUT)/layout/final.v
-OWN_LANE_LEF ?= $(BUILD)/lane/views/lzc_lane.lef
+OWN_LANE_LEF ?= build/lane/views/lzc_lane.lef
 own_lane_spef = $(OWN_LANE_OUT)/parasitics/$(1).spef
 own_top_spef = $(OWN_TOP_OUT)/parasitics/$(1).spef
 
 .PHONY: own-checks own-slvt own-channels own-flat-timing own-skew own-scan
 own-checks: own-slvt own-channels own-flat-timing own-skew own-scan
+
+# Release 1.1: the same checks on the ECO'd top's sign-off export
+.PHONY: own-checks-eco
+own-checks-eco:
+	$(MAKE) --no-print-directory -k own-checks OWN_TOP_OUT=build/signoff/lzc_top_eco OWN_DIR=build/own_eco
 
 # SLVT SHARE
 own-slvt:
@@ -35,7 +42,7 @@ own-channels:
 # passes no rising edge through them, and the registers behind them would go
 # untimed in shift mode. Each library must hold exactly 40 such conditions.
 OWN_LIBERTY := $(OWN_DIR)/liberty
-OWN_NLDM = $(TECH_PLATFORM)/lib/NLDM
+OWN_NLDM = $(call own_relative,$(TECH_PLATFORM))/lib/NLDM
 OWN_VTS := LVT RVT SLVT
 
 $(OWN_LIBERTY)/done: $(TECH_DONE) scripts/own_checks.mk
@@ -94,7 +101,7 @@ own-skew: $(OWN_LIBERTY)/done
 # where they lie. The kit models the RVT cells only; the LVT and SLVT cells,
 # which differ only in their suffix, get run-time copies.
 OWN_SCAN := $(OWN_DIR)/scan
-OWN_CELLS = $(TECH_PLATFORM)/verilog/stdcell
+OWN_CELLS = $(call own_relative,$(TECH_PLATFORM))/verilog/stdcell
 OWN_SCAN_LANE_NETLIST ?= $(OWN_LANE_NETLIST)
 OWN_SCAN_TOP_NETLIST ?= $(OWN_TOP_NETLIST)
 
