@@ -38,9 +38,13 @@ ECO_PATCH := $(ECO_BUILD)/patch.tcl
 $(ECO_BUILD)/cones.sha256: FORCE
 	$(call content_hash,flow/eco/cones.py)
 
-$(ECO_PATCH): $(TOP_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(TOP_FINAL)/lzc_top.def $(ECO_BUILD)/cones.sha256
+# The netlists' done-files stand for them, since each is copied only when its
+# content changes.
+$(ECO_PATCH): $(TOP_SYNTH_DIR)/synth.done $(ECO_SYNTH_DIR)/synth.done $(TOP_RESULTS)/6_final.def $(ECO_BUILD)/cones.sha256
+	rm -f $@.new
 	python3 flow/eco/cones.py $(TOP_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) --lef $(ECO_CELL_LEFS) \
-	  --liberty $(ECO_CELL_LIBS) --start $(TOP_FINAL)/lzc_top.def --out $@.new | tee $(ECO_BUILD)/cones.log
+	  --liberty $(ECO_CELL_LIBS) --start $(TOP_RESULTS)/6_final.def --out $@.new | tee $(ECO_BUILD)/cones.log
+	test -s $@.new
 	mv $@.new $@
 
 # LAYOUT
@@ -100,3 +104,21 @@ top-eco: $(ECO_FINAL)/lzc_top.def
 .PHONY: top-eco-run
 top-eco-run:
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(ECO_RUN_SCRIPT)))
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# The ECO'd top's views beside the lane's views of release 1.0, in a folder
+# of their own. The top's LEF must equal release 1.0's but for its title
+# line, which names the run; release 1.0's views are made first.
+ECO_RUN_NAME ?= unnamed
+HANDOFF_ECO_DIR := $(BUILD)/handoff_1.1
+
+.PHONY: handoff-eco
+handoff-eco: top-eco
+	test -s $(BUILD)/handoff/lzc_top.lef || { echo "handoff-eco: release 1.0's views are missing (make handoff)"; exit 1; }
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_TOP_RESULTS=$(ECO_RESULTS) \
+	  HANDOFF_TOP_RELEASE=1.1 HANDOFF_TOP_RULES=flow/eco/eco.mk RUN_NAME=$(ECO_RUN_NAME) LANE_RUN_NAME=$(HANDOFF_LANE_RUN)
+	diff <(grep -v '^#' $(BUILD)/handoff/lzc_top.lef) <(grep -v '^#' $(HANDOFF_ECO_DIR)/lzc_top.lef) \
+	  > $(HANDOFF_ECO_DIR)/run/lef_diff.txt \
+	  || { echo "handoff-eco: FAIL, the top's LEF differs from release 1.0's"; head -20 $(HANDOFF_ECO_DIR)/run/lef_diff.txt; exit 1; }
+	diff $(BUILD)/handoff/lzc_top.lef $(HANDOFF_ECO_DIR)/lzc_top.lef > $(HANDOFF_ECO_DIR)/run/lef_diff_whole.txt || true
+	echo "handoff-eco: lzc_top.lef equals release 1.0's but for the title line:"; cat $(HANDOFF_ECO_DIR)/run/lef_diff_whole.txt

@@ -17,6 +17,8 @@ RUN_NAME ?=
 LANE_RUN_NAME ?= $(RUN_NAME)
 HANDOFF_TOP_RUN = $(or $(RUN_NAME),unnamed)
 HANDOFF_LANE_RUN = $(or $(LANE_RUN_NAME),unnamed)
+HANDOFF_TOP_RELEASE ?= 1.0
+HANDOFF_TOP_RULES ?= flow/top/top.mk
 
 HANDOFF_SESSION = $(PNR_EXE) -threads $(HANDOFF_THREADS) -no_splash -no_init -exit
 HANDOFF_CORNERS := SS FF TT
@@ -47,7 +49,7 @@ HANDOFF_FROM_FLOWS = ; the lane and top flows write it (make lane-views top-fina
 
 $(HANDOFF_WORK)/variables.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(HANDOFF_LANE_RUN) $(HANDOFF_TOP_RUN) $(HANDOFF_LANE_RESULTS) $(HANDOFF_TOP_RESULTS) $(HANDOFF_LANE_VIEWS)" > $@.new
+	@echo "$(HANDOFF_LANE_RUN) $(HANDOFF_TOP_RUN) $(HANDOFF_LANE_RESULTS) $(HANDOFF_TOP_RESULTS) $(HANDOFF_LANE_VIEWS) $(HANDOFF_TOP_RELEASE) $(HANDOFF_TOP_RULES)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 # NETLISTS, LANE VIEWS AND THE FLOWS' CONSTRAINTS
@@ -276,7 +278,7 @@ $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_WORK)/copies.done $(HANDOFF_WORK)/gds.don
   $(HANDOFF_WORK)/sdc.done $(HANDOFF_WORK)/lef.done $(HANDOFF_WORK)/liberty.done $(HANDOFF_WORK)/model_check.done \
   $(HANDOFF_DIR)/macro_map.rst $(HANDOFF_WORK)/variables.txt
 	$(handoff_sdc_portable)
-	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_LANE_RUN) $(HANDOFF_TOP_RUN)
+	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_LANE_RUN) $(HANDOFF_TOP_RUN) $(HANDOFF_TOP_RELEASE) $(HANDOFF_TOP_RULES)
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.csv

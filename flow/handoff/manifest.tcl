@@ -1,4 +1,8 @@
-lassign $argv folder lane_run top_run
+# The lane's views are release 1.0's in every release; the top's release and
+# the rules of the flow that made it are given.
+lassign $argv folder lane_run top_run top_release top_rules
+if {$top_release eq ""} { set top_release 1.0 }
+if {$top_rules eq ""} { set top_rules flow/top/top.mk }
 
 proc fail {message} {
   puts "handoff: FAIL, $message"
@@ -8,8 +12,8 @@ proc fail {message} {
 # VIEWS
 set views {}
 foreach level {lzc_lane lzc_top} {
-  set flow [expr {$level eq "lzc_lane" ? "lane flow" : "top flow"}]
-  set rules [expr {$level eq "lzc_lane" ? "flow/lane/lane.mk" : "flow/top/top.mk"}]
+  set flow [expr {$level eq "lzc_lane" ? "lane flow" : ($top_rules eq "flow/top/top.mk" ? "top flow" : "ECO flow")}]
+  set rules [expr {$level eq "lzc_lane" ? "flow/lane/lane.mk" : $top_rules}]
   dict set views $level.gds [list $level "$flow, finish stage ($rules)"]
   dict set views $level.v [list $level "$flow, finish stage, scan chains stitched ($rules)"]
   dict set views $level.flow.sdc [list $level "$flow, functional constraints as written for the final database ($rules)"]
@@ -42,12 +46,13 @@ foreach name $present {
 }
 
 set csv [open [file join $folder manifest.csv.new] w]
-puts $csv "file,level,generator,run,sha256"
+puts $csv "file,level,generator,release,run,sha256"
 foreach name [lsort [dict keys $views]] {
   lassign [dict get $views $name] level generator
   set run [expr {$level eq "lzc_lane" ? $lane_run : $top_run}]
+  set release [expr {$level eq "lzc_lane" ? "1.0" : $top_release}]
   set sha256 [lindex [exec sha256sum [file join $folder $name]] 0]
-  puts $csv "$name,$level,\"$generator\",$run,$sha256"
+  puts $csv "$name,$level,\"$generator\",$release,$run,$sha256"
 }
 close $csv
 file rename -force [file join $folder manifest.csv.new] [file join $folder manifest.csv]
