@@ -18,8 +18,8 @@ OWN_LANE_LEF ?= build/lane/views/lzc_lane.lef
 own_lane_spef = $(OWN_LANE_OUT)/parasitics/$(1).spef
 own_top_spef = $(OWN_TOP_OUT)/parasitics/$(1).spef
 
-.PHONY: own-checks own-slvt own-channels own-flat-timing own-skew own-scan
-own-checks: own-slvt own-channels own-flat-timing own-skew own-scan
+.PHONY: own-checks own-slvt own-channels own-flat-timing own-skew own-scan own-cells
+own-checks: own-slvt own-channels own-flat-timing own-skew own-scan own-cells
 
 # Release 1.1: the same checks on the ECO'd top's sign-off export
 .PHONY: own-checks-eco
@@ -30,6 +30,12 @@ own-checks-eco:
 own-slvt:
 	@mkdir -p $(OWN_DIR)
 	set -o pipefail; tclsh scripts/slvt_share.tcl $(OWN_LANE_DEF) $(OWN_TOP_DEF) | tee $(OWN_DIR)/slvt_share.log
+
+# PLACED CELLS
+# By kind, for each level and the engine; a figure, not a bar.
+own-cells:
+	@mkdir -p $(OWN_DIR)
+	set -o pipefail; python3 scripts/cell_census.py $(OWN_LANE_DEF) $(OWN_TOP_DEF) | tee $(OWN_DIR)/cell_census.log
 
 # TOP CHANNELS
 own-channels:
