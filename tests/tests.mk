@@ -5,7 +5,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 include tools/equiv.mk
 
-.PHONY: model-test bench-top bench-lane function-top function-lane early-lane early-top
+.PHONY: model-test bench-top bench-lane function-top function-lane early-lane early-top bench-top-eco
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -21,6 +21,10 @@ function-top:
 
 function-lane:
 	$(SIGNOFF) run signoff/lzc_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/lane.function
+
+# Release 1.1: the patched bench on the patched RTL
+bench-top-eco: eco-src
+	$(SIGNOFF) run signoff/lzc_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/top_eco.bench
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed lane, and constraints of the top on its
@@ -43,7 +47,7 @@ early-top: top-synth
 CI_DIR := $(BUILD)/ci
 CI_JOBS := 6
 CI_JOBS_function-top := 9
-CI_OTHER_PARTS := model-test tech lane-synth lane-place lane-check-floorplan lane-equiv early-lane \
+CI_OTHER_PARTS := model-test bench-top-eco tech lane-synth lane-place lane-check-floorplan lane-equiv early-lane \
   top-synth early-top check-withdrawn function-lane
 CI_PARTS := function-top $(CI_OTHER_PARTS)
 
