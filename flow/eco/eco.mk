@@ -122,3 +122,10 @@ handoff-eco: top-eco
 	  || { echo "handoff-eco: FAIL, the top's LEF differs from release 1.0's"; head -20 $(HANDOFF_ECO_DIR)/run/lef_diff.txt; exit 1; }
 	diff $(BUILD)/handoff/lzc_top.lef $(HANDOFF_ECO_DIR)/lzc_top.lef > $(HANDOFF_ECO_DIR)/run/lef_diff_whole.txt || true
 	echo "handoff-eco: lzc_top.lef equals release 1.0's but for the title line:"; cat $(HANDOFF_ECO_DIR)/run/lef_diff_whole.txt
+
+# Worst paths of the ECO'd top, into runs/ beside those of release 1.0
+.PHONY: path-excerpts-eco
+path-excerpts-eco: top-eco
+	$(MAKE) --no-print-directory path-excerpts HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_TOP_RESULTS=$(ECO_RESULTS) \
+	  RUN_NAME=$(ECO_RUN_NAME) LANE_RUN_NAME=$(HANDOFF_LANE_RUN) PATHS_RECORD_DIR=$(ECO_BUILD)/paths
+	cp $(ECO_BUILD)/paths/paths_top.txt runs/paths_top_eco.txt
