@@ -72,15 +72,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=back_to_back",
-      "+test=random_lanes",
-      "+test=literal_runs",
-      "+test=stale_hash",
-      "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=back_to_back,lane_max",
+      "+test=random_lanes,lane_first",
+      "+test=literal_runs,lane_last",
+      "+test=stale_hash,lane_tie",
+      "+test=core_reset,lane_core_reset",
+      "+test=ahb_reset,lane_ahb_reset",
       "+test=config",
-      "+test=framing",
-      "+test=stored",
+      "+test=framing,lane_clear",
+      "+test=stored,lane_deadline",
       "+test=backpressure",
       "+test=contention"
     ]
