@@ -369,6 +369,12 @@ with an equal count leaves its lane unchanged. Count and lane are written in
 the same core cycle, cleared together and carried in the same snapshot, so a
 read never returns the count of one chunk with the lane of another.
 
+A lane that misses the deadline counts to it, 5,484 cycles, in both
+registers. In release 1.0 lane 0 gave one cycle less when it missed the
+deadline and the stitcher was free in that cycle, because its count was read
+one cycle before it stopped. Release 1.1 completes that count, so that a tie
+of late lanes gives the lowest lane number.
+
 .. list-table::
    :header-rows: 1
 

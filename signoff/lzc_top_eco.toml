@@ -11,10 +11,11 @@ def = "build/eco/final/lzc_top.def"
 gds = "build/eco/final/lzc_top.gds"
 
 # The start is the signed-off top of release 1.0, as make rebuilds it. The
-# six gates removed gave the held copies of the six lane bits of
-# LANE_CYCLES_LAST and LANE_CYCLES_MAX their next state in release 1.0 (keep
-# the bit during a transfer, else take the constant 0); the new cones drive
-# those registers instead.
+# fourteen cells removed drove only the old next state of changed registers:
+# the six AND gates that gave the held copies of the lane bits of
+# LANE_CYCLES_LAST and LANE_CYCLES_MAX their constant 0 once taken, and two
+# gates and six repair buffers of the stitch plan's old cycle count input.
+# The new cones drive those registers instead.
 [frozen]
 start = "build/top/final/lzc_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -24,25 +25,33 @@ except = [
   "u_counter_cdc._2247_",
   "u_counter_cdc._2307_",
   "u_counter_cdc._2309_",
-  "u_counter_cdc._2311_"
+  "u_counter_cdc._2311_",
+  "u_stitcher._18291_",
+  "u_stitcher._18303_",
+  "load_slew15912",
+  "load_slew15961",
+  "rebuffer3916",
+  "rebuffer3917",
+  "rebuffer3952",
+  "rebuffer3953"
 ]
-reason = "the six gates that gave the held lane bits of the counter snapshot their release 1.0 next state (a constant 0 once taken) drive nothing after the patch and are removed"
+reason = "gates and repair buffers that fed only the release 1.0 next state of the changed snapshot and cycle count registers drive nothing after the patch and are removed"
 
-# Size of the change: the 9 new registers, the 45 gates of the cones that the
-# patched netlist gives them and the six changed snapshot registers, and 38
-# repeaters that carry the lane number and the cycle count from the stitcher
-# (flow/eco/repeaters.tcl), less the six gates those cones replace. No cell
-# of the start database may change size or place. The routed nets are the 172
-# that the edit touches (every net of a new cell, the chain, clock and scan
-# enable nets it joins, and the nets of the removed gates) and the few that
-# the router moves beside them.
+# Size of the change: the 11 new registers, the 86 gates of the cones that
+# the patched netlist gives them and the 19 changed registers, and 47
+# repeaters that carry the lane number and the cycle count between the
+# stitcher and the counters (flow/eco/repeaters.tcl), less the 14 cells those
+# cones replace. No cell of the start database may change size or place. The
+# routed nets are the 278 that the edit touches (every net of a new cell, the
+# chain, clock and scan enable nets it joins, and the nets of the removed
+# cells) and the few that the router moves beside them.
 [[goal]]
 figure = "cells_added"
-max = 92
+max = 144
 
 [[goal]]
 figure = "cells_removed"
-max = 6
+max = 14
 
 [[goal]]
 figure = "cells_resized"
@@ -54,7 +63,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 190
+max = 310
 
 [[macro]]
 name = "fakeram_256x64"

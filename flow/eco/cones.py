@@ -374,10 +374,21 @@ def main():
     removed = sorted(old_registers - set(new.registers()))
     if removed:
         fail(f"registers removed by the patch, which this ECO does not handle: {removed[:5]}")
+    # A register that reads an added register has changed whatever the
+    # patterns show: a carry from a new bit reaches the top of a count on
+    # hardly any of them.
+    added_outputs = {f"R:{name}/{pin}" for name in added for pin in outputs[new.instances[name][0]]}
+
+    def reads_added(name):
+        master, pins = new.instances[name]
+        return any(new.support(nets[0]) & added_outputs for term, nets in pins.items()
+                   if term not in outputs[master] and term != "CLK")
+
     changed = [name for name in new.registers()
-               if name in old_registers and new.register_value(name) != old.register_value(name)]
+               if name in old_registers and (new.register_value(name) != old.register_value(name) or reads_added(name))]
     outputs_changed = [port for port in new.outputs_ports
-                       if port not in old.outputs_ports or new.value(port) != old.value(port)]
+                       if port not in old.outputs_ports or new.value(port) != old.value(port)
+                       or new.support(port) & added_outputs]
     if sorted(old.outputs_ports) != sorted(new.outputs_ports) or old.inputs != new.inputs:
         fail("the patch changes the ports")
 
