@@ -94,10 +94,15 @@ $(ECO_FINAL)/lzc_top.def: $(ECO_RESULTS)/5_route.odb
 	TOP_PICTURE_DEF=$@ TOP_PICTURE_PNG=$(ECO_BUILD)/route.png $(TOP_PICTURE)
 	magick $(ECO_BUILD)/route.png -colors 32 -strip $(ECO_BUILD)/route.png
 
+# The start comes from the top flow, which make top-eco runs first.
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def:
+	@echo "eco: $@ is missing; the top flow makes it (make top-final)"; exit 1
+
 .PHONY: top-eco top-eco-edit top-eco-route
 top-eco-edit: $(ECO_RESULTS)/5_1_edit.odb
 top-eco-route: $(ECO_RESULTS)/5_route.odb
-top-eco: $(ECO_FINAL)/lzc_top.def
+top-eco: top-final
+	$(MAKE) --no-print-directory $(ECO_FINAL)/lzc_top.def
 
 # A script of one's own on the ECO's results, with the flow's settings
 # (make top-eco-run ECO_RUN_SCRIPT=...).
