@@ -219,3 +219,94 @@ answered as shown, and the answer is covered by the run or check named.
        at a time, with pinned core counts. No part, run or mutant draw was
        dropped.
      - The measured time in the README
+
+Release 1.1 ECO
+---------------
+
+The lane number in ``LANE_CYCLES_LAST`` and ``LANE_CYCLES_MAX`` is made as an
+ECO on the routed top of release 1.0 (run record eco-5). The ways the change
+or the ECO could go wrong are listed with the check or test that covers each.
+E1 to E9 were worked through before the ECO was routed; E10 was found by the
+patched bench on the first patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - ID
+     - What could go wrong
+     - Answer
+     - Covered by
+   * - E1
+     - The counts of a chunk arrive starting at the first lane with a match
+       and wrap round to lane 0, so keeping the first of equal counts gives
+       the wrong lane on a tie.
+     - The running lane is replaced on an equal count when the new lane
+       number is lower (eco/rtl.patch).
+     - ``test=lane_tie``: lanes 1, 2 and 4 tie while the fetch starts at
+       lane 3, two-lane ties, and a tie of lanes stopped at the deadline;
+       ``test=lane_deadline``
+   * - E2
+     - The lane field of a snapshot comes from another chunk than its count.
+     - Count and lane are written in the same core cycle, cleared together
+       and held and copied by the same registers of the counter crossing.
+     - The lane tests of the patched bench read both registers throughout
+       each chunk and fail on a word whose count and lane are not those of
+       one chunk, across a ``CLEAR`` and each reset alone
+       (``test=lane_max``, ``lane_clear``, ``lane_core_reset``,
+       ``lane_ahb_reset``)
+   * - E3
+     - The patch misses a register whose function changed, because the
+       functions are compared on random patterns: the top bits of the
+       completed count change only on a carry through every lower bit.
+     - A register that reads a new register counts as changed, and the
+       result is proved against the patched netlist and the patched RTL.
+     - Sign-off equivalence (equiv and rtl) of the ECO's configuration
+   * - E4
+     - An existing gate that gives the same values as a new one on the random
+       patterns is reused, but differs where two counts are equal: the lane
+       select of the tie rule did exactly that.
+     - Every reused gate must have the same cone inputs and be proved equal
+       by the solver; the tie selects were rejected (runs/eco-5_edit.txt).
+     - Sign-off equivalence; the cone log
+   * - E5
+     - The lane number starts in the stitcher, 435 um from the counters: with
+       one gate driving the whole wire, setup missed by 320 ps at SS and 59
+       pins broke the slew limit (run eco-1).
+     - Taps at the nearest buffer of a signal that already crosses, chains of
+       repeaters for the rest, and SLVT twins for new cells on paths under
+       10 ps of margin.
+     - Sign-off slack and electrical of the ECO (run record eco-5)
+   * - E6
+     - Legalizing the new cells moves a cell of the signed-off top, or the
+       ECO grows beyond the change.
+     - Every start cell is locked during legalization; the ECO's own goals
+       bound cells added, removed, resized and moved, and rerouted nets.
+     - Sign-off frozen check and goals of the ECO
+   * - E7
+     - The new flops stay off the scan chains, or a chain loses its order or
+       its ports.
+     - Each new flop is stitched in ahead of the scan input that follows the
+       nearest flop of its clock.
+     - Own scan shift check on the ECO'd netlists; frozen ports and pins
+   * - E8
+     - A new flop's clock leaf or scan enable net is overloaded, or its scan
+       link misses hold.
+     - The new flops join the leaf and scan enable net of their nearest
+       neighbour and are checked for capacitance, slew and hold in both
+       modes.
+     - Sign-off electrical, clocks and slack; own skew check; hold census of
+       the top (run record eco-5)
+   * - E9
+     - The hand-off views of release 1.1 change the top's footprint or pins.
+     - The ECO touches no port, pin or outline, and the top's LEF of release
+       1.1 must equal release 1.0's.
+     - Frozen ports, pins, pin order and outline; ``make handoff-eco``
+   * - E10
+     - Lanes that miss the deadline should all count to it, but when the
+       stitcher is free at the deadline lane 0's count is read a cycle early
+       (5,483), so a tie of late lanes 0 and 3 gives lane 3. Release 1.0's
+       count had the same cycle missing.
+     - The stitch plan completes the count of a lane fetched in the deadline
+       cycle that is not done.
+     - ``test=lane_deadline``, which failed on the first patch

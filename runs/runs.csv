@@ -47,3 +47,8 @@ lane-16r,2026-12-21,lzc_lane,whole sign-off,45.5,0,11.8,0,0,7040.3,35895,"--reco
 top-21r,2026-12-21,lzc_top,whole sign-off,59.4,0,8.3,0,0,6907.0,46887,"--record at commit 8f8d04c (design of b08e163): SIGNOFF PASS, 30 checks (runs/top_signoff_pass.txt); ir 1.33% VDD, 1.12% VSS; 494.0 mW; DRC 562 of 2,808 windows; a first attempt was killed by the out-of-memory killer with four DRC draws beside it; --seed 1 to --seed 4 pass (562 windows each, run after the release, row top-21d)"
 release,2026-12-21,both,"whole sign-off, release bars",59.4,0,8.3,0,0,,,"make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14 in a clean clone of 3e83cc2 (release 1.0), empty build folder and HOME: lane SIGNOFF PASS (29), top SIGNOFF PASS (30, record 16 of 16), own checks and four-state check pass, 5,474 s (runs/release_signoff.txt); same DEF, netlists and SPEF as lane-16 and top-21"
 top-21d,2026-12-21,lzc_top,DRC draws,,,,,0,,,"--only drc --seed 1 to --seed 4 on top-21's GDS, 7 cores each, two side by side: all four pass, 562 of 2,808 windows each (5,790 s, 5,848 s, 4,922 s, 4,912 s); --seed 1 and 2 after the release run, --seed 3 and 4 later the same day (runs/top-21.rst)"
+eco-1,2026-12-21,lzc_top,ECO to GDS,-320.2,-2345,8.2,0,0,,,"release 1.1 first patch on top-21's routed database: 9 registers added, 6 changed, 45 cone gates (37 existing nets reused), 54 cells added, 6 removed, 0 moved, 130 nets rerouted; the lane number crossed 435 um on one INVx1: 59 pins over the slew limit, 7 over capacitance (runs/eco-5.rst)"
+eco-2,2026-12-21,lzc_top,ECO to GDS,-13.1,-34.6,8.2,0,0,,,"taps at the nearest buffer of 30 inputs and repeaters every 100 um (22): 76 cells added; electrical passes"
+eco-3,2026-12-21,lzc_top,ECO to GDS,-20.5,-56.2,8.2,0,0,,,"repeater chains start beside the driving gate, one every 80 um (38): 92 cells added"
+eco-4,2026-12-21,lzc_top,whole sign-off,58.0,0,8.2,0,0,6918.5,,"new cells on paths under 10 ps given SLVT twins on extracted wires (17): 92 added, 6 removed, 0 moved, 185 nets rerouted; whole --record run with release 1.0's bench: every layout, timing and deck check passes (DRC 562 of 2,808 windows, LVS, frozen, equiv, rtl), the bench-based ones fail on the old LANE_CYCLES checks; --only drc --seed 1 passes"
+eco-5,2026-12-21,lzc_top,ECO to GDS,40.5,0,8.2,0,0,6923.5,,"patch with the late-lane count completed (the patched bench's lane_deadline failed on eco-4's RTL): 11 registers added, 19 changed, 86 cone gates, 144 cells added (47 repeaters), 14 removed, 0 moved or resized, 301 nets rerouted, 18 SLVT twins; bench 16 of 16, slack, electrical, equiv, structure, frozen pass; slack, size and placement renewed with --record"
