@@ -26,6 +26,7 @@ lzc_top,setup_slack_ns,0.059399
 lzc_top,synth_cells,30686
 lzc_top,timed_endpoints,41384
 lzc_top,wire_length_um,1.02367e+06
+lzc_top_eco,bench_lane_bytes_per_cycle,0.871
 lzc_top_eco,cell_area_um2,6923.52
 lzc_top_eco,core_area_um2,272283
 lzc_top_eco,die_area_um2,274657
@@ -34,6 +35,7 @@ lzc_top_eco,exceptions,18
 lzc_top_eco,hold_slack_ns,0.008175
 lzc_top_eco,max_delays_ns,0.943
 lzc_top_eco,period_ns,0.943
+lzc_top_eco,power_mw,494.049
 lzc_top_eco,setup_slack_ns,0.040545
 lzc_top_eco,synth_cells,30999
 lzc_top_eco,timed_endpoints,41420
