@@ -700,6 +700,66 @@ corner of the macro's placed outline in the block's coordinates, in um.
      - 6.252
      - FS
 
+Release 1.1
+-----------
+
+Release 1.1 adds the number of the slowest lane to ``LANE_CYCLES_LAST`` and
+``LANE_CYCLES_MAX``, in bits 18:16 beside the cycle count. The fields, the
+tie rule and the outcome where the field meets a clear, a reset or a
+snapshot are in the interface notes, section "Registers (AHB-Lite)". A lane
+that misses the deadline now counts to it in both registers, where release
+1.0 gave lane 0 one cycle less. No port, no other register and no lane
+changes.
+
+The change was made as an ECO on the routed top of release 1.0 (run top-21),
+so the lanes, the floorplan, the grid and every cell of release 1.0 stay
+where they were. The patches in ``eco/`` are applied to a copy of the
+sources, and ``make top-eco`` takes the cones of the new and changed
+registers from the patched netlist into a copy of the routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+   * - ``lzc_top.gds``, ``lzc_top.v``, ``lzc_top_{SS,FF,TT}.spef``,
+       ``lzc_top_{SS,FF,TT}.lib``, the top's ``*.sdc``
+     - New, from the ECO'd top (run eco-5)
+   * - ``lzc_top.lef``
+     - Equal to release 1.0's but for its title line, which names the run
+   * - Every lane view
+     - Release 1.0's (run lane-16)
+
+``make handoff-eco`` builds the views of release 1.1 into
+``build/handoff_1.1/``; its manifest gives the release and run of each file.
+The timing models of the ECO'd top pass the same check against their
+database as release 1.0's. The ECO's size and figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (top-21)
+     - Release 1.1 (eco-5)
+   * - Cells added, removed, resized, moved
+     - The ECO's start
+     - 144, 14, 0, 0
+   * - Nets rerouted
+     - The ECO's start
+     - 301
+   * - Setup at SS, functional and shift mode
+     - +59.4 ps, +571.6 ps
+     - +40.5 ps, +571.4 ps
+   * - Hold at FF, functional and shift mode
+     - +8.3 ps, +8.3 ps
+     - +8.2 ps, +8.2 ps
+   * - Static IR drop, VDD and VSS
+     - 1.33%, 1.12%
+     - 1.33%, 1.12% (release run)
+   * - Power on the workload, TT
+     - 494.0 mW
+     - 494.05 mW (release run)
+
 Limitations
 -----------
 
