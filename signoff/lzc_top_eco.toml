@@ -99,6 +99,42 @@ patch = "tests/faults/round_trip_stage.patch"
 build = "make eco-src"
 fails = "bench"
 
+# Faults of the lane number logic, each a change to the RTL patch
+[[fault]]
+patch = "tests/faults/eco_tie_higher_lane.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_max_on_equal_count.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_lane_last_kept_on_clear.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_lane_most_kept_on_clear.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_late_count_dropped.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_lane_one_stage_early.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_short_count_in_time.patch"
+build = "make eco-src"
+fails = "bench"
+
 [[fault]]
 name = "control_register_without_reset"
 patch = "tests/faults/xcheck_no_reset.patch"
