@@ -26,6 +26,16 @@ function-lane:
 bench-top-eco: eco-src
 	$(SIGNOFF) run signoff/lzc_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/top_eco.bench
 
+# Release 1.1: the patched bench's runs that hold a lane test, and the
+# workload, on copies of the patched RTL at 6 and 8 lanes. The simulator's
+# commands stand in tools/lane_counts.mk.
+include tools/lane_counts.mk
+
+.PHONY: bench-top-eco-lanes
+bench-top-eco-lanes: eco-src
+	LANE_COUNTS_BUILD="$(LANE_COUNTS_BUILD)" LANE_COUNTS_RUN_OPTIONS="$(LANE_COUNTS_RUN_OPTIONS)" \
+	  LANE_COUNTS_FAILURE="$(LANE_COUNTS_FAILURE)" scripts/lane_counts.sh
+
 # EARLY SIGN-OFF
 # Constraints and taps of the placed lane, and constraints of the top on its
 # synthesized netlist. SIGNOFF PARTIAL is the best verdict of such a run and
