@@ -57,7 +57,7 @@ early-top: top-synth
 CI_DIR := $(BUILD)/ci
 CI_JOBS := 6
 CI_JOBS_function-top := 9
-CI_OTHER_PARTS := model-test bench-top-eco tech lane-synth lane-place lane-check-floorplan lane-equiv early-lane \
+CI_OTHER_PARTS := model-test bench-top-eco bench-top-eco-lanes tech lane-synth lane-place lane-check-floorplan lane-equiv early-lane \
   top-synth early-top check-withdrawn function-lane
 CI_PARTS := function-top $(CI_OTHER_PARTS)
 

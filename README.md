@@ -211,6 +211,7 @@ ends with a summary of every part and its time.
 | `model-test` | The reference model's own tests |
 | `function-lane`, `function-top` | Sign-off's lock, design, bench, coverage and mutants checks of the lane and the top |
 | `bench-top-eco` | Release 1.1: the patches applied to a copy, and sign-off's lock, design and bench checks of the ECO's configuration on the patched RTL and bench |
+| `bench-top-eco-lanes` | Release 1.1: the patched bench's lane tests and workload on copies of the patched RTL at 6 and 8 lanes |
 | `lane-place` | The lane flow through placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | `lane-check-floorplan` | The placed lane against the floorplan and scan targets |
 | `lane-equiv` | The placed lane's netlist, with its scan flops and chains, proved equal to the lane RTL |
