@@ -212,7 +212,8 @@ Before and after
      - 494.05 mW (release run)
    * - DRC
      - default draw and four seeds pass
-     - default draw passes, 562 of 2,808 windows (release run)
+     - default draw, ``--seed 1`` and ``--seed 2`` pass, 562 of 2,808
+       windows each (release run and runs/eco_drc_draws.txt)
 
 The worst hold at FF is the same scan link in both (``held[136]`` to
 ``held[71]``), 0.1 ps less after the ECO, since the new flops add load to
@@ -224,9 +225,12 @@ arrivals at FF (267.2 to 295.8 ps over the flops).
 What was not checked
 --------------------
 
-- DRC beyond the sign-off's default draw on eco-5: ``--seed 1`` ran on
-  eco-4's GDS and passed (562 of 2,808 windows); ``--seed 2`` on eco-4 was
-  stopped unfinished when the patch changed, and no seed ran on eco-5.
+- DRC is sampled. Three draws of 562 of the 2,808 windows ran on eco-5's
+  GDS, the default one in the release run and ``--seed 1`` and ``--seed 2``
+  after it (runs/eco_drc_draws.txt, 3,053 s and 3,084 s on seven cores
+  each), and all pass. The draws may overlap, and no draw covers every
+  window. ``--seed 3`` and ``--seed 4``, which top-21 passed, were not run on
+  eco-5.
 - The whole ``--record`` run was made on eco-4, with release 1.0's bench,
   whose exact checks of the two registers fail on the new field; every
   layout, timing and deck check of it passed. On eco-5 the slack, size and
@@ -236,6 +240,9 @@ What was not checked
   probes): for lanes that finish in time it checks the lane exactly and the
   count by its bounds and order. A ``CLEAR`` or an ``rst_n`` in the exact
   cycle of an update is not reachable from the ports and is not tested. The
-  6- and 8-lane cases were generated, not simulated.
+  6- and 8-lane cases were generated here and simulated later, on the RTL
+  only (run record eco-lanes).
 - The 19 altered copies of the RTL that the new tests were seen to fail on
-  were made of the first patch, not of eco-5's.
+  were made of the first patch, not of eco-5's. Seven faults of eco-5's
+  patch now stand in the ECO's configuration, and a test was added for the
+  one that passed the bench (run record eco-lanes).

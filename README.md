@@ -18,7 +18,7 @@ ECO on that routed top (run eco-5). It is signed off: in a clean clone
 beside the lock, with the release bars, the lane and the ECO'd top give
 SIGNOFF PASS, the top on a second whole run after two figures that the first
 found missing were recorded, and every own check passes (section "Release
-1.1"). Two DRC draws besides the default one were not run on it.
+1.1"). Its GDS also passed two more DRC draws (`--seed 1` and `--seed 2`).
 Nothing stands on the pending list. The figures below come from those runs
 unless a row says otherwise.
 
@@ -113,17 +113,20 @@ Open, and what limits the figures:
   router's LEF reader, not tried in a chip-level router.
 - The window round-trip figures are printed by a monitor outside the
   sign-off bench, whose rules bar binding into the design.
-- Release 1.1: the DRC draw `--seed 1` ran on the GDS of run eco-4 (the
-  first patch) and passed; `--seed 2` was stopped unfinished when the patch
-  changed, and on eco-5 only the default draw of the sign-off run was made. The bench cannot read a lane's own count (the
-  sign-off design check bars probes), so for lanes that finish in time it
-  checks the lane exactly and the count by its bounds and by the order of
-  chunks, not against each lane's count. A `CLEAR` or an `rst_n` in the
-  exact cycle of an update cannot be reached from the ports and is not
-  tested. The 6- and 8-lane cases of the new tests were generated, not run.
-  The mutant draw touched the new logic once (caught); 19 altered copies of
-  the first patched RTL, each caught by a new test, stand in for a wider
-  draw.
+- Release 1.1: the ECO'd top passed its default DRC draw and two more
+  (`--seed 1` and `--seed 2`, 562 of 2,808 windows each;
+  runs/eco_drc_draws.txt), two draws fewer than release 1.0's top.
+- Release 1.1's bench cannot read a lane's own count (the sign-off design
+  check bars probes), so for lanes that finish in time it checks the lane
+  exactly and the count by its bounds, by the order of chunks and by two
+  chunks that must give equal counts, not against each lane's count. A
+  `CLEAR` or an `rst_n` in the exact cycle of an update cannot be reached
+  from the ports and is not tested. The mutant draw touched the new logic
+  once (caught). Seven faults of the new logic stand in the ECO's
+  configuration and are each caught (runs/eco-lanes.rst); one of them
+  passed the bench until a test was added. At 6 and 8 lanes only the runs
+  with a lane test and the workload were simulated, on the RTL
+  (`make bench-top-eco-lanes`).
 
 
 ## Release 1.1
@@ -147,6 +150,7 @@ new cells on short paths their SLVT twins and merge the lanes of release 1.0
 | eco-4 | whole `--record` run on the first patch, with release 1.0's bench | every layout, timing and deck check passes; the bench-based checks fail on the old exact checks of the two registers (run record eco-5) |
 | release 1.1 | `make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14` in a clean clone of ab5ad7d beside the lock (empty build folder, empty HOME): the lane and the ECO'd top from RTL to GDS, both whole runs with the release bars, the own checks on the ECO'd top and the four-state checks | lane SIGNOFF PASS, 30 checks, the lock compared and passing; ECO'd top: 31 checks pass and SIGNOFF FAIL on the record check alone, which found `bench_lane_bytes_per_cycle` and `power_mw` missing from runs/signoff.csv (the run that was to record them had been stopped when the patch changed); own checks on the ECO'd top and both four-state checks pass; 1 h 15 min (runs/release11_signoff.txt) |
 | release 1.1, top | the two figures recorded (d9c437a, records only), then `signoff run signoff/lzc_top_eco.toml --release -j 14` in the same clone, which holds the lane's run | SIGNOFF PASS, 32 checks, record included, 51 minutes (runs/release11_signoff.txt) |
+| eco-5d | `signoff run signoff/lzc_top_eco.toml --only drc --seed N -j 7`, N = 1 and 2, on the release clone's GDS | both pass, 562 of 2,808 windows each (runs/eco_drc_draws.txt) |
 | handoff | `make handoff-eco ECO_RUN_NAME=eco-5 LANE_RUN_NAME=lane-16` | every view, twelve timing-model checks pass, the top's LEF equal to release 1.0's but for its title line (runs/handoff.rst) |
 
 Release 1.1 is commit ab5ad7d; the commits after it add records and
