@@ -227,7 +227,9 @@ The lane number in ``LANE_CYCLES_LAST`` and ``LANE_CYCLES_MAX`` is made as an
 ECO on the routed top of release 1.0 (run record eco-5). The ways the change
 or the ECO could go wrong are listed with the check or test that covers each.
 E1 to E9 were worked through before the ECO was routed; E10 was found by the
-patched bench on the first patch.
+patched bench on the first patch, and E11 by a fault that the bench first
+missed. Seven faults of the new logic stand in the ECO's configuration, and
+the sign-off faults check plants each of them (run record eco-lanes).
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +312,11 @@ patched bench on the first patch.
      - The stitch plan completes the count of a lane fetched in the deadline
        cycle that is not done.
      - ``test=lane_deadline``, which failed on the first patch
+   * - E11
+     - The completion of E10 is also given to a lane fetched in the deadline
+       cycle that finished in time, whose count then reads one cycle long.
+       Lanes done in time are checked only by the bounds of their count.
+     - The completion is given only to a lane that is not done.
+     - ``test=lane_first`` sends ``lane_second``, the segment of
+       ``lane_first`` in lane 1, whose count must equal ``lane_first``'s;
+       fault ``eco_short_count_in_time``
