@@ -222,6 +222,33 @@ extraction) counts 11 more scan and 11 more functional endpoints, the same
 3,040 hold buffers, worst scan link 8.7 ps against 8.8 ps, and the same clock
 arrivals at FF (267.2 to 295.8 ps over the flops).
 
+After the release
+-----------------
+
+The first whole ``--record`` run was made on eco-4 with release 1.0's bench,
+whose exact checks of the two registers fail on the new field, and on eco-5
+the figures were first renewed by ``--only`` runs. After the release a whole
+``--record`` run on eco-5 (run eco-5r, at commit 03acb11) used the patched
+bench with ``lane_second`` and the seven faults of the lane number logic. It
+gave SIGNOFF PASS with 31 checks, in 38.5 minutes on 14 cores
+(runs/eco_signoff_record.txt). Every figure equals the release run's. Two
+rows of runs/signoff.csv change, which had stood from eco-4's run: 41,428
+timed endpoints against 41,420, and 1,027,830 um of wire against
+1,027,240 um.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 98 s
+   PASS  frozen       6 of 6 items passed, 155 s
+   PASS  mutants      2 of 2 items passed, 974 s
+   PASS  drc          3 of 3 items passed, 2152 s
+   PASS  faults       9 of 9 items passed, 150 s
+   SIGNOFF PASS lzc_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+The mutant draw caught 26 of 30 and 19 of 20 in control logic, the
+survivors being release 1.0's (run record mutants-top). The one mutant drawn
+in the new logic (the lane register's enable) was caught.
+
 What was not checked
 --------------------
 
@@ -231,11 +258,6 @@ What was not checked
   each), and all pass. The draws may overlap, and no draw covers every
   window. ``--seed 3`` and ``--seed 4``, which top-21 passed, were not run on
   eco-5.
-- The whole ``--record`` run was made on eco-4, with release 1.0's bench,
-  whose exact checks of the two registers fail on the new field; every
-  layout, timing and deck check of it passed. On eco-5 the slack, size and
-  placement figures were renewed with ``--record``, and the whole run is the
-  release run with the release bars (README, "Release 1.1").
 - The bench reads no lane's own count (the sign-off design check bars
   probes): for lanes that finish in time it checks the lane exactly and the
   count by its bounds and order. A ``CLEAR`` or an ``rst_n`` in the exact

@@ -38,5 +38,5 @@ lzc_top_eco,period_ns,0.943
 lzc_top_eco,power_mw,494.049
 lzc_top_eco,setup_slack_ns,0.040545
 lzc_top_eco,synth_cells,30999
-lzc_top_eco,timed_endpoints,41420
-lzc_top_eco,wire_length_um,1.02724e+06
+lzc_top_eco,timed_endpoints,41428
+lzc_top_eco,wire_length_um,1.02783e+06

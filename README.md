@@ -18,7 +18,9 @@ ECO on that routed top (run eco-5). It is signed off: in a clean clone
 beside the lock, with the release bars, the lane and the ECO'd top give
 SIGNOFF PASS, the top on a second whole run after two figures that the first
 found missing were recorded, and every own check passes (section "Release
-1.1"). Its GDS also passed two more DRC draws (`--seed 1` and `--seed 2`).
+1.1"). Its GDS also passed two more DRC draws (`--seed 1` and `--seed 2`),
+and a whole `--record` run on it after the release, with a test and seven
+faults added to the bench's checks of the new logic, gave SIGNOFF PASS.
 Nothing stands on the pending list. The figures below come from those runs
 unless a row says otherwise.
 
@@ -150,11 +152,15 @@ new cells on short paths their SLVT twins and merge the lanes of release 1.0
 | eco-4 | whole `--record` run on the first patch, with release 1.0's bench | every layout, timing and deck check passes; the bench-based checks fail on the old exact checks of the two registers (run record eco-5) |
 | release 1.1 | `make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14` in a clean clone of ab5ad7d beside the lock (empty build folder, empty HOME): the lane and the ECO'd top from RTL to GDS, both whole runs with the release bars, the own checks on the ECO'd top and the four-state checks | lane SIGNOFF PASS, 30 checks, the lock compared and passing; ECO'd top: 31 checks pass and SIGNOFF FAIL on the record check alone, which found `bench_lane_bytes_per_cycle` and `power_mw` missing from runs/signoff.csv (the run that was to record them had been stopped when the patch changed); own checks on the ECO'd top and both four-state checks pass; 1 h 15 min (runs/release11_signoff.txt) |
 | release 1.1, top | the two figures recorded (d9c437a, records only), then `signoff run signoff/lzc_top_eco.toml --release -j 14` in the same clone, which holds the lane's run | SIGNOFF PASS, 32 checks, record included, 51 minutes (runs/release11_signoff.txt) |
+| eco-5r | `signoff run signoff/lzc_top_eco.toml -j 14 --record` at 03acb11, with the patched bench's `lane_second` and the seven faults of the lane number logic (run records eco-5 and eco-lanes) | SIGNOFF PASS, 31 checks, faults 9 of 9, mutants 26 of 30 and 19 of 20, figures equal to the release run's, 38.5 minutes (runs/eco_signoff_record.txt) |
+| bench-top-eco-lanes | `make bench-top-eco-lanes` at 7e01d68: the lane tests and the workload on the patched RTL at 6 and 8 lanes | 18 of 18 runs pass (run record eco-lanes) |
 | eco-5d | `signoff run signoff/lzc_top_eco.toml --only drc --seed N -j 7`, N = 1 and 2, on the release clone's GDS | both pass, 562 of 2,808 windows each (runs/eco_drc_draws.txt) |
 | handoff | `make handoff-eco ECO_RUN_NAME=eco-5 LANE_RUN_NAME=lane-16` | every view, twelve timing-model checks pass, the top's LEF equal to release 1.0's but for its title line (runs/handoff.rst) |
 
-Release 1.1 is commit ab5ad7d; the commits after it add records and
-documents only. The clean clone rebuilt the ECO'd top's DEF and netlist
+Release 1.1 is commit ab5ad7d. The commits after it add records and
+documents, the 6- and 8-lane runs, and in 39b62bb a test (`lane_second`) and
+seven faults of the new logic, which change the bench and the ECO's
+configuration and no layout. The clean clone rebuilt the ECO'd top's DEF and netlist
 byte for byte equal to run eco-5's. `make signoff` builds release 1.1 and
 `make signoff-1.0` release 1.0, whose top is the ECO's start.
 
