@@ -244,7 +244,11 @@ top's function checks being the longest part at 759 s. At commit f791f73, with
 the patched bench of release 1.1 as a part of its own (`bench-top-eco`,
 120 s), a fresh-clone run with an empty HOME passed in 23 minutes (1,389 s)
 at the lowest priority beside the release run of release 1.1 on 14 cores,
-the top's function checks being the longest part at 1,380 s.
+the top's function checks being the longest part at 1,380 s. At commit
+b153962, with the 6- and 8-lane runs as a part of their own
+(`bench-top-eco-lanes`, 84 s), a fresh-clone run with an empty HOME passed
+in 12 minutes (716 s) on an otherwise idle machine, the top's function
+checks being the longest part at 707 s.
 
 ## Repository
 
