@@ -212,7 +212,7 @@ Before and after
      - 494.05 mW (release run)
    * - DRC
      - default draw and four seeds pass
-     - default draw, ``--seed 1`` and ``--seed 2`` pass, 562 of 2,808
+     - default draw and ``--seed 1`` to ``--seed 4`` pass, 562 of 2,808
        windows each (release run and runs/eco_drc_draws.txt)
 
 The worst hold at FF is the same scan link in both (``held[136]`` to
@@ -252,12 +252,11 @@ in the new logic (the lane register's enable) was caught.
 What was not checked
 --------------------
 
-- DRC is sampled. Three draws of 562 of the 2,808 windows ran on eco-5's
-  GDS, the default one in the release run and ``--seed 1`` and ``--seed 2``
-  after it (runs/eco_drc_draws.txt, 3,053 s and 3,084 s on seven cores
-  each), and all pass. The draws may overlap, and no draw covers every
-  window. ``--seed 3`` and ``--seed 4``, which top-21 passed, were not run on
-  eco-5.
+- DRC is sampled. Five draws of 562 of the 2,808 windows ran on eco-5's
+  GDS, the default one in the release run and ``--seed 1`` to ``--seed 4``
+  after it (runs/eco_drc_draws.txt, 3,020 to 3,084 s on seven cores each),
+  and all pass, as on top-21. The draws may overlap, and no draw covers
+  every window.
 - The bench reads no lane's own count (the sign-off design check bars
   probes): for lanes that finish in time it checks the lane exactly and the
   count by its bounds and order. A ``CLEAR`` or an ``rst_n`` in the exact

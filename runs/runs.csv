@@ -54,5 +54,5 @@ eco-4,2026-12-21,lzc_top,whole sign-off,58.0,0,8.2,0,0,6918.5,,"new cells on pat
 eco-5,2026-12-21,lzc_top,ECO to GDS,40.5,0,8.2,0,0,6923.5,,"patch with the late-lane count completed (the patched bench's lane_deadline failed on eco-4's RTL): 11 registers added, 19 changed, 86 cone gates, 144 cells added (47 repeaters), 14 removed, 0 moved or resized, 301 nets rerouted, 18 SLVT twins; bench 16 of 16, slack, electrical, equiv, structure, frozen pass; slack, size and placement renewed with --record"
 release11,2026-12-21,both,"whole sign-off, release bars",40.5,0,8.2,0,0,6923.5,,"make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14 in a clean clone of ab5ad7d (release 1.1) beside the lock, empty build folder and HOME, 1 h 15 min: lane SIGNOFF PASS (30, lock compared); ECO'd top 31 checks pass (DRC 562 of 2,808 windows, LVS, frozen, equiv, rtl, mutants, IR 1.33%/1.12%, 494.05 mW) and SIGNOFF FAIL on the record check alone (bench_lane_bytes_per_cycle and power_mw not yet recorded); own checks on the ECO'd top pass (flat setup +38.3, hold +8.2 ps; skew 45.1, 34.3, 34.1 ps), four-state checks pass; the ECO'd DEF and netlist equal eco-5's byte for byte (runs/release11_signoff.txt)"
 release11b,2026-12-21,lzc_top,"whole sign-off, release bars",40.5,0,8.2,0,0,6923.5,,"the ECO'd top again in the release clone after bench throughput and power were recorded (d9c437a, records only): SIGNOFF PASS, 32 checks, record 16 of 16, lock compared, DRC default draw 562 of 2,808 windows, 3,079 s (runs/release11_signoff.txt)"
-eco-5d,2026-12-21,lzc_top,DRC draws,,,,,0,,,"--only drc --seed 1 and --seed 2 on the ECO'd top's GDS of the release clone (d9c437a, DEF equal to eco-5's), 7 cores each, side by side: both pass, 562 of 2,808 windows each (3,053 s, 3,084 s; runs/eco_drc_draws.txt)"
+eco-5d,2026-12-21,lzc_top,DRC draws,,,,,0,,,"--only drc --seed 1 to --seed 4 on the ECO'd top's GDS of the release clone (d9c437a, DEF equal to eco-5's), 7 cores each, two side by side: all four pass, 562 of 2,808 windows each (3,053 s, 3,084 s, 3,020 s, 3,025 s; runs/eco_drc_draws.txt)"
 eco-5r,2026-12-21,lzc_top,whole sign-off,40.5,0,8.2,0,0,6923.5,,"whole --record run on eco-5 at commit 03acb11, with the patched bench (lane_second added) and the seven faults of the lane number logic: SIGNOFF PASS, 31 checks, faults 9 of 9, mutants 26 of 30 and 19 of 20, DRC 562 of 2,808 windows, 2,314 s on 14 cores; figures equal to the release run's, timed endpoints and wire length recorded anew in place of eco-4's (runs/eco_signoff_record.txt)"

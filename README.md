@@ -18,7 +18,7 @@ ECO on that routed top (run eco-5). It is signed off: in a clean clone
 beside the lock, with the release bars, the lane and the ECO'd top give
 SIGNOFF PASS, the top on a second whole run after two figures that the first
 found missing were recorded, and every own check passes (section "Release
-1.1"). Its GDS also passed two more DRC draws (`--seed 1` and `--seed 2`),
+1.1"). Its GDS also passed four more DRC draws (`--seed 1` to `--seed 4`),
 and a whole `--record` run on it after the release, with a test and seven
 faults added to the bench's checks of the new logic, gave SIGNOFF PASS.
 Nothing stands on the pending list. The figures below come from those runs
@@ -115,9 +115,10 @@ Open, and what limits the figures:
   router's LEF reader, not tried in a chip-level router.
 - The window round-trip figures are printed by a monitor outside the
   sign-off bench, whose rules bar binding into the design.
-- Release 1.1: the ECO'd top passed its default DRC draw and two more
-  (`--seed 1` and `--seed 2`, 562 of 2,808 windows each;
-  runs/eco_drc_draws.txt), two draws fewer than release 1.0's top.
+- Release 1.1: the ECO'd top passed its default DRC draw and four more
+  (`--seed 1` to `--seed 4`, 562 of 2,808 windows each;
+  runs/eco_drc_draws.txt), as release 1.0's top did. The draws may overlap,
+  and no draw covers every window.
 - Release 1.1's bench cannot read a lane's own count (the sign-off design
   check bars probes), so for lanes that finish in time it checks the lane
   exactly and the count by its bounds, by the order of chunks and by two
@@ -154,7 +155,7 @@ new cells on short paths their SLVT twins and merge the lanes of release 1.0
 | release 1.1, top | the two figures recorded (d9c437a, records only), then `signoff run signoff/lzc_top_eco.toml --release -j 14` in the same clone, which holds the lane's run | SIGNOFF PASS, 32 checks, record included, 51 minutes (runs/release11_signoff.txt) |
 | eco-5r | `signoff run signoff/lzc_top_eco.toml -j 14 --record` at 03acb11, with the patched bench's `lane_second` and the seven faults of the lane number logic (run records eco-5 and eco-lanes) | SIGNOFF PASS, 31 checks, faults 9 of 9, mutants 26 of 30 and 19 of 20, figures equal to the release run's, 38.5 minutes (runs/eco_signoff_record.txt) |
 | bench-top-eco-lanes | `make bench-top-eco-lanes` at 7e01d68: the lane tests and the workload on the patched RTL at 6 and 8 lanes | 18 of 18 runs pass (run record eco-lanes) |
-| eco-5d | `signoff run signoff/lzc_top_eco.toml --only drc --seed N -j 7`, N = 1 and 2, on the release clone's GDS | both pass, 562 of 2,808 windows each (runs/eco_drc_draws.txt) |
+| eco-5d | `signoff run signoff/lzc_top_eco.toml --only drc --seed N -j 7`, N = 1 to 4, on the release clone's GDS | all four pass, 562 of 2,808 windows each (runs/eco_drc_draws.txt) |
 | handoff | `make handoff-eco ECO_RUN_NAME=eco-5 LANE_RUN_NAME=lane-16` | every view, twelve timing-model checks pass, the top's LEF equal to release 1.0's but for its title line (runs/handoff.rst) |
 
 Release 1.1 is commit ab5ad7d. The commits after it add records and
