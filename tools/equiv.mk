@@ -15,7 +15,7 @@ LANE_EQUIV_LIBS = $(foreach vt,L R SL, \
 $(LANE_EQUIV_DIR)/stages.done: $(LANE_SYNTH_DIR)/synth.done tools/equiv_stages.tcl tools/synth_lane.tcl
 	rm -rf $(LANE_EQUIV_DIR)/synth $(LANE_EQUIV_DIR)/in/stages
 	mkdir -p $(LANE_EQUIV_DIR)/synth $(LANE_EQUIV_DIR)/in
-	gatesyn tools/equiv_stages.tcl $(TECH_PLATFORM) $(LANE_EQUIV_DIR)/synth $(LANE_RTL) $(LANE_EQUIV_DIR)/in/stages \
+	SYNTH_SDC=$(LANE_FUNC_SDC) gatesyn tools/equiv_stages.tcl $(TECH_PLATFORM) $(LANE_EQUIV_DIR)/synth $(LANE_RTL) $(LANE_EQUIV_DIR)/in/stages \
 	  > $(LANE_EQUIV_DIR)/synth/synth.log 2>&1 || { tail -40 $(LANE_EQUIV_DIR)/synth/synth.log; exit 1; }
 	cmp -s $(LANE_EQUIV_DIR)/synth/synth.v $(LANE_SYNTH_NETLIST) \
 	  || { echo "equivalence: the stages were written for another netlist than $(LANE_SYNTH_NETLIST)"; exit 1; }

@@ -3,14 +3,24 @@ TOP_SYNTH_DIR := $(BUILD)/top/synth
 TOP_SYNTH_NETLIST := $(TOP_SYNTH_DIR)/synth.v
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/common/*.v rtl/top/*.sv rtl/top/*.v)) rtl/lane/lzc_lane.sv
 
-$(TOP_SYNTH_DIR)/inputs.sha256: FORCE $(TECH_DONE)
-	$(call content_hash,tools/synth_top.tcl constraints/lzc_top.func.sdc /opt/signoff/sdc.tcl $(TECH_DIR)/inputs.sha256 $(TOP_RTL))
+# The 1.15 GHz grade's top has release 1.1's function: the patched copy of the
+# RTL (flow/eco/eco.mk).
+ifeq ($(GRADE),fast)
+TOP_SYNTH_RTL = $(ECO_RTL)
+TOP_SYNTH_DEPS = $(ECO_SRC)/patched.done
+else
+TOP_SYNTH_RTL = $(TOP_RTL)
+TOP_SYNTH_DEPS =
+endif
+
+$(TOP_SYNTH_DIR)/inputs.sha256: FORCE $$(TECH_DONE) $$(TOP_SYNTH_DEPS)
+	$(call content_hash,tools/synth_top.tcl $(TOP_SDC_INPUTS) /opt/signoff/sdc.tcl $(TECH_DIR)/inputs.sha256 $(TOP_SYNTH_RTL))
 
 # The netlist is replaced only when its content changes.
 $(TOP_SYNTH_DIR)/synth.done: $(TOP_SYNTH_DIR)/inputs.sha256
 	rm -rf $(TOP_SYNTH_DIR)/run
 	mkdir -p $(TOP_SYNTH_DIR)/run
-	gatesyn tools/synth_top.tcl $(TECH_PLATFORM) $(TOP_SYNTH_DIR)/run $(TOP_RTL) > $(TOP_SYNTH_DIR)/run/synth.log 2>&1 \
+	SYNTH_SDC=$(TOP_FUNC_SDC) gatesyn tools/synth_top.tcl $(TECH_PLATFORM) $(TOP_SYNTH_DIR)/run $(TOP_SYNTH_RTL) > $(TOP_SYNTH_DIR)/run/synth.log 2>&1 \
 	  || { tail -40 $(TOP_SYNTH_DIR)/run/synth.log; exit 1; }
 	if ! cmp -s $(TOP_SYNTH_DIR)/run/synth.v $(TOP_SYNTH_NETLIST); then cp $(TOP_SYNTH_DIR)/run/synth.v $(TOP_SYNTH_NETLIST); fi
 	touch $@

@@ -37,7 +37,7 @@ read_rtl -top lzc_top -blackbox lzc_lane $sources
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-read_sdc -read_dir /opt/signoff constraints/lzc_top.func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS
 synthesize -effort high
