@@ -1,7 +1,10 @@
 # Times in ps, loads in fF.
 
 # CORE CLOCK
-create_clock -name core_clk -period 943 [get_ports clk]
+# The period of the 1.06 GHz grade, unless a grade's constraints set
+# ::core_clk_period first (constraints/lzc_fast.period.sdc for 1.15 GHz).
+if {![info exists ::core_clk_period]} {set ::core_clk_period 943}
+create_clock -name core_clk -period $::core_clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -21,13 +24,14 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 # Every lane port is a register in the lane with no logic in front of it, and
-# the spine register at the lane's column is the other end. The top gets 613 ps
-# (65% of the period) of each port path, the lane the remaining 302 ps after
-# uncertainty. The longest top hop (bank request from the spine centre to the
-# farthest lane) needs about 380 ps with the cross-level skew.
+# the spine register at the lane's column is the other end. The top gets 65%
+# of the period of each port path (613 ps at 943, 566 ps at 870), the lane the
+# rest after uncertainty (302 ps, 276 ps). The longest top hop (bank request
+# from the spine centre to the farthest lane) needs about 380 ps with the
+# cross-level skew.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set top_share 613
+set top_share [expr {round(0.65 * $::core_clk_period)}]
 
 # slot control and status
 set_input_delay {*}$outside -max $top_share [get_ports {ctl_*}]
@@ -66,8 +70,8 @@ set_output_delay {*}$outside -min 0 [get_ports {ob_rd_data* ob_skip* ob_nomatch 
 # scan
 # scan_en and scan_mode stay free here so that the flow times the shift
 # paths too. scan_en fans out to every scan flop, so the lane keeps 65% of
-# the period for its buffer tree.
-set_input_delay {*}$outside -max 330 [get_ports {scan_en scan_mode}]
+# the period for its buffer tree (330 ps to the top at 943, 305 ps at 870).
+set_input_delay {*}$outside -max [expr {round(0.35 * $::core_clk_period)}] [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -max $top_share [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]

@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name core_clk -period 943 [get_ports clk]
+# The core period of the 1.06 GHz grade, unless a grade's constraints set
+# ::core_clk_period first (constraints/lzc_fast.period.sdc for 1.15 GHz).
+if {![info exists ::core_clk_period]} {set ::core_clk_period 943}
+create_clock -name core_clk -period $::core_clk_period [get_ports clk]
 create_clock -name ahb_clk -period 2000 [get_ports ahb_hclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -61,7 +64,7 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_out
 # CORE RESET
 # rst_n is asserted with no relation to any clock and only reaches the reset
 # synchronizer, so it gets a bound instead of a budget, and no removal check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK DOMAIN CROSSINGS
@@ -69,8 +72,8 @@ set_false_path -hold -from [get_ports rst_n]
 # core and AHB clocks through request-acknowledge handshakes. Each crossing
 # is bounded to one core period so that the held data settles before the
 # synchronized request is seen, and hold between the clocks has no meaning.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 
