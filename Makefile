@@ -2,7 +2,36 @@
 
 SHELL := /bin/bash
 ROOT := $(abspath .)
+
+# SPEED GRADE
+# By default make builds the 1.06 GHz grade of releases 1.0 and 1.1 under
+# build/. GRADE=fast builds the 1.15 GHz grade of release 1.2 under build/fast,
+# with the grade's constraints, which set the core period once
+# (constraints/lzc_fast.period.sdc), and each level's stage settings for the
+# grade (flow/lane/grade_fast.mk, flow/top/grade_fast.mk). The grade's top is
+# built from release 1.1's function, the RTL with the patches in eco/.
+GRADE ?=
+ifeq ($(GRADE),)
 BUILD := $(ROOT)/build
+GRADE_SUFFIX :=
+LANE_SDC_INPUTS := constraints/lzc_lane.func.sdc
+TOP_SDC_INPUTS := constraints/lzc_top.func.sdc constraints/lzc_top.shift.sdc
+else ifeq ($(GRADE),fast)
+BUILD := $(ROOT)/build/fast
+GRADE_SUFFIX := _fast
+LANE_SDC_INPUTS := constraints/lzc_lane_fast.func.sdc constraints/lzc_fast.period.sdc constraints/lzc_lane.func.sdc
+TOP_SDC_INPUTS := constraints/lzc_top_fast.func.sdc constraints/lzc_top_fast.shift.sdc constraints/lzc_fast.period.sdc \
+  constraints/lzc_top.func.sdc constraints/lzc_top.shift.sdc
+else
+$(error GRADE is either empty (1.06 GHz) or fast (1.15 GHz))
+endif
+LANE_FUNC_SDC := constraints/lzc_lane$(GRADE_SUFFIX).func.sdc
+LANE_SHIFT_SDC := constraints/lzc_lane.shift.sdc
+TOP_FUNC_SDC := constraints/lzc_top$(GRADE_SUFFIX).func.sdc
+TOP_SHIFT_SDC := constraints/lzc_top$(GRADE_SUFFIX).shift.sdc
+LANE_LEVEL := lzc_lane$(GRADE_SUFFIX)
+TOP_LEVEL := lzc_top$(GRADE_SUFFIX)
+BUILD_RELATIVE := $(patsubst $(ROOT)/%,%,$(BUILD))
 
 .PHONY: all
 all: place
@@ -16,6 +45,7 @@ include tests/tests.mk
 include tests/figures.mk
 include scripts/own_checks.mk
 include scripts/hold_census.mk
+include scripts/grade_census.mk
 include flow/handoff/handoff.mk
 
 .PHONY: clean
@@ -23,15 +53,25 @@ clean:
 	rm -rf $(BUILD)/*
 
 # SIGN-OFF
-# make signoff signs off release 1.1: the lane and the ECO'd top, with the
-# project's own checks and the four-state check. make signoff-1.0 does the
-# same for release 1.0, whose top is the ECO's start. The lane runs first,
-# since a top's levels check reads the lane's whole run; with make -j 2 the
-# top is built meanwhile. SIGNOFF_FLAGS takes --release or --record.
+# make signoff signs off release 1.2, the 1.15 GHz grade: its lane and top,
+# with the project's own checks and the four-state check of release 1.1's
+# function, which is the grade's. make signoff-1.1
+# and make signoff-1.0 do the same for the 1.06 GHz grade's release 1.1 (the
+# ECO'd top) and release 1.0, whose top is the ECO's start. The lane runs
+# first, since a top's levels check reads the lane's whole run; with make -j 2
+# the top is built meanwhile. SIGNOFF_FLAGS takes --release or --record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0 signoff-lane signoff-top signoff-top-eco
-signoff: signoff-lane top-eco
+.PHONY: signoff signoff-grade signoff-1.1 signoff-1.0 signoff-lane signoff-top signoff-top-eco
+signoff:
+	$(MAKE) --no-print-directory GRADE=fast signoff-grade
+
+signoff-grade: signoff-lane top-final
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory xcheck-eco
+
+signoff-1.1: signoff-lane top-eco
 	$(MAKE) --no-print-directory signoff-top-eco
 	$(MAKE) --no-print-directory -k own-checks-eco
 	$(MAKE) --no-print-directory xcheck
@@ -42,13 +82,13 @@ signoff-1.0: signoff-top
 	$(MAKE) --no-print-directory xcheck
 
 signoff-lane: lane-gds lane-views
-	$(SIGNOFF) run signoff/lzc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lzc_lane
+	$(SIGNOFF) run signoff/$(LANE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LANE_LEVEL)
 
 signoff-top: signoff-lane top-final
-	$(SIGNOFF) run signoff/lzc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lzc_top
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_LEVEL)
 
 # Release 1.1: the ECO'd top. Its levels check reads the lane's whole run,
-# which make signoff has made by then.
+# which make signoff-1.1 has made by then.
 signoff-top-eco: top-eco
 	@test -s $(BUILD)/signoff/lzc_lane/report.json || { echo "signoff-top-eco: no whole run of the lane (make signoff-lane)"; exit 1; }
 	$(SIGNOFF) run signoff/lzc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lzc_top_eco

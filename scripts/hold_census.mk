@@ -3,19 +3,20 @@
 # fast corner, one session for each mode. The libraries and the timer are
 # those of the own checks, because openroad cannot load the flow's database.
 # The top is timed with the lanes' fast views; it defaults to the ECO'd top
-# of release 1.1, and HOLD_TOP_ODB and HOLD_TOP_SPEF point it at another.
-HOLD_DIR ?= build/hold
-HOLD_TOP_DIR ?= build/hold_top
-LANE_ODB ?= build/lane/orfs/results/asap7/lzc_lane/base/6_final.odb
-LANE_SPEF ?= build/lane/orfs/results/asap7/lzc_lane/base/6_final.spef
-HOLD_TOP_ODB ?= $(call own_relative,$(ECO_RESULTS))/6_final.odb
-HOLD_TOP_SPEF ?= $(call own_relative,$(ECO_RESULTS))/6_final.spef
+# of release 1.1 (with GRADE=fast, the grade's top), and HOLD_TOP_ODB and
+# HOLD_TOP_SPEF point it at another.
+HOLD_DIR ?= $(BUILD_RELATIVE)/hold
+HOLD_TOP_DIR ?= $(BUILD_RELATIVE)/hold_top
+LANE_ODB ?= $(BUILD_RELATIVE)/lane/orfs/results/asap7/lzc_lane/base/6_final.odb
+LANE_SPEF ?= $(BUILD_RELATIVE)/lane/orfs/results/asap7/lzc_lane/base/6_final.spef
+HOLD_TOP_ODB ?= $(call own_relative,$(if $(GRADE),$(TOP_RESULTS),$(ECO_RESULTS)))/6_final.odb
+HOLD_TOP_SPEF ?= $(call own_relative,$(if $(GRADE),$(TOP_RESULTS),$(ECO_RESULTS)))/6_final.spef
 HOLD_MODES := func shift
 HOLD_CORNER := FF
 
 # $(1) mode, $(2) level, $(3) database, $(4) parasitics
-hold_census_environment = HOLD_MODE=$(1) HOLD_CORNER=$(HOLD_CORNER) HOLD_SDC=constraints/lzc_$(2).$(1).sdc \
-  HOLD_LIBERTY="$(call own_liberty,$(HOLD_CORNER)) $(if $(filter top,$(2)),build/lane/views/lzc_lane_fast.lib)" \
+hold_census_environment = HOLD_MODE=$(1) HOLD_CORNER=$(HOLD_CORNER) HOLD_SDC=$(if $(filter top,$(2)),constraints/lzc_top$(GRADE_SUFFIX).$(1).sdc,$(if $(filter func,$(1)),$(LANE_FUNC_SDC),$(LANE_SHIFT_SDC))) \
+  HOLD_LIBERTY="$(call own_liberty,$(HOLD_CORNER)) $(if $(filter top,$(2)),$(BUILD_RELATIVE)/lane/views/lzc_lane_fast.lib)" \
   HOLD_ODB=$(3) HOLD_SPEF=$(4)
 
 # $(1) folder, $(2) level, $(3) database, $(4) parasitics

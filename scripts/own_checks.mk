@@ -7,14 +7,14 @@
 include $(ROOT)/tools/own_checks.mk
 
 own_relative = $(patsubst $(ROOT)/%,%,$(1))
-OWN_DIR ?= build/own
-OWN_LANE_OUT ?= build/signoff/lzc_lane
-OWN_TOP_OUT ?= build/signoff/lzc_top
+OWN_DIR ?= $(BUILD_RELATIVE)/own
+OWN_LANE_OUT ?= $(BUILD_RELATIVE)/signoff/$(LANE_LEVEL)
+OWN_TOP_OUT ?= $(BUILD_RELATIVE)/signoff/$(TOP_LEVEL)
 OWN_LANE_DEF ?= $(OWN_LANE_OUT)/layout/final.def
 OWN_TOP_DEF ?= $(OWN_TOP_OUT)/layout/final.def
 OWN_LANE_NETLIST ?= $(OWN_LANE_OUT)/layout/final.v
 OWN_TOP_NETLIST ?= $(OWN_TOP_OUT)/layout/final.v
-OWN_LANE_LEF ?= build/lane/views/lzc_lane.lef
+OWN_LANE_LEF ?= $(BUILD_RELATIVE)/lane/views/lzc_lane.lef
 own_lane_spef = $(OWN_LANE_OUT)/parasitics/$(1).spef
 own_top_spef = $(OWN_TOP_OUT)/parasitics/$(1).spef
 
@@ -68,7 +68,7 @@ own_liberty = $(foreach vt,$(OWN_VTS),$(OWN_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm
   $(OWN_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(OWN_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(OWN_NLDM)/fakeram_256x64.lib $(OWN_NLDM)/fakeregfile_128x64.lib
 
-own_flat_sdc = constraints/lzc_top.$(1).sdc
+own_flat_sdc = constraints/lzc_top$(GRADE_SUFFIX).$(1).sdc
 own_flat_environment = FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=$(call own_flat_sdc,$(1)) \
   FLAT_LIBERTY="$(call own_liberty,$(2))" \
   FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_LANE_NETLIST=$(OWN_LANE_NETLIST) \

@@ -1,4 +1,4 @@
-include = "signoff/lzc_lane.limits.toml"
+include = ["signoff/lzc_lane.limits.toml", "signoff/lzc_lane.common.toml"]
 design = "designs/lzc_lane.json"
 patience = 4
 
@@ -6,10 +6,6 @@ patience = 4
 synth = "build/lane/synth/synth.v"
 def = "build/lane/final/lzc_lane.def"
 gds = "build/lane/final/lzc_lane.gds"
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
 
 # The lane is laid out with its own copy of the fakeregfile abstract, whose M4
 # obstruction reaches the macro's edges (flow/lane/lane.mk).
@@ -25,17 +21,6 @@ sdc = ["constraints/lzc_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lzc_lane.shift.sdc"]
-
-[[allow]]
-what = "unread_input"
-names = ["xrs_waited"]
-reason = "xrs_waited tells the lane that a crossbar read waited at the spine; only the round-trip assertions of the hasher and the extender read it, so the netlist keeps no logic behind it"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the four chains stitched after the floorplan"
 
 # Port budgets. Every lane port is a register with no logic before or after it,
 # and the other end is a spine register of the top. The top gets 613 ps (65%)
@@ -71,18 +56,3 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-
-[[fault]]
-patch = "tests/faults/round_trip_stage.patch"
-fails = "bench"
-
-[[fault]]
-name = "control_register_without_reset"
-patch = "tests/faults/xcheck_no_reset.patch"
-command = "make -s -f tests/xcheck.mk xcheck"
-says = "XCHECK FAIL"
-
-[[coverage.exclude]]
-module = "lzc_match_extender"
-text = ["if (squash) begin"]
-reason = "a pair is held only on the distance of the last pair dispatched before it, and dispatched pairs pop their results in queue order, so when a held pair resolves the known compare is always that pair's and no mispredict can occur"

@@ -5,7 +5,8 @@ export DESIGN_NICKNAME = lzc_lane
 export PLATFORM = asap7
 export PLATFORM_DIR = $(LANE_PLATFORM)
 export VERILOG_FILES = $(LANE_NETLIST)
-export SDC_FILE = $(LANE_ROOT)/constraints/lzc_lane.func.sdc
+LANE_FUNC_SDC ?= constraints/lzc_lane.func.sdc
+export SDC_FILE = $(LANE_ROOT)/$(LANE_FUNC_SDC)
 export LANE_SDC = $(SDC_FILE)
 
 # LIBRARIES
@@ -64,3 +65,9 @@ export NUM_CORES = 8
 # stages from the one it belongs to.
 include $(LANE_ROOT)/flow/lane/cts.mk
 include $(LANE_ROOT)/flow/lane/route.mk
+
+# SPEED GRADE
+# The 1.15 GHz grade changes settings of the stages above (grade_fast.mk).
+ifeq ($(LANE_GRADE),fast)
+include $(LANE_ROOT)/flow/lane/grade_fast.mk
+endif

@@ -58,3 +58,9 @@ export CAP_MARGIN = 20
 # Their settings stand in files of their own, like the lane's.
 include $(TOP_FLOW)/cts.mk
 include $(TOP_FLOW)/route.mk
+
+# SPEED GRADE
+# The 1.15 GHz grade changes settings of the stages above (grade_fast.mk).
+ifeq ($(TOP_GRADE),fast)
+include $(TOP_FLOW)/grade_fast.mk
+endif

@@ -1,7 +1,7 @@
 # TOP LEVEL (lzc_top)
 TOP_BUILD := $(BUILD)/top
 TOP_FLOW := $(ROOT)/flow/top
-TOP_SDC := $(ROOT)/constraints/lzc_top.func.sdc
+TOP_SDC := $(ROOT)/$(TOP_FUNC_SDC)
 include $(ROOT)/tools/synth_top.mk
 TOP_NETLIST ?= $(TOP_SYNTH_NETLIST)
 NETLISTS_TO_CHECK += $(TOP_NETLIST)
@@ -35,6 +35,7 @@ TOP_LANE_VIEWS := $(TOP_LANE_LEF) $(TOP_LANE_SLOW_LIB) $(TOP_LANE_FAST_LIB)
 TOP_LANE_ABSTRACT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(TOP_LANE_DIR) \
 	LANE_ROOT=$(ROOT) LANE_PLATFORM=$(TECH_PLATFORM) LANE_NETLIST=$(LANE_SYNTH_NETLIST) \
+	$(if $(GRADE),LANE_GRADE=$(GRADE) LANE_FUNC_SDC=$(LANE_FUNC_SDC)) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4 ABSTRACT_SOURCE=3_place
 
 $(TOP_LANE_DIR)/lzc_lane.done: $(LANE_DIR)/place.done
@@ -61,7 +62,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) TOP_PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
 	TOP_OUTLINE_MK=$(TOP_OUTLINE_MK) TOP_LANE_LEF=$(TOP_LANE_LEF) \
 	TOP_LANE_SLOW_LIB=$(TOP_LANE_SLOW_LIB) TOP_LANE_FAST_LIB=$(TOP_LANE_FAST_LIB) \
-	TOP_LANE_GDS=$(TOP_LANE_GDS) OPENROAD_EXE=$(PNR_EXE) \
+	TOP_LANE_GDS=$(TOP_LANE_GDS) OPENROAD_EXE=$(PNR_EXE) $(if $(GRADE),TOP_GRADE=$(GRADE)) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/lzc_top/base
@@ -129,7 +130,7 @@ top-final: top-trim
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/lzc_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/lzc_top.v
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/lzc_top.sdc
-	cp $(TOP_BUILD)/power_sources.toml $(ROOT)/signoff/lzc_top.power.toml
+	cp $(TOP_BUILD)/power_sources.toml $(ROOT)/signoff/$(TOP_LEVEL).power.toml
 	TOP_PICTURE_DEF=$(TOP_FINAL)/lzc_top.def TOP_PICTURE_PNG=$(TOP_BUILD)/route.png $(TOP_PICTURE)
 	magick $(TOP_BUILD)/route.png -colors 32 -strip $(TOP_BUILD)/route.png
 
@@ -142,9 +143,10 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/synth.done ;
 # views, or the top's scripts and constraints therefore clears the flow's
 # folders, and every stage is redone from the floorplan. Picture and report
 # scripts that change no database are left out, and so is the lane clock
-# trim, which has a hash of its own.
-TOP_FLOW_INPUTS = $(filter-out %/picture.tcl %/place_report.tcl %/lane_clock_trim.tcl,$(sort $(wildcard flow/top/*.tcl flow/top/*.mk))) \
-	constraints/lzc_top.func.sdc constraints/lzc_top.shift.sdc
+# trim, which has a hash of its own. A grade's settings count for that grade
+# alone.
+TOP_FLOW_INPUTS = $(filter-out %/picture.tcl %/place_report.tcl %/lane_clock_trim.tcl %/grade_fast.mk,$(sort $(wildcard flow/top/*.tcl flow/top/*.mk))) \
+	$(TOP_SDC_INPUTS) $(if $(GRADE),flow/top/grade_$(GRADE).mk)
 $(TOP_BUILD)/flow.sha256: FORCE
 	$(call content_hash,$(TOP_FLOW_INPUTS))
 

@@ -1,0 +1,3 @@
+# 1.15 GHz GRADE
+# Settings of the lane's stages that differ from the 1.06 GHz grade's. The
+# constraints give the period; everything else is in the stage files.
