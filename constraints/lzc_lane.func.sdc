@@ -2,9 +2,15 @@
 
 # CORE CLOCK
 # The period of the 1.06 GHz grade, unless a grade's constraints set
-# ::core_clk_period first (constraints/lzc_fast.period.sdc for 1.15 GHz).
-if {![info exists ::core_clk_period]} {set ::core_clk_period 943}
-create_clock -name core_clk -period $::core_clk_period [get_ports clk]
+# ::core_clk_period just before (constraints/lzc_fast.period.sdc for
+# 1.15 GHz). The setting is taken and cleared, so that constraints read later
+# in the same session do not inherit it.
+set core_period 943
+if {[info exists ::core_clk_period]} {
+    set core_period $::core_clk_period
+    unset ::core_clk_period
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -31,7 +37,7 @@ set_load 5 [all_outputs]
 # cross-level skew.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set top_share [expr {round(0.65 * $::core_clk_period)}]
+set top_share [expr {round(0.65 * $core_period)}]
 
 # slot control and status
 set_input_delay {*}$outside -max $top_share [get_ports {ctl_*}]
@@ -71,7 +77,7 @@ set_output_delay {*}$outside -min 0 [get_ports {ob_rd_data* ob_skip* ob_nomatch 
 # scan_en and scan_mode stay free here so that the flow times the shift
 # paths too. scan_en fans out to every scan flop, so the lane keeps 65% of
 # the period for its buffer tree (330 ps to the top at 943, 305 ps at 870).
-set_input_delay {*}$outside -max [expr {round(0.35 * $::core_clk_period)}] [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -max [expr {round(0.35 * $core_period)}] [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -max $top_share [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]

@@ -1,8 +1,14 @@
 # CLOCKS
 # The core period of the 1.06 GHz grade, unless a grade's constraints set
-# ::core_clk_period first (constraints/lzc_fast.period.sdc for 1.15 GHz).
-if {![info exists ::core_clk_period]} {set ::core_clk_period 943}
-create_clock -name core_clk -period $::core_clk_period [get_ports clk]
+# ::core_clk_period just before (constraints/lzc_fast.period.sdc for
+# 1.15 GHz). The setting is taken and cleared, so that constraints read later
+# in the same session do not inherit it.
+set core_period 943
+if {[info exists ::core_clk_period]} {
+    set core_period $::core_clk_period
+    unset ::core_clk_period
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name ahb_clk -period 2000 [get_ports ahb_hclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -64,7 +70,7 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_out
 # CORE RESET
 # rst_n is asserted with no relation to any clock and only reaches the reset
 # synchronizer, so it gets a bound instead of a budget, and no removal check.
-set_max_delay $::core_clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK DOMAIN CROSSINGS
@@ -72,8 +78,8 @@ set_false_path -hold -from [get_ports rst_n]
 # core and AHB clocks through request-acknowledge handshakes. Each crossing
 # is bounded to one core period so that the held data settles before the
 # synchronized request is seen, and hold between the clocks has no meaning.
-set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
-set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 

@@ -2,8 +2,13 @@
 create_clock -name core_clk -period 10000 [get_ports clk]
 create_clock -name ahb_clk -period 10000 [get_ports ahb_hclk]
 # The crossings below keep the functional core period: the 1.06 GHz grade's,
-# unless a grade's constraints set ::core_clk_period first.
-if {![info exists ::core_clk_period]} {set ::core_clk_period 943}
+# unless a grade's constraints set ::core_clk_period just before, which is
+# taken and cleared as in functional mode.
+set core_period 943
+if {[info exists ::core_clk_period]} {
+    set core_period $::core_clk_period
+    unset ::core_clk_period
+}
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -63,14 +68,14 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_out
 # CORE RESET
 # rst_n is asserted with no relation to any clock and only reaches the reset
 # synchronizer, so it gets a bound instead of a budget, and no removal check.
-set_max_delay $::core_clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK DOMAIN CROSSINGS
 # The two shift clocks are unrelated, as in functional mode. The handshake
 # crossings keep their functional bound of one core period, and hold between
 # the clocks has no meaning.
-set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
-set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
