@@ -41,10 +41,19 @@ bench-top-eco-lanes: eco-src
 # synthesized netlist. SIGNOFF PARTIAL is the best verdict of such a run and
 # exits 0; FAIL and ERROR exit 1 and 2.
 early-lane: lane-place
-	$(SIGNOFF) run signoff/lzc_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/lane.early
+	$(SIGNOFF) run signoff/$(LANE_LEVEL).toml -j $(SIGNOFF_JOBS) --early $(LANE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/lane.early
 
 early-top: top-synth
-	$(SIGNOFF) run signoff/lzc_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/top.early
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/top.early
+
+# The 1.15 GHz grade's lane through placement, and the early run on it. The
+# grade's function checks are release 1.1's, which run above.
+.PHONY: lane-place-fast early-lane-fast
+lane-place-fast:
+	$(MAKE) --no-print-directory GRADE=fast lane-place
+
+early-lane-fast: lane-place-fast
+	$(MAKE) --no-print-directory GRADE=fast early-lane
 
 # CONTINUOUS INTEGRATION
 # Each part runs in a make of its own and is timed. The top's function checks
@@ -58,7 +67,7 @@ CI_DIR := $(BUILD)/ci
 CI_JOBS := 6
 CI_JOBS_function-top := 9
 CI_OTHER_PARTS := model-test bench-top-eco bench-top-eco-lanes tech lane-synth lane-place lane-check-floorplan lane-equiv early-lane \
-  top-synth early-top check-withdrawn function-lane
+  top-synth early-top check-withdrawn function-lane lane-place-fast early-lane-fast
 CI_PARTS := function-top $(CI_OTHER_PARTS)
 
 # The flow's parts never run side by side: each make hashes the kit and the
@@ -109,4 +118,5 @@ $(CI_DIR)/lane-place.pass: | $(CI_DIR)/lane-synth.pass
 $(CI_DIR)/lane-check-floorplan.pass $(CI_DIR)/lane-equiv.pass $(CI_DIR)/early-lane.pass: | $(CI_DIR)/lane-place.pass
 $(CI_DIR)/early-top.pass: | $(CI_DIR)/top-synth.pass
 $(CI_DIR)/check-withdrawn.pass: | $(CI_DIR)/lane-equiv.pass $(CI_DIR)/top-synth.pass
+$(CI_DIR)/early-lane-fast.pass: | $(CI_DIR)/lane-place-fast.pass
 include tests/xcheck.mk
