@@ -37,22 +37,35 @@ foreach {- clock pin} [regexp -all -inline {\-clock \[get_clocks \{([^\}]+)\}\][
 
 # REWRITE
 # Each call of the budget helper becomes the words it returned, and the file
-# that defines the helper is no longer sourced.
-set file [open $source]
-set text [read $file]
-close $file
-set lines {}
-set notes {}
-foreach line [split [string trimright $text \n] \n] {
-  if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
+# that defines the helper is no longer sourced. A project file that the
+# constraints source (a grade's period, the constraints it reuses) is written
+# out in place of its source line. Its path is relative to the project root,
+# where the sessions run, as read_sdc took it.
+proc inlined_lines {path} {
+  set file [open [readable $path]]
+  set text [read $file]
+  close $file
+  set lines {}
+  foreach line [split [string trimright $text \n] \n] {
+    if {![regexp {^\s*source\s+(\S+)} $line -> sourced]} {
+      lappend lines $line
+      continue
+    }
     set helper [open [readable $sourced]]
     set defined [regexp {proc at_mean_arrival } [read $helper]]
     close $helper
-    if {!$defined} {
-      handoff_fail "$source sources $sourced, which this rewrite cannot inline"
+    if {$defined} continue
+    if {[file pathtype $sourced] ne "relative"} {
+      handoff_fail "$path sources $sourced, which this rewrite cannot inline"
     }
-    continue
+    lappend lines "# from $sourced" {*}[inlined_lines $sourced] ""
   }
+  return $lines
+}
+
+set lines {}
+set notes {}
+foreach line [inlined_lines $source] {
   while {[regexp {\[at_mean_arrival\s+(\w+)\]} $line call clock]} {
     if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
       handoff_fail "$source: $clock has [expr {[dict exists $references $clock] ? [dict size [dict get $references $clock]] : 0}] reference registers in the written constraints, one expected"

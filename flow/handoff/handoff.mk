@@ -18,6 +18,7 @@ LANE_RUN_NAME ?= $(RUN_NAME)
 HANDOFF_TOP_RUN = $(or $(RUN_NAME),unnamed)
 HANDOFF_LANE_RUN = $(or $(LANE_RUN_NAME),unnamed)
 HANDOFF_TOP_RELEASE ?= 1.0
+HANDOFF_LANE_RELEASE ?= 1.0
 HANDOFF_TOP_RULES ?= flow/top/top.mk
 
 HANDOFF_SESSION = $(PNR_EXE) -threads $(HANDOFF_THREADS) -no_splash -no_init -exit
@@ -33,6 +34,11 @@ handoff_kit_liberty = $(foreach vt,LVT RVT SLVT,$(HANDOFF_NLDM)/asap7sc7p5t_AO_$
 handoff_liberty = $(call handoff_kit_liberty,$(2)) $(if $(filter lzc_top,$(1)),$(call handoff_lane_view,$(2)))
 
 handoff_db = $(HANDOFF_$(if $(filter lzc_top,$(1)),TOP,LANE)_RESULTS)/6_final.$(2)
+
+# The grade's constraints of a level and mode, and every file that they read.
+handoff_sdc = $($(if $(filter lzc_top,$(1)),TOP,LANE)_$(if $(filter shift,$(2)),SHIFT,FUNC)_SDC)
+HANDOFF_SDC_SOURCES = $(foreach level,lzc_lane lzc_top,$(foreach mode,func shift,$(call handoff_sdc,$(level),$(mode))))
+HANDOFF_SDC_READ = $(sort $(filter-out $(HANDOFF_SDC_SOURCES),$(LANE_SDC_INPUTS) $(TOP_SDC_INPUTS)))
 HANDOFF_LANE_SOURCES = $(call handoff_db,lzc_lane,odb) $(call handoff_db,lzc_lane,v) $(call handoff_db,lzc_lane,sdc) \
   $(call handoff_db,lzc_lane,def) $(HANDOFF_LANE_GDS) $(HANDOFF_LANE_VIEWS)/lzc_lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lane_view,$(corner)))
@@ -116,10 +122,10 @@ $(HANDOFF_WORK)/spef.done: $(HANDOFF_WORK)/spef.sha256
 # session reads the new file; both must give the same constraints.
 $(HANDOFF_WORK)/sdc.sha256: FORCE $(HANDOFF_WORK)/spef.done $(HANDOFF_WORK)/variables.txt
 	$(call content_hash,$(call handoff_db,lzc_lane,odb) $(call handoff_db,lzc_top,odb) \
-	  $(foreach level,lzc_lane lzc_top,$(foreach mode,func shift,constraints/$(level).$(mode).sdc) \
+	  $(foreach level,lzc_lane lzc_top,$(foreach mode,func shift,$(call handoff_sdc,$(level),$(mode))) \
 	    $(foreach corner,SS FF,$(HANDOFF_DIR)/$(level)_$(corner).spef)) \
 	  $(foreach corner,SS FF,$(call handoff_lane_view,$(corner))) $(TECH_DIR)/inputs.sha256 \
-	  $(HANDOFF_WORK)/variables.txt flow/handoff/constraints.tcl flow/handoff/common.tcl)
+	  $(HANDOFF_WORK)/variables.txt flow/handoff/constraints.tcl flow/handoff/common.tcl$(HANDOFF_SDC_READ:%= %))
 
 handoff_constraints = HANDOFF_DB=$(call handoff_db,$(1),odb) \
   HANDOFF_LIBERTY_SS="$(call handoff_liberty,$(1),SS)" HANDOFF_LIBERTY_FF="$(call handoff_liberty,$(1),FF)" \
@@ -128,8 +134,8 @@ handoff_constraints = HANDOFF_DB=$(call handoff_db,$(1),odb) \
 
 $(HANDOFF_WORK)/sdc.done: $(HANDOFF_WORK)/sdc.sha256
 	@$(foreach level,lzc_lane lzc_top,$(foreach mode,func shift, \
-	  $(call handoff_constraints,$(level)) HANDOFF_SOURCE=$(ROOT)/constraints/$(level).$(mode).sdc \
-	    HANDOFF_SOURCE_NAME=constraints/$(level).$(mode).sdc HANDOFF_WRITTEN=$(HANDOFF_WORK)/$(level).$(mode).original.sdc \
+	  $(call handoff_constraints,$(level)) HANDOFF_SOURCE=$(ROOT)/$(call handoff_sdc,$(level),$(mode)) \
+	    HANDOFF_SOURCE_NAME=$(call handoff_sdc,$(level),$(mode)) HANDOFF_WRITTEN=$(HANDOFF_WORK)/$(level).$(mode).original.sdc \
 	    HANDOFF_OUT=$(HANDOFF_DIR)/$(level).$(mode).sdc \
 	    $(HANDOFF_SESSION) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/sdc_$(level)_$(mode).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/sdc_$(level)_$(mode).log; exit 1; }; \
@@ -274,14 +280,49 @@ $(HANDOFF_DIR)/macro_map.rst: $(HANDOFF_WORK)/macro_map.sha256
 macro-map: $(HANDOFF_DIR)/macro_map.rst
 
 # MANIFEST
+# The lane's release and the constraints' sources are named in the manifest only.
+$(HANDOFF_WORK)/manifest_variables.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_LANE_RELEASE) $(HANDOFF_SDC_SOURCES)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_WORK)/copies.done $(HANDOFF_WORK)/gds.done $(HANDOFF_WORK)/spef.done \
   $(HANDOFF_WORK)/sdc.done $(HANDOFF_WORK)/lef.done $(HANDOFF_WORK)/liberty.done $(HANDOFF_WORK)/model_check.done \
-  $(HANDOFF_DIR)/macro_map.rst $(HANDOFF_WORK)/variables.txt
+  $(HANDOFF_DIR)/macro_map.rst $(HANDOFF_WORK)/variables.txt $(HANDOFF_WORK)/manifest_variables.txt
 	$(handoff_sdc_portable)
-	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_LANE_RUN) $(HANDOFF_TOP_RUN) $(HANDOFF_TOP_RELEASE) $(HANDOFF_TOP_RULES)
+	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_LANE_RUN) $(HANDOFF_TOP_RUN) $(HANDOFF_TOP_RELEASE) $(HANDOFF_TOP_RULES) \
+	  $(HANDOFF_LANE_RELEASE) $(HANDOFF_SDC_SOURCES)
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.csv
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The 1.15 GHz grade's views of both levels, built from the grade's final
+# databases under build/fast. The top keeps release 1.1's outline and pins, so
+# its LEF must equal release 1.1's but for the title line, which names the run.
+FAST_RUN_NAME ?= unnamed
+FAST_LANE_RUN_NAME ?= unnamed
+HANDOFF_FAST_DIR := $(ROOT)/build/fast/handoff
+HANDOFF_FAST_REFERENCE_LEF ?= $(ROOT)/build/handoff_1.1/lzc_top.lef
+
+.PHONY: handoff-fast
+handoff-fast:
+	test -s $(HANDOFF_FAST_REFERENCE_LEF) || { echo "handoff-fast: release 1.1's views are missing (make handoff-eco)"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=fast handoff HANDOFF_DIR=$(HANDOFF_FAST_DIR) HANDOFF_TOP_RELEASE=1.2 \
+	  HANDOFF_LANE_RELEASE=1.2 RUN_NAME=$(FAST_RUN_NAME) LANE_RUN_NAME=$(FAST_LANE_RUN_NAME)
+	diff <(grep -v '^#' $(HANDOFF_FAST_REFERENCE_LEF)) <(grep -v '^#' $(HANDOFF_FAST_DIR)/lzc_top.lef) \
+	  > $(HANDOFF_FAST_DIR)/run/lef_diff.txt \
+	  || { echo "handoff-fast: FAIL, the top's LEF differs from release 1.1's"; head -20 $(HANDOFF_FAST_DIR)/run/lef_diff.txt; exit 1; }
+	diff $(HANDOFF_FAST_REFERENCE_LEF) $(HANDOFF_FAST_DIR)/lzc_top.lef > $(HANDOFF_FAST_DIR)/run/lef_diff_whole.txt || true
+	echo "handoff-fast: lzc_top.lef equals release 1.1's but for the title line:"; cat $(HANDOFF_FAST_DIR)/run/lef_diff_whole.txt
+
+# Worst paths of the grade's levels, into runs/ beside those of the 1.06 GHz grade
+.PHONY: path-excerpts-fast
+path-excerpts-fast:
+	$(MAKE) --no-print-directory GRADE=fast path-excerpts HANDOFF_DIR=$(HANDOFF_FAST_DIR) RUN_NAME=$(FAST_RUN_NAME) \
+	  LANE_RUN_NAME=$(FAST_LANE_RUN_NAME) PATHS_RECORD_DIR=$(ROOT)/build/fast/paths
+	cp build/fast/paths/paths_lane.txt runs/paths_lane_fast.txt
+	cp build/fast/paths/paths_top.txt runs/paths_top_fast.txt
 
 # WORST PATHS
 # The worst setup path at SS and the worst hold path at FF of each level in
@@ -297,16 +338,16 @@ paths_liberty = $(call own_liberty,$(2)) $(if $(filter lzc_top,$(1)),$(call hand
 $(HANDOFF_WORK)/paths.sha256: FORCE $(OWN_LIBERTY)/done
 	$(call handoff_require,$(foreach level,lzc_lane lzc_top,$(call handoff_db,$(level),odb) $(call handoff_db,$(level),spef)),$(HANDOFF_FROM_FLOWS))
 	$(call content_hash,$(foreach level,lzc_lane lzc_top,$(call handoff_db,$(level),odb) $(call handoff_db,$(level),spef) \
-	    constraints/$(level).func.sdc constraints/$(level).shift.sdc) \
+	    $(call handoff_sdc,$(level),func) $(call handoff_sdc,$(level),shift)) \
 	  $(foreach corner,SS FF,$(call handoff_lane_view,$(corner))) $(TECH_DIR)/inputs.sha256 \
-	  scripts/path_excerpts.tcl flow/handoff/common.tcl)
+	  scripts/path_excerpts.tcl flow/handoff/common.tcl$(HANDOFF_SDC_READ:%= %))
 
 $(HANDOFF_WORK)/paths.done: $(HANDOFF_WORK)/paths.sha256
 	mkdir -p $(PATHS_DIR)
 	@$(foreach level,lzc_lane lzc_top,$(foreach mode,func shift,$(foreach corner,SS FF, \
 	  PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_CHECK=$(call paths_check,$(corner)) \
 	    PATHS_LIBERTY="$(call paths_liberty,$(level),$(corner))" PATHS_DB=$(call handoff_db,$(level),odb) \
-	    PATHS_SPEF=$(call handoff_db,$(level),spef) PATHS_SDC=$(ROOT)/constraints/$(level).$(mode).sdc \
+	    PATHS_SPEF=$(call handoff_db,$(level),spef) PATHS_SDC=$(ROOT)/$(call handoff_sdc,$(level),$(mode)) \
 	    PATHS_OUT=$(PATHS_DIR)/$(level)_$(mode)_$(corner)_$(call paths_check,$(corner)).txt \
 	    $(HANDOFF_SESSION) scripts/path_excerpts.tcl > $(HANDOFF_WORK)/paths_$(level)_$(mode)_$(corner).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/paths_$(level)_$(mode)_$(corner).log; exit 1; }; \

@@ -1,12 +1,18 @@
-# The lane's views are release 1.0's in every release; the top's release and
-# the rules of the flow that made it are given.
-lassign $argv folder lane_run top_run top_release top_rules
+# Each level's release, the rules of the flow that made the top, and the
+# constraints that each level's func and shift files were written from.
+lassign $argv folder lane_run top_run top_release top_rules lane_release
+set sources [lrange $argv 6 end]
 if {$top_release eq ""} { set top_release 1.0 }
 if {$top_rules eq ""} { set top_rules flow/top/top.mk }
+if {$lane_release eq ""} { set lane_release 1.0 }
 
 proc fail {message} {
   puts "handoff: FAIL, $message"
   exit 1
+}
+
+if {[llength $sources] != 4} {
+  fail "four constraints sources expected (lane func and shift, top func and shift), [llength $sources] given"
 }
 
 # VIEWS
@@ -18,7 +24,8 @@ foreach level {lzc_lane lzc_top} {
   dict set views $level.v [list $level "$flow, finish stage, scan chains stitched ($rules)"]
   dict set views $level.flow.sdc [list $level "$flow, functional constraints as written for the final database ($rules)"]
   foreach mode {func shift} {
-    dict set views $level.$mode.sdc [list $level "flow/handoff/constraints.tcl from constraints/$level.$mode.sdc"]
+    set sources [lassign $sources source]
+    dict set views $level.$mode.sdc [list $level "flow/handoff/constraints.tcl from $source"]
   }
   foreach corner {SS FF TT} {
     dict set views ${level}_$corner.spef [list $level "flow/handoff/extract.tcl, $corner"]
@@ -50,7 +57,7 @@ puts $csv "file,level,generator,release,run,sha256"
 foreach name [lsort [dict keys $views]] {
   lassign [dict get $views $name] level generator
   set run [expr {$level eq "lzc_lane" ? $lane_run : $top_run}]
-  set release [expr {$level eq "lzc_lane" ? "1.0" : $top_release}]
+  set release [expr {$level eq "lzc_lane" ? $lane_release : $top_release}]
   set sha256 [lindex [exec sha256sum [file join $folder $name]] 0]
   puts $csv "$name,$level,\"$generator\",$release,$run,$sha256"
 }
