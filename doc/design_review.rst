@@ -320,3 +320,145 @@ the sign-off faults check plants each of them (run record eco-lanes).
      - ``test=lane_first`` sends ``lane_second``, the segment of
        ``lane_first`` in lane 1, whose count must equal ``lane_first``'s;
        fault ``eco_short_count_in_time``
+
+Release 1.2 speed grade
+-----------------------
+
+Release 1.2 adds the 1.15 GHz grade (Launet-LZC plan, section "The 1.15 GHz
+grade"). Its RTL, bench, outlines and pins are those of release 1.1, so only
+the implementation at 0.870 ns can break it. The ways it could go wrong are
+listed with the check that covers each and its result on the grade's lane
+(run lane-f1, whole run lane-f1w) and top (run top-f3, whole run top-f3w with
+top-f3p), as recorded in run record grade-fast. G12 was found by the
+grade's first top run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - ID
+     - What could go wrong
+     - Answer
+     - Covered by
+   * - G1
+     - Hold at FF loses margin. Repair at the shorter period adds SLVT and
+       larger cells, whose shorter clock-to-output speeds up the short paths
+       too, and the period gives nothing back at FF.
+     - Hold is repaired in each level's flow with the margins of the
+       1.06 GHz grade. Sign-off gives +9.0 ps in the lane and +6.9 ps at the
+       top at FF in both modes (+11.8 and +8.2 ps at 1.06 GHz), and flat
+       timing across both levels +6.9 ps.
+     - Sign-off's timing check on ``lzc_lane_fast`` and ``lzc_top_fast``;
+       own flat timing at FF (``make GRADE=fast own-flat-timing``)
+   * - G2
+     - The static drop grows with power at the faster clock. Scaled by
+       943/870, the lane's 0.773% of run lane-16 comes to about 0.84%, over
+       the 0.8% share of the 1.06 GHz grade.
+     - The 2.5% is shared anew, 0.95% to the lane and 1.55% to the top, with
+       macro powers of 1.96 and 2.61 mW. Sign-off measures 0.855% in the
+       lane and 1.44% on VDD and 1.21% on VSS at the top.
+     - Sign-off's IR check on ``lzc_lane_fast`` (lane-f1w) and
+       ``lzc_top_fast`` (top-f3p)
+   * - G3
+     - The 470 ps input budget does not scale, so the path from
+       ``s_axis_tvalid`` to the splitter's write registers loses the whole
+       73 ps. On eco-5 it goes from +61.5 ps to −11.5 ps before any work,
+       with 18 failing endpoints from ``s_axis_tvalid`` and ``s_axis_tdata``.
+     - The budget is kept, since the host side does not move, and the path
+       is closed in the grade's layout of the top, with the pins of release
+       1.1. It is the top's worst path at sign-off, +24.8 ps at SS.
+     - Sign-off's port budget and timing checks on ``lzc_top_fast``; own
+       flat timing at SS; runs/paths_top_fast.txt
+   * - G4
+     - The 380 ps output budget does not scale either, so the stitcher's
+       paths to ``m_axis_*`` lose 73 ps.
+     - On eco-5 they keep +53.2 ps at 870 ps (+126.2 ps at 943 ps), and no
+       ``m_axis_`` path is among the top's worst at sign-off.
+     - Sign-off's port budget and timing checks on ``lzc_top_fast``
+   * - G5
+     - The held data of the configuration and counter handshakes must settle
+       before the synchronized request is seen. A bound left at 943 ps in
+       one mode would let it settle later than one core period of the grade.
+     - Every max delay of the crossings and of ``rst_n`` takes the period
+       that the grade's constraints set once, in func and shift mode. The
+       request passes two synchronizer flops, so the data has at least one
+       core period to spare.
+     - Sign-off's sdc check on ``lzc_top_fast``, whose limits hold the
+       longest max delay to 0.870 ns (``max_delays_ns`` recorded as 0.87);
+       its crossings check; ``test=config``
+   * - G6
+     - The top is timed through the lane's views. A view written with several
+       corners loaded gives the fast view the slow corner's clock-to-output,
+       so hold at FF looks better than it is. A top that read the 1.06 GHz
+       views would be timed against another lane.
+     - Each view is written in a session of its own for its corner (slow,
+       fast and typical) from the grade's routed lane, and the grade's top
+       and its sign-off configuration read the views and GDS under
+       build/fast. The lane's LEF of run lane-f1 equals that of the 1.06 GHz
+       grade.
+     - Sign-off's levels and corners checks on ``lzc_top_fast``; own flat
+       timing at FF, which times the netlists of both levels without views;
+       the timing-model checks of ``make handoff-fast``
+   * - G7
+     - At 566 ps to the top and 276 ps to the lane, the lane port split could
+       leave either side short, or the lane's constraints and its sign-off
+       configuration could split the paths differently.
+     - Both take 65% of the period (35% for ``scan_en`` and ``scan_mode``),
+       the sign-off configuration as a share of the period, so they agree at
+       any period. The lane's worst port path is +26.1 ps at sign-off.
+     - Sign-off's port budget check on ``lzc_lane_fast``; own flat timing at
+       SS across both levels (+31.2 ps)
+   * - G8
+     - Repair at the shorter period swaps cells to SLVT and could pass 35% of
+       the cells of a level or of the whole, with more leakage.
+     - The limit stands. The grade uses 4.6% in the lane, 11.5% at the top
+       and 5.8% in the engine (4.0%, 6.6% and 4.4% at 1.06 GHz).
+     - ``make GRADE=fast own-slvt`` on the sign-off DEF of both levels
+   * - G9
+     - The grade's build reads the 1.06 GHz constraints or settings, or the
+       changes made for the grade alter the build of releases 1.0 and 1.1,
+       whose DEF, netlists and SPEF must equal those of runs lane-16, top-21
+       and eco-5 byte for byte.
+     - The period is set in one file that only the grade's constraints read,
+       and the shared constraints take it and clear it, so that they keep
+       943 ps without it, even when read after a grade's file in one
+       session. The grade's stage settings and pin places are read only with
+       ``GRADE=fast``, which builds under build/fast, and the 1.06 GHz top's
+       flow leaves them out of its input hash.
+     - The 1.06 GHz builds were redone after each change of the shared
+       constraints and gave the same DEF, netlists, SPEF, SDC and lane views
+       byte for byte; ``make signoff-1.1`` in the release run; sign-off's sdc
+       check of the grade's levels, which compares the period with the
+       limits
+   * - G10
+     - The 100 ps skew limit is a larger part of the shorter period, and the
+       registers of run lane-f1 spread 45.8 ps at SS, more than the 40 ps
+       that the lane keeps of it.
+     - The limit is not relaxed. The top keeps the stage after detailed
+       routing that balances the lane clock pins on extracted wires. Across
+       both levels the skew is 61.8 ps at SS, 53.5 ps at FF and 53.6 ps at
+       TT, so the lane's excess stays within the margin.
+     - ``make GRADE=fast own-skew`` over every flop and SRAM clock pin of
+       both levels; sign-off's clocks check of the port registers
+   * - G11
+     - The top's hold at FF was +8.2 ps in release 1.1 (the scan link
+       ``held[136]`` to ``held[71]``, run eco-5). A new layout with more SLVT
+       cells or faster lane views could lose it.
+     - The grade's top is laid out anew with the same hold repair and
+       margin. Its worst hold is the packer's scan link ``held[30]`` to
+       ``held[246]`` at +6.9 ps, 1.3 ps thinner, with 5,092 hold buffers
+       against 3,040. It stays an open item of thin margin.
+     - Sign-off's timing check (hold at FF) on ``lzc_top_fast``; own flat
+       timing at FF
+   * - G12
+     - A top laid out anew lets the placer order the pins within the spans
+       that ``flow/top/pins.tcl`` gives each group, so the grade's pins, and
+       with them the chip's floorplan, would differ from release 1.1's.
+       Run top-f1 moved 292 of the 463 signal pins by up to 22.8 µm.
+     - The grade places every pin from a copy of release 1.0's placement,
+       which release 1.1 kept (``flow/top/pin_places.tcl``, written by
+       ``make top-pin-places`` and committed), and leaves out the placer's
+       pin placement.
+     - ``make handoff-fast``, which fails unless the top's LEF equals
+       release 1.1's but for its title line (run top-f3: equal); sign-off's
+       placement and goals checks of the outline

@@ -978,6 +978,291 @@ The budgets stand in the lane's sign-off configuration. On run lane-06 the
 worst lane output, ``bkr_data[74]``, used 222 of its 302 ps (+79.6 ps), the
 ``bkq_`` inputs had +218.7 ps and ``scan_en`` +128.3 ps.
 
+The 1.15 GHz grade
+------------------
+
+Release 1.2 adds a speed grade with ``core_clk`` at 1.15 GHz (0.870 ns) at
+SS, 0.63 V, 100 C and hold at FF. It has the function and the bench of release
+1.1 and is reached by implementation alone, within the outlines, lane places
+and top pins of release 1.1, so the chip's floorplan takes either grade.
+``make GRADE=fast`` builds it under build/fast, and it is signed off as the
+levels ``lzc_lane_fast`` and ``lzc_top_fast``.
+
+The grade's constraints set the core period once and then read those of the
+1.06 GHz grade, which derive from it every budget that scales with the clock.
+The chip port budgets stay absolute, because the neighbours on those ports do
+not change. The AHB and shift clocks, uncertainty, OCV, the skew limit, the
+SLVT share, the channels and the layers are unchanged.
+
+Bucket loop and round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bucket loop cannot take a stage (section `Bucket loop`_), so it must close
+in the shorter cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the cycle, ps
+     - At 943 ps
+     - At 870 ps
+   * - Setup uncertainty
+     - 28
+     - 28
+   * - SRAM read, clock to data
+     - 218
+     - 218
+   * - SRAM write data setup
+     - 50
+     - 50
+   * - Left for the macro select, bypass multiplexer, tag compare, way
+       select, inserted row and wires
+     - 647
+     - 574
+
+The loop's logic loses 73 ps, 11% of what it had. The SRAM figures rest on the
+typical view, so both are estimates.
+
+The window read keeps its 10 cycles and its stages (section `Round trip`_), and
+takes 8.70 ns from request to comparator instead of 9.43 ns. Each stage gets
+842 ps after uncertainty. The longest hop, about 350 µm or 225 ps of buffered
+wire, leaves about 617 ps for the flops, the skew between the levels and the
+return multiplexer (690 ps at 943 ps). The bench's assertion of the 10-cycle
+round trip stands as it is.
+
+The lane ports keep the split of section `Lane port budgets`_. The top gets
+65% of the period, 566 ps, and the lane keeps 870 - 566 - 28 = 276 ps. The
+top's longest side, the ``bkq_`` hop from the spine centre to the far lane,
+needs about 380 ps with clock-to-output and the 100 ps skew budget, so 186 ps
+remain (233 ps at 943 ps). The lane's side needs about 100 to 150 ps.
+``scan_en`` and ``scan_mode`` give the top 35%, 305 ps, and the lane keeps
+537 ps for its buffer tree. Timed at 870 ps, no port path of the lane of run
+lane-16 fails (run record grade-census).
+
+Chip ports and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core-clock path between a chip port and a register of the top loses the
+whole 73 ps, since its budget is absolute. The slacks below are those of the
+routed top of release 1.1 (run eco-5) on the flow's extraction (run record
+grade-census).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Left in the top, 943 / 870 ps
+     - eco-5 at 943 ps
+     - eco-5 at 870 ps
+   * - ``s_axis_tvalid`` and ``s_axis_tdata`` to the splitter's write
+       registers, 470 ps input delay
+     - 445 / 372 ps
+     - +61.5 ps
+     - −11.5 ps
+   * - Stitcher to ``m_axis_*``, 380 ps output delay
+     - 535 / 462 ps
+     - +126.2 ps
+     - +53.2 ps
+
+The input path becomes the tightest port path of the grade, about 11.5 ps
+short before any work. The AHB paths keep their 2.0 ns clock and 1.0 ns budgets
+and lose nothing.
+
+The held data of the two handshakes is bounded to one core period, now 870 ps,
+in both modes, and so is ``rst_n`` to the reset synchronizer. The reasoning of
+section `Configuration and counter crossings`_ holds at any period, because
+the request is seen through two synchronizer flops at least two receiving
+cycles after the data was frozen. On eco-5 the crossings keep +552.1 ps at
+870 ps (+625.1 ps at 943 ps).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock by 943/870, 8.4%. The grade's macro powers
+are the stated ones scaled by that ratio and rounded up, so a lane's macros
+draw 8 × 1.96 + 2 × 2.61 = 20.9 mW and seven lanes 146.3 mW (134.4 mW at
+1.06 GHz). The lane's drop grows with its power and passes the 0.8% share of
+the 1.06 GHz grade, so 0.15 points of the 2.5% move from the top to the lane.
+The top's mesh carries the current of every lane, so its drop is scaled too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.06 GHz grade, measured
+     - Scaled by 943/870 (estimate)
+     - Limit of the grade
+   * - Static IR drop in the lane
+     - 0.773% (run lane-16)
+     - 0.84%
+     - 0.95% (6.0 mV)
+   * - Static IR drop at the top, VDD and VSS
+     - 1.33% and 1.12% (run eco-5r)
+     - 1.44% and 1.21%
+     - 1.55% (9.8 mV)
+   * - Power at TT on the workload, lane and engine
+     - 67.3 mW (run lane-16) and 494.05 mW (run eco-5r, release 1.1)
+     - 73.0 and 535.5 mW
+     - None
+
+The two drops add to about 2.28% of 2.5%. The scaled figures let leakage grow
+with the clock and leave out the cells that repair adds at the shorter period,
+so they are estimates until the grade's sign-off measures them.
+
+Skew, Vt and layers
+~~~~~~~~~~~~~~~~~~~
+
+The core-domain skew limit stays at 100 ps over every flop and SRAM clock pin
+of both levels, now 11.5% of the period. The lane keeps 40 ps of it, the top
+40 ps, and 20 ps is margin. Release 1.1 measured 45.1 ps at SS (run release11).
+
+SLVT cells stay at most 35% of the cells of each level and of the whole. The
+1.06 GHz grade used 4.0% in the lane (run lane-16), 6.6% at the top (run eco-5)
+and 4.4% in the engine. SLVT cells leak more and speed up short paths, so a
+larger share costs power and hold margin at FF. The channels (9.99 to
+10.04 µm of the 12 µm allowed) and the layers follow the unchanged outlines.
+
+Failing endpoints and planned fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any script changed for the grade, the routed databases of release 1.1
+were timed at 870 ps with the grade's constraints, and every failing setup
+endpoint at SS was classed by its evident cause (run record grade-census).
+Hold at FF does not depend on the period and stays at +12.3 ps in the lane and
++8.7 ps at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - WNS
+     - TNS
+     - Failing endpoints
+   * - Lane, lane-16
+     - −33.9 ps
+     - −2,595.1 ps
+     - 182 (high fan-out 155, logic depth 17, clock 10)
+   * - Top, eco-5
+     - −36.1 ps
+     - −379.5 ps
+     - 42 (port 18, logic depth 13, high fan-out 7, clock 3, lane pin 1)
+
+Every class is within 40 ps, about 5% of the period, so the plan is to let the
+existing flow meet it at the new period first and to change a setting only
+where a run shows the need. Each step is judged at placement and global
+route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Class
+     - Cause in the census
+     - Planned fix
+   * - Logic depth
+     - 27 to 30 cells between registers in the extender and the hasher, and
+       the stitch plan's group and cycle-count arithmetic at the top
+     - Synthesis at 870 ps, which maps these cones for the shorter cycle,
+       and the flow's repair, which may take SLVT cells where the slack
+       needs them. The SLVT share of each level is reported by the own
+       check and stays far under 35%.
+   * - High fan-out
+     - ``u_extender.scan_pointer[4]`` drives 47 pins through one BUFx5 and
+       heads 120 of the lane's 155 endpoints; at the top the stitch plan's
+       lane select and the read multiplexer's select
+     - The repair at the new period buffers and splits these nets. The RTL
+       is locked and does not change.
+   * - Clock
+     - The capture clock arrives 30 ps or more before the launch clock on a
+       clock gate's enable in the lane and on the counters at the top
+     - The trees are built again with the same skew bounds (30 ps lane,
+       40 ps top). No useful skew: the lane's share of the skew budget is
+       already used, and a skewed leaf would move hold at FF.
+   * - Port
+     - ``s_axis_tvalid`` fans out to the splitter's write enables after
+       470 ps of the 870 ps; the budget does not scale
+     - The splitter stands beside the ``s_axis_`` pins on the west edge, and
+       the repair buffers the input's tree. If the path still misses, the
+       splitter's input registers get a placement region at that edge.
+   * - Lane pin
+     - ``ob_rd_data`` from lane 0 to the stitcher's read registers, the
+       longest hop of the spine
+     - The repair at the new period, within the top's 566 ps share.
+   * - Wire and SRAM
+     - None failing
+     - None
+
+Runs of the grade
+~~~~~~~~~~~~~~~~~
+
+Run lane-f1 built the grade's lane with the lane's scripts unchanged.
+Synthesis and repair took the new period from the constraints, and every
+class of the lane was met. Global route ended at +21.0 ps at SS, and the
+final database at +26.1 ps with hold +10.6 ps at FF, by the flow's
+extraction. The lane's abstract equals that of the 1.06 GHz grade, so its pins
+did not move. The register clock arrivals spread 45.8 ps at SS against
+27.2 ps on lane-16, more than the 40 ps that the lane keeps of the skew
+budget. The 100 ps limit holds across both levels and is measured by the own
+skew check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database, flow's extraction
+     - lane-16 at 943 ps
+     - lane-f1 at 870 ps
+   * - Setup at SS
+     - +39.1 ps
+     - +26.1 ps
+   * - Hold at FF
+     - +12.3 ps
+     - +10.6 ps
+   * - Cells and cell area
+     - 39,189 and 7,136.4 µm²
+     - 39,487 and 7,136.3 µm²
+
+The top took three runs. Run top-f1, with the top's scripts unchanged, met
+every class (+34.1 ps at SS, ``s_axis_tvalid`` at +43.2 ps), but the placer
+put 292 of the 463 signal pins up to 22.8 µm from their places in release
+1.1, so its LEF was not release 1.1's. Run top-f2 places every pin from a copy
+of release 1.0's pin placement (``flow/top/pin_places.tcl``), which release
+1.1 kept. With the pins held it ended at +0.3 ps, and its global route at
+−40.8 ps against +2.1 ps after the tree. The repairs stop at the slack of
+their own wire estimate, and the routed wires cost up to 43 ps on the
+stitcher's read multiplexer and the lane ports. Run top-f3 lets every repair
+aim 20 ps past the period (``SETUP_SLACK_MARGIN``) and ends at +32.2 ps, the
+worst path being ``s_axis_tvalid`` to the splitter, with hold +7.3 ps at FF.
+No placement region for the splitter was needed. The sign-off figures of the
+grade are in its run record (runs/grade-fast.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run, flow's report
+     - After the tree
+     - Global route
+     - Final setup, SS
+     - Final hold, FF
+     - Cells
+   * - top-f1 (pins free)
+     - +0.6 ps
+     - +17.1 ps
+     - +34.1 ps
+     - +10.3 ps
+     - 55,968
+   * - top-f2 (pins held)
+     - +2.1 ps
+     - −40.8 ps
+     - +0.3 ps
+     - +9.9 ps
+     - 58,084
+   * - top-f3 (pins held, 20 ps aim)
+     - −27.3 ps
+     - −38.4 ps
+     - +32.2 ps
+     - +7.3 ps
+     - 57,784
+
 Technology change
 -----------------
 

@@ -258,3 +258,206 @@ that line only::
 The comparison was seen to fail on a bad input: with the outline's ``SIZE``
 of the release 1.1 copy changed to 9718.902, ``make handoff-eco`` stopped with
 "the top's LEF differs from release 1.0's" and printed the line.
+
+Release 1.2, the 1.15 GHz grade (lane-f1 and top-f1)
+-----------------------------------------------------
+
+``make handoff-fast FAST_RUN_NAME=top-f1 FAST_LANE_RUN_NAME=lane-f1`` built
+the grade's views of both levels in ``build/fast/handoff/`` from the final
+databases of runs lane-f1 and top-f1, in 109 s with 4 threads. It runs
+``make GRADE=fast handoff`` and then compares the top's LEF with release
+1.1's. The hand-off now writes each level's constraints from the grade's
+files (``lzc_lane_fast.func.sdc``, ``lzc_lane.shift.sdc``,
+``lzc_top_fast.func.sdc``, ``lzc_top_fast.shift.sdc``). These source the
+period file and the shared constraints, which the rewrite now copies in
+place of their ``source`` lines. The second session's constraints equal the
+first's for all four files, at 870 ps in func mode. The manifest gives
+release 1.2 with ``lane-f1`` or ``top-f1`` for every file and names each
+constraints file's source.
+
+All 25 views were written and every check of ``make handoff`` passed,
+among them the twelve timing-model checks:
+
+::
+
+  handoff: SS worst port-to-register slack 43.14 ps on the database, 43.14 ps on the model, -0.00 ps
+  handoff: PASS, timing model of lzc_top agrees with its database at SS (setup)
+  handoff: FF worst port-to-register slack 24.21 ps on the database, 24.21 ps on the model, -0.00 ps
+  handoff: PASS, timing model of lzc_top agrees with its database at FF (hold)
+
+.. list-table:: Timing models of lane-f1 and top-f1 against their databases, functional mode
+   :header-rows: 1
+
+   * - Level, corner, check
+     - Worst input slack, database / model
+     - Inputs optimistic
+     - Worst output arrival, database / model
+     - Outputs optimistic
+   * - lane SS setup
+     - 25.26 / 26.67
+     - 1.59 (``wr_line[0]``)
+     - 445.27 / 447.64
+     - 0.00
+   * - lane SS hold
+     - 32.19 / 31.18
+     - 0.00
+     - 298.88 / 300.34
+     - 1.64 (``bkr_data[104]``)
+   * - lane FF setup
+     - 158.85 / 160.44
+     - 1.71 (``xrs_data[35]``)
+     - 248.10 / 250.57
+     - 0.00
+   * - lane FF hold
+     - 11.14 / 10.04
+     - 0.00
+     - 169.70 / 171.43
+     - 1.74 (``ob_rd_data[82]``)
+   * - lane TT setup
+     - 113.91 / 115.36
+     - 1.59 (``xrs_data[53]``)
+     - 318.21 / 320.49
+     - 0.00
+   * - lane TT hold
+     - 22.12 / 21.42
+     - 0.00
+     - 215.75 / 217.37
+     - 1.63 (``ob_rd_data[113]``)
+   * - top SS setup
+     - 43.14 / 43.14
+     - 0.17 (``ahb_haddr[7]``)
+     - 829.31 / 829.55
+     - 0.00
+   * - top SS hold
+     - 50.33 / 50.36
+     - 1.56 (``s_axis_tdata[108]``)
+     - 418.02 / 417.98
+     - 0.00
+   * - top FF setup
+     - 182.16 / 182.12
+     - 0.09 (``ahb_haddr[7]``)
+     - 488.86 / 489.01
+     - 0.00
+   * - top FF hold
+     - 24.21 / 24.21
+     - 1.66 (``s_axis_tdata[108]``)
+     - 245.32 / 245.18
+     - 0.00
+   * - top TT setup
+     - 132.23 / 132.20
+     - 0.11 (``ahb_haddr[3]``)
+     - 604.41 / 604.62
+     - 0.00
+   * - top TT hold
+     - 34.05 / 34.10
+     - 1.79 (``s_axis_tdata[108]``)
+     - 306.60 / 306.61
+     - 0.10 (``ahb_hrdata[10]``)
+
+These are hand-off checks on the flow's extraction, not sign-off figures.
+
+The top's LEF differs from release 1.1's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison with ``build/handoff_1.1/lzc_top.lef`` failed, so the target
+failed::
+
+  handoff-fast: FAIL, the top's LEF differs from release 1.1's
+  26c26
+  <         RECT 209.568 381.966 209.592 382.050 ;
+  ---
+  >         RECT 209.376 381.966 209.400 382.050 ;
+  194c194
+  <         RECT 171.744 381.966 171.768 382.050 ;
+  ---
+  >         RECT 170.016 381.966 170.040 382.050 ;
+
+The whole difference is 292 pin rectangles. The outline, the ``VDD`` and
+``VSS`` pins, the obstructions and the 465 pin names are equal, and the
+macro map shows the seven lanes at their release 1.1 places. The pins that
+moved stay on their edges and within the same spans, and each is up to
+22.8 µm from its release 1.1 place.
+
+.. list-table:: Signal pins of top-f1 against release 1.1 (eco-5)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Moved
+   * - ``m_axis_*``
+     - East
+     - 148 of 148
+   * - ``s_axis_*``
+     - West
+     - 85 of 131
+   * - ``ahb_*``
+     - North
+     - 51 of 108
+   * - ``scan_out``
+     - East
+     - 8 of 36
+   * - ``scan_in``, ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - West, north
+     - 0 of 40
+
+The top flow's pin script gives each group a span of its edge and places
+only ``clk`` exactly, so the pin placer chooses the order within each span
+from the placement it sees. Release 1.1 kept the pins of top-21, since its
+ECO did not place pins again, but top-f1 was placed anew and got another
+order. The grade's top must take every pin from release 1.1 before it can
+pass. That needs a new run of the grade's top, which was not made here.
+
+Bad inputs
+~~~~~~~~~~
+
+The comparison was also run against copies of the new LEF, with the views
+unchanged:
+
+* The copy with only its title line changed passed and printed the
+  title lines alone.
+* The copy with ``s_axis_tvalid`` moved by one track (141.504 to 141.600)
+  failed with that line.
+* A missing reference file stopped the target at its first step with
+  "release 1.1's views are missing (make handoff-eco)".
+
+The rewrite of the constraints was run once on a file that sources a file
+outside the project by its absolute path, and failed with "which this
+rewrite cannot inline".
+
+Not run: sign-off of either level of the grade, the hand-off of the 1.06 GHz
+releases (which were being rebuilt at the time), and path excerpts
+(``make path-excerpts``) of the grade. For the 1.06 GHz grade ``make -n
+handoff`` names the same constraints files and hash inputs as before, and the
+new manifest script writes byte-identical manifests for the views of
+releases 1.0 and 1.1.
+
+Release 1.2 on top-f3: the top's LEF equals release 1.1's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run top-f3 places every pin from release 1.0's placement (run record
+grade-fast). ``make handoff-fast FAST_RUN_NAME=top-f3
+FAST_LANE_RUN_NAME=lane-f1`` then built all 25 views in 108 s with 4
+threads, every check of ``make handoff`` passed, and the comparison passed::
+
+  handoff-fast: lzc_top.lef equals release 1.1's but for the title line:
+  1c1
+  < # Generated by flow/handoff/abstract.tcl from the final database of eco-5.
+  ---
+  > # Generated by flow/handoff/abstract.tcl from the final database of top-f3.
+
+The lane's models are lane-f1's, as above. The top's twelve timing-model
+checks agree with its database within 0.2 ps at the worst port, with at most
+1.8 ps optimistic on any port (tolerance 5 ps):
+
+::
+
+  handoff: SS worst port-to-register slack 25.24 ps on the database, 25.22 ps on the model, -0.02 ps
+  handoff: SS worst port-to-register slack 48.93 ps on the database, 48.88 ps on the model, -0.05 ps
+  handoff: FF worst port-to-register slack 168.24 ps on the database, 168.07 ps on the model, -0.17 ps
+  handoff: FF worst port-to-register slack 25.65 ps on the database, 25.63 ps on the model, -0.02 ps
+  handoff: TT worst port-to-register slack 119.65 ps on the database, 119.46 ps on the model, -0.19 ps
+  handoff: TT worst port-to-register slack 33.99 ps on the database, 33.98 ps on the model, -0.01 ps
+
+``make path-excerpts-fast FAST_RUN_NAME=top-f3 FAST_LANE_RUN_NAME=lane-f1``
+wrote the grade's worst paths to runs/paths_lane_fast.txt and
+runs/paths_top_fast.txt.

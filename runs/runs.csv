@@ -56,3 +56,11 @@ release11,2026-12-21,both,"whole sign-off, release bars",40.5,0,8.2,0,0,6923.5,,
 release11b,2026-12-21,lzc_top,"whole sign-off, release bars",40.5,0,8.2,0,0,6923.5,,"the ECO'd top again in the release clone after bench throughput and power were recorded (d9c437a, records only): SIGNOFF PASS, 32 checks, record 16 of 16, lock compared, DRC default draw 562 of 2,808 windows, 3,079 s (runs/release11_signoff.txt)"
 eco-5d,2026-12-21,lzc_top,DRC draws,,,,,0,,,"--only drc --seed 1 to --seed 4 on the ECO'd top's GDS of the release clone (d9c437a, DEF equal to eco-5's), 7 cores each, two side by side: all four pass, 562 of 2,808 windows each (3,053 s, 3,084 s, 3,020 s, 3,025 s; runs/eco_drc_draws.txt)"
 eco-5r,2026-12-21,lzc_top,whole sign-off,40.5,0,8.2,0,0,6923.5,,"whole --record run on eco-5 at commit 03acb11, with the patched bench (lane_second added) and the seven faults of the lane number logic: SIGNOFF PASS, 31 checks, faults 9 of 9, mutants 26 of 30 and 19 of 20, DRC 562 of 2,808 windows, 2,314 s on 14 cores; figures equal to the release run's, timed endpoints and wire length recorded anew in place of eco-4's (runs/eco_signoff_record.txt)"
+grade-census,2026-12-22,both,timing at 0.870 ns,-36.1,-379.5,8.7,,,,,"the routed lane-16 and eco-5 timed at the 1.15 GHz grade's period with its constraints, on the flow's extraction: lane WNS -33.9 ps (182 failing endpoints: high fan-out 155, logic depth 17, clock 10), top -36.1 ps (42: port 18, logic depth 13, high fan-out 7, clock 3, lane pin 1); s_axis_tvalid -11.5 ps (runs/grade-census.rst)"
+lane-f1,2026-12-22,lzc_lane_fast,GDS,26.1,0,10.6,0,0,7136.3,39487,"1.15 GHz grade: the lane's scripts unchanged, synthesis and repair at 0.870 ns; global route +21.0 ps; register clock spread 45.8 ps at SS (lane-16: 27.2 ps); abstract equal to the 1.06 GHz lane's (runs/grade-fast.rst)"
+top-f1,2026-12-22,lzc_top_fast,GDS,34.1,0,10.3,0,,,55968,"release 1.1's function at 0.870 ns with the top's scripts unchanged and lane-f1's views; s_axis_tvalid +43.2 ps; 292 of 463 signal pins moved by up to 22.8 um from release 1.1's places, so the top's LEF differed (make handoff-fast failed its LEF comparison)"
+top-f2,2026-12-22,lzc_top_fast,GDS,0.3,0,9.9,0,0,7489.8,58084,"top-f1 with every pin placed from release 1.0's placement (flow/top/pin_places.tcl): pins equal to top-21's; after the tree +2.1 ps, global route -40.8 ps (stitcher read multiplexer, lane ports)"
+top-f3,2026-12-22,lzc_top_fast,GDS,32.2,0,7.3,0,0,7572.3,57784,"top-f2 with every repair aiming 20 ps past the period (SETUP_SLACK_MARGIN): after the tree -27.3 ps, global route -38.4 ps, final +32.2 ps with s_axis_tvalid the worst path; both levels' register spread 63.7 ps at SS by the flow's report"
+lane-f1w,2026-12-22,lzc_lane_fast,whole sign-off,26.1,0,9.0,0,0,7040.3,36193,"SIGNOFF PASS, 29 checks, figures recorded (--record); IR 0.855% of 0.95%; 72.5 mW; DRC default draw; a second whole run on the same DEF gave the same verdict and figures (runs/grade-fast.rst)"
+top-f3w,2026-12-22,lzc_top_fast,whole sign-off,24.8,0,6.9,0,0,7357.8,50426,"27 checks pass (timing, DRC 562 of 2,808 windows, LVS, equiv, bench, mutants, faults 9 of 9); power, ir and levels failed with an error because the lane's second whole run, started beside it, had emptied the lane's folder that they read; worst setup s_axis_tvalid to the splitter (runs/grade-fast.rst)"
+top-f3p,2026-12-22,lzc_top_fast,"sign-off in part (power, ir, levels)",,,,,,,,"--only power,ir,levels --record after the lane's run had ended: all pass; engine 534.1 mW on the workload at TT, IR 1.44% VDD and 1.21% VSS of 1.55%, power recorded"

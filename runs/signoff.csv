@@ -12,6 +12,19 @@ lzc_lane,setup_slack_ns,0.045537
 lzc_lane,synth_cells,29812
 lzc_lane,timed_endpoints,64347
 lzc_lane,wire_length_um,306201
+lzc_lane_fast,bench_lane_bytes_per_cycle,0.871
+lzc_lane_fast,cell_area_um2,7040.27
+lzc_lane_fast,core_area_um2,24928.2
+lzc_lane_fast,die_area_um2,25616.1
+lzc_lane_fast,excepted_endpoints,0
+lzc_lane_fast,exceptions,2
+lzc_lane_fast,hold_slack_ns,0.009039
+lzc_lane_fast,period_ns,0.87
+lzc_lane_fast,power_mw,72.5472
+lzc_lane_fast,setup_slack_ns,0.026148
+lzc_lane_fast,synth_cells,29867
+lzc_lane_fast,timed_endpoints,64347
+lzc_lane_fast,wire_length_um,313807
 lzc_top,bench_lane_bytes_per_cycle,0.871
 lzc_top,cell_area_um2,6906.98
 lzc_top,core_area_um2,272283
@@ -40,3 +53,17 @@ lzc_top_eco,setup_slack_ns,0.040545
 lzc_top_eco,synth_cells,30999
 lzc_top_eco,timed_endpoints,41428
 lzc_top_eco,wire_length_um,1.02783e+06
+lzc_top_fast,bench_lane_bytes_per_cycle,0.871
+lzc_top_fast,cell_area_um2,7357.78
+lzc_top_fast,core_area_um2,272283
+lzc_top_fast,die_area_um2,274657
+lzc_top_fast,excepted_endpoints,1272
+lzc_top_fast,exceptions,18
+lzc_top_fast,hold_slack_ns,0.006933
+lzc_top_fast,max_delays_ns,0.87
+lzc_top_fast,period_ns,0.87
+lzc_top_fast,power_mw,534.103
+lzc_top_fast,setup_slack_ns,0.024831
+lzc_top_fast,synth_cells,31357
+lzc_top_fast,timed_endpoints,41428
+lzc_top_fast,wire_length_um,1.02768e+06

@@ -1,0 +1,133 @@
+releases: the release runs
+==========================
+
+Each release of Launet-LZC, newest first, with its commit and the runs that
+signed it off.
+
+Release 1.2
+-----------
+
+The release run of release 1.2, the 1.15 GHz grade, is to come.
+
+Release 1.1
+-----------
+
+Release 1.1 gives ``LANE_CYCLES_LAST`` and ``LANE_CYCLES_MAX`` the number of
+the lane whose count they hold, in bits 18:16, the lowest lane on a tie, and
+completes the count of a lane that misses the deadline (Launet-LZC interface,
+section "Registers (AHB-Lite)"). No port, no other register and no lane
+changes. It is an ECO on the routed top of release 1.0: ``rtl/``, the scripts
+and ``make signoff-1.0`` still rebuild release 1.0's databases, and the RTL
+and bench changes are patches in ``eco/`` that ``make`` applies to a copy. The
+ECO's own scripts (``flow/eco/``) take the changed registers' cones from the
+patched netlist into a copy of top-21's routed database, place them with
+every start cell locked, stitch the new flops into the chains, route
+incrementally, give new cells on short paths their SLVT twins and merge the
+lanes of release 1.0 (run record eco-5; Launet-LZC integration notes, section
+"Release 1.1").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - What
+     - Result
+   * - eco-1 to eco-5
+     - ``make top-eco`` on the rebuilt top-21, and sign-off checks of each
+       route (run record eco-5)
+     - eco-5: 144 cells added, 14 removed, 0 moved or resized, 301 nets
+       rerouted; setup +40.5 ps at SS, hold +8.2 ps at FF
+   * - eco-4
+     - whole ``--record`` run on the first patch, with release 1.0's bench
+     - every layout, timing and deck check passes; the bench-based checks
+       fail on the old exact checks of the two registers (run record eco-5)
+   * - release 1.1
+     - ``make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` in a
+       clean clone of ab5ad7d beside the lock (empty build folder, empty
+       HOME): the lane and the ECO'd top from RTL to GDS, both whole runs with
+       the release bars, the own checks on the ECO'd top and the four-state
+       checks
+     - lane SIGNOFF PASS, 30 checks, the lock compared and passing; ECO'd
+       top: 31 checks pass and SIGNOFF FAIL on the record check alone, which
+       found ``bench_lane_bytes_per_cycle`` and ``power_mw`` missing from
+       runs/signoff.csv (the run that was to record them had been stopped
+       when the patch changed); own checks on the ECO'd top and both
+       four-state checks pass; 1 h 15 min (runs/release11_signoff.txt)
+   * - release 1.1, top
+     - the two figures recorded (d9c437a, records only), then ``signoff run
+       signoff/lzc_top_eco.toml --release -j 14`` in the same clone, which
+       holds the lane's run
+     - SIGNOFF PASS, 32 checks, record included, 51 minutes
+       (runs/release11_signoff.txt)
+   * - eco-5r
+     - ``signoff run signoff/lzc_top_eco.toml -j 14 --record`` at 03acb11,
+       with the patched bench's ``lane_second`` and the seven faults of the
+       lane number logic (run records eco-5 and eco-lanes)
+     - SIGNOFF PASS, 31 checks, faults 9 of 9, mutants 26 of 30 and 19 of
+       20, figures equal to the release run's, 38.5 minutes
+       (runs/eco_signoff_record.txt)
+   * - bench-top-eco-lanes
+     - ``make bench-top-eco-lanes`` at 7e01d68: the lane tests and the
+       workload on the patched RTL at 6 and 8 lanes
+     - 18 of 18 runs pass (run record eco-lanes)
+   * - eco-5d
+     - ``signoff run signoff/lzc_top_eco.toml --only drc --seed N -j 7``,
+       N = 1 to 4, on the release clone's GDS
+     - all four pass, 562 of 2,808 windows each (runs/eco_drc_draws.txt)
+   * - handoff
+     - ``make handoff-eco ECO_RUN_NAME=eco-5 LANE_RUN_NAME=lane-16``
+     - every view, twelve timing-model checks pass, the top's LEF equal to
+       release 1.0's but for its title line (runs/handoff.rst)
+
+Release 1.1 is commit ab5ad7d. The commits after it add records and
+documents, the 6- and 8-lane runs, and in 39b62bb a test (``lane_second``)
+and seven faults of the new logic, which change the bench and the ECO's
+configuration and no layout. The clean clone rebuilt the ECO'd top's DEF and
+netlist byte for byte equal to run eco-5's. At that commit ``make signoff``
+built release 1.1. It is now ``make signoff-1.1``, and ``make signoff-1.0``
+builds release 1.0, whose top is the ECO's start.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 3e83cc2. Its design is that of commit b08e163: the
+RTL frozen at cf54f95 with the one later change of aebd43f, the lane of run
+lane-16 and the top of run top-21. The commits after b08e163 add run
+records, documents and the recorded figures only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - What
+     - Result
+   * - lane-16r
+     - ``signoff run signoff/lzc_lane.toml --record``, at b08e163
+     - SIGNOFF PASS, 29 checks (runs/lane_signoff_pass.txt)
+   * - top-21r
+     - ``signoff run signoff/lzc_top.toml --record``, at 8f8d04c
+     - SIGNOFF PASS, 30 checks (runs/top_signoff_pass.txt)
+   * - release
+     - ``make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` in a
+       clean clone of 3e83cc2 (empty build folder, empty HOME): both flows,
+       both whole runs with the release bars, the own checks and the
+       four-state check
+     - lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks (record 16
+       of 16); own checks and four-state check pass; exit 0 after 5,474 s
+       (runs/release_signoff.txt)
+   * - DRC draws
+     - ``--only drc --seed 1`` to ``--seed 4``
+     - lane: four passes; top: four passes (run record top-21)
+
+The release run rebuilt both levels from the committed files and gave the
+same DEF, netlists and SPEF as the recorded runs, byte for byte, so every
+figure of release 1.0 in the README's targets table holds for it. In a clone
+outside the project's folder the sign-off's lock check has nothing to compare
+and is not applicable; ``signoff lock`` in the working copy passes.
+
+Every open item stands in the README's list of open items, with its reason.
+None is on the pending list, which is empty, since each passes its bar; the
+thin margins, the DRC sampling and the limits of the views are recorded, not
+waived.
