@@ -9,7 +9,7 @@ AHB-Lite port. The lanes are seven copies of the hardened partition `lzc_lane`
 design comes in two speed grades, 1.06 GHz (0.943 ns) and 1.15 GHz
 (0.870 ns), both at SS, 0.63 V, 100 C.
 
-![The routed top: lanes 0 to 3 above the spine, lanes 4 to 6 mirrored below it, the splitter and the AHB block in the free place at the lower left](runs/top_route.png)
+![The routed top of the 1.15 GHz grade (run top-f3): lanes 0 to 3 above the spine, lanes 4 to 6 mirrored below it, the splitter and the AHB block in the free place at the lower left. Release 1.1's top is in runs/top_eco_route.png.](runs/top_fast_route.png)
 
 **Status.** Releases 1.0 and 1.1 are signed off at 1.06 GHz. Release 1.0 is
 the lane of run lane-16 and the top of run top-21, and release 1.1 adds the
