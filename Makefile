@@ -66,8 +66,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory GRADE=fast signoff-grade
 
-signoff-grade: signoff-lane top-final
-	$(MAKE) --no-print-directory signoff-top
+signoff-grade: signoff-top
 	$(MAKE) --no-print-directory -k own-checks
 	$(MAKE) --no-print-directory xcheck-eco
 
