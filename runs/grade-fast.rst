@@ -176,7 +176,7 @@ apart. Power is on the workload at TT.
      - 313,807 µm
    * - DRC, default draw and seeds
      - pass, and seeds 1 to 4 (55 of 272 windows each)
-     - pass, {LANE_SEEDS}
+     - pass, and seeds 1 and 2 (55 of 272 windows each)
 
 .. list-table:: The top
    :header-rows: 1
@@ -216,7 +216,7 @@ apart. Power is on the workload at TT.
      - 1,027,679 µm
    * - DRC, default draw and seeds
      - pass, and seeds 1 to 4 (562 of 2,808 windows each)
-     - pass, {TOP_SEEDS}
+     - pass, and seeds 1 and 2 (562 of 2,808 windows each)
    * - Flat timing, setup SS and hold FF
      - +38.3 ps, +8.2 ps
      - +31.2 ps, +6.9 ps

@@ -64,3 +64,6 @@ top-f3,2026-12-22,lzc_top_fast,GDS,32.2,0,7.3,0,0,7572.3,57784,"top-f2 with ever
 lane-f1w,2026-12-22,lzc_lane_fast,whole sign-off,26.1,0,9.0,0,0,7040.3,36193,"SIGNOFF PASS, 29 checks, figures recorded (--record); IR 0.855% of 0.95%; 72.5 mW; DRC default draw; a second whole run on the same DEF gave the same verdict and figures (runs/grade-fast.rst)"
 top-f3w,2026-12-22,lzc_top_fast,whole sign-off,24.8,0,6.9,0,0,7357.8,50426,"27 checks pass (timing, DRC 562 of 2,808 windows, LVS, equiv, bench, mutants, faults 9 of 9); power, ir and levels failed with an error because the lane's second whole run, started beside it, had emptied the lane's folder that they read; worst setup s_axis_tvalid to the splitter (runs/grade-fast.rst)"
 top-f3p,2026-12-22,lzc_top_fast,"sign-off in part (power, ir, levels)",,,,,,,,"--only power,ir,levels --record after the lane's run had ended: all pass; engine 534.1 mW on the workload at TT, IR 1.44% VDD and 1.21% VSS of 1.55%, power recorded"
+lane-f1d,2026-12-22,lzc_lane_fast,DRC draws,,,,,0,,,"--only drc --seed 1 and --seed 2 on lane-f1's GDS, 2 cores each: both pass, 55 of 272 windows each (963 s, 957 s)"
+top-f3d,2026-12-22,lzc_top_fast,DRC draws,,,,,0,,,"--only drc --seed 1 and --seed 2 on top-f3's GDS, 7 cores each: both pass, 562 of 2,808 windows each (3,240 s and 3,987 s, the second beside the first release run)"
+release12a,2026-12-22,both,"release run, stopped",,,,,,,,"make -j 2 signoff then make -j 2 signoff-1.1 with the release bars in a clean clone of 1556b9a beside the lock, empty build folder and HOME: the grade's lane SIGNOFF PASS, 30 checks, twice, since make signoff ran the lane's run a second time; the top's run was killed by the out-of-memory killer in its equiv check, beside a CI run and a DRC draw; stopped, the target fixed (signoff-grade)"
