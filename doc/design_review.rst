@@ -368,7 +368,7 @@ grade's first top run.
        is closed in the grade's layout of the top, with the pins of release
        1.1. It is the top's worst path at sign-off, +24.8 ps at SS.
      - Sign-off's port budget and timing checks on ``lzc_top_fast``; own
-       flat timing at SS; runs/paths_top_fast.txt
+       flat timing at SS; the worst-path excerpts of the grade
    * - G4
      - The 380 ps output budget does not scale either, so the stitcher's
        paths to ``m_axis_*`` lose 73 ps.
@@ -427,9 +427,10 @@ grade's first top run.
        flow leaves them out of its input hash.
      - The 1.06 GHz builds were redone after each change of the shared
        constraints and gave the same DEF, netlists, SPEF, SDC and lane views
-       byte for byte; ``make signoff-1.1`` in the release run; sign-off's sdc
-       check of the grade's levels, which compares the period with the
-       limits
+       byte for byte; the release run of f47f15f, whose ``make signoff-1.1``
+       gave SIGNOFF PASS at both levels and rebuilt them byte for byte too;
+       sign-off's sdc check of the grade's levels, which compares the period
+       with the limits
    * - G10
      - The 100 ps skew limit is a larger part of the shorter period, and the
        registers of run lane-f1 spread 45.8 ps at SS, more than the 40 ps

@@ -8,7 +8,9 @@ The lanes work on one chunk at once, each on its own 4 KB segment, and are
 copies of the hardened partition ``lzc_lane`` under the top ``lzc_top``. The
 plan called for eight lanes and accepted six to eight. The design is built
 with seven, so a chunk is 28 KB (1,792 beats). The process is
-ASAP7 and the core clock is 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C.
+ASAP7 and the core clock is 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C, or
+1.15 GHz (0.870 ns) in the faster grade of release 1.2 (section `The 1.15 GHz
+grade`_).
 
 Ports, registers and the order of requests that meet are in the interface
 notes (Launet-LZC interface). This note is the specification of the function,
@@ -1233,7 +1235,7 @@ stitcher's read multiplexer and the lane ports. Run top-f3 lets every repair
 aim 20 ps past the period (``SETUP_SLACK_MARGIN``) and ends at +32.2 ps, the
 worst path being ``s_axis_tvalid`` to the splitter, with hold +7.3 ps at FF.
 No placement region for the splitter was needed. The sign-off figures of the
-grade are in its run record (runs/grade-fast.rst).
+grade are in run record grade-fast.
 
 .. list-table::
    :header-rows: 1

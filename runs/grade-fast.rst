@@ -95,8 +95,10 @@ among them. It failed power, ir and levels with an error, because a second
 whole run of the lane had been started beside it and had emptied the lane's
 folder, whose report those three checks read. They were run again on their
 own once the lane's run had ended (top-f3p, ``--only power,ir,levels
---record``), and passed: the engine draws 534.1 mW on the workload at TT, the static drop is 1.44% on VDD and 1.21% on VSS against 1.55%, and the levels check found lane-f1w's run on the same GDS and RTL. The release run signs off both levels
-whole (runs/releases.rst).
+--record``), and passed: the engine draws 534.1 mW on the workload at TT, the static drop is 1.44% on VDD and 1.21% on VSS against 1.55%, and the levels check found lane-f1w's run on the same GDS and RTL. The release run of commit f47f15f then
+passed both levels whole with the release bars (lane 30 checks, top 31,
+record 16 of 16), on DEF, netlists and SPEF equal byte for byte to lane-f1's
+and top-f3's (runs/releases.rst).
 
 Sign-off and own checks
 -----------------------

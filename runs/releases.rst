@@ -7,7 +7,65 @@ signed it off.
 Release 1.2
 -----------
 
-The release run of release 1.2, the 1.15 GHz grade, is to come.
+Release 1.2 is the 1.15 GHz grade (``core_clk`` at 0.870 ns at SS, 0.63 V,
+100 C) of release 1.1's function and bench, laid out anew in the same
+outlines, lane places and top pins (run record grade-fast). Release 1.2 is
+commit f47f15f. Its release run signs off both grades from that one commit:
+a clean clone beside the lock, with an empty build folder and HOME, ran
+``make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` (release 1.2)
+and ``make -j 2 signoff-1.1 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7``
+(release 1.1) side by side. Excerpts of both are in runs/release12_signoff.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - What
+     - Result
+   * - lane-f1w, top-f3w, top-f3p
+     - whole ``--record`` runs of the grade's lane and top at 0d31330 (the
+       top's power, ir and levels in a run of their own after the lane's
+       folder had been emptied under the whole run), own checks, hand-off
+       and DRC draws (run record grade-fast)
+     - every check passes; figures recorded
+   * - release12a
+     - the first release run, at 1556b9a
+     - stopped: ``make signoff`` ran the lane's sign-off twice (a fault of
+       its target, fixed in 206948d), and the out-of-memory killer ended
+       the grade's top run beside a CI run and a DRC draw
+   * - release12b, ``make signoff``
+     - release 1.2 in a clean clone of f47f15f: the grade's lane and top
+       from RTL to GDS, both whole runs with the release bars, the own
+       checks and the four-state check of release 1.1's function
+     - lane SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks (record 16
+       of 16, lock compared); own checks and four-state check pass; exit 0
+       after 103 minutes
+   * - release12b, ``make signoff-1.1``
+     - release 1.1 in the same clone, beside it
+     - lane SIGNOFF PASS, 30 checks; ECO'd top SIGNOFF PASS, 32 checks (record
+       16 of 16, lock compared); own checks on the ECO'd top (flat setup
+       +38.3 ps, hold +8.2 ps; skew 45.1, 34.3 and 34.1 ps) and both
+       four-state checks pass; exit 0 after 97 minutes. A first start beside
+       ``make signoff`` was ended by the out-of-memory killer in the top's
+       run, whose score had been raised so that release 1.2's run would be
+       the one kept, and the target was started again in the same clone
+
+The clean clone rebuilt the grade's DEF, netlists, SPEF and lane views byte
+for byte equal to those of runs lane-f1 and top-f3, so every figure of the
+grade in the README holds for the release. It also rebuilt release 1.0's and
+release 1.1's DEF, netlists, lane SPEF and views byte for byte equal to runs
+lane-16, top-21 and eco-5. The GDS files differ from one build to the next
+in their time stamps: the grade's lane GDS of the release run and of run
+lane-f1 have the same size and differ in 1,560 of their 57 MB, the first of
+them in the library's date record, and the DEF they are written from is
+equal.
+
+``make signoff-1.0`` was not run whole in this release. Its configuration
+now takes the parts that every top shares from signoff/lzc_top.common.toml,
+and the checks that read them, structure and crossings, pass on release 1.0's
+rebuilt top (``signoff run signoff/lzc_top.toml --only
+structure,crossings``); its design is byte for byte release 1.0's.
 
 Release 1.1
 -----------

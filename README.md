@@ -14,17 +14,18 @@ design comes in two speed grades, 1.06 GHz (0.943 ns) and 1.15 GHz
 **Status.** Releases 1.0 and 1.1 are signed off at 1.06 GHz. Release 1.0 is
 the lane of run lane-16 and the top of run top-21, and release 1.1 adds the
 number of the slowest lane to `LANE_CYCLES_LAST` and `LANE_CYCLES_MAX` as an
-ECO on that routed top (run eco-5). Each gave SIGNOFF PASS at both levels in
-a clean clone with the release bars, and every own check passed. Release 1.2
-is the 1.15 GHz grade with the function and bench of release 1.1, laid out
-anew in the same outlines and with the same top pins (run record
-grade-fast). Its lane gave SIGNOFF PASS on a whole run (lane-f1w). Its top's
-whole run (top-f3w) passed every check but power, ir and levels, which
-failed only because a second lane run started beside it had emptied the
-lane's folder that they read; run again on their own they passed (top-f3p).
-Every own check of the grade passes. The release run of release 1.2 is
-recorded in runs/releases.rst. Nothing stands on the pending list. Every
-figure below names its run.
+ECO on that routed top (run eco-5). Release 1.2 is the 1.15 GHz grade with
+the function and bench of release 1.1, laid out anew in the same outlines and
+with the same top pins (runs lane-f1 and top-f3, run record grade-fast).
+Release 1.2 is commit f47f15f. Its release run, from a clean clone of that
+commit beside the lock with the release bars, gave SIGNOFF PASS for the
+grade's lane (30 checks) and top (31 checks) with every own check passing
+(`make signoff`), and SIGNOFF PASS for release 1.1's lane (30 checks) and ECO'd top (32 checks) with every own check passing (`make signoff-1.1`), and rebuilt every
+DEF, netlist and SPEF of both grades byte for byte (runs/releases.rst).
+Nothing stands on the pending list. The 1.06 GHz figures below come from the
+release runs of releases 1.0 (3e83cc2) and 1.1 (ab5ad7d), and the 1.15 GHz
+figures from runs lane-f1w and top-f3w at commit 0d31330, whose layouts the
+release run of f47f15f rebuilt unchanged. Every figure names its run.
 
 ## Targets and results
 
@@ -73,6 +74,7 @@ Open, and what limits the figures:
 - The 1.15 GHz grade's margins are thin: hold at FF +9.0 ps in the lane and +6.9 ps at the top and flat, and the top's drop 1.44% of its 1.55%. The grade's top has 5,092 hold buffers against release 1.1's 3,040.
 - The grade's lane registers spread 45.8 ps at SS by the flow's report, more than the 40 ps that the lane keeps of the skew budget. Across both levels the own skew check gives 61.8 ps of the 100 ps limit.
 - The grade's DRC draws: the default draw of each level passed in its whole run, and `--seed 1` and `--seed 2` are recorded in run record grade-fast.
+- `make signoff-1.0` was not run whole after its configuration moved the parts that every top shares into `signoff/lzc_top.common.toml`; its structure and crossings checks, which read them, pass on the rebuilt release 1.0 top, whose DEF and netlist are byte for byte release 1.0's (runs/releases.rst).
 - Release 1.1's bench cannot read a lane's own count, because the sign-off design check bars probes. For lanes that finish in time it checks the lane number exactly and the count by its bounds, by the order of chunks and by two chunks that must give equal counts, and a `CLEAR` or `rst_n` in the exact cycle of an update cannot be reached from the ports and is not tested.
 - The mutant draw touched release 1.1's new logic once (caught), and seven faults of it are each caught, one only after a test was added. At 6 and 8 lanes only the lane tests and the workload were simulated, on the RTL (run record eco-lanes).
 
