@@ -14,18 +14,19 @@ design comes in two speed grades, 1.06 GHz (0.943 ns) and 1.15 GHz
 **Status.** Releases 1.0 and 1.1 are signed off at 1.06 GHz. Release 1.0 is
 the lane of run lane-16 and the top of run top-21, and release 1.1 adds the
 number of the slowest lane to `LANE_CYCLES_LAST` and `LANE_CYCLES_MAX` as an
-ECO on that routed top (run eco-5). Release 1.2 is the 1.15 GHz grade with
-the function and bench of release 1.1, laid out anew in the same outlines and
-with the same top pins (runs lane-f1 and top-f3, run record grade-fast).
-Release 1.2 is commit f47f15f. Its release run, from a clean clone of that
-commit beside the lock with the release bars, gave SIGNOFF PASS for the
-grade's lane (30 checks) and top (31 checks) with every own check passing
-(`make signoff`), and SIGNOFF PASS for release 1.1's lane (30 checks) and ECO'd top (32 checks) with every own check passing (`make signoff-1.1`), and rebuilt every
-DEF, netlist and SPEF of both grades byte for byte (runs/releases.rst).
-Nothing stands on the pending list. The 1.06 GHz figures below come from the
-release runs of releases 1.0 (3e83cc2) and 1.1 (ab5ad7d), and the 1.15 GHz
-figures from runs lane-f1w and top-f3w at commit 0d31330, whose layouts the
-release run of f47f15f rebuilt unchanged. Every figure names its run.
+ECO on that routed top (run eco-5). Release 1.2 is the 1.15 GHz grade with the
+function and bench of release 1.1, laid out anew in the same outlines and with
+the same top pins (runs lane-f1 and top-f3, run record grade-fast). Release
+1.2 is commit f47f15f. Its release run, from a clean clone of that commit
+beside the lock with the release bars, gave SIGNOFF PASS for the grade's lane
+(30 checks) and top (31 checks) with every own check passing (`make signoff`),
+and SIGNOFF PASS for release 1.1's lane (30 checks) and ECO'd top (32 checks)
+with every own check passing (`make signoff-1.1`), and rebuilt every DEF,
+netlist and SPEF of both grades byte for byte (runs/releases.rst). Nothing
+stands on the pending list. The 1.06 GHz figures below come from the release
+runs of releases 1.0 (3e83cc2) and 1.1 (ab5ad7d), and the 1.15 GHz figures
+from runs lane-f1w and top-f3w at commit 0d31330, whose layouts the release
+run of f47f15f rebuilt unchanged. Every figure names its run.
 
 ## Targets and results
 
@@ -60,7 +61,7 @@ Closed:
 - Release 1.1 is an ECO on the routed top of 144 cells added and 14 removed, with no start cell moved or resized and ports, pins and outline unchanged. It is proved equivalent to the patched netlist and RTL, and its top LEF equals release 1.0's (run records eco-5 and handoff).
 - The patched bench found a cycle missing from the count of a late lane 0, which release 1.0 shared, and release 1.1 completes that count (Launet-LZC design review, E10).
 - The hand-off views of both levels, with the top's abstract and timing models and the withdrawn-macro map, are built by `make handoff` and `make handoff-eco` (Launet-LZC integration notes, run record handoff).
-- The 1.15 GHz grade closes by implementation alone: synthesis and repair at 0.870 ns, the top's pins placed from release 1.0's placement so that its LEF equals release 1.1's but for the title line, and repairs that aim 20 ps past the period at the top (run records grade-census and grade-fast, runs/handoff.rst). Its lane and top pass every sign-off check (lane-f1w, top-f3w with top-f3p) and every own check, and `make handoff-fast` gives its views.
+- The 1.15 GHz grade closes by implementation alone: synthesis and repair at 0.870 ns, the top's pins placed from release 1.0's placement so that its LEF equals release 1.1's but for the title line, and repairs that aim 20 ps past the period at the top (run records grade-census and grade-fast, runs/handoff.rst). Its lane and top pass every sign-off check with the release bars and every own check (release run of f47f15f), and `make handoff-fast` gives its views.
 
 Open, and what limits the figures:
 
