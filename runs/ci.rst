@@ -38,11 +38,16 @@ and every part passed in each of them.
        (``bench-top-eco-lanes``, 84 s), otherwise idle machine, empty HOME
      - 716 s (12 min)
      - the top's function checks, 707 s
+   * - f47f15f
+     - release 1.2, with the 1.15 GHz grade's lane through placement
+       (``lane-place-fast``, 197 s) and sign-off's early run on it
+       (``early-lane-fast``, 114 s) as parts of their own; the last seven
+       minutes of release 1.1's release run beside it, then an otherwise idle
+       machine, empty HOME
+     - 1,117 s (19 min)
+     - the top's function checks, 756 s
 
 The top's function checks run on nine cores and are the longest part. The
 other parts run one at a time beside them, with six cores for each sign-off
 run, so at 4a4ffd4 the same checks and mutant draws as before took about a
 third of the 42 minutes of commit f39a86b.
-
-No fresh-clone run is recorded here since the two parts of the 1.15 GHz grade
-(``lane-place-fast`` and ``early-lane-fast``) were added at commit 0d31330.

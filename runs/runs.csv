@@ -68,3 +68,4 @@ lane-f1d,2026-12-22,lzc_lane_fast,DRC draws,,,,,0,,,"--only drc --seed 1 and --s
 top-f3d,2026-12-22,lzc_top_fast,DRC draws,,,,,0,,,"--only drc --seed 1 and --seed 2 on top-f3's GDS, 7 cores each: both pass, 562 of 2,808 windows each (3,240 s and 3,987 s, the second beside the first release run)"
 release12a,2026-12-22,both,"release run, stopped",,,,,,,,"make -j 2 signoff then make -j 2 signoff-1.1 with the release bars in a clean clone of 1556b9a beside the lock, empty build folder and HOME: the grade's lane SIGNOFF PASS, 30 checks, twice, since make signoff ran the lane's run a second time; the top's run was killed by the out-of-memory killer in its equiv check, beside a CI run and a DRC draw; stopped, the target fixed (signoff-grade)"
 release12b,2026-12-22,both,"whole sign-off, release bars",24.8,0,6.9,0,0,,,"release 1.2 at f47f15f in a clean clone beside the lock, empty build folder and HOME: make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7, exit 0 after 103 minutes, lane_fast SIGNOFF PASS (30), top_fast SIGNOFF PASS (31, record 16 of 16), own checks and four-state check pass; make -j 2 signoff-1.1 in the same clone, exit 0 after 97 minutes, lane SIGNOFF PASS (30), ECO'd top SIGNOFF PASS (32), own checks and both four-state checks pass (a first start beside make signoff was ended by the out-of-memory killer); DEF, netlists and SPEF of both grades equal to lane-f1, top-f3, lane-16, top-21 and eco-5 byte for byte (runs/release12_signoff.txt)"
+ci-f47f15f,2026-12-22,both,CI,,,,,,,,".ci/run in a fresh clone of f47f15f with an empty HOME: every part passes, 1,117 s, lane-place-fast 197 s and early-lane-fast 114 s (runs/ci.rst)"
