@@ -3,9 +3,10 @@ TOP_SYNTH_DIR := $(BUILD)/top/synth
 TOP_SYNTH_NETLIST := $(TOP_SYNTH_DIR)/synth.v
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/common/*.v rtl/top/*.sv rtl/top/*.v)) rtl/lane/lzc_lane.sv
 
-# The 1.15 GHz grade's top has release 1.1's function: the patched copy of the
-# RTL (flow/eco/eco.mk).
-ifeq ($(GRADE),fast)
+# The 1.15 GHz grade's top and the eight-lane derivative have release 1.1's
+# function: the patched copy of the RTL (flow/eco/eco.mk), at LANES = 8 for
+# the derivative.
+ifneq ($(filter fast lanes8,$(GRADE)),)
 TOP_SYNTH_RTL = $(ECO_RTL)
 TOP_SYNTH_DEPS = $(ECO_SRC)/patched.done
 else

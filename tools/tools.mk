@@ -1,5 +1,5 @@
 # SYNTHESIS: gatesyn
-LANE_SYNTH_DIR := $(BUILD)/lane/synth
+LANE_SYNTH_DIR := $(LANE_BUILD)/lane/synth
 LANE_SYNTH_NETLIST := $(LANE_SYNTH_DIR)/synth.v
 LANE_RTL = $(sort $(wildcard rtl/common/*.sv rtl/common/*.v rtl/lane/*.sv rtl/lane/*.v))
 
