@@ -3,13 +3,18 @@
 SHELL := /bin/bash
 ROOT := $(abspath .)
 
-# SPEED GRADE
+# SPEED GRADE AND DERIVATIVE
 # By default make builds the 1.06 GHz grade of releases 1.0 and 1.1 under
 # build/. GRADE=fast builds the 1.15 GHz grade of release 1.2 under build/fast,
 # with the grade's constraints, which set the core period once
 # (constraints/lzc_fast.period.sdc), and each level's stage settings for the
 # grade (flow/lane/grade_fast.mk, flow/top/grade_fast.mk). The grade's top is
 # built from release 1.1's function, the RTL with the patches in eco/.
+# GRADE=lanes8 builds the eight-lane derivative of release 1.3 under
+# build/lanes8: release 1.1's function with the top's LANES set to 8 in the
+# patched copy, the 1.06 GHz constraints, the 1.06 GHz lane from build/lane
+# as it is, and the top's stage settings for the derivative
+# (flow/top/grade_lanes8.mk). Its top's sign-off level is lzc_top8.
 GRADE ?=
 ifeq ($(GRADE),)
 BUILD := $(ROOT)/build
@@ -22,15 +27,29 @@ GRADE_SUFFIX := _fast
 LANE_SDC_INPUTS := constraints/lzc_lane_fast.func.sdc constraints/lzc_fast.period.sdc constraints/lzc_lane.func.sdc
 TOP_SDC_INPUTS := constraints/lzc_top_fast.func.sdc constraints/lzc_top_fast.shift.sdc constraints/lzc_fast.period.sdc \
   constraints/lzc_top.func.sdc constraints/lzc_top.shift.sdc
+else ifeq ($(GRADE),lanes8)
+BUILD := $(ROOT)/build/lanes8
+GRADE_SUFFIX :=
+LANE_SDC_INPUTS := constraints/lzc_lane.func.sdc
+TOP_SDC_INPUTS := constraints/lzc_top.func.sdc constraints/lzc_top.shift.sdc
 else
-$(error GRADE is either empty (1.06 GHz) or fast (1.15 GHz))
+$(error GRADE is empty (1.06 GHz), fast (1.15 GHz) or lanes8 (the eight-lane derivative))
 endif
 LANE_FUNC_SDC := constraints/lzc_lane$(GRADE_SUFFIX).func.sdc
 LANE_SHIFT_SDC := constraints/lzc_lane.shift.sdc
 TOP_FUNC_SDC := constraints/lzc_top$(GRADE_SUFFIX).func.sdc
 TOP_SHIFT_SDC := constraints/lzc_top$(GRADE_SUFFIX).shift.sdc
 LANE_LEVEL := lzc_lane$(GRADE_SUFFIX)
-TOP_LEVEL := lzc_top$(GRADE_SUFFIX)
+TOP_LEVEL := lzc_top$(if $(filter lanes8,$(GRADE)),8,$(GRADE_SUFFIX))
+# The lane and the kit's copy are built under LANE_BUILD with the lane's grade
+# LANE_GRADE. The derivative takes the 1.06 GHz lane as it is, from build/.
+ifeq ($(GRADE),lanes8)
+LANE_BUILD := $(ROOT)/build
+LANE_GRADE :=
+else
+LANE_BUILD := $(BUILD)
+LANE_GRADE := $(GRADE)
+endif
 BUILD_RELATIVE := $(patsubst $(ROOT)/%,%,$(BUILD))
 
 .PHONY: all

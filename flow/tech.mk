@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 TECH_SOURCE := $(FLOW_HOME)/platforms/asap7
-TECH_DIR := $(BUILD)/tech
+TECH_DIR := $(LANE_BUILD)/tech
 TECH_PLATFORM := $(TECH_DIR)/asap7
 TECH_DONE := $(TECH_DIR)/asap7.done
 

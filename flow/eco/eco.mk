@@ -19,7 +19,16 @@ $(ECO_SRC)/patched.done: $(ECO_BUILD)/src.sha256
 	  echo "eco: applying $$patch"; \
 	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	$(if $(filter lanes8,$(GRADE)),$(ECO_LANES8_EDIT))
 	touch $@
+
+# The eight-lane derivative: the top's one parameter line set to 8 lanes in
+# the copy, and nothing else.
+define ECO_LANES8_EDIT
+test "$$(grep -c '^    parameter LANES = 7$$' $(ECO_SRC)/rtl/top/lzc_top.sv)" = 1 || { echo "eco-src: no single line 'parameter LANES = 7' in the top"; exit 1; }
+	sed -i 's/^    parameter LANES = 7$$/    parameter LANES = 8/' $(ECO_SRC)/rtl/top/lzc_top.sv
+	echo "eco: LANES = 8 in $(ECO_SRC)/rtl/top/lzc_top.sv"
+endef
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/patched.done

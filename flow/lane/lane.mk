@@ -1,4 +1,4 @@
-LANE_DIR := $(BUILD)/lane
+LANE_DIR := $(LANE_BUILD)/lane
 LANE_ORFS := $(LANE_DIR)/orfs
 LANE_RESULTS := $(LANE_ORFS)/results/asap7/lzc_lane/base
 LANE_LOGS := $(LANE_ORFS)/logs/asap7/lzc_lane/base
@@ -12,7 +12,7 @@ NETLISTS_TO_CHECK += $(LANE_SYNTH_NETLIST)
 # platform cannot overwrite it. The flow runs one step at a time (-j1) under a
 # parallel make, since its stages share files that its rules do not name.
 LANE_FLOW_VARIABLES = LANE_ROOT=$(ROOT) LANE_PLATFORM=$(TECH_PLATFORM) LANE_NETLIST=$(LANE_SYNTH_NETLIST) \
-  LANE_REGFILE_LEF=$(LANE_REGFILE_LEF) $(if $(GRADE),LANE_GRADE=$(GRADE) LANE_FUNC_SDC=$(LANE_FUNC_SDC)) \
+  LANE_REGFILE_LEF=$(LANE_REGFILE_LEF) $(if $(LANE_GRADE),LANE_GRADE=$(LANE_GRADE) LANE_FUNC_SDC=$(LANE_FUNC_SDC)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 LANE_ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -26,7 +26,7 @@ LANE_FLOW = $(LANE_ORFS_MAKE) WORK_HOME=$(LANE_ORFS) \
 # Each stage is redone when the content of its own inputs or of an earlier
 # stage's changes. Report scripts change no database and are not inputs.
 LANE_PLACE_INPUTS = flow/lane/config.mk flow/lane/pins.tcl flow/lane/scan_swap.tcl flow/lane/macros.tcl \
-  flow/lane/pdn.tcl flow/lane/scan_stitch.tcl $(LANE_SDC_INPUTS) $(if $(GRADE),flow/lane/grade_$(GRADE).mk)
+  flow/lane/pdn.tcl flow/lane/scan_stitch.tcl $(LANE_SDC_INPUTS) $(if $(LANE_GRADE),flow/lane/grade_$(LANE_GRADE).mk)
 LANE_CTS_INPUTS = flow/lane/cts.mk flow/lane/clock_detach.tcl flow/lane/clock_attach.tcl
 LANE_ROUTE_INPUTS = flow/lane/route.mk flow/lane/route_setup.tcl
 LANE_ECO_INPUTS = flow/lane/eco_supply_vias.tcl

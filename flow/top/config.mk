@@ -64,3 +64,8 @@ include $(TOP_FLOW)/route.mk
 ifeq ($(TOP_GRADE),fast)
 include $(TOP_FLOW)/grade_fast.mk
 endif
+# The eight-lane derivative changes the floorplan's pin and spine scripts
+# (grade_lanes8.mk).
+ifeq ($(TOP_GRADE),lanes8)
+include $(TOP_FLOW)/grade_lanes8.mk
+endif

@@ -35,7 +35,7 @@ TOP_LANE_VIEWS := $(TOP_LANE_LEF) $(TOP_LANE_SLOW_LIB) $(TOP_LANE_FAST_LIB)
 TOP_LANE_ABSTRACT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(TOP_LANE_DIR) \
 	LANE_ROOT=$(ROOT) LANE_PLATFORM=$(TECH_PLATFORM) LANE_NETLIST=$(LANE_SYNTH_NETLIST) \
-	$(if $(GRADE),LANE_GRADE=$(GRADE) LANE_FUNC_SDC=$(LANE_FUNC_SDC)) \
+	$(if $(LANE_GRADE),LANE_GRADE=$(LANE_GRADE) LANE_FUNC_SDC=$(LANE_FUNC_SDC)) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4 ABSTRACT_SOURCE=3_place
 
 $(TOP_LANE_DIR)/lzc_lane.done: $(LANE_DIR)/place.done
@@ -145,9 +145,10 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/synth.done ;
 # scripts that change no database are left out, and so is the lane clock
 # trim, which has a hash of its own. A grade's settings count for that grade
 # alone.
-TOP_GRADE_INPUTS := flow/top/grade_fast.mk flow/top/pin_places.tcl
-TOP_FLOW_INPUTS = $(filter-out %/picture.tcl %/place_report.tcl %/lane_clock_trim.tcl $(TOP_GRADE_INPUTS),$(sort $(wildcard flow/top/*.tcl flow/top/*.mk))) \
-	$(TOP_SDC_INPUTS) $(if $(GRADE),$(TOP_GRADE_INPUTS))
+TOP_GRADE_INPUTS_fast := flow/top/grade_fast.mk flow/top/pin_places.tcl
+TOP_GRADE_INPUTS_lanes8 := flow/top/grade_lanes8.mk flow/top/pins_in_order.tcl flow/top/spine_lanes8.tcl
+TOP_FLOW_INPUTS = $(filter-out %/picture.tcl %/place_report.tcl %/lane_clock_trim.tcl $(TOP_GRADE_INPUTS_fast) $(TOP_GRADE_INPUTS_lanes8),$(sort $(wildcard flow/top/*.tcl flow/top/*.mk))) \
+	$(TOP_SDC_INPUTS) $(TOP_GRADE_INPUTS_$(GRADE))
 $(TOP_BUILD)/flow.sha256: FORCE
 	$(call content_hash,$(TOP_FLOW_INPUTS))
 

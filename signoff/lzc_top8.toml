@@ -1,0 +1,76 @@
+# The eight-lane derivative (release 1.3): release 1.1's function with the
+# top's LANES set to 8 in the patched copy of the RTL, at the 1.06 GHz grade's
+# limits and constraints, with eight lanes of release 1.0 (run lane-16) in the
+# same die. Built with make GRADE=lanes8 under build/lanes8; the lane's views
+# and its whole run are the 1.06 GHz grade's, under build/. The power sources
+# are the supply bumps that the top's grid script writes for the drawn die.
+include = ["signoff/lzc_top8.limits.toml", "signoff/lzc_top8.power.toml", "signoff/lzc_top.common.toml"]
+design = "designs/lzc_top8.json"
+patience = 4
+
+[files]
+synth = "build/lanes8/top/synth/synth.v"
+def = "build/lanes8/top/final/lzc_top.def"
+gds = "build/lanes8/top/final/lzc_top.gds"
+
+[[macro]]
+name = "lzc_lane"
+lef = "build/lane/views/lzc_lane.lef"
+gds = "build/lane/final/lzc_lane.gds"
+lib = { slow = "build/lane/views/lzc_lane_slow.lib", fast = "build/lane/views/lzc_lane_fast.lib", typical = "build/lane/views/lzc_lane_typical.lib" }
+report = "build/signoff/lzc_lane/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lzc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzc_top.shift.sdc"]
+
+[[fault]]
+patch = "tests/faults/round_trip_stage.patch"
+build = "make GRADE=lanes8 eco-src"
+fails = "bench"
+
+# Faults of the lane number logic, each a change to the RTL patch
+[[fault]]
+patch = "tests/faults/eco_tie_higher_lane.patch"
+build = "make GRADE=lanes8 eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_max_on_equal_count.patch"
+build = "make GRADE=lanes8 eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_lane_last_kept_on_clear.patch"
+build = "make GRADE=lanes8 eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_lane_most_kept_on_clear.patch"
+build = "make GRADE=lanes8 eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_late_count_dropped.patch"
+build = "make GRADE=lanes8 eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_lane_one_stage_early.patch"
+build = "make GRADE=lanes8 eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_short_count_in_time.patch"
+build = "make GRADE=lanes8 eco-src"
+fails = "bench"
+
+[[fault]]
+name = "control_register_without_reset"
+patch = "tests/faults/xcheck_no_reset.patch"
+command = "make -s -f tests/xcheck.mk xcheck"
+says = "XCHECK FAIL"
