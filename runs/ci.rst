@@ -51,3 +51,65 @@ The top's function checks run on nine cores and are the longest part. The
 other parts run one at a time beside them, with six cores for each sign-off
 run, so at 4a4ffd4 the same checks and mutant draws as before took about a
 third of the 42 minutes of commit f39a86b.
+
+Release 1.3: the eight-lane derivative
+--------------------------------------
+
+CI gained four parts for the derivative. Each one runs a make of
+``GRADE=lanes8``, and all four stand at the end of the queue of the other
+parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Part
+     - What it checks
+     - Time measured alone
+   * - ``bench-top-lanes8``
+     - sign-off's lock, design and bench checks of ``lzc_top8``, which run
+       release 1.1's bench, all twelve runs, at eight lanes
+     - not measured here
+   * - ``top-synth-lanes8``
+     - the derivative's top synthesized from the patched copy at
+       ``LANES = 8``
+     - 17 s (file times of the synthesis under ``build/lanes8``)
+   * - ``early-top-lanes8``
+     - sign-off's early run on that netlist
+     - 57 s on four cores, SIGNOFF PARTIAL with lock, constrained,
+       exceptions and sdc passed
+   * - ``top-pin-order-lanes8``
+     - the top's floorplan over an abstract of the placed lane, in
+       ``build/lanes8/top_placed_lane``, with every bus in bit order along
+       one edge, and the same pins with ``s_axis_tdata[3]`` and ``[4]``
+       swapped, which must fail on that bus and nothing else
+     - 33 s for the three abstracts and the floorplan, under 1 s for both
+       checks
+
+The pin order check reads the database or a DEF and finds every port named
+``NAME[i]``. All bits of a bus must stand on one edge, with the index rising
+from south to north on the west and east edges and from west to east on the
+north and south edges, which is the order that the derivative's pin script
+uses. On the derivative's floorplan it passes all ten buses. On release 1.0's
+placed top it fails all ten, and the counts match the design review's item D3
+(``s_axis_tdata`` 86 bits out of order, ``m_axis_tdata`` 57, ``ahb_hwdata``
+28). With the pair swapped it fails ``s_axis_tdata`` alone, with one bit out
+of order. A missing or empty input, a DEF that does not parse and an input
+without a bus each fail.
+
+Two parts changed place or size:
+
+- ``bench-top-eco-lanes`` runs at 6 lanes only. Its 8-lane half repeated the
+  lane tests and the workload, which the derivative's bench now runs at eight
+  lanes with every other test. ``LANE_COUNTS="6 8"`` still runs both.
+- ``bench-top-eco`` and ``bench-top-eco-lanes`` moved from the queue of the
+  other parts to the queue of the top's function checks, after them. At
+  f47f15f the other parts' queue was the longer one, and the two bench parts
+  took 120 s and 84 s in it in earlier runs. They share no build folder with
+  the flow, so the flow's parts still never run side by side.
+
+No fresh-clone run of CI has been made with these parts yet. The parts
+``bench-top-lanes8`` and ``top-synth-lanes8`` were not run through make here,
+and ``top-pin-order-lanes8`` was run as the flow's commands in a scratch
+folder rather than through make, so that the derivative's top under
+``build/lanes8/top`` was left alone.

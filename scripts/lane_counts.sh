@@ -4,11 +4,13 @@ cd "$(dirname "$0")/.."
 
 # Release 1.1 builds the design at seven lanes, so the runs of the patched
 # bench that hold a lane test, and the workload, are repeated here on copies
-# of the patched RTL with the top's LANES changed.
+# of the patched RTL with the top's LANES changed. Eight lanes are left to the
+# derivative's bench, which runs every test at LANES = 8
+# (signoff/lzc_top8.toml); LANE_COUNTS="6 8" still runs both.
 DESIGN=designs/lzc_top_eco.json
 SOURCE=build/eco/src
 OUT=${LANE_COUNTS_OUT:-build/verif}
-COUNTS=${LANE_COUNTS:-6 8}
+COUNTS=${LANE_COUNTS:-6}
 BUILD_SECONDS=1800
 RUN_SECONDS=300
 
