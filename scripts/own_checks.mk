@@ -8,13 +8,16 @@ include $(ROOT)/tools/own_checks.mk
 
 own_relative = $(patsubst $(ROOT)/%,%,$(1))
 OWN_DIR ?= $(BUILD_RELATIVE)/own
-OWN_LANE_OUT ?= $(BUILD_RELATIVE)/signoff/$(LANE_LEVEL)
+# The lane's export and views stand under LANE_BUILD, which is build/ for the
+# eight-lane derivative.
+OWN_LANE_BUILD = $(call own_relative,$(LANE_BUILD))
+OWN_LANE_OUT ?= $(OWN_LANE_BUILD)/signoff/$(LANE_LEVEL)
 OWN_TOP_OUT ?= $(BUILD_RELATIVE)/signoff/$(TOP_LEVEL)
 OWN_LANE_DEF ?= $(OWN_LANE_OUT)/layout/final.def
 OWN_TOP_DEF ?= $(OWN_TOP_OUT)/layout/final.def
 OWN_LANE_NETLIST ?= $(OWN_LANE_OUT)/layout/final.v
 OWN_TOP_NETLIST ?= $(OWN_TOP_OUT)/layout/final.v
-OWN_LANE_LEF ?= $(BUILD_RELATIVE)/lane/views/lzc_lane.lef
+OWN_LANE_LEF ?= $(OWN_LANE_BUILD)/lane/views/lzc_lane.lef
 own_lane_spef = $(OWN_LANE_OUT)/parasitics/$(1).spef
 own_top_spef = $(OWN_TOP_OUT)/parasitics/$(1).spef
 

@@ -7,38 +7,50 @@ ROOT ?= $(abspath .)
 BUILD ?= $(ROOT)/build
 include $(ROOT)/tools/figures.mk
 
+# GRADE=lanes8 takes the eight-lane derivative's patched RTL and bench and its
+# top's final netlist from build/lanes8, with the 1.06 GHz lane's netlists and
+# the kit's copy from build/.
 FIGURES_DIR := $(BUILD)/figures
-FIGURES_LANE_NETLIST ?= $(BUILD)/lane/synth/synth.v
+ifeq ($(GRADE),lanes8)
+FIGURES_DESIGN ?= designs/lzc_top8.json
+FIGURES_LANE_BUILD ?= $(ROOT)/build
+else
+FIGURES_DESIGN ?= designs/lzc_top.json
+FIGURES_LANE_BUILD ?= $(BUILD)
+endif
+FIGURES_LANE_NETLIST ?= $(FIGURES_LANE_BUILD)/lane/synth/synth.v
 FIGURES_TOP_NETLIST ?= $(BUILD)/top/final/lzc_top.v
-FIGURES_TOP_LANE_NETLIST ?= $(BUILD)/lane/final/lzc_lane.v
-FIGURES_KIT_CELLS ?= $(BUILD)/tech/asap7/verilog/stdcell
-FIGURES_RTL_RUNS ?= $(shell python3 $(ROOT)/tests/window_figures.py runs)
+FIGURES_TOP_LANE_NETLIST ?= $(FIGURES_LANE_BUILD)/lane/final/lzc_lane.v
+FIGURES_KIT_CELLS ?= $(FIGURES_LANE_BUILD)/tech/asap7/verilog/stdcell
+FIGURES_RTL_RUNS ?= $(shell $(figures_script) runs)
 FIGURES_NETLIST_RUNS ?= workload contention
+# A subset of rtl, lane and top, such as the RTL alone before the final netlist exists
+FIGURES_LEVELS ?= rtl lane top
 
-figures_script := python3 $(ROOT)/tests/window_figures.py
+figures_script = python3 $(ROOT)/tests/window_figures.py --design $(FIGURES_DESIGN)
 figures_make := $(MAKE) --no-print-directory -f $(ROOT)/tests/figures.mk ROOT=$(ROOT) BUILD=$(BUILD)
 figures_netlists_rtl :=
 figures_netlists_lane = --netlist $(FIGURES_LANE_NETLIST)
 figures_netlists_top = --netlist $(FIGURES_TOP_NETLIST) --netlist $(FIGURES_TOP_LANE_NETLIST)
+figures_runs_rtl = $(FIGURES_RTL_RUNS)
+figures_runs_lane = $(FIGURES_NETLIST_RUNS)
+figures_runs_top = $(FIGURES_NETLIST_RUNS)
 figures_rtl_logs = $(FIGURES_RTL_RUNS:%=$(FIGURES_DIR)/rtl/run.%.log)
 figures_lane_logs = $(FIGURES_NETLIST_RUNS:%=$(FIGURES_DIR)/lane/run.%.log)
 figures_top_logs = $(FIGURES_NETLIST_RUNS:%=$(FIGURES_DIR)/top/run.%.log)
 
 .PHONY: figures figures-benches figures-logs
 figures:
-	rm -rf $(FIGURES_DIR)/rtl $(FIGURES_DIR)/lane $(FIGURES_DIR)/top $(FIGURES_DIR)/cells $(FIGURES_DIR)/figures.txt
+	rm -rf $(FIGURES_LEVELS:%=$(FIGURES_DIR)/%) $(FIGURES_DIR)/cells $(FIGURES_DIR)/figures.txt
 	$(figures_make) figures-benches
 	$(figures_make) -j $(FIGURES_THREADS) figures-logs
-	$(figures_script) report $(FIGURES_DIR) --level rtl "$(FIGURES_RTL_RUNS)" \
-	  --level lane "$(FIGURES_NETLIST_RUNS)" --level top "$(FIGURES_NETLIST_RUNS)"
+	$(figures_script) report $(FIGURES_DIR) $(foreach level,$(FIGURES_LEVELS),--level $(level) "$(figures_runs_$(level))")
 
 # One bench at a time, since each build takes every thread
 figures-benches:
-	$(figures_make) $(FIGURES_DIR)/rtl/obj/bench
-	$(figures_make) $(FIGURES_DIR)/lane/obj/bench
-	$(figures_make) $(FIGURES_DIR)/top/obj/bench
+	$(foreach level,$(FIGURES_LEVELS),$(figures_make) $(FIGURES_DIR)/$(level)/obj/bench &&) true
 
-figures-logs: $(figures_rtl_logs) $(figures_lane_logs) $(figures_top_logs)
+figures-logs: $(foreach level,$(FIGURES_LEVELS),$(figures_$(level)_logs))
 
 # CELL MODELS
 # The kit models the RVT cells only; the LVT and SLVT cells, which differ only

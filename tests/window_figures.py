@@ -8,6 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = ROOT / "designs" / "lzc_top.json"
+BENCH = "tb/lzc_tb.sv"
 MONITOR = "tb/lzc_window_round_trip.sv"
 CLOCK_GATE_MODEL = "tb/models/ICGx1_ASAP7_75t_R.v"
 ROUND_TRIP_LIMIT = 10
@@ -29,6 +30,11 @@ def design():
         fail(f"cannot read {DESIGN}: {error}")
 
 
+def source_path(path):
+    """A path of a patched copy (build/.../src/rtl/...) as the source's path."""
+    return path.split("/src/", 1)[1] if "/src/" in path else path
+
+
 # FILE LISTS
 
 def cell_models(patterns):
@@ -45,12 +51,16 @@ def file_list(level, netlists, cells):
     stated = design()
     rtl = stated["files"]
     bench = stated["bench"]["files"]
+    # The monitor is read from the same copy of the sources as the bench
+    copies = [path[:-len(BENCH)] for path in bench if source_path(path) == BENCH]
+    monitor = (copies[0] if copies else "") + MONITOR
     if level == "rtl":
-        files = rtl + bench + [MONITOR]
+        files = rtl + bench + [monitor]
     else:
-        kept = [path for path in rtl if not path.startswith("rtl/lane/")] if level == "lane" else []
+        kept = [path for path in rtl if not source_path(path).startswith("rtl/lane/")] if level == "lane" else []
         # The kit's cell models replace the bench's clock gate model
-        files = netlists + kept + [path for path in bench if path != CLOCK_GATE_MODEL] + [MONITOR] + cell_models(cells)
+        models = [path for path in bench if source_path(path) != CLOCK_GATE_MODEL]
+        files = netlists + kept + models + [monitor] + cell_models(cells)
     missing = [path for path in files if not (ROOT / path).is_file()]
     if missing:
         fail(f"{level}: missing {', '.join(missing[:5])}")
@@ -60,9 +70,9 @@ def file_list(level, netlists, cells):
 def bench_runs():
     runs = []
     for entry in design()["bench"]["plusargs"]:
-        found = re.fullmatch(r"\+test=(\w+)", entry)
+        found = re.fullmatch(r"\+test=(\w+(?:,\w+)*)", entry)
         if not found:
-            fail(f"bench run {entry!r} is not +test=NAME")
+            fail(f"bench run {entry!r} is not +test=NAME or +test=NAME,NAME")
         runs.append(found[1])
     return runs
 
@@ -127,7 +137,9 @@ def report(folder, levels, runs):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", type=Path, default=DESIGN)
     commands = parser.add_subparsers(dest="command", required=True)
     listing = commands.add_parser("list")
     listing.add_argument("level", choices=sorted(LEVEL_NAMES))
@@ -138,6 +150,7 @@ def main():
     summary.add_argument("folder", type=Path)
     summary.add_argument("--level", nargs=2, action="append", metavar=("LEVEL", "RUNS"), default=[])
     arguments = parser.parse_args()
+    DESIGN = arguments.design if arguments.design.is_absolute() else ROOT / arguments.design
 
     if arguments.command == "list":
         print("\n".join(file_list(arguments.level, arguments.netlist, arguments.cells)))
