@@ -101,6 +101,17 @@ top-grt: top-cts
 	@awk '/Final congestion report/ {final = 1} final && /^Total/ {total = $$NF; final = 0} END {print "global route: total overflow " total; exit (total != 0)}' \
 	  $(TOP_LOGS)/5_1_grt.log || { echo "global route: overflow, see $(TOP_LOGS)/5_1_grt.log"; exit 1; }
 
+# Congestion map of the global route: the router writes its database as DEF,
+# and the picture's tool routes it again and draws the usage of each gcell.
+.PHONY: top-congestion-map
+top-congestion-map: top-grt
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/grt_def.tcl RUN_LOG_NAME_STEM=5_1_grt_def
+	TOP_PICTURE_DEF=$(TOP_RESULTS)/5_1_grt.def TOP_PICTURE_PNG=$(TOP_BUILD)/congestion.png TOP_FLOW=$(TOP_FLOW) \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  $(subst picture.tcl,congestion_map.tcl,$(TOP_PICTURE)) > $(TOP_BUILD)/congestion.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/congestion.log; exit 1; }
+	magick $(TOP_BUILD)/congestion.png -colors 64 -strip $(TOP_BUILD)/congestion.png
+
 top-route: top-grt
 	$(TOP_ORFS) route
 
@@ -146,8 +157,8 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/synth.done ;
 # trim, which has a hash of its own. A grade's settings count for that grade
 # alone.
 TOP_GRADE_INPUTS_fast := flow/top/grade_fast.mk flow/top/pin_places.tcl
-TOP_GRADE_INPUTS_lanes8 := flow/top/grade_lanes8.mk flow/top/pins_in_order.tcl flow/top/spine_lanes8.tcl
-TOP_FLOW_INPUTS = $(filter-out %/picture.tcl %/place_report.tcl %/lane_clock_trim.tcl $(TOP_GRADE_INPUTS_fast) $(TOP_GRADE_INPUTS_lanes8),$(sort $(wildcard flow/top/*.tcl flow/top/*.mk))) \
+TOP_GRADE_INPUTS_lanes8 := flow/top/grade_lanes8.mk flow/top/pins_in_order.tcl flow/top/spine_lanes8.tcl flow/top/channel_blockages.tcl
+TOP_FLOW_INPUTS = $(filter-out %/picture.tcl %/place_report.tcl %/congestion_map.tcl %/grt_def.tcl %/lane_clock_trim.tcl $(TOP_GRADE_INPUTS_fast) $(TOP_GRADE_INPUTS_lanes8),$(sort $(wildcard flow/top/*.tcl flow/top/*.mk))) \
 	$(TOP_SDC_INPUTS) $(TOP_GRADE_INPUTS_$(GRADE))
 $(TOP_BUILD)/flow.sha256: FORCE
 	$(call content_hash,$(TOP_FLOW_INPUTS))
