@@ -72,17 +72,24 @@ clean:
 	rm -rf $(BUILD)/*
 
 # SIGN-OFF
-# make signoff signs off release 1.2, the 1.15 GHz grade: its lane and top,
-# with the project's own checks and the four-state check of release 1.1's
-# function, which is the grade's. make signoff-1.1
-# and make signoff-1.0 do the same for the 1.06 GHz grade's release 1.1 (the
-# ECO'd top) and release 1.0, whose top is the ECO's start. The lane runs
-# first, since a top's levels check reads the lane's whole run; with make -j 2
-# the top is built meanwhile. SIGNOFF_FLAGS takes --release or --record.
+# make signoff signs off release 1.3, the eight-lane derivative: the lane and
+# the derivative's top, with the project's own checks and the four-state check
+# of the derivative's function. make signoff-1.2 does the same for the
+# 1.15 GHz grade, and make signoff-1.1 and make signoff-1.0 for the 1.06 GHz
+# grade's release 1.1 (the ECO'd top) and release 1.0, whose top is the ECO's
+# start. The lane runs first, since a top's levels check reads the lane's
+# whole run; with make -j 2 the top is built meanwhile. SIGNOFF_FLAGS takes
+# --release or --record. make release-rebuilds builds releases 1.1 and 1.2
+# and compares their DEF, netlists and SPEF with the recorded runs' files.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-grade signoff-1.1 signoff-1.0 signoff-lane signoff-top signoff-top-eco
-signoff:
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-grade signoff-1.1 signoff-1.0 signoff-lane signoff-top signoff-top-eco
+signoff: signoff-1.3
+
+signoff-1.3:
+	$(MAKE) --no-print-directory GRADE=lanes8 signoff-grade
+
+signoff-1.2:
 	$(MAKE) --no-print-directory GRADE=fast signoff-grade
 
 signoff-grade: signoff-top
@@ -100,7 +107,7 @@ signoff-1.0: signoff-top
 	$(MAKE) --no-print-directory xcheck
 
 signoff-lane: lane-gds lane-views
-	$(SIGNOFF) run signoff/$(LANE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LANE_LEVEL)
+	$(SIGNOFF) run signoff/$(LANE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LANE_BUILD)/signoff/$(LANE_LEVEL)
 
 signoff-top: signoff-lane top-final
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_LEVEL)
@@ -110,3 +117,13 @@ signoff-top: signoff-lane top-final
 signoff-top-eco: top-eco
 	@test -s $(BUILD)/signoff/lzc_lane/report.json || { echo "signoff-top-eco: no whole run of the lane (make signoff-lane)"; exit 1; }
 	$(SIGNOFF) run signoff/lzc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lzc_top_eco
+
+# REBUILDS OF EARLIER RELEASES
+# Releases 1.1 and 1.2 rebuilt from this commit, each file compared with the
+# one that its recorded run made (lane-16 and eco-5, lane-f1 and top-f3).
+# The GDS files carry time stamps and are left out.
+.PHONY: release-rebuilds
+release-rebuilds:
+	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory GRADE=fast top-final
+	sha256sum -c runs/release_rebuilds.sha256
