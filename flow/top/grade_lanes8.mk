@@ -31,3 +31,9 @@ export POST_TAPCELL_TCL = $(TOP_FLOW)/channel_blockages.tcl
 # lane 0's read data to the stitcher's west read group that carries eight
 # hold buffers.
 export SETUP_SLACK_MARGIN = 20
+
+# PORT BUFFERS
+# Each port's buffer is put beside its pin after the placement's first
+# repair (port_buffers.tcl), so that the top's timing models see a short wire
+# at every port.
+export POST_RESIZE_TCL = $(TOP_FLOW)/port_buffers.tcl

@@ -157,7 +157,7 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/synth.done ;
 # trim, which has a hash of its own. A grade's settings count for that grade
 # alone.
 TOP_GRADE_INPUTS_fast := flow/top/grade_fast.mk flow/top/pin_places.tcl
-TOP_GRADE_INPUTS_lanes8 := flow/top/grade_lanes8.mk flow/top/pins_in_order.tcl flow/top/spine_lanes8.tcl flow/top/channel_blockages.tcl
+TOP_GRADE_INPUTS_lanes8 := flow/top/grade_lanes8.mk flow/top/pins_in_order.tcl flow/top/spine_lanes8.tcl flow/top/channel_blockages.tcl flow/top/port_buffers.tcl
 TOP_FLOW_INPUTS = $(filter-out %/picture.tcl %/place_report.tcl %/congestion_map.tcl %/grt_def.tcl %/lane_clock_trim.tcl $(TOP_GRADE_INPUTS_fast) $(TOP_GRADE_INPUTS_lanes8),$(sort $(wildcard flow/top/*.tcl flow/top/*.mk))) \
 	$(TOP_SDC_INPUTS) $(TOP_GRADE_INPUTS_$(GRADE))
 $(TOP_BUILD)/flow.sha256: FORCE
