@@ -119,11 +119,13 @@ signoff-top-eco: top-eco
 	$(SIGNOFF) run signoff/lzc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lzc_top_eco
 
 # REBUILDS OF EARLIER RELEASES
-# Releases 1.1 and 1.2 rebuilt from this commit, each file compared with the
-# one that its recorded run made (lane-16 and eco-5, lane-f1 and top-f3).
-# The GDS files carry time stamps and are left out.
+# Releases 1.2 and 1.1 rebuilt from this commit, each file compared with the
+# one that its recorded run made (lane-f1 and top-f3, lane-16 and eco-5).
+# The GDS files carry time stamps and are left out. The 1.15 GHz grade comes
+# first: it shares no build folder with the derivative, whose make signoff
+# may still be building the 1.06 GHz lane beside it.
 .PHONY: release-rebuilds
 release-rebuilds:
-	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory GRADE=fast top-final
+	$(MAKE) --no-print-directory top-eco
 	sha256sum -c runs/release_rebuilds.sha256
