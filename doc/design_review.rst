@@ -463,3 +463,172 @@ grade's first top run.
      - ``make handoff-fast``, which fails unless the top's LEF equals
        release 1.1's but for its title line (run top-f3: equal); sign-off's
        placement and goals checks of the outline
+
+Release 1.3 eight-lane derivative
+---------------------------------
+
+Release 1.3 builds the engine with eight lanes in the die of release 1.1
+(Launet-LZC plan, section "The eight-lane derivative"). The plan's section on
+the derivative was read against the requirements, its budgets and its edges
+before any layout. D1 turned out not to be a fault and D2 is minor. D3 is
+carried over from releases 1.0 to 1.2, whose pins stay as they are. These
+were worked through and found to hold:
+
+* the die and channels, and the pins on the west (171) and east (188) edges
+  within the spine's rows
+* 40 scan chains, and lane 7's crossbar hops mirroring lane 0's
+* a static IR drop at the top of about 1.51% of 1.7%
+* lane clock balancing by query
+* at ``LANES = 8``, the last lane's match limits, 16-bit run lengths for a
+  32,768-byte literal run, the beat count ending at 2,047, the stitcher's
+  runs ready by slot cycle 5,496, and a stored block of 2,057 beats inside the
+  slot
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 26 20 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - D1
+     - None
+     - The top at eight lanes synthesizes to 34,299 cells (``make
+       GRADE=lanes8``), above the locked ``cells`` of 32,000 and 2.1 times the
+       16,000 estimate.
+     - Not a fault. The size check allows 1.5 times ``cells``, 48,000, and
+       34,299 is 71% of it. The planned size is the size measured at RTL
+       freeze, and the top is neither cut nor padded.
+     - Sign-off's size check on ``lzc_top8``; own cell census of the
+       derivative
+     - Synthesis done. Size check planned
+   * - D2
+     - Minor
+     - With four lanes on each side of the crossbar, about 1,540 wires cross
+       each cut beside it, 60.3% of the 2,552 M4 and M6 tracks, over the 60%
+       planned. The die can grow by only 1.87 µm under 276,000 µm².
+     - The budget is restated in the plan and the spine stays 69.93 µm. The
+       global route's reserves of release 1.1 are kept (5% of M4 and M6, 10%
+       of M2), and the first trial is a global route of the eight-lane top,
+       made before its pin map is final.
+     - The first global-route trial of the eight-lane top, with its overflow
+       and congestion map in run record lanes8
+     - Open, trial planned
+   * - D3
+     - Minor
+     - The top's buses of releases 1.0 to 1.2 stand in the placer's order
+       (``s_axis_tdata`` reverses its order 86 times over 128 pins,
+       ``m_axis_tdata`` 57, ``ahb_hwdata`` 28), so a neighbour's bus crosses
+       itself in the channel. They are kept in 1.0 to 1.2 so that the LEF
+       stays equal.
+     - The derivative's pins are placed by ``flow/top/pins_in_order.tcl``,
+       which finds them by query and puts each bus in bit order along its
+       edge. It stops on a pin placed twice or left out.
+     - The pin-order check of the derivative's floorplan, which holds every
+       bus in bit order along its edge and must be seen to fail on one pair
+       swapped
+     - Script written. Check planned
+
+Status at run lanes8-5w (whole sign-off run of ``lzc_top8``, run record
+lanes8): the size check passes with 34,291 synthesized cells (D1); the first
+global route had no overflow (D2, run lanes8-1); the pin-order check passes
+on the derivative and fails on a swapped pair (D3); every sign-off check but
+mutants passes, slack, placement, routing, bench, power and ir included
+(D4 to D6, D8, D9 at sign-off); the own checks behind D5 to D8 ran on
+lanes8-1's layout only. The statuses in the tables below were written before
+these runs.
+
+The ways the derivative could still go wrong are listed below with the run or
+test that covers each. None of these runs has been made at eight lanes,
+except the RTL runs of the patched bench named in D6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 28 22 13
+
+   * - ID
+     - What could go wrong
+     - Answer
+     - Covered by
+     - Status
+   * - D4
+     - The west end of the spine is crowded. It holds the splitter's 60 µm
+       region, the AHB block's 80 x 24 µm region under the channel between
+       lanes 0 and 1, column 0's registers for lanes 0 and 7, and the
+       stitcher's west read group (lanes 0, 1, 6 and 7), and the window write
+       bus starts there. Cells and buffers that do not fit spill into the
+       lanes' 12 µm pin strips, and the wires of two lanes meet at one column.
+     - Each region is sized for its block alone and none reaches a lane's pin
+       edge. The splitter's region (x 1.1 to 61.1 µm) and the AHB block's
+       (x 139.7 to 219.7 µm) do not overlap. The top's synthesized cells take
+       about 11% of the spine's rows.
+     - The first global-route trial (overflow and congestion at the west
+       end); sign-off's placement and routing checks on ``lzc_top8``
+     - Open, trial planned
+   * - D5
+     - ``s_axis_tvalid`` fans out to the splitter's write registers after
+       470 ps of input delay. It had +61.5 ps on run eco-5 with the splitter
+       in the lower row's free place and its pins beside it. The splitter and
+       the pins both move.
+     - The splitter's region is at the spine's west end within the spine's
+       height, and the stream's control pins stand at the middle of its data
+       bus at the spine's mid-height, so the path keeps its length.
+     - Sign-off's slack and sdc checks on ``lzc_top8``; own flat timing at SS;
+       the derivative's worst-path excerpts
+     - Open, no layout yet
+   * - D6
+     - The stitcher's read select grows from seven lanes to eight. The select
+       and the stitch plan's lane select were the high fan-out class of the
+       1.15 GHz census, and ``ob_rd_data`` from lane 0 was the longest lane
+       pin hop. Lane 7 now reads from the same column.
+     - The west read group registers lanes 0, 1, 6 and 7 at the west end and
+       the east group lanes 2 to 5, four inputs each, ahead of one OR at the
+       stitcher. Each select bit still drives only its lane's 128 gates, and
+       the flow's repair is left to buffer those nets.
+     - Sign-off's slack check on ``lzc_top8``; own flat timing; the function
+       by ``test=random_lanes`` and ``test=literal_runs`` at eight lanes and
+       sign-off's bench and gatesim checks on ``lzc_top8``
+     - Function passed on the RTL (run record eco-lanes). Timing and
+       netlists open
+   * - D7
+     - Lane 7's clock pin is left out of the balancing, so the spread of the
+       lane pins, and with it the skew across the hierarchy, passes 100 ps.
+       Lane 7 stands at the far west end, as far from the clock root at the
+       centre as lane 0.
+     - The tree stage (``flow/top/clock_balance.tcl``) and the trim after
+       detailed routing (``flow/top/lane_clock_trim.tcl``) find the lanes by
+       query, as every instance whose master is a block, so ``u_lane7`` is
+       balanced and trimmed with no list to change. The trim prints a
+       before-and-after row for every lane it found.
+     - The trim's before-and-after table, which must list ``u_lane0`` to
+       ``u_lane7``; own skew check over every flop and SRAM clock pin of the
+       top and the eight lane copies; sign-off's clocks check; own flat
+       timing at FF
+     - Open, planned
+   * - D8
+     - The window round trip under contention by eight lanes. Each bank now
+       has eight requesters in its round-robin, and lane 6 reads bank 7
+       when a match runs past its segment end, a bank that seven lanes did
+       not have. An uncontended read could take more than 10 cycles, or a
+       contended read could be lost or answered with another bank's line.
+     - Arbitration, queues, credits and the bank decode derive from
+       ``LANES``. The assertion fails any uncontended read that takes more
+       than 10 cycles, and the configuration of ``lzc_top8`` plants a fault
+       with one stage more (``round_trip_stage``).
+     - ``test=contention`` with the eight-lane cases; sign-off's bench and
+       faults checks on ``lzc_top8``; ``make GRADE=lanes8 figures``, the
+       uncontended and contended round trip at the RTL, the lane netlist and
+       the top netlist
+     - Open. ``contention`` not yet run at eight lanes
+   * - D9
+     - The top's static drop is scaled to about 1.51% with the eighth lane's
+       current, but the lower-left corner, which held only the splitter and
+       the AHB block, now holds lane 7's ten macros at the die's corner, so
+       the local drop can grow faster than the total.
+     - The mesh and bumps of the drawn die are kept (112 ``VDD``, 98
+       ``VSS``), and the estimate leaves 0.19 points of the top's 1.7%.
+     - Sign-off's power and IR checks on ``lzc_top8`` (run record lanes8)
+     - Open, planned

@@ -5,7 +5,9 @@ Launet-LZC is one LZ4 compression engine of the storage-array controller,
 delivered as the hard block ``lzc_top`` with its lanes (``lzc_lane``) inside.
 The controller carries two engines, and each is a separate instance with its
 own ports, AHB slave select and bumps. Nothing joins the two. The block is
-built with seven lanes, so a chunk is 28 KB. This note gives what chip
+built with seven lanes, so a chunk is 28 KB. Release 1.3 is the same engine
+built with eight lanes (section `Release 1.3, the eight-lane derivative`_).
+This note gives what chip
 integration needs. Port behaviour and registers are specified in the
 interface notes (Launet-LZC interface), and the design in the plan
 (Launet-LZC plan).
@@ -847,6 +849,223 @@ and no port is more than 1.8 ps optimistic. At sign-off the grade's lane has
 +26.1 ps of setup at SS and +9.0 ps of hold at FF, and its top +24.8 ps and
 +6.9 ps, the worst top path being ``s_axis_tvalid`` to the splitter (run
 record grade-fast).
+
+Release 1.3, the eight-lane derivative
+--------------------------------------
+
+Release 1.3 is the engine of release 1.1 built with eight lanes, the lane
+count that the specification plans. A chunk is 32 KB, cut into
+eight 4 KB segments, and the block holds 80 SRAM macros. The function is
+release 1.1's with ``LANES`` set to 8 in the top, and no other RTL changes.
+Each lane is release 1.0's ``lzc_lane`` of run lane-16, reused unchanged
+(same DEF, GDS, LEF and Liberty). The clocks, the modes, the resets, the
+port budgets of section `Port budgets`_ and the outline of 718.902 x
+382.05 µm are those of release 1.1. Releases 1.0 to 1.2 stay seven-lane
+products, and the views of the two kinds must not be mixed in one chip
+database. The top's sign-off level is ``lzc_top8``, and the design is in
+the plan (Launet-LZC plan, section "The eight-lane derivative").
+
+Ports and stream
+~~~~~~~~~~~~~~~~
+
+The derivative has the ports of release 1.1 with a wider scan port. Every
+rule of the interface notes that is written in terms of ``LANES`` holds with
+``LANES = 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.3
+   * - Lanes
+     - 7
+     - 8
+   * - Chunk (``LANES`` x 4,096 bytes)
+     - 28,672 bytes
+     - 32,768 bytes
+   * - Beats of 16 bytes a chunk (``LANES`` x 256)
+     - 1,792 (final beat 1,791)
+     - 2,048 (final beat 2,047)
+   * - Stored block
+     - 28,786 bytes in 1,800 beats
+     - 32,898 bytes in 2,057 beats
+   * - Scan chains ``N = 4 * LANES + 8``
+     - 36, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 40, ``scan_in[39:0]``, ``scan_out[39:0]``
+   * - Signal pins
+     - 463
+     - 471
+   * - SRAM macros
+     - 70
+     - 80
+
+* A chunk still owns a slot of 5,500 core cycles, and its block's first beat
+  is still valid 5,501 cycles after the chunk's final input handshake. The
+  input is 32,768 bytes a slot, 5.96 bytes a cycle sustained.
+* A ``tlast`` before beat 2,047 is an early end, and a beat 2,047 without
+  ``tlast`` is a missing end.
+* Scan bits 7:0 are the top's chains, and bits ``8 + 4k`` to ``11 + 4k`` are
+  lane ``k``'s, so lane 7 (``g_lane7.u_lane7``) takes bits 39:36.
+
+Registers
+~~~~~~~~~
+
+The register map, the reset values and the outcomes of section "Registers
+(AHB-Lite)" of the interface notes are release 1.1's. ``ID`` is unchanged,
+so firmware tells the derivative by ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1
+     - Release 1.3
+   * - ``LANES`` (0x04)
+     - Reads 7
+     - Reads 8
+   * - ``BYTES_IN`` (0x30)
+     - Grows by 28,672 for each accepted chunk
+     - Grows by 32,768 for each accepted chunk
+   * - ``LANE_CYCLES_LAST`` (0x3C), ``LANE_CYCLES_MAX`` (0x40), bits 18:16
+     - Lane 0 to 6
+     - Lane 0 to 7
+   * - ``FRAMING_ERRORS`` (0x38)
+     - Counts against a final beat of 1,791
+     - Counts against a final beat of 2,047
+
+A lane that misses the deadline still counts to 5,484 cycles, and a tie
+still gives the lowest lane number.
+
+Pins
+~~~~
+
+The derivative's pins are placed anew, so its LEF differs from release
+1.1's and a chip floorplan drawn for release 1.1 must be reconnected. The
+outline is the same. Every bus runs in bit order along its edge, from south
+to north on the west and east edges and from west to east on the north
+edge, so no bus crosses itself on the way in. Each edge's pins stand at an
+even pitch that is a whole number of the layer's 0.048 µm tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order along the edge
+     - Layer, pitch
+     - Centred on
+   * - West (171 pins), south to north
+     - ``scan_in[0]`` to ``[19]``, ``s_axis_tdata[0]`` to ``[63]``,
+       ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``,
+       ``s_axis_tdata[64]`` to ``[127]``, ``scan_in[20]`` to ``[39]``
+     - M4, 0.384 µm
+     - Half the die's height, within the spine, beside the splitter
+   * - East (188 pins), south to north
+     - ``scan_out[0]`` to ``[19]``, ``m_axis_tdata[0]`` to ``[63]``,
+       ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``,
+       ``m_axis_tuser``, ``m_axis_tkeep[0]`` to ``[15]``,
+       ``m_axis_tdata[64]`` to ``[127]``, ``scan_out[20]`` to ``[39]``
+     - M4, 0.336 µm
+     - Half the die's height, within the spine, beside the stitcher
+   * - North (108 pins), west to east
+     - ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_htrans[0]`` to
+       ``[1]``, ``ahb_hwrite``, ``ahb_hsize[0]`` to ``[2]``,
+       ``ahb_hready``, ``ahb_haddr[0]`` to ``[31]``, ``ahb_hwdata[0]`` to
+       ``[31]``, ``ahb_hrdata[0]`` to ``[31]``, ``ahb_hreadyout``,
+       ``ahb_hresp``
+     - M5, 0.528 µm
+     - The channel between lanes 0 and 1, above the AHB block in the spine
+   * - North (4 pins), west to east
+     - ``scan_mode``, ``scan_en``, ``clk``, ``rst_n``
+     - M5, 1.2 µm
+     - The die's centre
+
+The south edge has no signal pin. The coordinates of each run of pins are
+read back from the delivered LEF by ``make handoff-lanes8`` into
+``build/lanes8/handoff/run/pin_map.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Span along the edge (µm)
+   * - West edge
+     - y 158.364 to 223.644 (run lanes8-5)
+   * - East edge
+     - y 159.612 to 222.444 (run lanes8-5)
+   * - North edge, AHB port
+     - x 151.500 to 207.996 (run lanes8-5)
+   * - North edge, centre
+     - x 357.660 to 361.260 (run lanes8-5)
+
+Views
+~~~~~
+
+The views are the set of section `Hand-off views`_, written by the same
+scripts, and the timing models go through the same check against their
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3
+   * - ``lzc_top.gds``
+     - New, with the layout of all eight lanes merged in
+   * - ``lzc_top.lef``
+     - New pins (above), same outline, obstructions and supply layers
+   * - ``lzc_top_{SS,FF,TT}.lib``
+     - New, with the 40-bit scan ports. They must not be read with release
+       1.1's netlist or SPEF
+   * - ``lzc_top.v``, ``lzc_top_{SS,FF,TT}.spef``, the top's ``*.sdc``
+     - New, from the derivative's final database. The constraints are
+       written from the same source files as release 1.1's
+   * - ``macro_map.rst``
+     - Eight lanes, 32 withdrawn macros and their 64 replacements
+   * - Every lane view
+     - Release 1.0's (run lane-16). The LEF, the netlist, the Liberty files
+       and the flow's constraints are checked equal to release 1.0's
+
+The derivative is built under build/lanes8:
+
+* ``make GRADE=lanes8 top-final`` runs the top's flow, with the lane taken
+  as it is from build/lane.
+* ``make handoff-lanes8 LANES8_RUN_NAME=RUN`` builds the views into
+  ``build/lanes8/handoff/``, with a manifest that gives release 1.3 and the
+  top's run for each top file, and release 1.0 and run lane-16 for each lane
+  file. It compares the lane's views with the manifest of release 1.0, whose
+  views ``make handoff`` must have built, and writes the pin map. A bus
+  that leaves its edge or layer or its bit order fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (eco-5)
+     - Release 1.3 (lanes8-5)
+   * - Setup at SS, functional and shift mode
+     - +40.5 ps, +571.4 ps
+     - +25.7 ps (s_axis_tdata[77] to the splitter), shift not read from this run
+   * - Hold at FF, functional and shift mode
+     - +8.2 ps, +8.2 ps
+     - +8.6 ps (sign-off's hold slack over both modes)
+   * - Static IR drop at the top, VDD and VSS (limit 1.7%)
+     - 1.33%, 1.12%
+     - 1.33%, 1.12%
+   * - Power on the workload, TT
+     - 494.05 mW
+     - 564.19 mW
+   * - Timing models against their database, worst difference and most
+       optimistic port
+     - Passed, as release 1.0's views (run record handoff)
+     - Passed on an earlier build of run lanes8-5 by the same flow (make
+       handoff-lanes8, every model within 5 ps); not repeated on the build
+       that sign-off read
+
+The macro power assumed is 1.8 mW for each of the 64 single-port macros and
+2.4 mW for each of the 16 1R1W macros, 153.6 mW in all. Eight lanes' current
+now flows through the top's mesh, and the lower row's west place, which held
+only logic at seven lanes, holds a lane's ten macros.
 
 Limitations
 -----------

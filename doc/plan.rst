@@ -10,7 +10,8 @@ plan called for eight lanes and accepted six to eight. The design is built
 with seven, so a chunk is 28 KB (1,792 beats). The process is
 ASAP7 and the core clock is 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C, or
 1.15 GHz (0.870 ns) in the faster grade of release 1.2 (section `The 1.15 GHz
-grade`_).
+grade`_). Release 1.3 builds the engine with eight lanes in the same die
+(section `The eight-lane derivative`_).
 
 Ports, registers and the order of requests that meet are in the interface
 notes (Launet-LZC interface). This note is the specification of the function,
@@ -1264,6 +1265,337 @@ grade are in run record grade-fast.
      - +32.2 ps
      - +7.3 ps
      - 57,784
+
+The eight-lane derivative
+-------------------------
+
+Release 1.3 builds the engine with eight lanes, the count that the
+specification plans, at 1.06 GHz (0.943 ns). It has the function of release
+1.1 with the top's ``LANES`` set to 8 in the patched copy and no other change
+to the RTL, and the bench of release 1.1 with its eight-lane cases
+(``tests/cases/lanes8``). The lane is that of run lane-16, reused as it is with
+the same DEF, GDS, LEF and Liberty. ``make GRADE=lanes8`` builds the top under
+build/lanes8, and it is signed off as the level ``lzc_top8`` with the limits of
+the 1.06 GHz grade. Releases 1.0 to 1.2 stay seven-lane products and rebuild
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.2
+     - Release 1.3
+   * - Lanes and chunk
+     - 7, 28 KB in 1,792 beats
+     - 8, 32 KB in 2,048 beats
+   * - Macros
+     - 70
+     - 80
+   * - Sustained input over the 5,500-cycle slot
+     - 5.21 bytes a cycle
+     - 5.96 bytes a cycle
+   * - Stored block
+     - 28,786 bytes in 1,800 beats
+     - 32,898 bytes in 2,057 beats, 37% of the slot's cycles
+   * - Scan chains
+     - 36
+     - 40
+   * - Signal pins of the top
+     - 463, in the placer's order within each group
+     - 471, every bus in bit order
+   * - Die, lane outline, channels, spine
+     - 718.902 x 382.05 µm, 169.722 x 150.93 µm, 9.99 to 10.04 µm, 69.93 µm
+     - Unchanged
+   * - Clocks, modes, uncertainty, OCV, port budgets, lane port split
+     - Sections `Clocks, resets and modes`_ and `Lane port budgets`_
+     - Unchanged
+
+A stored block at eight lanes is one literal run of 32,768 bytes, so it takes
+a token and (32,768 - 15) / 255 = 128.4, rounded up to 129, length bytes.
+Each lane still compresses 4,096 bytes in the slot, so the lane's throughput
+target of 0.745 bytes a cycle and its deadline do not change.
+
+Lanes and spine at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, the lane outline and the places of release 1.1 are kept. The
+outline was drawn for eight lanes (run top-05) and kept at seven with the
+lower row's west place free. Lanes 0 to 3 stand in the upper row from west to
+east and lanes 4 to 7 in the lower row from east to west, so lane 7 takes the
+lower row's west place, under lane 0 and mirrored like the rest of its row.
+The lane script places the lanes by their number and needs no change. Every
+handoff still goes to a neighbour.
+
+With that place taken, the splitter and the AHB block move into the spine.
+
+* The splitter takes a region 60 µm wide at the spine's west end, over the
+  spine's rows, beside the ``s_axis_`` pins.
+* The AHB block (register file, counters and both crossings) takes a region of
+  80 x 24 µm on the spine's north side, centred under the channel between
+  lanes 0 and 1 (x about 179.7 µm) and clear of the upper lanes' 12 µm pin
+  strip. The AHB wires come down that channel from the north edge, as in
+  release 1.1.
+* The crossbar stays at the spine centre, with its column registers beside
+  each lane's crossbar pins. Each of the four columns now serves two lanes,
+  one above the spine and one below, and column 0 serves lanes 0 and 7.
+* The stitcher stays at the east end beside the ``m_axis_`` pins, in its
+  150 µm region. Its west read group, which registers the read data of lanes
+  0, 1, 6 and 7 ahead of one bus across the centre, stays at the west end.
+  At eight lanes each group holds the four lanes of its half of the die.
+
+The spine's rows then hold every cell of the top. Between the lanes' 2 µm
+halos they are 65.93 µm high and about 716.7 µm long, about 47,250 µm², and
+the top's synthesized cells take 5,286.3 µm² of it, about 11%. The crowding is
+therefore local. It is worst at the west end, where the splitter, the AHB
+block, column 0's registers for two lanes and the stitcher's west read group
+meet, and where the window write bus starts (design review D4).
+
+The spine's height stays 69.93 µm because the die cannot grow. The
+specification allows 276,000 µm², which over the 718.902 µm width is a height
+of 383.92 µm, only 1.87 µm above the drawn 382.05 µm.
+
+Top pins at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative places every pin of the top before placement with its own
+script (``flow/top/pins_in_order.tcl``), and the placer's pin placement is left
+out. The script finds each bus by name among the top's ports, sorts its bits
+by index and spaces them evenly along the edge on the routing tracks, from
+south to north on the west and east edges and from west to east on the north
+edge, so that no bus crosses itself on its way in (design review D3). It
+stops if a port is missing, if a pin is placed twice or if a signal pin is
+left unplaced. The lane column of the AHB pins is found from the lane outline
+and count, as the lane script places them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 12 18
+
+   * - Edge
+     - Pins, in order
+     - Count
+     - Layer, pitch
+     - Span
+   * - West
+     - ``scan_in[19:0]``, ``s_axis_tdata[63:0]``, ``s_axis_tvalid``,
+       ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tdata[127:64]``,
+       ``scan_in[39:20]``
+     - 171
+     - M4, 0.384 µm
+     - 65.28 µm, centred on the die's half height (191.0 µm)
+   * - East
+     - ``scan_out[19:0]``, ``m_axis_tdata[63:0]``, ``m_axis_tvalid``,
+       ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tuser``,
+       ``m_axis_tkeep[15:0]``, ``m_axis_tdata[127:64]``, ``scan_out[39:20]``
+     - 188
+     - M4, 0.336 µm
+     - 62.83 µm, centred on the die's half height
+   * - North
+     - ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``,
+       ``ahb_hwdata``, ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - 108
+     - M5, 0.528 µm
+     - 56.50 µm, centred over the channel between lanes 0 and 1
+   * - North
+     - ``scan_mode``, ``scan_en``, ``clk``, ``rst_n``
+     - 4
+     - M5, 1.2 µm
+     - 3.6 µm, centred on the die (x 359.45 µm)
+
+The spine's rows run from 158.06 to 223.99 µm, so the west pins
+(170 x 0.384 = 65.28 µm) and the east pins (187 x 0.336 = 62.83 µm) stand
+within the spine's height, beside the splitter and the stitcher, with
+0.65 µm to spare on the west. The stream's control pins stand at the middle
+of its data bus, at the spine's mid-height. The top has 471 signal pins, the
+463 of release 1.1 and the four more ``scan_in`` and ``scan_out`` bits of
+lane 7. Since the pins move, the derivative's LEF differs from release 1.1's,
+and the chip's floorplan must take the new pin map.
+
+Centre cut at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Long wires along the spine run on M4 and M6. The 70 µm spine of the plan has
+1,458 M4 tracks (0.048 µm pitch) and 1,094 M6 tracks (0.064 µm pitch), 2,552 in
+all (section `Die, channels and spine`_). At seven lanes the cut east of the
+crossbar was crossed by the wires of four lanes and the cut west of it by
+three. At eight lanes lane 7 joins the west side at column 0, so both cuts
+carry four lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires at each cut beside the crossbar
+     - Count
+   * - Crossbar, four lanes of 289 (request 17, credit 1, response 131, bank
+       request 10, bank data 130)
+     - 1,156
+   * - Window write bus, shared (data 128, line 8, half 1, a valid for each of
+       the four lanes beyond the cut)
+     - 141
+   * - Stitcher reads, request and the west group's shared 128-bit return
+     - 142
+   * - Descriptor of one far lane at a time (skip 7, no match 1, leading,
+       first match, body and trailing lengths 13 each, first offset 12,
+       overflow 1)
+     - 73
+   * - Slot control and lane status
+     - about 30
+   * - Total
+     - about 1,540
+
+About 1,540 of 2,552 tracks is 60.3%, against the 60% that the plan allows,
+and the west cut gains one lane's 289 wires. The seven-lane east half carried
+the same count, and run top-14 ended its global route with no overflow. The
+derivative keeps that run's reserves, 5% of M4 and M6 and 10% of M2. Since the spine cannot grow, the first trial of the derivative
+is a global route of the eight-lane top, made before its pin map is final.
+That trial gives the overflow and the congestion map at both cuts and at the
+west end (run record lanes8).
+
+Timing at eight lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The constraints, the round trip of 10 cycles and the lane port split are those
+of the 1.06 GHz grade. Lane 7 sits in column 0 opposite lane 0, so its hops
+mirror lane 0's and the longest hop stays about 350 µm, 225 ps at SS. The
+window write bus runs from the splitter at the west end to column 3. On the
+placed eight-lane top of run top-05 (ideal clocks) the 545 µm write to lane 4
+met with +101 ps. Two paths need watching.
+
+* ``s_axis_tvalid`` to the splitter's write registers, +61.5 ps on run eco-5,
+  keeps its length only if the splitter stands at the west end within the
+  spine's height, beside its pins (design review D5).
+* The stitcher's read multiplexer grows from seven lanes to eight, and its
+  select was the worst path class of the 1.15 GHz top (design review D6).
+
+Setup at SS, hold at FF in both modes and these two paths are given by run
+record lanes8, with flat timing across both levels from the own check. The
+tree stage and the trim after detailed routing find the lanes by query (every
+instance whose master is a block), so lane 7's clock pin is balanced like the
+others (design review D7).
+
+Power and IR drop at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eighth lane adds its own power, and the top's mesh carries its current
+from the bumps to its pins. The die, the mesh and the bumps (112 ``VDD`` and
+98 ``VSS``) are those of release 1.1, and the lane's own drop does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seven lanes, measured
+     - Eight lanes, estimate
+     - Limit
+   * - Power at TT on the workload
+     - 494.05 mW (run eco-5r)
+     - 494 + 67 = 561 mW
+     - None
+   * - Macros, 19.2 mW a lane
+     - 134.4 mW
+     - 153.6 mW
+     - None
+   * - Static IR drop at the top, VDD
+     - 1.33% (run eco-5r)
+     - 1.33% x 561 / 494 = 1.51%
+     - 1.7% (10.7 mV)
+   * - Static IR drop at the top, VSS
+     - 1.12% (run eco-5r)
+     - 1.27%
+     - 1.7%
+   * - Static IR drop in the lane
+     - 0.773% (run lane-16)
+     - 0.773%, the same lane
+     - 0.8%
+
+The two levels' drops add to about 2.28% of 2.5%. The 67 mW is the lane's
+power of run lane-16. The top's own growth, about 3,600 cells, is left out,
+and the estimate assumes the drop grows with the total current. The
+lower-left corner, which held only the splitter and the AHB block, now holds
+lane 7's ten macros at the die's corner, so the drop there can grow more than
+the total (design review D9). Sign-off's power and IR checks on ``lzc_top8``
+give the figures (run record lanes8). The power rests on the macros' typical
+view and their stated power, so it stays an estimate.
+
+Cells and scan at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesis of the derivative's top (``make GRADE=lanes8``) gives 34,299
+cells, 9,877 of them registers, and 5,286.3 µm² of cell area. The top of
+release 1.0 at eight lanes counted 34,264 at RTL freeze (section `Cells and
+lane count`_), so release 1.1's lane number adds 35 cells. The eighth lane
+adds 3,571 to the seven-lane top of 30,693.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Locked ``cells``
+     - 1.5 times ``cells``
+     - Synthesized
+   * - ``lzc_top8``
+     - 16,000
+     - 32,000
+     - 48,000
+     - 34,299
+   * - ``lzc_lane`` (run lane-16's netlist)
+     - 26,000
+     - 52,000
+     - 78,000
+     - 29,822
+   * - Engine, eight lanes
+     - 224,000
+     - None
+     - None
+     - 272,875
+
+The top is 2,299 cells (7.2%) above the locked 32,000, 2.1 times the
+estimate, and 71% of the 48,000 that the size check allows (design review
+D1). The planned size is the size measured at RTL freeze, and the top is
+neither cut nor padded. The engine is 48,875 cells (22%) over the
+specification's 224,000, the figure that made seven lanes the choice of
+releases 1.0 to 1.2.
+
+``scan_in`` and ``scan_out`` are 4 x 8 + 8 = 40 bits wide: bits 7:0 are the
+top's chains and bits ``8 + 4k`` to ``11 + 4k`` those of lane ``k``, so lane 7
+has bits 36 to 39. Each chain stays in one clock domain. The own scan shift
+check traces and shifts all 40 chains of the derivative's final netlists.
+
+Runs of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs have been made: the synthesis of the top above, and the patched
+bench at eight lanes on the RTL (run record eco-lanes), in which the nine runs
+with a lane test or the workload pass and the workload gives 0.871 bytes a
+cycle. The ``config``, ``backpressure`` and ``contention`` runs have not been
+made at eight lanes. No layout of the derivative's top, sign-off run or own
+check has been made yet, and each remaining figure comes from the run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run that gives it
+   * - Global-route overflow and congestion at the cuts and the west end
+     - The first global-route trial of the eight-lane top (run record lanes8)
+   * - Setup at SS, hold at FF, both modes
+     - Sign-off's slack check on ``lzc_top8`` (run record lanes8); own flat
+       timing across both levels
+   * - Core-domain skew across the hierarchy
+     - Own skew check over the top and all eight lane copies
+   * - Power and static IR drop
+     - Sign-off's power and IR checks on ``lzc_top8``
+   * - Size at synthesis
+     - Sign-off's size check on ``lzc_top8``; own cell census
+   * - Bus order of the top's pins
+     - The pin-order check of the derivative's floorplan
+   * - Window round trip, uncontended and contended
+     - ``make GRADE=lanes8 figures`` at the RTL, the lane netlist and the top
+       netlist
+   * - Scan
+     - Own scan shift check, 40 chains
 
 Technology change
 -----------------

@@ -69,3 +69,9 @@ top-f3d,2026-12-22,lzc_top_fast,DRC draws,,,,,0,,,"--only drc --seed 1 and --see
 release12a,2026-12-22,both,"release run, stopped",,,,,,,,"make -j 2 signoff then make -j 2 signoff-1.1 with the release bars in a clean clone of 1556b9a beside the lock, empty build folder and HOME: the grade's lane SIGNOFF PASS, 30 checks, twice, since make signoff ran the lane's run a second time; the top's run was killed by the out-of-memory killer in its equiv check, beside a CI run and a DRC draw; stopped, the target fixed (signoff-grade)"
 release12b,2026-12-22,both,"whole sign-off, release bars",24.8,0,6.9,0,0,,,"release 1.2 at f47f15f in a clean clone beside the lock, empty build folder and HOME: make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7, exit 0 after 103 minutes, lane_fast SIGNOFF PASS (30), top_fast SIGNOFF PASS (31, record 16 of 16), own checks and four-state check pass; make -j 2 signoff-1.1 in the same clone, exit 0 after 97 minutes, lane SIGNOFF PASS (30), ECO'd top SIGNOFF PASS (32), own checks and both four-state checks pass (a first start beside make signoff was ended by the out-of-memory killer); DEF, netlists and SPEF of both grades equal to lane-f1, top-f3, lane-16, top-21 and eco-5 byte for byte (runs/release12_signoff.txt)"
 ci-f47f15f,2026-12-22,both,CI,,,,,,,,".ci/run in a fresh clone of f47f15f with an empty HOME: every part passes, 1,117 s, lane-place-fast 197 s and early-lane-fast 114 s (runs/ci.rst)"
+lanes8-1,2026-12-21,lzc_top8,routed (first trial),23.2,0,8.4,0,,,57347,"eight-lane derivative's first global route: no overflow, M4 29.9% and M6 29.6% used, tightest gcell 118% (run record lanes8); its whole run stopped at the placement check with a range error (rows not contiguous)"
+lanes8-2,2026-12-21,lzc_top8,routed,0.4,0,,0,,,64650,"rows kept in the channels; the placer filled them (run record lanes8)"
+lanes8-3,2026-12-21,lzc_top8,routed,-3.0,,8.8,0,,,66865,"soft blockages over the channels' rows; lane 0 ob_rd_data to the stitcher's west read group (run record lanes8)"
+lanes8-4,2026-12-21,lzc_top8,routed,69.9,0,9.2,0,,,63314,"repairs aim 20 ps past the period; top hold models 6.4 ps optimistic on ahb_hready (run record lanes8)"
+lanes8-5,2026-12-22,lzc_top8,routed,21.6,0,9.0,0,,8150.1,65504,"port buffers beside their pins (run record lanes8)"
+lanes8-5w,2026-12-22,lzc_top8,whole sign-off with record,25.7,0,8.6,0,0,7826.5,,"SIGNOFF FAIL on mutants alone (25 of 30, bar 85%), 29 checks pass; IR 1.33% VDD, power 564.19 mW (runs/lanes8_signoff.txt)"
