@@ -632,3 +632,35 @@ except the RTL runs of the patched bench named in D6.
        ``VSS``), and the estimate leaves 0.19 points of the top's 1.7%.
      - Sign-off's power and IR checks on ``lzc_top8`` (run record lanes8)
      - Open, planned
+   * - D10
+     - A core reset shorter than the reset tree. The synchronizer releases
+       ``ports_open`` two edges after ``rst_n`` rises, and the registered
+       tree resets the splitter and the packer one or two edges later, so a
+       short pulse could reopen the stream ports over logic that is about to
+       be reset. The locked bench holds ``rst_n`` low for many cycles and
+       never tries this.
+     - A pulse low across one rising edge is safe, because the tree samples
+       the closed ports at that edge. A pulse that rises again before any
+       edge is not: the ports reopen one edge early and a beat is lost. The
+       plan and the integration notes now ask for ``rst_n`` low across at
+       least one rising edge. The RTL is unchanged.
+     - The short-reset bench of ``lzc_top8`` (``tests/top8``, twelve pulses
+       of one edge at every phase pair, with a block held on the output and
+       with beats offered at the input), and the fault
+       ``reset_sync_first_flop_without_reset``, which that bench catches
+     - One-edge pulses pass. The pulse with no edge was seen to fail in a
+       simulation outside the sign-off benches and is left to the
+       integrator's reset rule
+   * - D11
+     - Mutant survivors at eight lanes. The locked bench catches 25 of the 30
+       mutants that sign-off draws over the eight-lane design (bar 26).
+     - The reset synchronizer's first stage losing its reset shows only under
+       a short core reset (D10), which the short-reset bench catches. The
+       other four change no output at the ports: a bucket tag bit is inverted
+       alike where it is written and where it is compared, the hand-off's
+       over count is read only with its valid bit, lane 7's extra idle reads
+       of an output macro are never taken by the stitcher, and bit 29 of the
+       stored-block count needs 2\ :sup:`29` stored blocks.
+     - Sign-off's mutants check on ``lzc_top8`` with the short-reset bench
+       as an extra bench; a release counts the locked bench alone
+     - Open on the pending list

@@ -86,6 +86,15 @@ Clocks and resets
   to ``clk``. The block releases it internally through a synchronizer, so
   ``clk`` must run while ``rst_n`` is low. The block is ready for input when
   ``s_axis_tready`` rises, which ``STATUS`` bit 0 also shows.
+* ``rst_n`` must stay low across at least one rising edge of ``clk``. A pulse
+  that rises again before any edge still resets the block, but the stream
+  ports reopen one edge before the registered reset reaches the splitter and
+  the packer, so a beat offered at that edge is taken and lost and a held
+  output beat shows valid for one cycle. This was seen in a simulation of the
+  eight-lane top outside the sign-off benches, and it holds for every release,
+  whose reset logic is the same. Pulses low across one edge or more close
+  both ports until the logic behind them is reset (the short-reset bench,
+  ``tests/top8``).
 * ``ahb_hresetn`` is active low and must be released on an ``ahb_hclk`` edge,
   as AHB-Lite defines. It is timed like the other AHB inputs, and an access
   in the first cycle after release is taken.

@@ -475,7 +475,9 @@ Resets
   released through a two-flop synchronizer at the top. A registered tree then
   carries it to the top's core logic and, as ``ctl_reset``, to every lane,
   with the same number of stages to every lane. ``clk`` must run while
-  ``rst_n`` is low for the reset to reach the lanes.
+  ``rst_n`` is low for the reset to reach the lanes, and ``rst_n`` must stay
+  low across at least one rising edge. After a shorter pulse the stream ports
+  reopen one edge before the reset tree has reset the logic behind them.
 * ``ahb_hresetn`` resets the AHB domain. AHB-Lite releases it on an
   ``ahb_hclk`` edge, so it is used as a synchronous reset and timed like the
   other AHB inputs, and an access in the first cycle after it rises is taken.

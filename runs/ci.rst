@@ -46,6 +46,12 @@ and every part passed in each of them.
        machine, empty HOME
      - 1,117 s (19 min)
      - the top's function checks, 756 s
+   * - 41a881b
+     - the derivative's four parts added; a DRC draw of the derivative on six
+       cores and a mutants run on six to eight cores beside it (load average
+       up to 21 on 15 cores), empty HOME
+     - 1,256 s (21 min)
+     - the top's function checks, 934 s
 
 The top's function checks run on nine cores and are the longest part. The
 other parts run one at a time beside them, with six cores for each sign-off
@@ -69,7 +75,7 @@ parts.
    * - ``bench-top-lanes8``
      - sign-off's lock, design and bench checks of ``lzc_top8``, which run
        release 1.1's bench, all twelve runs, at eight lanes
-     - not measured here
+     - 37 s in the fresh-clone run of 41a881b
    * - ``top-synth-lanes8``
      - the derivative's top synthesized from the patched copy at
        ``LANES = 8``
@@ -108,8 +114,8 @@ Two parts changed place or size:
   took 120 s and 84 s in it in earlier runs. They share no build folder with
   the flow, so the flow's parts still never run side by side.
 
-No fresh-clone run of CI has been made with these parts yet. The parts
-``bench-top-lanes8`` and ``top-synth-lanes8`` were not run through make here,
-and ``top-pin-order-lanes8`` was run as the flow's commands in a scratch
-folder rather than through make, so that the derivative's top under
-``build/lanes8/top`` was left alone.
+In the fresh-clone run of 41a881b the four parts took 37 s
+(``bench-top-lanes8``), 15 s (``top-synth-lanes8``), 66 s
+(``early-top-lanes8``) and 38 s (``top-pin-order-lanes8``), 156 s together,
+at the end of the other parts' queue, which now ends last, 314 s after the
+top's function checks.

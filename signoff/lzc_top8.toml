@@ -28,6 +28,15 @@ sdc = ["constraints/lzc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/lzc_top.shift.sdc"]
 
+# A core reset low at exactly one clock edge, with a block held on m_axis and
+# with s_axis_tready high. Sign-off counts this bench for coverage and
+# mutants, but not at a release.
+[[extra_bench]]
+top = "lzc_reset_pulse_tb"
+files = ["build/lanes8/eco/src/tb/models/fakeram_256x64.v", "build/lanes8/eco/src/tb/models/fakeregfile_128x64.v",
+         "build/lanes8/eco/src/tb/models/ICGx1_ASAP7_75t_R.v", "tests/top8/lzc_reset_pulse_tb.sv"]
+plusargs = ["+test=output_stalled", "+test=input_open"]
+
 [[fault]]
 patch = "tests/faults/round_trip_stage.patch"
 build = "make GRADE=lanes8 eco-src"
@@ -74,3 +83,12 @@ name = "control_register_without_reset"
 patch = "tests/faults/xcheck_no_reset.patch"
 command = "make -s -f tests/xcheck.mk xcheck"
 says = "XCHECK FAIL"
+
+# The extra bench runs in a make target of its own, since a release does not
+# count it in the bench check
+[[fault]]
+name = "reset_sync_first_flop_without_reset"
+patch = "tests/faults/reset_sync_stage1_not_reset.patch"
+build = "make GRADE=lanes8 eco-src"
+command = "make -s reset-pulse-bench"
+says = "RESET PULSE BENCH FAIL"
