@@ -1,7 +1,8 @@
 # EQUIVALENCE: eqcheck
 # The lane's netlist after placement, with its scan flops and chains, against
 # the lane RTL. The macros are compared at their pins.
-LANE_EQUIV_DIR := $(BUILD)/equiv/lane
+# The derivative takes the 1.06 GHz lane as it is, with its proof, from LANE_BUILD.
+LANE_EQUIV_DIR := $(LANE_BUILD)/equiv/lane
 LANE_EQUIV_NETLIST := $(LANE_EQUIV_DIR)/lzc_lane_place.v
 NETLISTS_TO_CHECK += $(LANE_EQUIV_NETLIST)
 
