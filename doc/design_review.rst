@@ -504,7 +504,7 @@ were worked through and found to hold:
        freeze, and the top is neither cut nor padded.
      - Sign-off's size check on ``lzc_top8``; own cell census of the
        derivative
-     - Synthesis done. Size check planned
+     - Closed: size check passes
    * - D2
      - Minor
      - With four lanes on each side of the crossbar, about 1,540 wires cross
@@ -516,7 +516,7 @@ were worked through and found to hold:
        made before its pin map is final.
      - The first global-route trial of the eight-lane top, with its overflow
        and congestion map in run record lanes8
-     - Open, trial planned
+     - Closed: no overflow at global route (lanes8-1), routing check passes
    * - D3
      - Minor
      - The top's buses of releases 1.0 to 1.2 stand in the placer's order
@@ -530,20 +530,17 @@ were worked through and found to hold:
      - The pin-order check of the derivative's floorplan, which holds every
        bus in bit order along its edge and must be seen to fail on one pair
        swapped
-     - Script written. Check planned
+     - Closed: pin-order check passes, and fails on the swapped pair
 
-Status at run lanes8-5w (whole sign-off run of ``lzc_top8``, run record
-lanes8): the size check passes with 34,291 synthesized cells (D1); the first
-global route had no overflow (D2, run lanes8-1); the pin-order check passes
-on the derivative and fails on a swapped pair (D3); every sign-off check but
-mutants passes, slack, placement, routing, bench, power and ir included
-(D4 to D6, D8, D9 at sign-off); the own checks behind D5 to D8 ran on
-lanes8-1's layout only. The statuses in the tables below were written before
-these runs.
+Status at the release run of release 1.3 (commit f59e5f6, run lanes8-5's
+layout, run record lanes8): the size check passes with 34,291 synthesized
+cells (D1); the first global route had no overflow (D2, run lanes8-1); the
+pin-order check passes on the derivative and fails on a swapped pair (D3);
+every sign-off check of ``lzc_top8`` but mutants passes, and every own check
+passes (D4 to D9). The statuses below are those of that run.
 
 The ways the derivative could still go wrong are listed below with the run or
-test that covers each. None of these runs has been made at eight lanes,
-except the RTL runs of the patched bench named in D6.
+test that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +564,7 @@ except the RTL runs of the patched bench named in D6.
        about 11% of the spine's rows.
      - The first global-route trial (overflow and congestion at the west
        end); sign-off's placement and routing checks on ``lzc_top8``
-     - Open, trial planned
+     - Closed: placement and routing checks pass
    * - D5
      - ``s_axis_tvalid`` fans out to the splitter's write registers after
        470 ps of input delay. It had +61.5 ps on run eco-5 with the splitter
@@ -578,7 +575,7 @@ except the RTL runs of the patched bench named in D6.
        bus at the spine's mid-height, so the path keeps its length.
      - Sign-off's slack and sdc checks on ``lzc_top8``; own flat timing at SS;
        the derivative's worst-path excerpts
-     - Open, no layout yet
+     - Closed: +25.7 ps at SS on ``s_axis_tdata[77]`` to the splitter, flat +15.1 ps
    * - D6
      - The stitcher's read select grows from seven lanes to eight. The select
        and the stitch plan's lane select were the high fan-out class of the
@@ -591,8 +588,7 @@ except the RTL runs of the patched bench named in D6.
      - Sign-off's slack check on ``lzc_top8``; own flat timing; the function
        by ``test=random_lanes`` and ``test=literal_runs`` at eight lanes and
        sign-off's bench and gatesim checks on ``lzc_top8``
-     - Function passed on the RTL (run record eco-lanes). Timing and
-       netlists open
+     - Closed: bench and gatesim pass, slack passes
    * - D7
      - Lane 7's clock pin is left out of the balancing, so the spread of the
        lane pins, and with it the skew across the hierarchy, passes 100 ps.
@@ -607,7 +603,7 @@ except the RTL runs of the patched bench named in D6.
        ``u_lane7``; own skew check over every flop and SRAM clock pin of the
        top and the eight lane copies; sign-off's clocks check; own flat
        timing at FF
-     - Open, planned
+     - Closed: the trim lists all eight lanes, skew 42.7 ps at SS
    * - D8
      - The window round trip under contention by eight lanes. Each bank now
        has eight requesters in its round-robin, and lane 6 reads bank 7
@@ -622,7 +618,8 @@ except the RTL runs of the patched bench named in D6.
        faults checks on ``lzc_top8``; ``make GRADE=lanes8 figures``, the
        uncontended and contended round trip at the RTL, the lane netlist and
        the top netlist
-     - Open. ``contention`` not yet run at eight lanes
+     - Closed: 10 cycles uncontended, 20 contended at most, on the RTL and
+       both netlists; the fault is caught
    * - D9
      - The top's static drop is scaled to about 1.51% with the eighth lane's
        current, but the lower-left corner, which held only the splitter and
@@ -631,7 +628,7 @@ except the RTL runs of the patched bench named in D6.
      - The mesh and bumps of the drawn die are kept (112 ``VDD``, 98
        ``VSS``), and the estimate leaves 0.19 points of the top's 1.7%.
      - Sign-off's power and IR checks on ``lzc_top8`` (run record lanes8)
-     - Open, planned
+     - Closed: 1.33% VDD, 1.12% VSS
    * - D10
      - A core reset shorter than the reset tree. The synchronizer releases
        ``ports_open`` two edges after ``rst_n`` rises, and the registered

@@ -29,33 +29,36 @@ from runs lane-f1w and top-f3w at commit 0d31330, whose layouts the release
 run of f47f15f rebuilt unchanged. Every figure names its run.
 
 Release 1.3, the eight-lane derivative (`make GRADE=lanes8`, sign-off level
-`lzc_top8`), is not signed off. Its whole `--record` run lanes8-5w, on the
-layout of commit 0cacd26, gave SIGNOFF FAIL on the mutants check alone (25 of
-30 caught, bar 85%) with the other 29 checks passing, and the lane's whole run
-beside it SIGNOFF PASS (runs/lanes8_signoff.txt, run record lanes8). The
-mutants item stands on the pending list (`tb/pending`). The own checks ran on
-the first trial's layout (lanes8-1) only; no release run of 1.3 was made.
+`lzc_top8`, run lanes8-5), is not signed off at the release bars. Its release
+run of commit f59e5f6 gave SIGNOFF PASS for the lane (30 checks) and SIGNOFF
+FAIL for the top on the mutants check alone, with 30 checks passing: at a
+release the locked bench counts alone, and it catches 25 of 30 (bar 85%).
+With the short-reset bench (`tests/top8`) as an extra bench the check catches
+26 of 30 (run record lanes8). Every own check, the four-state check and the
+window figures pass on the derivative, and the same clone rebuilt releases 1.1
+and 1.2 byte for byte (runs/releases.rst, runs/release13_signoff.txt). The
+derivative's figures below come from that release run (release13).
 
 ## Targets and results
 
 | Target | Specification | 1.06 GHz grade (releases 1.0, 1.1) | 1.15 GHz grade (release 1.2) | Eight-lane derivative (release 1.3, not signed off) | Run |
 |---|---|---|---|---|---|
-| Core clock at SS, setup | 0.943 or 0.870 ns, 28 ps uncertainty, 5% OCV | lane +45.5 ps, top +40.5 ps (1.0: +59.4), flat +38.3 ps (1.0: +45.4) | lane +26.1 ps, top +24.8 ps, flat +31.2 ps | top +25.7 ps (lanes8-5w); flat +4.3 ps on lanes8-1 only | sign-off of lane-16, top-21, eco-5, lane-f1w and top-f3w; own flat timing |
-| Hold, every mode, SS and FF | 8 ps uncertainty | lane +11.8 ps, top and flat +8.2 ps at FF (1.0: +8.3) | lane +9.0 ps, top and flat +6.9 ps at FF | top +8.6 ps (lanes8-5w) | sign-off of lane-16, top-21, eco-5, lane-f1w and top-f3w; own flat timing |
-| Core-domain skew across the hierarchy | 100 ps | 45.1 ps SS, 34.3 ps FF, 34.1 ps TT (1.0: 45.0 ps SS) | 61.8 ps SS, 53.5 ps FF, 53.6 ps TT | 51.3 ps SS, 35.8 FF, 38.8 TT on lanes8-1 only | own skew check on lane-16 with top-21 and eco-5, and on lane-f1w with top-f3w |
-| SLVT share | at most 35% | lane 4.0%, top 6.6% (1.0: 6.5%), engine 4.4% | lane 4.6%, top 11.5%, engine 5.8% | top 8.1%, engine 4.6% on lanes8-1 only | own SLVT check on the sign-off DEFs |
+| Core clock at SS, setup | 0.943 or 0.870 ns, 28 ps uncertainty, 5% OCV | lane +45.5 ps, top +40.5 ps (1.0: +59.4), flat +38.3 ps (1.0: +45.4) | lane +26.1 ps, top +24.8 ps, flat +31.2 ps | top +25.7 ps, flat +15.1 ps (release13) | sign-off of lane-16, top-21, eco-5, lane-f1w and top-f3w; own flat timing |
+| Hold, every mode, SS and FF | 8 ps uncertainty | lane +11.8 ps, top and flat +8.2 ps at FF (1.0: +8.3) | lane +9.0 ps, top and flat +6.9 ps at FF | top and flat +8.6 ps at FF (release13) | sign-off of lane-16, top-21, eco-5, lane-f1w and top-f3w; own flat timing |
+| Core-domain skew across the hierarchy | 100 ps | 45.1 ps SS, 34.3 ps FF, 34.1 ps TT (1.0: 45.0 ps SS) | 61.8 ps SS, 53.5 ps FF, 53.6 ps TT | 42.7 ps SS, 30.7 ps FF, 32.7 ps TT (release13) | own skew check on lane-16 with top-21 and eco-5, and on lane-f1w with top-f3w |
+| SLVT share | at most 35% | lane 4.0%, top 6.6% (1.0: 6.5%), engine 4.4% | lane 4.6%, top 11.5%, engine 5.8% | top 7.8%, engine 4.6% (release13) | own SLVT check on the sign-off DEFs |
 | Lane utilization | 52% at RTL freeze | 52.00% placed | 53.4% in the same outline | lane-16's lane | floorplan check (52% within 0.5 points) on lane-16; sign-off of lane-f1w |
 | Lane die area | 25,350 to 25,850 µm² | 25,616 µm² (169.722 x 150.93 µm) | as 1.06 GHz | lane-16's lane | sign-off goal, lane-16 and lane-f1w |
-| Top die area | at most 276,000 µm² | 274,657 µm² (718.902 x 382.05 µm) | as 1.06 GHz | 274,657 µm² (lanes8-5w) | sign-off goal, top-21 and top-f3w |
-| Channels between lanes | at most 12 µm | 9.99 to 10.04 µm (spine 69.93 µm) | as 1.06 GHz | at most 10.038 µm on lanes8-1 | own channel check on top-21 and top-f3w |
-| Static IR drop | 2.5% a rail, lane and top shares 0.8% and 1.7% (1.15 GHz: 0.95% and 1.55%), 1.8 mW a single-port and 2.4 mW a 1R1W macro (1.15 GHz: 1.96 and 2.61 mW) | lane 0.773%, top 1.33% VDD, 1.12% VSS | lane 0.855%, top 1.44% VDD, 1.21% VSS | top 1.33% VDD, 1.12% VSS (lanes8-5w) | sign-off of lane-16, top-21, eco-5, lane-f1w and top-f3p |
-| Lane throughput | at least 0.745 bytes a cycle | 0.871 | 0.871 | 0.871 (lanes8-5w) | bench `test=workload`, sign-off of lane-16 and lane-f1w |
-| Window round trip | 10 cycles uncontended | 10 cycles (17 contended) on the RTL and the final netlists | not run on the grade's netlists; the cycle counts are release 1.1's | 10 cycles uncontended, RTL and netlists of lanes8-1 | `make figures` |
-| Power on the workload, TT | none | lane 67.3 mW, engine 494.05 mW (1.0: 494.0) | lane 72.5 mW, engine 534.1 mW | engine 564.19 mW (lanes8-5w) | sign-off of lane-16, top-21, eco-5, lane-f1w and top-f3p |
-| Cells | about 224,000 (26,000 a lane, 16,000 top) | synthesis 239,447 with 7 lanes (lane 29,822, top 30,693); placed lane 39,189 (29,876 logic, 2,975 repair buffers and inverters, 2,364 hold buffers, 680 clock cells, 3,294 taps and end caps), top 54,331 (31,018 logic, 12,649 buffers and inverters; 1.0: 54,245), engine 328,654 (1.0: 328,568); fill, decap and macros apart | synthesis lane 29,867, top 31,357; placed lane 39,487 (29,999 logic, 3,130 repair buffers and inverters, 2,189 hold buffers, 875 clock cells, 3,294 taps and end caps), top 57,784 (31,613, 13,466, 5,092, 255, 7,358), engine 334,193 | synthesis top 34,291; placed top 65,504 (lanes8-5) | runs/synthesis-lanes.rst; own cell census on lane-16, top-21, eco-4, lane-f1w and top-f3w; sign-off's synthesis count |
-| Layers | lane M1-M6, top M1-M7, M8/M9 power | as specified | as specified | routing check passes (lanes8-5w) | sign-off routing check |
-| Withdrawn macro | in no netlist | none | none | not run on lanes8-5 | `make check-withdrawn`; the check's script on the grade's netlists |
-| Scan | full scan, 4 chains a lane, 8 at the top | 36 chains shift a pattern through 95,885 flops | 36 chains shift a pattern through 95,896 flops | 40 chains through 108,963 flops on lanes8-1 only | own scan shift check on lane-16 and top-21, and on lane-f1w and top-f3w |
+| Top die area | at most 276,000 µm² | 274,657 µm² (718.902 x 382.05 µm) | as 1.06 GHz | 274,657 µm² (release13) | sign-off goal, top-21 and top-f3w |
+| Channels between lanes | at most 12 µm | 9.99 to 10.04 µm (spine 69.93 µm) | as 1.06 GHz | 9.99 to 10.04 µm (release13) | own channel check on top-21 and top-f3w |
+| Static IR drop | 2.5% a rail, lane and top shares 0.8% and 1.7% (1.15 GHz: 0.95% and 1.55%), 1.8 mW a single-port and 2.4 mW a 1R1W macro (1.15 GHz: 1.96 and 2.61 mW) | lane 0.773%, top 1.33% VDD, 1.12% VSS | lane 0.855%, top 1.44% VDD, 1.21% VSS | top 1.33% VDD, 1.12% VSS (release13) | sign-off of lane-16, top-21, eco-5, lane-f1w and top-f3p |
+| Lane throughput | at least 0.745 bytes a cycle | 0.871 | 0.871 | 0.871 (release13) | bench `test=workload`, sign-off of lane-16 and lane-f1w |
+| Window round trip | 10 cycles uncontended | 10 cycles (17 contended) on the RTL and the final netlists | not run on the grade's netlists; the cycle counts are release 1.1's | 10 cycles (20 contended) on the RTL and the final netlists (release13) | `make figures` |
+| Power on the workload, TT | none | lane 67.3 mW, engine 494.05 mW (1.0: 494.0) | lane 72.5 mW, engine 534.1 mW | engine 564.19 mW (release13) | sign-off of lane-16, top-21, eco-5, lane-f1w and top-f3p |
+| Cells | about 224,000 (26,000 a lane, 16,000 top) | synthesis 239,447 with 7 lanes (lane 29,822, top 30,693); placed lane 39,189 (29,876 logic, 2,975 repair buffers and inverters, 2,364 hold buffers, 680 clock cells, 3,294 taps and end caps), top 54,331 (31,018 logic, 12,649 buffers and inverters; 1.0: 54,245), engine 328,654 (1.0: 328,568); fill, decap and macros apart | synthesis lane 29,867, top 31,357; placed lane 39,487 (29,999 logic, 3,130 repair buffers and inverters, 2,189 hold buffers, 875 clock cells, 3,294 taps and end caps), top 57,784 (31,613, 13,466, 5,092, 255, 7,358), engine 334,193 | synthesis top 34,291; placed top 65,504 (34,431, 15,596, 4,108, 273, 11,096), engine 379,016 (release13) | runs/synthesis-lanes.rst; own cell census on lane-16, top-21, eco-4, lane-f1w and top-f3w; sign-off's synthesis count |
+| Layers | lane M1-M6, top M1-M7, M8/M9 power | as specified | as specified | routing check passes (release13) | sign-off routing check |
+| Withdrawn macro | in no netlist | none | none | none (release13, the check's script on seven netlists) | `make check-withdrawn`; the check's script on the grade's netlists |
+| Scan | full scan, 4 chains a lane, 8 at the top | 36 chains shift a pattern through 95,885 flops | 36 chains shift a pattern through 95,896 flops | 40 chains shift a pattern through 108,963 flops (release13) | own scan shift check on lane-16 and top-21, and on lane-f1w and top-f3w |
 | Release 1.1 ECO size | at most 144 cells added and 14 removed, none resized or moved, at most 310 nets rerouted | 144, 14, 0, 0, 301 | no ECO | no ECO | sign-off frozen check and goals, eco-5 |
 
 ## What is closed and what is open
@@ -73,7 +76,8 @@ Closed:
 
 Open, and what limits the figures:
 
-- Release 1.3, the eight-lane derivative, is not signed off: sign-off's mutants check caught 25 of 30 in the draw of all logic (bar 85%) in run lanes8-5w, and no test has been written yet for the five survivors (pending list). Its own checks, the window figures and the four-state check ran on the first trial's layout only, its DRC draws beyond the default one, its CI parts from a fresh clone and its release run (with `make release-rebuilds`) were not run (run record lanes8).
+- Release 1.3, the eight-lane derivative, misses the release bar of the mutants check: the locked bench catches 25 of the 30 mutants drawn over the eight-lane design. The short-reset bench catches the reset synchronizer's survivor but does not count at a release, and the other four change no output at the ports (run record lanes8, Launet-LZC design review, D11).
+- A core reset pulse that rises again before any rising clock edge reopens the stream ports one edge before the logic behind them is reset, in every release. The plan and integration notes ask for `rst_n` low across at least one rising edge (Launet-LZC design review, D10).
 - The derivative's sign-off placement check needs rows that run from the core's lower edge to its upper one, so the channels between lanes keep their rows under soft blockages (run record lanes8).
 
 - The engine is 7% over its planned cell count and the top about 1.9 times its estimate (Launet-LZC plan, section "Cells and lane count"). The locked limits of 52,000 cells a lane and 32,000 at the top are twice the requirements' figures, so the sign-off size check does not hold the design to them.
@@ -102,6 +106,7 @@ with the step each one runs.
 | `make lane-gds lane-views` | The lane from RTL to GDS and its abstract and timing views |
 | `make top-final` | The top from RTL to GDS, merged with the lanes |
 | `make GRADE=fast ...` | Any build target for the 1.15 GHz grade, under `build/fast` with the grade's constraints and stage settings |
+| `make GRADE=lanes8 ...` | Any build target for the eight-lane derivative of release 1.3, under `build/lanes8`, with the 1.06 GHz lane from `build/` |
 | `make signoff` | Release 1.3, the eight-lane derivative, its lane and top `lzc_top8` under `build/lanes8` (`make signoff-1.2` does the same for release 1.2: the grade's lane and top from a clean checkout to GDS, their whole sign-off runs (`lzc_lane_fast`, `lzc_top_fast`), the own checks and the four-state check of release 1.1's function (`make -j 2 signoff` builds the top while the lane's run goes on, and `SIGNOFF_FLAGS=--release` applies the release bars)) |
 | `make signoff-1.1` | Release 1.1: the lane and the ECO'd top, their whole sign-off runs, the own checks and both four-state checks |
 | `make signoff-1.0` | Release 1.0: the lane and the top, their whole sign-off runs and the own checks |
@@ -111,6 +116,9 @@ with the step each one runs.
 | `make handoff` | Every hand-off view of both levels, with a manifest, in `build/handoff/` |
 | `make handoff-eco` | The views of release 1.1 in `build/handoff_1.1/`, the top's LEF held equal to release 1.0's (`ECO_RUN_NAME=` names the run) |
 | `make handoff-fast` | The grade's views in `build/fast/handoff/`, with a diff that shows the top's LEF equal to release 1.1's but for its title line (`FAST_RUN_NAME=` and `FAST_LANE_RUN_NAME=` name the runs) |
+| `make handoff-lanes8` | The derivative's views in `build/lanes8/handoff/`, the lane's checked equal to release 1.0's, and the top's pin map (`make handoff` first) |
+| `make reset-pulse-bench` | The derivative's short-reset bench on the patched copy, which sign-off's fault `reset_sync_first_flop_without_reset` runs |
+| `make release-rebuilds` | Releases 1.2 and 1.1 rebuilt and compared byte for byte with their recorded runs |
 | `make grade-census` | The present routed databases timed at 0.870 ns, failing endpoints by class (runs/grade-census.rst) |
 | `make top-pin-places` | Writes `flow/top/pin_places.tcl` from the pin placement of release 1.0's top, which the grade's top reads |
 | `make macro-map`, `make path-excerpts`, `make path-excerpts-eco` | The withdrawn-macro map, and the worst paths of both levels or of the ECO'd top (`RUN_NAME=` names the run) |
@@ -121,7 +129,7 @@ with the step each one runs.
 it. Each part runs in a make of its own and is timed. A part that fails, or
 that is not run because a part it needs has failed, fails the target, and the
 log ends with a summary of every part and its time. The times of the
-fresh-clone runs are recorded in runs/ci.rst; at the release commit f47f15f, `.ci/run` passed every part in 19 minutes (1,117 s) from a fresh clone with an empty HOME.
+fresh-clone runs are recorded in runs/ci.rst; at 41a881b, with the derivative's four parts, `.ci/run` passed every part in 21 minutes (1,256 s) from a fresh clone with an empty HOME.
 
 | Part | What it checks |
 |---|---|
@@ -136,6 +144,9 @@ fresh-clone runs are recorded in runs/ci.rst; at the release commit f47f15f, `.c
 | `lane-place-fast` | The 1.15 GHz grade's lane through placement, with the same failures as `lane-place` |
 | `early-lane-fast` | Sign-off's early run on the grade's placed lane |
 | `check-withdrawn` | No netlist holds the withdrawn `fakeram_256x128` |
+| `bench-top-lanes8` | Sign-off's lock, design and bench checks of the derivative `lzc_top8`: release 1.1's bench at eight lanes and the short-reset bench |
+| `top-synth-lanes8`, `early-top-lanes8` | The derivative's top synthesized, and sign-off's early run on it |
+| `top-pin-order-lanes8` | Every bus of the derivative's floorplan in bit order along one edge, and the check seen to fail on a swapped pair |
 
 ## Repository
 
