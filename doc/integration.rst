@@ -1051,13 +1051,14 @@ The derivative is built under build/lanes8:
 
    * - Figure
      - Release 1.1 (eco-5)
-     - Release 1.3 (lanes8-5)
+     - Release 1.3 (lanes8-5, release run of f59e5f6)
    * - Setup at SS, functional and shift mode
      - +40.5 ps, +571.4 ps
-     - +25.7 ps (s_axis_tdata[77] to the splitter), shift not read from this run
+     - +25.7 ps (s_axis_tdata[77] to the splitter), +263.5 ps (``rst_n`` to the
+       reset synchronizer, held to the core period in both modes)
    * - Hold at FF, functional and shift mode
      - +8.2 ps, +8.2 ps
-     - +8.6 ps (sign-off's hold slack over both modes)
+     - +8.6 ps, +8.6 ps
    * - Static IR drop at the top, VDD and VSS (limit 1.7%)
      - 1.33%, 1.12%
      - 1.33%, 1.12%
@@ -1067,9 +1068,9 @@ The derivative is built under build/lanes8:
    * - Timing models against their database, worst difference and most
        optimistic port
      - Passed, as release 1.0's views (run record handoff)
-     - Passed on an earlier build of run lanes8-5 by the same flow (make
-       handoff-lanes8, every model within 5 ps); not repeated on the build
-       that sign-off read
+     - Passed in the release run (``make handoff-lanes8``): all twelve
+       models within 5 ps, at most 1.99 ps optimistic (the lane's
+       ``xrq_addr[7]`` at FF) and 1.91 ps at the top (``s_axis_tdata[22]``)
 
 The macro power assumed is 1.8 mW for each of the 64 single-port macros and
 2.4 mW for each of the 16 1R1W macros, 153.6 mW in all. Eight lanes' current

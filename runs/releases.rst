@@ -4,6 +4,72 @@ releases: the release runs
 Each release of Launet-LZC, newest first, with its commit and the runs that
 signed it off.
 
+Release 1.3
+-----------
+
+Release 1.3 is the eight-lane derivative: release 1.1's function at
+``LANES = 8``, 32 KB chunks and 80 macros, at 1.06 GHz in the die of release
+1.1, with eight lanes of run lane-16 (run record lanes8). Its release run is
+of commit f59e5f6, in a clean clone beside the lock with an empty build folder
+and HOME: ``make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7``, then,
+in the same clone, the own checks, the four-state check, the window figures,
+``make release-rebuilds``, ``make handoff`` and ``make handoff-lanes8``.
+Excerpts are in runs/release13_signoff.txt. Two DRC draws of the derivative
+and a whole ``--record`` run of it ran beside it in the working copy.
+
+Release 1.3 is not signed off. At the release bars the mutants check counts
+the locked bench alone, which catches 25 of the 30 mutants drawn over the
+eight-lane design (bar 26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - What
+     - Result
+   * - release13, ``make signoff``
+     - the 1.06 GHz lane and the derivative's top from RTL to GDS, both whole
+       runs with the release bars
+     - lane SIGNOFF PASS, 30 checks; ``lzc_top8`` SIGNOFF FAIL on mutants
+       alone, 30 checks passed (record 16 of 16, faults 10 of 10, lock
+       compared, drc's default draw, levels); exit 2 after 5,863 s. The
+       make target stops there, so the own checks were run after it
+   * - release13, own checks
+     - ``make GRADE=lanes8 -k own-checks`` and ``xcheck-eco``
+     - all pass: flat setup +15.1 ps at SS and hold +8.6 ps at FF, skew
+       42.7, 30.7 and 32.7 ps, SLVT 7.8% at the top and 4.6% over the
+       engine, channels at most 10.038 µm, 40 chains shift; the four-state
+       check passes 9,732 core cycles
+   * - release13, figures and withdrawn macro
+     - ``make GRADE=lanes8 figures``; the withdrawn-macro script on the
+       derivative's seven netlists
+     - round trip 10 cycles uncontended on the RTL and both netlists; no
+       netlist holds ``fakeram_256x128``. ``make GRADE=lanes8
+       check-withdrawn`` itself failed, since it looked for the lane's
+       proof netlist under build/lanes8 (fixed in 5379213), so the script
+       was run on the netlists by hand after ``make lane-equiv``
+   * - release13, rebuilds
+     - ``make release-rebuilds``: releases 1.2 and 1.1 from this commit
+     - all 17 files of runs/release_rebuilds.sha256 equal, byte for byte
+       (lane-16, eco-5, lane-f1 and top-f3), 743 s
+   * - release13, hand-off
+     - ``make handoff RUN_NAME=top-21 LANE_RUN_NAME=lane-16`` and ``make
+       handoff-lanes8``
+     - the lane's six views equal release 1.0's; all twelve timing models
+       within 5 ps of their databases (at most 1.99 ps optimistic); pin
+       map written
+   * - lanes8-6r
+     - whole ``--record`` run of ``lzc_top8`` in the working copy, on the
+       same layout, with the short-reset bench as an extra bench
+     - RECORD_RESULT
+
+Three attempts were made on the mutants draw (run record lanes8). The
+short-reset bench catches the survivor in the reset synchronizer, but a
+release does not count an extra bench. Twice the proof patience left all
+five survivors undecided. The other four change no output at the ports,
+as read from the RTL. The design was not changed for any of them.
+
 Release 1.2
 -----------
 
