@@ -75,3 +75,7 @@ lanes8-3,2026-12-21,lzc_top8,routed,-3.0,,8.8,0,,,66865,"soft blockages over the
 lanes8-4,2026-12-21,lzc_top8,routed,69.9,0,9.2,0,,,63314,"repairs aim 20 ps past the period; top hold models 6.4 ps optimistic on ahb_hready (run record lanes8)"
 lanes8-5,2026-12-22,lzc_top8,routed,21.6,0,9.0,0,,8150.1,65504,"port buffers beside their pins (run record lanes8)"
 lanes8-5w,2026-12-22,lzc_top8,whole sign-off with record,25.7,0,8.6,0,0,7826.5,,"SIGNOFF FAIL on mutants alone (25 of 30, bar 85%), 29 checks pass; IR 1.33% VDD, power 564.19 mW (runs/lanes8_signoff.txt)"
+mut-p8,2026-12-22,lzc_top8,mutants,,,,,,,,"--only mutants on lanes8-5's sources with patience 8 (not committed): the same five survivors, 25 of 30 and 19 of 20 (run record lanes8)"
+mut-xb,2026-12-22,lzc_top8,"design, bench, coverage, mutants, faults",,,,,,,,"short-reset bench as an extra bench and its fault: mutants 26 of 30 and 19 of 20, faults 10 of 10; the one failing item was the pending row, removed in f59e5f6"
+lanes8-5d,2026-12-22,lzc_top8,DRC draws,,,,,0,,,"--only drc --seed 1 and --seed 2 on lanes8-5's GDS: both pass, 562 of 2,808 windows each (4,262 s and 4,955 s; runs/lanes8_drc_draws.txt)"
+release13,2026-12-22,both,"whole sign-off, release bars",25.7,0,8.6,0,0,7826.5,,"release 1.3 at f59e5f6 in a clean clone beside the lock, empty build folder and HOME: lane SIGNOFF PASS (30), lzc_top8 SIGNOFF FAIL on mutants alone (the locked bench's 25 of 30 binds at a release), 30 checks pass; own checks, four-state check, figures pass; release-rebuilds 17 of 17 equal; handoff-lanes8 passes (runs/release13_signoff.txt)"
