@@ -77,6 +77,11 @@ Runs
        cycle a lane. Excerpt in runs/lanes8_signoff.txt. The lane's run
        beside it gave SIGNOFF PASS, 30 checks
 
+After the release run a whole ``--record`` run of ``lzc_top8`` with the
+short-reset bench (lanes8-6a) read a copy of the release clone's lane run
+and failed levels alone, since that run had judged another build's lane GDS.
+Its power of 25.9 mW left out the lanes, and its figures were not kept.
+
 Mutants at eight lanes
 ----------------------
 

@@ -59,10 +59,14 @@ eight-lane design (bar 26).
      - the lane's six views equal release 1.0's; all twelve timing models
        within 5 ps of their databases (at most 1.99 ps optimistic); pin
        map written
-   * - lanes8-6r
+   * - lanes8-6a
      - whole ``--record`` run of ``lzc_top8`` in the working copy, on the
-       same layout, with the short-reset bench as an extra bench
-     - RECORD_RESULT
+       same layout, with the short-reset bench as an extra bench, reading a
+       copy of the release clone's lane run
+     - every check but levels passes, mutants 26 of 30 and 19 of 20
+       included. levels fails, because the copied lane run judged the
+       release clone's lane GDS, whose time stamps differ, and power reads
+       25.9 mW without the lanes. Its figures were not kept
 
 Three attempts were made on the mutants draw (run record lanes8). The
 short-reset bench catches the survivor in the reset synchronizer, but a
