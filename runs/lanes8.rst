@@ -81,6 +81,10 @@ After the release run a whole ``--record`` run of ``lzc_top8`` with the
 short-reset bench (lanes8-6a) read a copy of the release clone's lane run
 and failed levels alone, since that run had judged another build's lane GDS.
 Its power of 25.9 mW left out the lanes, and its figures were not kept.
+The same run after a whole run of the lane in the working copy (lanes8-6r,
+at 705c29f, whose sources are f59e5f6's) gave SIGNOFF PASS with 30 checks,
+mutants 26 of 30 and 19 of 20 with the short-reset bench, and figures equal
+to lanes8-5w's (runs/lanes8_signoff_record.txt).
 
 Mutants at eight lanes
 ----------------------

@@ -17,9 +17,10 @@ in the same clone, the own checks, the four-state check, the window figures,
 Excerpts are in runs/release13_signoff.txt. Two DRC draws of the derivative
 and a whole ``--record`` run of it ran beside it in the working copy.
 
-Release 1.3 is not signed off. At the release bars the mutants check counts
-the locked bench alone, which catches 25 of the 30 mutants drawn over the
-eight-lane design (bar 26).
+Release 1.3 is not signed off at the release bars. There the mutants check
+counts the locked bench alone, which catches 25 of the 30 mutants drawn over
+the eight-lane design (bar 26). Without the release bars the whole
+``--record`` run lanes8-6r, with the short-reset bench, gives SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +68,12 @@ eight-lane design (bar 26).
        included. levels fails, because the copied lane run judged the
        release clone's lane GDS, whose time stamps differ, and power reads
        25.9 mW without the lanes. Its figures were not kept
+   * - lanes8-6r
+     - the same run at 705c29f (the sources of f59e5f6), after a whole run
+       of the lane in the working copy
+     - SIGNOFF PASS, 30 checks: mutants 26 of 30 and 19 of 20 with the
+       short-reset bench, levels, DRC's default draw, faults 10 of 10. The
+       figures equal runs/signoff.csv's (runs/lanes8_signoff_record.txt)
 
 Three attempts were made on the mutants draw (run record lanes8). The
 short-reset bench catches the survivor in the reset synchronizer, but a

@@ -79,3 +79,5 @@ mut-p8,2026-12-22,lzc_top8,mutants,,,,,,,,"--only mutants on lanes8-5's sources 
 mut-xb,2026-12-22,lzc_top8,"design, bench, coverage, mutants, faults",,,,,,,,"short-reset bench as an extra bench and its fault: mutants 26 of 30 and 19 of 20, faults 10 of 10; the one failing item was the pending row, removed in f59e5f6"
 lanes8-5d,2026-12-22,lzc_top8,DRC draws,,,,,0,,,"--only drc --seed 1 and --seed 2 on lanes8-5's GDS: both pass, 562 of 2,808 windows each (4,262 s and 4,955 s; runs/lanes8_drc_draws.txt)"
 release13,2026-12-22,both,"whole sign-off, release bars",25.7,0,8.6,0,0,7826.5,,"release 1.3 at f59e5f6 in a clean clone beside the lock, empty build folder and HOME: lane SIGNOFF PASS (30), lzc_top8 SIGNOFF FAIL on mutants alone (the locked bench's 25 of 30 binds at a release), 30 checks pass; own checks, four-state check, figures pass; release-rebuilds 17 of 17 equal; handoff-lanes8 passes (runs/release13_signoff.txt)"
+lanes8-6a,2026-12-22,lzc_top8,whole sign-off with record,25.7,0,8.6,0,0,7826.5,,"--record with the short-reset bench, reading a copy of the release clone's lane run: levels FAIL (that run judged another build's lane GDS), power 25.9 mW without the lanes; figures not kept"
+lanes8-6r,2026-12-22,lzc_top8,whole sign-off with record,25.7,0,8.6,0,0,7826.5,,"--record at 705c29f (sources of f59e5f6) after a whole lane run: SIGNOFF PASS, 30 checks, mutants 26 of 30 and 19 of 20 with the short-reset bench; figures equal runs/signoff.csv's (runs/lanes8_signoff_record.txt)"

@@ -34,14 +34,15 @@ run of commit f59e5f6 gave SIGNOFF PASS for the lane (30 checks) and SIGNOFF
 FAIL for the top on the mutants check alone, with 30 checks passing: at a
 release the locked bench counts alone, and it catches 25 of 30 (bar 85%).
 With the short-reset bench (`tests/top8`) as an extra bench the check catches
-26 of 30 (run record lanes8). Every own check, the four-state check and the
+26 of 30, and the whole `--record` run lanes8-6r of the same sources gives
+SIGNOFF PASS with 30 checks (runs/lanes8_signoff_record.txt). Every own check, the four-state check and the
 window figures pass on the derivative, and the same clone rebuilt releases 1.1
 and 1.2 byte for byte (runs/releases.rst, runs/release13_signoff.txt). The
 derivative's figures below come from that release run (release13).
 
 ## Targets and results
 
-| Target | Specification | 1.06 GHz grade (releases 1.0, 1.1) | 1.15 GHz grade (release 1.2) | Eight-lane derivative (release 1.3, not signed off) | Run |
+| Target | Specification | 1.06 GHz grade (releases 1.0, 1.1) | 1.15 GHz grade (release 1.2) | Eight-lane derivative (release 1.3, not signed off at the release bars) | Run |
 |---|---|---|---|---|---|
 | Core clock at SS, setup | 0.943 or 0.870 ns, 28 ps uncertainty, 5% OCV | lane +45.5 ps, top +40.5 ps (1.0: +59.4), flat +38.3 ps (1.0: +45.4) | lane +26.1 ps, top +24.8 ps, flat +31.2 ps | top +25.7 ps, flat +15.1 ps (release13) | sign-off of lane-16, top-21, eco-5, lane-f1w and top-f3w; own flat timing |
 | Hold, every mode, SS and FF | 8 ps uncertainty | lane +11.8 ps, top and flat +8.2 ps at FF (1.0: +8.3) | lane +9.0 ps, top and flat +6.9 ps at FF | top and flat +8.6 ps at FF (release13) | sign-off of lane-16, top-21, eco-5, lane-f1w and top-f3w; own flat timing |
