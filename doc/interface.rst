@@ -179,12 +179,18 @@ beats. It holds ``s_axis_tready`` low:
 * while the core is in reset, and after ``rst_n`` rises until every lane
   reports ``sts_ready`` and the first configuration copy has arrived. This
   takes a few tens of core cycles, and the latency is not fixed, since the
-  copy crosses from the AHB clock;
+  copy crosses from the AHB clock. No configuration copy is sent while
+  ``ahb_hresetn`` is low, so after a core reset ``s_axis_tready`` also waits
+  for the AHB reset to end;
 * on a final beat (beat ``LANES * 256 - 1``), until the previous chunk's
   compression is in its last cycle, or idle, and the output half of this
-  chunk is free (drained);
+  chunk is free. The output half is free at the latest 16 cycles after the
+  last beat of the block that used it before (it can be earlier);
 * on any beat for lane ``k`` of a chunk whose window half still holds a stored
   chunk that the stitcher has not yet read from lane ``k``.
+
+In every other cycle ``s_axis_tready`` is high. It rises at most two cycles
+after the condition that held it low has ended.
 
 Framing errors. A ``tlast`` on a beat other than the final one is an early
 end: the partial chunk is discarded, the beat count restarts at 0 with the next
@@ -201,9 +207,12 @@ Output stream
 Each accepted chunk gives exactly one LZ4 block (the raw block format, with no
 frame header, checksum or block size). Its first beat is valid exactly 5,501
 cycles after the cycle of the chunk's final input handshake, provided
-``m_axis_tready`` has been high for the previous block. Under backpressure
-the block waits and no byte is lost; the input is then held off by the
-final-beat rule above.
+``m_axis_tready`` has been high for the previous block. Otherwise the first
+beat is valid at most 16 cycles after the previous block's last beat, and
+never earlier than 5,501 cycles after the final input handshake. Under
+backpressure the block waits and no byte is lost; the input is then held off
+by the final-beat rule above. The beats of a block can be separated by cycles
+with ``m_axis_tvalid`` low, also while ``m_axis_tready`` is high.
 
 Every beat but the last carries 16 bytes. The last beat has ``tlast`` and
 ``tkeep`` set for its low ``L mod 16`` bytes (all 16 when ``L`` is a multiple
@@ -272,7 +281,8 @@ its data phase; a read in the following address phase returns the new value.
      - ``SKIP_SHIFT``
      - RW, bits 3:0
      - 5
-     - The skip step grows by one after 2^SKIP_SHIFT consecutive misses
+     - The skip step grows by one after 2^SKIP_SHIFT consecutive misses.
+       Bits 31:4 read 0
    * - 0x0C
      - ``CLEAR``
      - WO, bit 0
@@ -282,7 +292,10 @@ its data phase; a read in the following address phase returns the new value.
      - ``STATUS``
      - RO
      - 0
-     - Bit 0: the core is out of reset and accepts input
+     - Bit 0 is 1 once the core is out of reset and ready for input (every
+       lane ready and a configuration copy received). The input holds do not
+       clear it, and it follows a core reset within the crossing time. Bits
+       31:1 read 0
    * - 0x20
      - ``CHUNKS_IN``
      - RO
@@ -334,6 +347,12 @@ its data phase; a read in the following address phase returns the new value.
 
 Counters are 32 bits wide. Counters saturate at their width where they would
 otherwise wrap, except ``BYTES_IN`` and ``BYTES_OUT``.
+
+``CHUNKS_IN`` counts a chunk at its final beat, and ``CHUNKS_COMPRESSED``,
+``STORED_TIMEOUT`` and ``STORED_OVERFLOW`` count a block at its last beat.
+``LANE_CYCLES_LAST`` and ``LANE_CYCLES_MAX`` are written when the stitcher
+takes the chunk's descriptors, after the lane deadline and before the block's
+first beat.
 
 ``LANE_CYCLES_LAST`` and ``LANE_CYCLES_MAX`` hold a 13-bit cycle count in bits
 12:0. From release 1.1 they also give, in bits 18:16, the number of the lane
@@ -408,8 +427,7 @@ Counters live in the core domain. A second continuous handshake copies all of
 them, as one snapshot taken in one core cycle, into the AHB domain. A read
 returns the last complete snapshot, so values read in sequence may come from
 different snapshots but never from a torn one. A change reaches the other
-domain within about ten cycles of the slower clock, with no write or read
-needed.
+domain within 12 cycles of ``ahb_hclk``, with no write or read needed.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +462,8 @@ Resets
        ``s_axis_tready`` stays low until every lane reports ready and the
        first configuration copy has arrived (section "Input stream"). The
        AHB side keeps working; reads of counters return the last snapshot,
-       then zeros
+       then zeros. A ``CLEAR`` in flight when ``rst_n`` is asserted can
+       arrive after the reset and clear the counters then
    * - ``ahb_hresetn`` alone
      - The registers return to their reset values. The core finishes the
        current chunk with the configuration it sampled at slot start; the reset
