@@ -2,15 +2,14 @@
 # Hold endpoints, hold buffers and clock arrivals of a routed level at the
 # fast corner, one session for each mode. The libraries and the timer are
 # those of the own checks, because openroad cannot load the flow's database.
-# The top is timed with the lanes' fast views; it defaults to the ECO'd top
-# of release 1.1 (with GRADE=fast, the grade's top), and HOLD_TOP_ODB and
-# HOLD_TOP_SPEF point it at another.
+# The top is timed with the lanes' fast views; it defaults to the grade's
+# routed top, and HOLD_TOP_ODB and HOLD_TOP_SPEF point it at another.
 HOLD_DIR ?= $(BUILD_RELATIVE)/hold
 HOLD_TOP_DIR ?= $(BUILD_RELATIVE)/hold_top
 LANE_ODB ?= $(BUILD_RELATIVE)/lane/orfs/results/asap7/lzc_lane/base/6_final.odb
 LANE_SPEF ?= $(BUILD_RELATIVE)/lane/orfs/results/asap7/lzc_lane/base/6_final.spef
-HOLD_TOP_ODB ?= $(call own_relative,$(if $(GRADE),$(TOP_RESULTS),$(ECO_RESULTS)))/6_final.odb
-HOLD_TOP_SPEF ?= $(call own_relative,$(if $(GRADE),$(TOP_RESULTS),$(ECO_RESULTS)))/6_final.spef
+HOLD_TOP_ODB ?= $(call own_relative,$(TOP_RESULTS))/6_final.odb
+HOLD_TOP_SPEF ?= $(call own_relative,$(TOP_RESULTS))/6_final.spef
 HOLD_MODES := func shift
 HOLD_CORNER := FF
 

@@ -9,7 +9,7 @@ include $(ROOT)/tools/own_checks.mk
 own_relative = $(patsubst $(ROOT)/%,%,$(1))
 OWN_DIR ?= $(BUILD_RELATIVE)/own
 # The lane's export and views stand under LANE_BUILD, which is build/ for the
-# eight-lane derivative.
+# eight-lane engine.
 OWN_LANE_BUILD = $(call own_relative,$(LANE_BUILD))
 OWN_LANE_OUT ?= $(OWN_LANE_BUILD)/signoff/$(LANE_LEVEL)
 OWN_TOP_OUT ?= $(BUILD_RELATIVE)/signoff/$(TOP_LEVEL)
@@ -23,11 +23,6 @@ own_top_spef = $(OWN_TOP_OUT)/parasitics/$(1).spef
 
 .PHONY: own-checks own-slvt own-channels own-flat-timing own-skew own-scan own-cells
 own-checks: own-slvt own-channels own-flat-timing own-skew own-scan own-cells
-
-# Release 1.1: the same checks on the ECO'd top's sign-off export
-.PHONY: own-checks-eco
-own-checks-eco:
-	$(MAKE) --no-print-directory -k own-checks OWN_TOP_OUT=build/signoff/lzc_top_eco OWN_DIR=build/own_eco
 
 # SLVT SHARE
 own-slvt:

@@ -17,8 +17,8 @@ RUN_NAME ?=
 LANE_RUN_NAME ?= $(RUN_NAME)
 HANDOFF_TOP_RUN = $(or $(RUN_NAME),unnamed)
 HANDOFF_LANE_RUN = $(or $(LANE_RUN_NAME),unnamed)
-HANDOFF_TOP_RELEASE ?= 1.0
-HANDOFF_LANE_RELEASE ?= 1.0
+HANDOFF_TOP_RELEASE ?= none
+HANDOFF_LANE_RELEASE ?= none
 HANDOFF_TOP_RULES ?= flow/top/top.mk
 
 HANDOFF_SESSION = $(PNR_EXE) -threads $(HANDOFF_THREADS) -no_splash -no_init -exit
@@ -296,67 +296,24 @@ $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_WORK)/copies.done $(HANDOFF_WORK)/gds.don
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.csv
 
-# HAND-OFF VIEWS OF RELEASE 1.2
-# The 1.15 GHz grade's views of both levels, built from the grade's final
-# databases under build/fast. The top keeps release 1.1's outline and pins, so
-# its LEF must equal release 1.1's but for the title line, which names the run.
-FAST_RUN_NAME ?= unnamed
-FAST_LANE_RUN_NAME ?= unnamed
-HANDOFF_FAST_DIR := $(ROOT)/build/fast/handoff
-HANDOFF_FAST_REFERENCE_LEF ?= $(ROOT)/build/handoff_1.1/lzc_top.lef
-
-.PHONY: handoff-fast
-handoff-fast:
-	test -s $(HANDOFF_FAST_REFERENCE_LEF) || { echo "handoff-fast: release 1.1's views are missing (make handoff-eco)"; exit 1; }
-	$(MAKE) --no-print-directory GRADE=fast handoff HANDOFF_DIR=$(HANDOFF_FAST_DIR) HANDOFF_TOP_RELEASE=1.2 \
-	  HANDOFF_LANE_RELEASE=1.2 RUN_NAME=$(FAST_RUN_NAME) LANE_RUN_NAME=$(FAST_LANE_RUN_NAME)
-	diff <(grep -v '^#' $(HANDOFF_FAST_REFERENCE_LEF)) <(grep -v '^#' $(HANDOFF_FAST_DIR)/lzc_top.lef) \
-	  > $(HANDOFF_FAST_DIR)/run/lef_diff.txt \
-	  || { echo "handoff-fast: FAIL, the top's LEF differs from release 1.1's"; head -20 $(HANDOFF_FAST_DIR)/run/lef_diff.txt; exit 1; }
-	diff $(HANDOFF_FAST_REFERENCE_LEF) $(HANDOFF_FAST_DIR)/lzc_top.lef > $(HANDOFF_FAST_DIR)/run/lef_diff_whole.txt || true
-	echo "handoff-fast: lzc_top.lef equals release 1.1's but for the title line:"; cat $(HANDOFF_FAST_DIR)/run/lef_diff_whole.txt
-
-# HAND-OFF VIEWS OF RELEASE 1.3
-# The eight-lane derivative's top beside the lane of release 1.0, which it
-# takes unchanged, so the lane's copied views must equal release 1.0's in the
-# two manifests. The lane's GDS is left out there, because its header and cell
-# records carry the date that the lane flow wrote them. The top's pins were
-# placed anew in bit order, so its LEF is read back as a pin map in place of a
-# comparison with an earlier release.
-LANES8_RUN_NAME ?= lanes8-5
-LANES8_LANE_RUN_NAME := lane-16
+# HAND-OFF VIEWS OF RELEASE 1.4
+# The eight-lane engine's views of both levels. The top's pins are placed in
+# bit order, so its LEF is read back as a pin map with each bus's edge and
+# order.
+LANES8_RUN_NAME ?= unnamed
+LANES8_LANE_RUN_NAME ?= unnamed
 HANDOFF_LANES8_DIR := $(ROOT)/build/lanes8/handoff
-HANDOFF_LANES8_REFERENCE ?= $(ROOT)/build/handoff/manifest.csv
-HANDOFF_LANES8_SAME = ^lzc_lane(\.lef|\.v|\.flow\.sdc|_SS\.lib|_FF\.lib|_TT\.lib),
 
 .PHONY: handoff-lanes8
 handoff-lanes8:
-	test -s $(HANDOFF_LANES8_REFERENCE) || { echo "handoff-lanes8: release 1.0's views are missing (make handoff)"; exit 1; }
-	$(MAKE) --no-print-directory GRADE=lanes8 handoff HANDOFF_DIR=$(HANDOFF_LANES8_DIR) HANDOFF_TOP_RELEASE=1.3 \
-	  HANDOFF_LANE_RELEASE=1.0 RUN_NAME=$(LANES8_RUN_NAME) LANE_RUN_NAME=$(LANES8_LANE_RUN_NAME)
-
-	grep -E '$(HANDOFF_LANES8_SAME)' $(HANDOFF_LANES8_REFERENCE) > $(HANDOFF_LANES8_DIR)/run/lane_reference.csv
-	grep -E '$(HANDOFF_LANES8_SAME)' $(HANDOFF_LANES8_DIR)/manifest.csv > $(HANDOFF_LANES8_DIR)/run/lane_views.csv
-	test $$(wc -l < $(HANDOFF_LANES8_DIR)/run/lane_reference.csv) = 6 \
-	  || { echo "handoff-lanes8: FAIL, $(HANDOFF_LANES8_REFERENCE) lists no six lane views"; exit 1; }
-	diff $(HANDOFF_LANES8_DIR)/run/lane_reference.csv $(HANDOFF_LANES8_DIR)/run/lane_views.csv \
-	  || { echo "handoff-lanes8: FAIL, the lane's views differ from release 1.0's"; exit 1; }
-	echo "handoff-lanes8: lzc_lane.lef, .v, .flow.sdc and _SS, _FF, _TT.lib equal release 1.0's (run $(LANES8_LANE_RUN_NAME))"
-
+	$(MAKE) --no-print-directory GRADE=lanes8 handoff HANDOFF_DIR=$(HANDOFF_LANES8_DIR) HANDOFF_TOP_RELEASE=1.4 \
+	  HANDOFF_LANE_RELEASE=1.4 RUN_NAME=$(LANES8_RUN_NAME) LANE_RUN_NAME=$(LANES8_LANE_RUN_NAME)
 	HANDOFF_TECH_LEF=$(TECH_PLATFORM)/lef/asap7_tech_1x_201209.lef HANDOFF_LEF=$(HANDOFF_LANES8_DIR)/lzc_top.lef \
 	  HANDOFF_PIN_MAP=$(HANDOFF_LANES8_DIR)/run/pin_map.txt \
 	  $(HANDOFF_SESSION) flow/handoff/pin_map.tcl > $(HANDOFF_LANES8_DIR)/run/pin_map.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LANES8_DIR)/run/pin_map.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_LANES8_DIR)/run/pin_map.log
 	cat $(HANDOFF_LANES8_DIR)/run/pin_map.txt
-
-# Worst paths of the grade's levels, into runs/ beside those of the 1.06 GHz grade
-.PHONY: path-excerpts-fast
-path-excerpts-fast:
-	$(MAKE) --no-print-directory GRADE=fast path-excerpts HANDOFF_DIR=$(HANDOFF_FAST_DIR) RUN_NAME=$(FAST_RUN_NAME) \
-	  LANE_RUN_NAME=$(FAST_LANE_RUN_NAME) PATHS_RECORD_DIR=$(ROOT)/build/fast/paths
-	cp build/fast/paths/paths_lane.txt runs/paths_lane_fast.txt
-	cp build/fast/paths/paths_top.txt runs/paths_top_fast.txt
 
 # WORST PATHS
 # The worst setup path at SS and the worst hold path at FF of each level in
