@@ -1,6 +1,6 @@
 diff -ruN a/rtl/top/lzc_counters.sv b/rtl/top/lzc_counters.sv
---- a/rtl/top/lzc_counters.sv	2026-12-21 15:00:03.968873723 +0000
-+++ b/rtl/top/lzc_counters.sv	2026-12-21 15:00:12.024101554 +0000
+--- a/rtl/top/lzc_counters.sv	2026-12-23 05:55:09.406477826 +0000
++++ b/rtl/top/lzc_counters.sv	2026-12-23 05:55:09.418799589 +0000
 @@ -15,6 +15,7 @@
      input  wire         cycles_valid,
      input  wire         cycles_last,
@@ -68,8 +68,8 @@ diff -ruN a/rtl/top/lzc_counters.sv b/rtl/top/lzc_counters.sv
  
  endmodule
 diff -ruN a/rtl/top/lzc_stitch_plan.sv b/rtl/top/lzc_stitch_plan.sv
---- a/rtl/top/lzc_stitch_plan.sv	2026-12-21 15:00:03.969237804 +0000
-+++ b/rtl/top/lzc_stitch_plan.sv	2026-12-21 18:12:53.964232190 +0000
+--- a/rtl/top/lzc_stitch_plan.sv	2026-12-23 05:55:09.407032604 +0000
++++ b/rtl/top/lzc_stitch_plan.sv	2026-12-23 05:55:12.352974868 +0000
 @@ -38,7 +38,8 @@
      // LANE CYCLES
      output reg                  cycles_valid,
@@ -80,56 +80,7 @@ diff -ruN a/rtl/top/lzc_stitch_plan.sv b/rtl/top/lzc_stitch_plan.sv
  );
  
      localparam [15:0] CHUNK     = {LANES[3:0], 12'd0};
-@@ -193,6 +194,8 @@
-     reg [3:0]       fetch_left;
-     reg             fetch_wrapped;
-     reg             group_valid;
-+    reg             fetch_early;     // the fetch began in the deadline cycle
-+    reg             group_short;     // a count taken one cycle before its lane stopped
-     reg [2:0]       group_lane;
-     reg             group_wrapped;
-     reg [83:0]      group_west;
-@@ -201,19 +204,23 @@
-     always @(posedge clk) begin
-         if (reset) begin
-             fetch_active <= 1'b0;
-+            fetch_early  <= 1'b0;
-             group_valid  <= 1'b0;
-         end else begin
-             if (early) begin
-                 fetch_active  <= 1'b1;
-+                fetch_early   <= 1'b1;
-                 fetch_lane    <= fetch_first(lane_done, lane_nomatch, lane_overflow);
-                 fetch_left    <= {1'b0, LAST_LANE};
-                 fetch_wrapped <= 1'b0;
-             end else if (take & ~early_seen) begin
-                 fetch_active  <= 1'b1;
-+                fetch_early   <= 1'b0;
-                 fetch_lane    <= fetch_first(take_done, take_nomatch, take_overflow);
-                 fetch_left    <= {1'b0, LAST_LANE};
-                 fetch_wrapped <= 1'b0;
-             end else if (fetch_active) begin
-+                fetch_early <= 1'b0;
-                 fetch_lane <= (fetch_lane == LAST_LANE) ? 3'd0 : fetch_lane + 3'd1;
-                 if (fetch_lane == LAST_LANE)
-                     fetch_wrapped <= 1'b1;
-@@ -225,6 +232,7 @@
-         end
-         group_lane    <= fetch_lane;
-         group_wrapped <= fetch_wrapped;
-+        group_short   <= fetch_early & ~lane_done[fetch_lane];
-     end
- 
-     reg [83:0] west_select;
-@@ -280,10 +288,15 @@
-         capture_lane    <= group_lane;
-         capture_wrapped <= group_wrapped;
-         capture_data    <= {group_data[70:58], group_data[44:32], group_data[19:0]};
--        cycles_value    <= group_data[83:71];
-+        // A fetch that begins in the deadline cycle reads its first lane's
-+        // count one cycle before a late lane stops counting, so that count
-+        // is completed here.
-+        cycles_value    <= group_data[83:71] + {12'd0, group_short};
+@@ -294,6 +295,8 @@
          cycles_last     <= group_valid & ~fetch_active;
      end
  
@@ -139,8 +90,8 @@ diff -ruN a/rtl/top/lzc_stitch_plan.sv b/rtl/top/lzc_stitch_plan.sv
      // The lanes are scanned in order from the first lane with a match. Every
      // lane before it has no match and a skip of 0, so the first run is that
 diff -ruN a/rtl/top/lzc_stitcher.sv b/rtl/top/lzc_stitcher.sv
---- a/rtl/top/lzc_stitcher.sv	2026-12-21 15:00:03.969448188 +0000
-+++ b/rtl/top/lzc_stitcher.sv	2026-12-21 15:00:04.165598712 +0000
+--- a/rtl/top/lzc_stitcher.sv	2026-12-23 05:55:09.407342204 +0000
++++ b/rtl/top/lzc_stitcher.sv	2026-12-23 05:55:09.419521070 +0000
 @@ -43,7 +43,8 @@
      output wire [1:0]           block_kind,
      output wire                 cycles_valid,
@@ -162,9 +113,9 @@ diff -ruN a/rtl/top/lzc_stitcher.sv b/rtl/top/lzc_stitcher.sv
  
      // FIRST HEADER
 diff -ruN a/rtl/top/lzc_top.sv b/rtl/top/lzc_top.sv
---- a/rtl/top/lzc_top.sv	2026-12-21 15:00:03.969504113 +0000
-+++ b/rtl/top/lzc_top.sv	2026-12-21 15:00:04.165976980 +0000
-@@ -243,6 +243,7 @@
+--- a/rtl/top/lzc_top.sv	2026-12-23 05:55:09.407409810 +0000
++++ b/rtl/top/lzc_top.sv	2026-12-23 05:55:09.419764005 +0000
+@@ -245,6 +245,7 @@
      wire                cycles_valid;
      wire                cycles_last;
      wire [12:0]         cycles_value;
@@ -172,7 +123,7 @@ diff -ruN a/rtl/top/lzc_top.sv b/rtl/top/lzc_top.sv
  
      generate
          for (k = 0; k < LANES; k = k + 1) begin : g_descriptor
-@@ -283,7 +284,8 @@
+@@ -285,7 +286,8 @@
          .block_kind      (block_kind),
          .cycles_valid    (cycles_valid),
          .cycles_last     (cycles_last),
@@ -182,7 +133,7 @@ diff -ruN a/rtl/top/lzc_top.sv b/rtl/top/lzc_top.sv
      );
  
      // COUNTERS
-@@ -303,6 +305,7 @@
+@@ -305,6 +307,7 @@
          .cycles_valid  (cycles_valid),
          .cycles_last   (cycles_last),
          .cycles_value  (cycles_value),

@@ -91,6 +91,7 @@ module lzc_lane (
   wire       slot_start;
   wire       clear;
   wire       encoder_finished;
+  wire       finishing;
 
   assign slot_start = start_q & ~reset_q;
   assign clear = reset_q | slot_start;
@@ -109,10 +110,12 @@ module lzc_lane (
     end
   end
 
+  assign finishing = running & encoder_finished;
+
   always @(posedge clk) begin
     if (clear)
       finished_q <= 1'b0;
-    else if (running && encoder_finished)
+    else if (finishing)
       finished_q <= 1'b1;
   end
 
@@ -134,8 +137,11 @@ module lzc_lane (
       ho_valid <= 1'b0;
     end else begin
       sts_ready <= 1'b1;
-      sts_done <= finished_q & hi_valid_q & ~slot_start;
-      ho_valid <= finished_q & ~slot_start;
+      // Done is the lane's own segment alone, so that the deadline decision
+      // never waits on the predecessor's handoff. The handoff leaves a cycle
+      // earlier, so that ob_skip settles while the stitcher fetches.
+      sts_done <= finished_q & ~slot_start;
+      ho_valid <= (finished_q | finishing) & ~slot_start;
       if (slot_start)
         sts_cycles <= 13'd0;
       else if (running && sts_cycles != 13'h1FFF)

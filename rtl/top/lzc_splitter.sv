@@ -30,6 +30,7 @@ module lzc_splitter #(
     output reg                ctl_half,
     output reg                ctl_stop,
     output reg  [3:0]         ctl_skip_shift,
+    output reg                decision,         // the lanes' done flags of the deadline have arrived
     output reg                slot_end,         // last cycle of the slot
 
     // EVENTS AND STATUS
@@ -41,6 +42,7 @@ module lzc_splitter #(
 
     localparam SLOT      = 5500;
     localparam DEADLINE  = 5484;
+    localparam DECISION  = DEADLINE + 2;
     localparam LAST_BEAT = LANES * 256 - 1;
 
     reg               ready;
@@ -135,6 +137,7 @@ module lzc_splitter #(
             ctl_start   <= 1'b0;
             ctl_half    <= 1'b0;
             ctl_stop    <= 1'b0;
+            decision    <= 1'b0;
             slot_end    <= 1'b0;
             ctl_skip_shift <= 4'd5;
         end else begin
@@ -145,6 +148,7 @@ module lzc_splitter #(
             if (good_end)
                 ctl_half <= load_half;
             ctl_stop  <= slot_active_next & (slot_cycle_next == DEADLINE);
+            decision  <= slot_active_next & (slot_cycle_next == DECISION);
             slot_end  <= slot_active_next & (slot_cycle_next == SLOT - 1);
             ctl_skip_shift <= config_skip_shift;
         end

@@ -1,4 +1,4 @@
-// Stitcher planning: deadline flags, block start, descriptor fetch and literal run lengths.
+// Stitcher planning: done flags at the decision, block start, descriptor fetch and literal run lengths.
 module lzc_stitch_plan #(
     parameter LANES = 8
 ) (
@@ -6,7 +6,7 @@ module lzc_stitch_plan #(
     input  wire                 reset,
 
     // SLOT
-    input  wire                 deadline,        // ctl_stop, as the lanes see it
+    input  wire                 decision,        // slot cycle 5,486, two cycles after ctl_stop
     input  wire                 chunk_half,      // ctl_half of the slot
 
     // LANES
@@ -63,10 +63,12 @@ module lzc_stitch_plan #(
         end
     endfunction
 
-    // DEADLINE FLAGS
-    // Done, no-match and overflow flags are taken in the cycle of ctl_stop.
-    reg                 deadline_seen;
-    reg                 deadline_half;
+    // DECISION FLAGS
+    // Done, no-match and overflow flags are taken two cycles after ctl_stop,
+    // when the done flag of a lane whose count stopped at 5,483 has reached
+    // the top. A lane that counts to the deadline is still low then.
+    reg                 decision_seen;
+    reg                 decision_half;
     reg [LANES-1:0]     done_seen;
     reg [LANES-1:0]     nomatch_seen;
     reg [LANES-1:0]     overflow_seen;
@@ -79,21 +81,21 @@ module lzc_stitch_plan #(
 
     always @(posedge clk) begin
         if (reset)
-            deadline_seen <= 1'b0;
+            decision_seen <= 1'b0;
         else
-            deadline_seen <= deadline;
-        deadline_half <= chunk_half;
+            decision_seen <= decision;
+        decision_half <= chunk_half;
         done_seen     <= lane_done;
         nomatch_seen  <= lane_nomatch;
         overflow_seen <= lane_overflow;
     end
 
-    // When the stitcher is free at the deadline, the descriptor fetch starts
+    // When the stitcher is free at the decision, the descriptor fetch starts
     // in that cycle from the flags at the lane ports, and the block is taken
     // in the next.
     reg  early_seen;
-    wire early = deadline & block_ready & ~fetch_active & ~pend_valid & ~deadline_seen;
-    wire take  = early_seen | ((deadline_seen | pend_valid) & block_ready & ~fetch_active);
+    wire early = decision & block_ready & ~fetch_active & ~pend_valid & ~decision_seen;
+    wire take  = early_seen | ((decision_seen | pend_valid) & block_ready & ~fetch_active);
 
     always @(posedge clk) begin
         if (reset)
@@ -117,7 +119,7 @@ module lzc_stitch_plan #(
         end
     endfunction
 
-    wire             take_half     = pend_valid ? pend_half     : deadline_half;
+    wire             take_half     = pend_valid ? pend_half     : decision_half;
     wire [LANES-1:0] take_done     = pend_valid ? pend_done     : done_seen;
     wire [LANES-1:0] take_nomatch  = pend_valid ? pend_nomatch  : nomatch_seen;
     wire [LANES-1:0] take_overflow = pend_valid ? pend_overflow : overflow_seen;
@@ -141,16 +143,16 @@ module lzc_stitch_plan #(
             pend_valid <= 1'b0;
         end else if (take) begin
             pend_valid <= 1'b0;
-        end else if (deadline_seen) begin
+        end else if (decision_seen) begin
             pend_valid    <= 1'b1;
-            pend_half     <= deadline_half;
+            pend_half     <= decision_half;
             pend_done     <= done_seen;
             pend_nomatch  <= nomatch_seen;
             pend_overflow <= overflow_seen;
         end
     end
 
-    assign pending = pend_valid | deadline_seen;
+    assign pending = pend_valid | decision_seen;
 
     // The checks start after seven cycles of reset in a row, since a random
     // start state means nothing before the reset has reached it.
@@ -164,7 +166,7 @@ module lzc_stitch_plan #(
     end
 
     // a slot cannot end while the block before the previous one waits
-    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7) !(deadline_seen && pend_valid));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7) !(decision_seen && pend_valid));
 
     // BLOCK START
     reg       scan_needed;       // a compressed block with a match
@@ -193,6 +195,7 @@ module lzc_stitch_plan #(
     reg [3:0]       fetch_left;
     reg             fetch_wrapped;
     reg             group_valid;
+    reg             group_first;     // the first lane fetched for the block
     reg [2:0]       group_lane;
     reg             group_wrapped;
     reg [83:0]      group_west;
@@ -224,6 +227,7 @@ module lzc_stitch_plan #(
             group_valid <= fetch_active;
         end
         group_lane    <= fetch_lane;
+        group_first   <= (fetch_left == {1'b0, LAST_LANE});
         group_wrapped <= fetch_wrapped;
     end
 
@@ -249,7 +253,13 @@ module lzc_stitch_plan #(
     end
 
     // CAPTURE
-    wire [83:0] group_data = in_west(group_lane) ? group_west : group_east;
+    // The first lane fetched follows lanes with no match, so its skip is 0.
+    // It is read in the cycle after the decision, when its ob_skip can still
+    // be on its way from the handoff of a predecessor done at count 5,483, so
+    // the skip is forced instead. Every later lane is read two or more cycles
+    // after the decision, when its ob_skip has settled.
+    wire [83:0] group_read = in_west(group_lane) ? group_west : group_east;
+    wire [83:0] group_data = {group_read[83:7], group_first ? 7'd0 : group_read[6:0]};
 
     reg         capture_valid;
     reg [2:0]   capture_lane;
@@ -293,7 +303,6 @@ module lzc_stitch_plan #(
     reg         scan_valid;
     reg         scan_first;
     reg  [2:0]  scan_lane;
-    reg  [6:0]  scan_skip;
     reg  [3:0]  scan_nibble;
     reg  [15:0] scan_trail;
     reg  [15:0] scan_before;
@@ -306,7 +315,6 @@ module lzc_stitch_plan #(
             scan_valid <= capture_valid & ~capture_wrapped & scan_needed;
         scan_first  <= (capture_lane == first_lane);
         scan_lane   <= capture_lane;
-        scan_skip   <= capture_data[6:0];
         scan_nibble <= nibble(capture_data[32:20]);
         scan_trail  <= {3'd0, capture_data[45:33]};
         scan_before <= {3'd0, capture_data[19:7]} - {9'd0, capture_data[6:0]};
@@ -361,9 +369,5 @@ module lzc_stitch_plan #(
                     end
         end
     end
-
-    // a lane after lanes with no match hands over nothing
-    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd7)
-        scan_valid && scan_first |-> scan_skip == 7'd0);
 
 endmodule

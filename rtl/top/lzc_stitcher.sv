@@ -7,7 +7,7 @@ module lzc_stitcher #(
     input  wire                 ports_open,
 
     // SLOT
-    input  wire                 deadline,
+    input  wire                 decision,
     input  wire                 chunk_half,
     input  wire                 slot_end,
 
@@ -67,7 +67,7 @@ module lzc_stitcher #(
     lzc_stitch_plan #(.LANES(LANES)) u_plan (
         .clk             (clk),
         .reset           (reset),
-        .deadline        (deadline),
+        .decision        (decision),
         .chunk_half      (chunk_half),
         .lane_done       (lane_done),
         .lane_nomatch    (lane_nomatch),

@@ -112,6 +112,7 @@ module lzc_top #(
     wire [3:0]         config_skip_shift;
     wire               config_clear;
     wire               slot_end;
+    wire               decision;
     wire               beat_taken;
     wire               chunk_taken;
     wire               framing_error;
@@ -138,6 +139,7 @@ module lzc_top #(
         .ctl_half          (ctl_half),
         .ctl_stop          (ctl_stop),
         .ctl_skip_shift    (ctl_skip_shift),
+        .decision          (decision),
         .slot_end          (slot_end),
         .beat_taken        (beat_taken),
         .chunk_taken       (chunk_taken),
@@ -257,7 +259,7 @@ module lzc_top #(
         .clk             (clk),
         .reset           (stitcher_reset),
         .ports_open      (ports_open),
-        .deadline        (ctl_stop),
+        .decision        (decision),
         .chunk_half      (ctl_half),
         .slot_end        (slot_end),
         .lane_done       (sts_done),
