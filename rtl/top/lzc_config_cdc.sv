@@ -15,39 +15,48 @@ module lzc_config_cdc (
 );
 
     // AHB SIDE
-    // A transfer starts whenever the previous one has been acknowledged. The
-    // held copy is written only then, so the core never samples it while it
-    // changes. It has no reset, and the reset forces no copy, so an AHB reset
-    // never alters a copy that the core may be taking.
+    // A reset of one side alone can leave extra toggles in the loop of request,
+    // synchronizers and acknowledge. Each side therefore holds its own node
+    // through its reset and for 15 of its cycles after it, which lets every
+    // toggle in flight reach the held node and leaves exactly one transfer
+    // when the hold ends. The held copy is written only when a transfer
+    // starts. It has no reset, so a copy that the core is taking never
+    // changes, not even across an AHB reset.
     reg       request;
+    reg [3:0] settle;                      // AHB cycles since the reset, up to 15
     reg [3:0] held_skip_shift;
     reg       held_clear;
     reg       clear_pending;
     wire      acknowledge_seen;
-    wire      transfer_busy = request ^ acknowledge_seen;
+    wire      settled = &settle;
+    wire      transfer_start = settled & (request == acknowledge_seen);
 
     always @(posedge ahb_clk) begin
         if (ahb_reset) begin
             request       <= 1'b0;
-            held_clear    <= 1'b0;
+            settle        <= 4'd0;
             clear_pending <= 1'b0;
         end else begin
-            clear_pending <= clear_write | (clear_pending & transfer_busy);
-            if (!transfer_busy) begin
-                request    <= ~request;
-                held_clear <= clear_pending;
-            end
+            if (!settled)
+                settle <= settle + 4'd1;
+            clear_pending <= clear_write | (clear_pending & ~transfer_start);
+            if (transfer_start)
+                request <= ~request;
         end
     end
 
     always @(posedge ahb_clk) begin
-        if (!ahb_reset & !transfer_busy)
+        if (!ahb_reset & transfer_start) begin
             held_skip_shift <= skip_shift;
+            held_clear      <= clear_pending;
+        end
     end
 
     // CORE SIDE
-    reg  acknowledge;
-    wire request_seen;
+    reg       acknowledge;
+    reg [3:0] core_settle;                 // core cycles since the reset, up to 15
+    wire      request_seen;
+    wire      core_settled = &core_settle;
 
     lzc_sync u_request_sync (
         .clk (core_clk),
@@ -64,12 +73,15 @@ module lzc_config_cdc (
     always @(posedge core_clk) begin
         if (core_reset) begin
             acknowledge       <= 1'b0;
+            core_settle       <= 4'd0;
             config_skip_shift <= 4'd5;
             config_valid      <= 1'b0;
             config_clear      <= 1'b0;
         end else begin
             config_clear <= 1'b0;
-            if (request_seen != acknowledge) begin
+            if (!core_settled)
+                core_settle <= core_settle + 4'd1;
+            if (core_settled & (request_seen != acknowledge)) begin
                 acknowledge       <= request_seen;
                 config_skip_shift <= held_skip_shift;
                 config_valid      <= 1'b1;

@@ -17,27 +17,38 @@ module lzc_counter_cdc #(
 
     // CORE SIDE
     // The whole snapshot is taken in one core cycle and held until the AHB
-    // side acknowledges it.
+    // side acknowledges it. As in the configuration crossing, each side holds
+    // its own node through its reset and for 15 of its cycles after it, so
+    // that a reset of one side alone leaves exactly one transfer in the loop.
     reg              request;
+    reg  [3:0]       settle;               // core cycles since the reset, up to 15
     reg  [WIDTH-1:0] held;
     wire             acknowledge_seen;
-    wire             transfer_busy = request ^ acknowledge_seen;
+    wire             settled = &settle;
+    wire             transfer_start = settled & (request == acknowledge_seen);
 
     always @(posedge core_clk) begin
-        if (core_reset)
+        if (core_reset) begin
             request <= 1'b0;
-        else if (!transfer_busy)
-            request <= ~request;
+            settle  <= 4'd0;
+        end else begin
+            if (!settled)
+                settle <= settle + 4'd1;
+            if (transfer_start)
+                request <= ~request;
+        end
     end
 
     always @(posedge core_clk) begin
-        if (!core_reset & !transfer_busy)
+        if (!core_reset & transfer_start)
             held <= counters;
     end
 
     // AHB SIDE
-    reg  acknowledge;
-    wire request_seen;
+    reg       acknowledge;
+    reg [3:0] ahb_settle;                  // AHB cycles since the reset, up to 15
+    wire      request_seen;
+    wire      ahb_settled = &ahb_settle;
 
     lzc_sync u_request_sync (
         .clk (ahb_clk),
@@ -54,10 +65,15 @@ module lzc_counter_cdc #(
     always @(posedge ahb_clk) begin
         if (ahb_reset) begin
             acknowledge <= 1'b0;
+            ahb_settle  <= 4'd0;
             snapshot    <= {WIDTH{1'b0}};
-        end else if (request_seen != acknowledge) begin
-            acknowledge <= request_seen;
-            snapshot    <= held;
+        end else begin
+            if (!ahb_settled)
+                ahb_settle <= ahb_settle + 4'd1;
+            if (ahb_settled & (request_seen != acknowledge)) begin
+                acknowledge <= request_seen;
+                snapshot    <= held;
+            end
         end
     end
 
