@@ -1,0 +1,700 @@
+`timescale 1ns/1ps
+
+module lzc_deadline_tb;
+
+  localparam int SLOT = 5500;
+  localparam int LATENCY = SLOT + 1;
+  localparam int DEADLINE = 5484;
+  localparam int FIRST_TARGET = DEADLINE - 8;
+  localparam int TARGETS = 8;
+  localparam int TARGETS_NEEDED = 6;
+  localparam int SEGMENT = 4096;
+  localparam int SEGMENT_WORDS = 256;
+  localparam int CHUNK_WORDS = 2048;
+  localparam int BLOCK_BYTES = 33024;
+  localparam int PATTERN = 16;
+  localparam int PATTERN_BYTES = 128;
+  localparam int OVERRUN = 32;       // bytes of the pattern in the next lane
+  localparam int PROBE_LIMIT = 72;
+  localparam longint CYCLE_LIMIT = 1200000;
+  localparam logic [127:0] UNSET = {4{32'hDEADBEEF}};
+
+  // Register addresses
+  localparam logic [31:0] REG_ID = 32'h00;
+  localparam logic [31:0] REG_LANES = 32'h04;
+  localparam logic [31:0] REG_SKIP_SHIFT = 32'h08;
+  localparam logic [31:0] REG_STATUS = 32'h10;
+  localparam logic [31:0] REG_CHUNKS_IN = 32'h20;
+  localparam logic [31:0] REG_CHUNKS_COMPRESSED = 32'h24;
+  localparam logic [31:0] REG_STORED_TIMEOUT = 32'h28;
+  localparam logic [31:0] REG_STORED_OVERFLOW = 32'h2C;
+  localparam logic [31:0] REG_LANE_CYCLES_LAST = 32'h3C;
+  localparam logic [31:0] ID_VALUE = 32'h4C5A4331;
+
+  // CLOCKS
+  real core_period_ns = 0.943;
+  real ahb_period_ns = 2.0;
+  logic clk = 1'b0;
+  logic ahb_hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ahb_hresetn = 1'b0;
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.943;
+    high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(core_period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.71;
+    forever #(ahb_period_ns / 2.0) ahb_hclk = ~ahb_hclk;
+  end
+
+  // DUT
+  logic [127:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic s_axis_tlast = 1'b0;
+  logic [127:0] m_axis_tdata;
+  logic [15:0] m_axis_tkeep;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+  logic m_axis_tlast;
+  logic m_axis_tuser;
+  logic ahb_hsel = 1'b0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  lzc_top dut (
+    .clk (clk),
+    .rst_n (rst_n),
+    .s_axis_tdata (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast (s_axis_tlast),
+    .m_axis_tdata (m_axis_tdata),
+    .m_axis_tkeep (m_axis_tkeep),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast (m_axis_tlast),
+    .m_axis_tuser (m_axis_tuser),
+    .ahb_hclk (ahb_hclk),
+    .ahb_hresetn (ahb_hresetn),
+    .ahb_hsel (ahb_hsel),
+    .ahb_haddr (ahb_haddr),
+    .ahb_htrans (ahb_htrans),
+    .ahb_hwrite (ahb_hwrite),
+    .ahb_hsize (3'b010),
+    .ahb_hwdata (ahb_hwdata),
+    .ahb_hready (ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata (ahb_hrdata),
+    .ahb_hresp (ahb_hresp),
+    .scan_en (1'b0),
+    .scan_mode (1'b0),
+    .scan_in ('0),
+    .scan_out ()
+  );
+
+  // RESULTS
+  string test_name = "";
+  int errors = 0;
+  string first_error = "";
+  bit finished = 1'b0;
+  longint cycle = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors == 1) first_error = message;
+    if (errors <= 30) $display("ERROR [cycle %0d] %s", cycle, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+    $finish;
+  endfunction
+
+  // CHUNKS
+  // Every lane holds the quiet segment, whose positions never hit in the
+  // table, except the slow lane. It holds a few quiet bytes (the head), then
+  // the first bytes of the slow segment (the prefix), in which every visited
+  // position is a failed candidate check, then quiet bytes again, and ends
+  // in a 16-byte pattern repeated over its last 128 bytes and the first 32 of
+  // the next lane, so that its last match runs into that lane. The prefix
+  // sets the lane's count, two to four cycles a byte, and the head moves it
+  // by about a cycle a byte.
+  int lanes = 0;
+  int beats = 0;
+  int chunk_bytes = 0;
+  int slow_lane = 0;
+  logic [127:0] quiet_words [SEGMENT_WORDS];
+  logic [127:0] slow_words [SEGMENT_WORDS];
+  logic [7:0] pattern [PATTERN];
+  logic [7:0] lane_bytes [SEGMENT];
+
+  typedef struct {
+    bit slow_throughout;
+    int head;
+    int prefix;
+  } shape_t;
+
+  function automatic logic [7:0] segment_byte(input logic [127:0] words [SEGMENT_WORDS], input int offset);
+    logic [127:0] word;
+    word = words[offset / 16];
+    return word[8 * (offset % 16) +: 8];
+  endfunction
+
+  function automatic logic [7:0] chunk_byte(input shape_t shape, input int position);
+    int lane;
+    int offset;
+    lane = position / SEGMENT;
+    offset = position % SEGMENT;
+    if (lane == slow_lane) return shape.slow_throughout ? segment_byte(slow_words, offset) : lane_bytes[offset];
+    if (lane == slow_lane + 1 && !shape.slow_throughout && offset < OVERRUN) return pattern[offset % PATTERN];
+    return segment_byte(quiet_words, offset);
+  endfunction
+
+  // The quiet bytes of the slow lane are made here, against the table that
+  // the slow prefix leaves: at each visited position whose fourth byte is
+  // quiet, that byte is chosen so that the position's tag is in no valid way
+  // of its bucket. The table and the skip step follow the plan's rules.
+  function automatic logic [11:0] hash_at(input int position);
+    logic [31:0] word;
+    logic [31:0] product;
+    word = {lane_bytes[position + 3], lane_bytes[position + 2], lane_bytes[position + 1], lane_bytes[position]};
+    product = word * 32'd2654435761;
+    return product[31:20];
+  endfunction
+
+  function automatic void build_lane(input int head, input int prefix);
+    logic [3:0] tags [256][4];
+    int fill [256];
+    bit results [SEGMENT];
+    int position;
+    int visit;
+    int step;
+    int misses;
+    int quiet_end;
+    logic [11:0] hash;
+    bit hit;
+    quiet_end = SEGMENT - PATTERN_BYTES;
+    for (int offset = 0; offset < SEGMENT; offset++)
+      if (offset < head) lane_bytes[offset] = segment_byte(quiet_words, offset);
+      else if (offset < head + prefix) lane_bytes[offset] = segment_byte(slow_words, offset - head);
+      else if (offset >= quiet_end) lane_bytes[offset] = pattern[offset % PATTERN];
+      else lane_bytes[offset] = segment_byte(quiet_words, offset);
+    for (int bucket = 0; bucket < 256; bucket++) fill[bucket] = 0;
+    position = 0;
+    visit = 0;
+    step = 1;
+    misses = 0;
+    while (position <= SEGMENT - 4) begin
+      if (position + 3 < head || position + 3 >= head + prefix && position + 3 < quiet_end)
+        for (int value = 0; value < 256; value++) begin
+          hash = hash_at(position);
+          hit = 1'b0;
+          for (int way = 0; way < fill[hash[7:0]]; way++)
+            if (tags[hash[7:0]][way] == hash[11:8]) hit = 1'b1;
+          if (!hit) break;
+          lane_bytes[position + 3] = lane_bytes[position + 3] + 8'd1;
+        end
+      hash = hash_at(position);
+      hit = 1'b0;
+      for (int way = 0; way < fill[hash[7:0]]; way++)
+        if (tags[hash[7:0]][way] == hash[11:8]) hit = 1'b1;
+      for (int way = 3; way > 0; way--) tags[hash[7:0]][way] = tags[hash[7:0]][way - 1];
+      tags[hash[7:0]][0] = hash[11:8];
+      if (fill[hash[7:0]] < 4) fill[hash[7:0]]++;
+      results[visit] = hit;
+      if (visit >= 8) begin
+        if (results[visit - 8]) begin
+          misses = 0;
+          step = 1;
+        end else begin
+          misses++;
+          if (misses == 32) begin
+            misses = 0;
+            if (step < 16) step++;
+          end
+        end
+      end
+      position += step;
+      visit++;
+    end
+  endfunction
+
+  task automatic read_segment(input string name, output logic [127:0] words [SEGMENT_WORDS]);
+    for (int index = 0; index < SEGMENT_WORDS; index++) words[index] = UNSET;
+    $readmemh({"tests/cases/top/segments/", name, ".hex"}, words);
+    for (int index = 0; index < SEGMENT_WORDS; index++)
+      if (words[index] === UNSET) begin
+        fail($sformatf("segment %s holds fewer than %0d lines", name, SEGMENT_WORDS));
+        finish_run();
+      end
+  endtask
+
+  // SOURCE AND SINK
+  // Chunks wait in the source queue as shapes, and their beats are made as
+  // they are offered. Each block is kept until the test has judged it.
+  shape_t source_queue [$];
+  int source_beat = 0;
+  longint final_cycles [$];
+  bit sink_throttle = 1'b0;
+
+  typedef struct {
+    bit user;
+    longint start;
+    int length;
+    int slot;
+  } block_t;
+
+  block_t blocks [$];
+  bit block_open = 1'b0;
+  block_t current;
+  logic [7:0] rx [2][BLOCK_BYTES];
+  int rx_slot = 0;
+
+  function automatic logic [127:0] beat_data(input shape_t shape, input int beat);
+    logic [127:0] data;
+    for (int index = 0; index < 16; index++) data[8 * index +: 8] = chunk_byte(shape, 16 * beat + index);
+    return data;
+  endfunction
+
+  always @(posedge clk) begin
+    int count;
+    cycle <= cycle + 1;
+    if (cycle > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: no end after %0d core cycles", CYCLE_LIMIT));
+      finish_run();
+    end
+
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (source_beat == beats - 1) begin
+        final_cycles.push_back(cycle);
+        void'(source_queue.pop_front());
+        source_beat = 0;
+      end else begin
+        source_beat++;
+      end
+    end
+    if (source_queue.size() > 0) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= beat_data(source_queue[0], source_beat);
+      s_axis_tlast <= source_beat == beats - 1;
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata <= '0;
+      s_axis_tlast <= 1'b0;
+    end
+
+    // one beat in four while throttled
+    m_axis_tready <= !sink_throttle || cycle % 4 == 0;
+    if (rst_n && m_axis_tvalid) begin
+      if (!block_open) begin
+        block_open = 1'b1;
+        current.start = cycle;
+        current.user = m_axis_tuser;
+        current.length = 0;
+        current.slot = rx_slot;
+      end
+      if (m_axis_tready) begin
+        if (m_axis_tuser !== current.user) fail("tuser changes within a block");
+        count = 0;
+        while (count < 16 && m_axis_tkeep[count]) count++;
+        if (!m_axis_tlast && m_axis_tkeep !== 16'hFFFF) fail($sformatf("tkeep %h before the last beat", m_axis_tkeep));
+        for (int index = 0; index < count; index++) begin
+          if (current.length < BLOCK_BYTES) rx[rx_slot][current.length] = m_axis_tdata[8 * index +: 8];
+          current.length++;
+        end
+        if (m_axis_tlast) begin
+          block_open = 1'b0;
+          blocks.push_back(current);
+          rx_slot = 1 - rx_slot;
+        end
+      end
+    end
+  end
+
+  // BLOCK CHECKS
+  // A stored block is one literal run of the chunk. A compressed block is
+  // decoded by the LZ4 block rules and must give the chunk back.
+  function automatic string stored_difference(input int slot, input block_t block, input shape_t shape);
+    int extension;
+    logic [7:0] expected;
+    extension = (chunk_bytes - 15) / 255;
+    if (block.length != chunk_bytes + extension + 2)
+      return $sformatf("stored block of %0d bytes, expected %0d", block.length, chunk_bytes + extension + 2);
+    for (int index = 0; index < block.length; index++) begin
+      if (index == 0) expected = 8'hF0;
+      else if (index <= extension) expected = 8'hFF;
+      else if (index == extension + 1) expected = 8'((chunk_bytes - 15) % 255);
+      else expected = chunk_byte(shape, index - extension - 2);
+      if (rx[slot][index] !== expected) return $sformatf("stored block differs at byte %0d", index);
+    end
+    return "";
+  endfunction
+
+  function automatic string decode_difference(input int slot, input block_t block, input shape_t shape);
+    int in_position;
+    int out_position;
+    int literals;
+    int length;
+    int offset;
+    int value;
+    logic [7:0] token;
+    logic [7:0] decoded [BLOCK_BYTES];
+    in_position = 0;
+    out_position = 0;
+    while (in_position < block.length) begin
+      token = rx[slot][in_position++];
+      literals = int'(token[7:4]);
+      if (literals == 15)
+        do begin
+          if (in_position >= block.length) return "block ends inside a literal length";
+          value = int'(rx[slot][in_position++]);
+          literals += value;
+        end while (value == 255);
+      if (in_position + literals > block.length || out_position + literals > chunk_bytes)
+        return $sformatf("literal run of %0d at output byte %0d runs past the block or the chunk", literals, out_position);
+      for (int index = 0; index < literals; index++) decoded[out_position++] = rx[slot][in_position++];
+      if (in_position == block.length) break;
+      if (in_position + 2 > block.length) return "block ends inside an offset";
+      offset = int'(rx[slot][in_position]) | int'(rx[slot][in_position + 1]) << 8;
+      in_position += 2;
+      length = int'(token[3:0]);
+      if (length == 15)
+        do begin
+          if (in_position >= block.length) return "block ends inside a match length";
+          value = int'(rx[slot][in_position++]);
+          length += value;
+        end while (value == 255);
+      length += 4;
+      if (offset == 0 || offset > out_position || out_position + length > chunk_bytes)
+        return $sformatf("match of offset %0d and length %0d at output byte %0d", offset, length, out_position);
+      for (int index = 0; index < length; index++) begin
+        decoded[out_position] = decoded[out_position - offset];
+        out_position++;
+      end
+    end
+    if (out_position != chunk_bytes) return $sformatf("block decodes to %0d bytes, not %0d", out_position, chunk_bytes);
+    for (int index = 0; index < chunk_bytes; index++)
+      if (decoded[index] !== chunk_byte(shape, index)) return $sformatf("decoded byte %0d differs from the chunk", index);
+    return "";
+  endfunction
+
+  // AHB MASTER
+  // One transfer at a time, inputs a fifth of a cycle after the edge
+  task automatic ahb_access(input bit write, input logic [31:0] address, input logic [31:0] value,
+                            output logic [31:0] data);
+    @(posedge ahb_hclk);
+    #(ahb_period_ns * 0.2);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    @(posedge ahb_hclk);
+    #(ahb_period_ns * 0.2);
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? value : 32'h0;
+    #(ahb_period_ns * 0.6);
+    data = ahb_hrdata;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("AHB transfer at %h: HREADYOUT %b, HRESP %b", address, ahb_hreadyout, ahb_hresp));
+  endtask
+
+  task automatic ahb_write(input logic [31:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    ahb_access(1'b1, address, value, unused);
+  endtask
+
+  task automatic ahb_read(input logic [31:0] address, output logic [31:0] data);
+    ahb_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic ahb_expect(input logic [31:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected) fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+  endtask
+
+  // POWER-ON RESET
+  task automatic power_on();
+    logic [31:0] value;
+    int tries;
+    repeat (20) @(posedge clk);
+    @(posedge ahb_hclk);
+    #(ahb_period_ns * 0.2);
+    ahb_hresetn = 1'b1;
+    @(posedge clk);
+    #(core_period_ns * 0.35);
+    rst_n = 1'b1;
+
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    ahb_read(REG_LANES, value);
+    lanes = int'(value);
+    if (lanes < 6 || lanes > 8) begin
+      fail($sformatf("LANES reads %0d, not 6 to 8", lanes));
+      finish_run();
+    end
+    beats = lanes * SEGMENT_WORDS;
+    chunk_bytes = lanes * SEGMENT;
+    ahb_write(REG_SKIP_SHIFT, 5);
+    ahb_expect(REG_SKIP_SHIFT, 5, "SKIP_SHIFT");
+    tries = 0;
+    value = 32'h0;
+    while (value[0] !== 1'b1 && tries < 100) begin
+      ahb_read(REG_STATUS, value);
+      tries++;
+    end
+    if (value[0] !== 1'b1) fail("STATUS bit 0 not set after the power-on reset");
+  endtask
+
+  // ONE CHUNK
+  // The lane count is read once the slot's counts have crossed, 120 cycles
+  // after the deadline. The block must be compressed when the count is below
+  // the deadline and stored when it is the deadline, with the counters to
+  // match.
+  int expected_compressed = 0;
+  int expected_timeout = 0;
+  bit stitcher_busy = 1'b0;
+
+  task automatic read_count(input longint final_cycle, output int count);
+    logic [31:0] value;
+    while (cycle < final_cycle + DEADLINE + 120 && !finished) @(posedge clk);
+    ahb_read(REG_LANE_CYCLES_LAST, value);
+    count = int'(value[12:0]);
+    if (count > DEADLINE || value[31:19] != 0 || value[15:13] != 0)
+      fail($sformatf("LANE_CYCLES_LAST reads %h", value));
+    if (lanes == 8 && int'(value[18:16]) != slow_lane || lanes != 8 && value[18:16] != 0 && int'(value[18:16]) != slow_lane)
+      fail($sformatf("LANE_CYCLES_LAST gives lane %0d, not the slow lane %0d", value[18:16], slow_lane));
+  endtask
+
+  task automatic judge(input string name, input shape_t shape, input int count, input longint final_cycle);
+    block_t block;
+    int slot;
+    string problem;
+    while (blocks.size() == 0 && !finished) @(posedge clk);
+    block = blocks.pop_front();
+    slot = block.slot;
+    if (count < DEADLINE) begin
+      expected_compressed++;
+      if (block.user !== 1'b0)
+        fail($sformatf("%s: lane %0d counted %0d, below the deadline, and the block was sent stored", name, slow_lane, count));
+      else begin
+        problem = decode_difference(slot, block, shape);
+        if (problem != "") fail($sformatf("%s: %s", name, problem));
+      end
+    end else begin
+      expected_timeout++;
+      if (block.user !== 1'b1)
+        fail($sformatf("%s: lane %0d counted %0d, the deadline, and the block was sent compressed", name, slow_lane, count));
+      else begin
+        problem = stored_difference(slot, block, shape);
+        if (problem != "") fail($sformatf("%s: %s", name, problem));
+      end
+    end
+    if (!stitcher_busy && block.start - final_cycle != LATENCY)
+      fail($sformatf("%s: block valid %0d cycles after the final beat, expected %0d", name, block.start - final_cycle, LATENCY));
+  endtask
+
+  task automatic check_counters(input string name);
+    logic [31:0] compressed;
+    logic [31:0] timeout;
+    repeat (40) @(posedge ahb_hclk);
+    ahb_read(REG_CHUNKS_COMPRESSED, compressed);
+    ahb_read(REG_STORED_TIMEOUT, timeout);
+    if (compressed != expected_compressed || timeout != expected_timeout)
+      fail($sformatf("%s: CHUNKS_COMPRESSED %0d and STORED_TIMEOUT %0d, expected %0d and %0d", name, compressed, timeout,
+                     expected_compressed, expected_timeout));
+    // the next chunk is judged from what was read
+    expected_compressed = compressed;
+    expected_timeout = timeout;
+  endtask
+
+  // With the stitcher busy, a chunk whose slow lane is slow throughout goes
+  // first. Its stored block is taken one beat in four, so that it is still
+  // being sent at the probe's deadline. The stitcher updates the lane count
+  // when it plans a block, so the probe's count is read once its block is in.
+  task automatic probe(input shape_t shape, output int count);
+    shape_t previous;
+    longint final_cycle;
+    int previous_count;
+    string name;
+    name = shape.slow_throughout ? "slow throughout" : $sformatf("head %0d, prefix %0d", shape.head, shape.prefix);
+    if (!shape.slow_throughout) build_lane(shape.head, shape.prefix);
+    if (stitcher_busy) begin
+      previous.slow_throughout = 1'b1;
+      previous.head = 0;
+      previous.prefix = SEGMENT;
+      source_queue.push_back(previous);
+      source_queue.push_back(shape);
+      while (final_cycles.size() < 1 && !finished) @(posedge clk);
+      sink_throttle = 1'b1;
+      read_count(final_cycles[0], previous_count);
+      if (previous_count != DEADLINE)
+        fail($sformatf("slow lane counted %0d on a chunk that is slow throughout, not %0d", previous_count, DEADLINE));
+      while (final_cycles.size() < 2 && !finished) @(posedge clk);
+      final_cycle = final_cycles[1];
+      while (cycle < final_cycle + DEADLINE + 120 && !finished) @(posedge clk);
+      if (!block_open || blocks.size() != 0)
+        fail($sformatf("%s: the stitcher is not sending the previous block at the deadline", name));
+      sink_throttle = 1'b0;
+      while (blocks.size() < 2 && !finished) @(posedge clk);
+      read_count(final_cycle, count);
+      judge("previous chunk", previous, previous_count, final_cycles[0]);
+      final_cycles.delete();
+    end else begin
+      source_queue.push_back(shape);
+      while (final_cycles.size() < 1 && !finished) @(posedge clk);
+      final_cycle = final_cycles.pop_front();
+      while (blocks.size() < 1 && !finished) @(posedge clk);
+      read_count(final_cycle, count);
+    end
+    judge(name, shape, count, final_cycle);
+    check_counters(name);
+    if (count < DEADLINE) $display("%s: lane %0d counted %0d, block expected compressed", name, slow_lane, count);
+    else $display("%s: lane %0d counted %0d, block expected stored", name, slow_lane, count);
+  endtask
+
+  // SEARCH
+  // The count grows with the prefix by two to four cycles a byte, and not
+  // smoothly. Each target count is first searched over the prefix, by
+  // interpolation between the nearest prefixes below and above it. A target
+  // that falls between two neighbouring prefixes is then searched over the
+  // head, from the nearest prefix below it.
+  int probed_head [$];
+  int probed_prefix [$];
+  int probed_count [$];
+  bit reached [TARGETS];
+
+  task automatic probe_once(input bit slow_throughout, input int head, input int prefix, output int count);
+    shape_t shape;
+    for (int index = 0; index < probed_prefix.size(); index++)
+      if (probed_head[index] == head && probed_prefix[index] == prefix) begin
+        count = probed_count[index];
+        return;
+      end
+    if (probed_prefix.size() >= PROBE_LIMIT) begin
+      count = -1;
+      return;
+    end
+    shape.slow_throughout = slow_throughout;
+    shape.head = head;
+    shape.prefix = prefix;
+    probe(shape, count);
+    probed_head.push_back(head);
+    probed_prefix.push_back(prefix);
+    probed_count.push_back(count);
+    if (count >= FIRST_TARGET && count < DEADLINE) reached[count - FIRST_TARGET] = 1'b1;
+  endtask
+
+  task automatic search_prefix(input int target);
+    int low;
+    int high;
+    int low_count;
+    int high_count;
+    int prefix;
+    int count;
+    for (int attempt = 0; attempt < 12 && !reached[target - FIRST_TARGET]; attempt++) begin
+      low = -1;
+      high = -1;
+      for (int index = 0; index < probed_prefix.size(); index++) begin
+        if (probed_head[index] != 0) continue;
+        if (probed_count[index] < target && (low < 0 || probed_prefix[index] > low)) begin
+          low = probed_prefix[index];
+          low_count = probed_count[index];
+        end
+        if (probed_count[index] > target && (high < 0 || probed_prefix[index] < high)) begin
+          high = probed_prefix[index];
+          high_count = probed_count[index];
+        end
+      end
+      if (low < 0 || high < 0 || high <= low + 1) return;
+      // a lane cut at the deadline says nothing of the slope, which is taken
+      // as at least two cycles a byte
+      if (high_count >= DEADLINE) prefix = low + ((target - low_count) / 2 < (high - low) / 2 ? (target - low_count) / 2 : (high - low) / 2);
+      else prefix = low + (target - low_count) * (high - low) / (high_count - low_count);
+      if (prefix <= low) prefix = low + 1;
+      if (prefix >= high) prefix = high - 1;
+      probe_once(1'b0, 0, prefix, count);
+      if (count < 0) return;
+    end
+  endtask
+
+  task automatic search_head(input int target);
+    int count;
+    int attempts;
+    attempts = 0;
+    for (int below = 1; below <= 20; below++)
+      for (int index = 0; index < probed_prefix.size(); index++) begin
+        if (probed_head[index] != 0 || probed_count[index] != target - below) continue;
+        for (int head = 1; head <= 8; head++) begin
+          if (reached[target - FIRST_TARGET] || attempts == 12) return;
+          probe_once(1'b0, head, probed_prefix[index], count);
+          if (count < 0) return;
+          attempts++;
+        end
+      end
+  endtask
+
+  // The slow lane has a successor, or is the last lane
+  task automatic test_deadline(input bit middle);
+    int count;
+    int found;
+    string missing;
+    power_on();
+    slow_lane = middle ? lanes - 3 : lanes - 1;
+    read_segment("quiet", quiet_words);
+    read_segment("slow", slow_words);
+    for (int index = 0; index < PATTERN; index++) pattern[index] = 8'(8'h41 + 3 * index);
+
+    probe_once(1'b1, -1, SEGMENT, count);
+    if (count != DEADLINE) fail($sformatf("a lane slow throughout counted %0d, not %0d", count, DEADLINE));
+    probe_once(1'b0, 0, 256, count);
+    probe_once(1'b0, 0, SEGMENT - PATTERN_BYTES, count);
+    for (int target = FIRST_TARGET; target < DEADLINE; target++) search_prefix(target);
+    for (int target = FIRST_TARGET; target < DEADLINE; target++) search_head(target);
+
+    found = 0;
+    missing = "";
+    for (int index = 0; index < TARGETS; index++)
+      if (reached[index]) found++;
+      else missing = {missing, $sformatf(" %0d", FIRST_TARGET + index)};
+    $display("lane %0d of %0d, stitcher %s at the deadline: %0d of %0d counts reached in %0d probes%s%s", slow_lane,
+             lanes, stitcher_busy ? "busy" : "free", found, TARGETS, probed_prefix.size(),
+             missing == "" ? "" : ", not reached:", missing);
+    if (found < TARGETS_NEEDED)
+      fail($sformatf("only %0d of the counts %0d to %0d reached, not reached:%s", found, FIRST_TARGET, DEADLINE - 1, missing));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "middle_free";
+    $display("test %s, core clock %.3f ns", test_name, core_period_ns);
+    case (test_name)
+      "middle_free", "middle_busy", "last_free", "last_busy": ;
+      default: begin
+        fail($sformatf("no test named %s", test_name));
+        finish_run();
+      end
+    endcase
+    stitcher_busy = test_name == "middle_busy" || test_name == "last_busy";
+    test_deadline(test_name == "middle_free" || test_name == "middle_busy");
+    finish_run();
+  end
+
+endmodule
