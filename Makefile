@@ -61,6 +61,7 @@ include flow/lane/lane.mk
 include flow/top/top.mk
 include flow/eco/eco.mk
 include tests/tests.mk
+include tests/top.mk
 include tools/reset_pulse.mk
 include tests/figures.mk
 include scripts/own_checks.mk

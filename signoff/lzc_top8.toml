@@ -53,6 +53,15 @@ files = ["build/lanes8/eco/src/tb/models/fakeram_256x64.v", "build/lanes8/eco/sr
          "build/lanes8/eco/src/tb/models/ICGx1_ASAP7_75t_R.v", "tests/top/lzc_deadline_tb.sv"]
 plusargs = ["+test=middle_free", "+test=middle_busy", "+test=last_free", "+test=last_busy"]
 
+# Lone resets of either domain at drifting phases, each followed by CLEARs
+# that must clear every counter and a SKIP_SHIFT write that the next chunk
+# must use
+[[extra_bench]]
+top = "lzc_crossings_tb"
+files = ["build/lanes8/eco/src/tb/models/fakeram_256x64.v", "build/lanes8/eco/src/tb/models/fakeregfile_128x64.v",
+         "build/lanes8/eco/src/tb/models/ICGx1_ASAP7_75t_R.v", "tests/top/lzc_crossings_tb.sv"]
+plusargs = ["+test=ahb_resets", "+test=core_resets"]
+
 [[fault]]
 patch = "tests/faults/round_trip_stage.patch"
 build = "make GRADE=lanes8 eco-src"

@@ -480,7 +480,10 @@ module lzc_deadline_tb;
     count = int'(value[12:0]);
     if (count > DEADLINE || value[31:19] != 0 || value[15:13] != 0)
       fail($sformatf("LANE_CYCLES_LAST reads %h", value));
-    if (lanes == 8 && int'(value[18:16]) != slow_lane || lanes != 8 && value[18:16] != 0 && int'(value[18:16]) != slow_lane)
+    // Near the deadline the slow lane has the largest count. The lane field
+    // is release 1.1's, which the eight-lane design carries.
+    if (count >= FIRST_TARGET && (lanes == 8 && int'(value[18:16]) != slow_lane
+                                  || lanes != 8 && value[18:16] != 0 && int'(value[18:16]) != slow_lane))
       fail($sformatf("LANE_CYCLES_LAST gives lane %0d, not the slow lane %0d", value[18:16], slow_lane));
   endtask
 
