@@ -22,7 +22,7 @@ design = json.load(open(config["design"]))
 for bench in config.get("extra_bench", []):
     if not any(path.startswith("tests/top/") for path in bench["files"]):
         continue
-    plusargs = "|".join(entry.replace(" ", ",") for entry in bench["plusargs"])
+    plusargs = "|".join(",".join(token.lstrip("+") for token in entry.split()) for entry in bench["plusargs"])
     print(bench["top"], "%s/%s/%s" % (out, level, bench["top"]), plusargs, " ".join(design["files"] + bench["files"]))
 endef
 export TOP_BENCH_LIST
@@ -35,7 +35,7 @@ top-benches:
 	$(MAKE) --no-print-directory GRADE=lanes8 eco-src
 	rm -rf $(TOP_BENCH_OUT)
 	mkdir -p $(TOP_BENCH_OUT)
-	failed=0; \
+	@failed=0; \
 	for level in $(TOP_BENCH_LEVELS); do \
 	  python3 -c "$$TOP_BENCH_LIST" $$level $(TOP_BENCH_OUT) > $(TOP_BENCH_OUT)/$$level.list || { echo "TOP BENCH FAIL $$level: no bench list"; failed=$$((failed + 1)); continue; }; \
 	  while read top folder runs files; do \
@@ -71,7 +71,7 @@ CROSSING_OUT := $(ROOT)/build/verif/crossing_benches
 crossing-benches:
 	rm -rf $(CROSSING_OUT)
 	mkdir -p $(CROSSING_OUT)
-	failed=0; \
+	@failed=0; \
 	for module in $(CROSSING_BENCHES); do \
 	  folder=$(CROSSING_OUT)/$$module; \
 	  mkdir -p $$folder; \
