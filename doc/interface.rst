@@ -389,10 +389,7 @@ the same core cycle, cleared together and carried in the same snapshot, so a
 read never returns the count of one chunk with the lane of another.
 
 A lane that misses the deadline counts to it, 5,484 cycles, in both
-registers. In release 1.0 lane 0 gave one cycle less when it missed the
-deadline and the stitcher was free in that cycle, because its count was read
-one cycle before it stopped. Release 1.1 completes that count, so that a tie
-of late lanes gives the lowest lane number.
+registers, so a tie of late lanes gives the lowest lane number.
 
 .. list-table::
    :header-rows: 1
@@ -469,11 +466,16 @@ Resets
        current chunk with the configuration it sampled at slot start; the reset
        values reach it for the next slot. The core's counters are not
        cleared, but the AHB side's copy of them reads 0 after the reset until
-       the next snapshot arrives a few cycles later. An access in the first
-       cycle after the reset ends is taken
+       the next snapshot arrives, at most 16 AHB cycles after the reset ends.
+       An access in the first cycle after the reset ends is taken
    * - ``ahb_hresetn`` during a configuration transfer that carries a
        ``CLEAR``
-     - The clear can be lost, and the counters keep their counts
+     - The clear can be lost, and the counters keep their counts, or it can
+       arrive twice
+   * - A ``CLEAR`` written within 15 AHB cycles after ``ahb_hresetn`` rises
+     - Carried by the first transfer after it, which starts when the AHB
+       side's hold ends (Launet-LZC plan, section "Configuration and counter
+       crossings")
 
 Lane partition ports
 --------------------
@@ -530,8 +532,9 @@ the cycle the result is presented at another.
    * - ``sts_done``
      - out
      - 1
-     - The lane has finished its segment and holds a complete descriptor;
-       low from ``ctl_start`` until then, and held until the next start
+     - The lane has finished its own segment and holds its descriptor, all
+       but ``ob_skip``; low from ``ctl_start`` until then, and held until the
+       next start. It does not wait for the previous lane's handoff
    * - ``sts_cycles``
      - out
      - 13
@@ -614,7 +617,8 @@ the cycle the result is presented at another.
    * - ``ho_valid``
      - out
      - 1
-     - Handoff to the next lane; high from done until the next start
+     - Handoff to the next lane; high from the cycle after the count stops
+       until the next start
    * - ``ho_over``
      - out
      - 7
@@ -650,7 +654,8 @@ the cycle the result is presented at another.
    * - ``ob_skip``
      - out
      - 7
-     - Leading bytes the stitcher drops (the lane's ``hi_over``)
+     - Leading bytes the stitcher drops (the lane's ``hi_over``), valid two
+       cycles after ``hi_valid`` rises
    * - ``ob_nomatch``
      - out
      - 1
@@ -697,11 +702,13 @@ the cycle the result is presented at another.
      - 4
      - Chain outputs, tied low in the RTL
 
-The descriptor outputs (``ob_*`` other than ``ob_rd_data``), ``ho_*`` and
-``sts_cycles`` are stable from ``sts_done`` until the next ``ctl_start``. With
+The descriptor outputs (``ob_*`` other than ``ob_rd_data`` and ``ob_skip``),
+``ho_*`` and ``sts_cycles`` are stable from ``sts_done`` until the next
+``ctl_start``. With
 ``ob_nomatch`` high the stitcher ignores the first match, body and trailing
 lengths.
 
 The handoff chain has one register stage at the top (``lzc_handoff``). The
 ``hi_*`` inputs of lane ``k + 1`` follow the ``ho_*`` outputs of lane ``k``
-one cycle later, and the stitcher reads ``ob_skip`` only after the deadline.
+one cycle later. The stitcher reads ``ob_skip`` at slot cycle 5,488 or later,
+except for the first lane with a match, whose skip is 0.

@@ -67,6 +67,18 @@ A chunk is sent stored when a lane is not done at the deadline or when a lane's
 output overflows its 4 KB output half. Its raw bytes are then read from window
 half W during DRAIN.
 
+A lane counts the cycles of its own segment from ``ctl_start``. It is in time
+when its count stops at 5,483 or less. A lane still running at slot cycle
+5,484 is stopped by ``ctl_stop`` and counts 5,484, so a chunk is stored for
+lateness only when a lane counts 5,484. The decision does not wait for the
+handoff. A lane's done flag reports its own segment alone and reaches the top
+three cycles after its count stops, so the stitcher takes the done, no-match
+and overflow flags at slot cycle 5,486. The handoff leaves a lane one cycle
+after its count stops, and every ``ob_skip`` is at the top by slot cycle
+5,488. The descriptor fetch reads the first lane with a match at 5,487 with a
+skip of 0, since the lanes before it have no match, and the others from 5,488.
+The first token is ready at slot cycle 5,498, one cycle before it is needed.
+
 Search and encoding rules
 -------------------------
 
@@ -438,6 +450,20 @@ frozen. What is seen at the registers, and the order of writes, reads and
 events that meet, is given in the interface notes (section "Configuration and
 counter crossings").
 
+The request, the two synchronizer flops, the acknowledge and the two flops
+back form a loop with one toggle in flight. A reset of one side alone forces
+that side's node of the loop and can add two more toggles, which would then
+circulate for ever and let the receiver take the held data while it is
+rewritten. Each side therefore holds its own node (the sender its request, the
+receiver its acknowledge) at 0 through its reset and for 15 of its own cycles
+after it. A held node absorbs toggles in pairs and leaves exactly one. Every
+toggle in flight reaches the held node within four cycles of the other clock
+and three of its own, which is 10.8 ns in ``func`` mode and 70 ns in
+``shift`` mode. The hold lasts at least 15.1 ns on the core side and 32 ns on
+the AHB side (150 and 160 ns in ``shift`` mode). The sender writes its held
+copy only when a transfer starts, and the copy has no reset, so a copy that the
+receiver is taking never changes, not even across the sender's reset.
+
 Clocks, resets and modes
 ------------------------
 
@@ -484,6 +510,8 @@ Resets
 * The synchronizer's two flops are the only flops with an asynchronous reset.
   Every other flop has a synchronous reset or none, because ASAP7 has no scan
   flop with an asynchronous reset.
+* After a reset of one domain alone, both crossings restart when that side's
+  15-cycle hold ends (section `Configuration and counter crossings`_).
 
 Each reset can be asserted alone, in the middle of traffic. The outcome of
 each is given in the interface notes (section "Resets"). In short, a core reset
