@@ -74,20 +74,31 @@ module lzc_port_arbiter (
   assign credit_available = (outstanding != 4'd8);
 
   // ARBITER
-  // Fixed priority: extender, hasher, encoder.
+  // The hasher goes first, since its line ring bounds it to 257 requests a slot. The extender and
+  // the encoder take turns when both ask, so that literal re-reads keep pace with the matches.
   wire issue;
   wire issue_extender;
   wire issue_hasher;
   wire issue_encoder;
+  reg  encoder_turn;
 
   assign issue = run & credit_available & ~owner_full & (extender_request | hasher_request | encoder_request);
-  assign issue_extender = issue & extender_request;
-  assign issue_hasher = issue & ~extender_request & hasher_request;
-  assign issue_encoder = issue & ~extender_request & ~hasher_request;
+  assign issue_hasher = issue & hasher_request;
+  assign issue_extender = issue & ~hasher_request & extender_request & ~(encoder_request & encoder_turn);
+  assign issue_encoder = issue & ~hasher_request & encoder_request & ~(extender_request & ~encoder_turn);
 
   assign extender_grant = issue_extender;
   assign hasher_grant = issue_hasher;
   assign encoder_grant = issue_encoder;
+
+  always @(posedge clk) begin
+    if (clear)
+      encoder_turn <= 1'b0;
+    else if (issue_extender & encoder_request)
+      encoder_turn <= 1'b1;
+    else if (issue_encoder)
+      encoder_turn <= 1'b0;
+  end
 
   always @(posedge clk) begin
     if (reset_q)
@@ -95,10 +106,10 @@ module lzc_port_arbiter (
     else
       xrq_valid <= issue;
     xrq_half <= slot_half;
-    if (issue_extender)
-      xrq_addr <= extender_address;
-    else if (issue_hasher)
+    if (issue_hasher)
       xrq_addr <= hasher_address;
+    else if (issue_extender)
+      xrq_addr <= extender_address;
     else
       xrq_addr <= encoder_address;
   end
