@@ -107,6 +107,7 @@ module lzc_match_extender (
   reg         extend_current_primed;
   reg         extend_finished;
   reg  [12:0] extend_final_length;
+  reg  [3:0]  extend_credit;          // line pairs the stream may issue ahead of its compares
 
   // DISPATCH
   // A candidate ahead of the cover is read before the older ones resolve. A candidate at the same distance
@@ -129,14 +130,15 @@ module lzc_match_extender (
   assign scan_index = scan_pointer[4:0];
   assign scan_position = queue_position[scan_index];
   assign scan_candidate = queue_candidate[scan_index];
-  // During an extension the scan only passes over pairs below the bytes it has confirmed.
+  // During an extension the scan drops pairs below the bytes it has confirmed and dispatches the others
+  // once the confirmed end is set up.
   assign scan_waiting = run & (scan_pointer != write_pointer);
-  assign scan_ready = scan_waiting & ~extending;
+  assign scan_ready = scan_waiting & (~extending | extend_ready);
   // The hasher queues no pair with the candidate at or past the position or past the last match start.
   assign scan_drop = ({1'b0, scan_position} < pair_cover);
   assign scan_step = scan_position - guess_position;
   assign scan_hold = guess_valid & scan_same_distance & (scan_step != 12'd0) & (scan_step <= 12'd12);
-  assign scan_skip = (scan_ready & (scan_drop | scan_hold)) | (scan_waiting & extending & scan_drop);
+  assign scan_skip = (scan_ready & (scan_drop | scan_hold)) | (scan_waiting & extending & ~extend_ready & scan_drop);
   assign dispatch_want = scan_ready & ~scan_drop & ~scan_hold & (in_flight != DISPATCH_LIMIT) & ~second_pending;
 
   // REQUESTS
@@ -152,7 +154,7 @@ module lzc_match_extender (
 
   // The current line of an extension pair follows its candidate line at once, so their responses are
   // adjacent and nothing else loads the comparator between them.
-  assign extend_issue = extend_streaming;
+  assign extend_issue = extend_streaming & (extend_turn | (extend_credit != 4'd0));
   assign choose_current = extend_issue & extend_turn;
   assign choose_second = ~choose_current & second_pending;
   assign choose_candidate = ~choose_current & ~second_pending & extend_issue;
@@ -373,6 +375,7 @@ module lzc_match_extender (
         extend_candidate_offset <= extend_candidate_base[3:0];
         extend_current_offset <= extend_current_base[3:0];
         extend_turn <= 1'b0;
+        extend_credit <= 4'd2;
         extend_pairs_left <= extend_remaining[12:4] + {8'd0, extend_remaining[3:0] != 4'd0} + 9'd1;
       end
       if (length_current && length_extend && extending && !extend_finished) begin
@@ -390,6 +393,12 @@ module lzc_match_extender (
         extending <= 1'b0;
         extend_epoch <= ~extend_epoch;
       end
+
+      // Each pair compared equal returns two credits, so the stream doubles while the match goes on and
+      // leaves the port to dispatches in between.
+      if (extending && extend_ready)
+        extend_credit <= extend_credit + {2'd0, extend_credit_return & ~extend_credit[3], 1'b0} -
+                         {3'd0, choose_candidate & grant};
 
       if ((choose_current || choose_candidate) && grant) begin
         if (extend_turn) begin
@@ -605,9 +614,12 @@ module lzc_match_extender (
   // RESULTS
   wire length_current;
   wire [12:0] extend_next;
+  wire        extend_credit_return;
 
   assign length_current = length_valid & (length_epoch == (length_extend ? extend_epoch : epoch));
   assign extend_next = extend_length + {8'd0, length};
+  assign extend_credit_return = length_current & length_extend & extending & ~extend_finished &
+                                (length == 5'd16) & (extend_next < extend_room);
 
   always @(posedge clk) begin
     if (clear || squash) begin
