@@ -216,7 +216,7 @@ module lzc_lane (
   wire         hasher_grant;
   wire         extender_request;
   wire [14:0]  extender_address;
-  wire [2:0]   extender_tag;
+  wire [7:0]   extender_tag;
   wire         extender_grant;
   wire         encoder_request;
   wire [14:0]  encoder_address;
@@ -224,7 +224,7 @@ module lzc_lane (
   wire         response_hasher;
   wire         response_extender;
   wire         response_encoder;
-  wire [2:0]   response_tag;
+  wire [7:0]   response_tag;
   wire [127:0] response_data;
   wire         response_waited;
   wire [7:0]   response_issue_cycle;
@@ -328,6 +328,7 @@ module lzc_lane (
   wire [12:0]  match_length;
   wire         match_ready;
   wire         extender_done;
+  wire [12:0]  lead_floor;
 
   lzc_match_extender u_extender (
     .clk                  (clk),
@@ -358,6 +359,7 @@ module lzc_lane (
     .match_offset         (match_offset),
     .match_length         (match_length),
     .match_ready          (match_ready),
+    .lead_floor           (lead_floor),
     .done                 (extender_done)
   );
 
@@ -374,6 +376,7 @@ module lzc_lane (
     .match_length         (match_length),
     .match_ready          (match_ready),
     .extender_done        (extender_done),
+    .lead_floor           (lead_floor),
     .request              (encoder_request),
     .request_address      (encoder_address),
     .grant                (encoder_grant),

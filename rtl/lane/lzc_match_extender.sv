@@ -15,10 +15,10 @@ module lzc_match_extender (
   input  wire         hasher_done,
   output wire         request,
   output wire [14:0]  request_address,
-  output wire [2:0]   request_tag,
+  output wire [7:0]   request_tag,
   input  wire         grant,
   input  wire         response_valid,
-  input  wire [2:0]   response_tag,
+  input  wire [7:0]   response_tag,
   input  wire [127:0] response_data,
   input  wire         response_waited,
   input  wire [7:0]   response_issue_cycle,
@@ -28,10 +28,12 @@ module lzc_match_extender (
   output reg  [11:0]  match_offset,
   output reg  [12:0]  match_length,
   input  wire         match_ready,
+  output reg  [12:0]  lead_floor,
   output wire         done
 );
 
-  localparam [3:0]  DISPATCH_LIMIT = 4'd8;
+  localparam [4:0]  SLOTS = 5'd16;
+  localparam [3:0]  PAIRED_ALIGN = 4'd12;
   localparam [1:0]  KIND_FIRST = 2'd0;
   localparam [1:0]  KIND_SECOND = 2'd1;
   localparam [1:0]  KIND_CANDIDATE = 2'd2;
@@ -83,7 +85,6 @@ module lzc_match_extender (
   reg  [12:0] extend_end;
   reg         epoch;
   reg         extend_epoch;
-  reg  [3:0]  in_flight;
   reg  [11:0] guess_position;
   reg  [11:0] guess_distance;
   reg         guess_valid;
@@ -108,6 +109,7 @@ module lzc_match_extender (
   reg         extend_finished;
   reg  [12:0] extend_final_length;
   reg  [3:0]  extend_credit;          // line pairs the stream may issue ahead of its compares
+  reg         lead_found;
 
   // DISPATCH
   // A candidate ahead of the cover is read before the older ones resolve. A candidate at the same distance
@@ -124,6 +126,7 @@ module lzc_match_extender (
   wire        scan_same_distance;
   wire        scan_skip;
   wire        scan_waiting;
+  wire        dispatch_ready;
   wire        dispatch_want;
   wire        dispatch;
 
@@ -137,39 +140,91 @@ module lzc_match_extender (
   // The hasher queues no pair with the candidate at or past the position or past the last match start.
   assign scan_drop = ({1'b0, scan_position} < pair_cover);
   assign scan_step = scan_position - guess_position;
-  assign scan_hold = guess_valid & scan_same_distance & (scan_step != 12'd0) & (scan_step <= 12'd12);
+  // A candidate that read its first line alone leaves held only those with four of their bytes in it.
+  assign scan_hold = guess_valid & scan_same_distance & (scan_step != 12'd0) & (scan_step <= 12'd12) &
+                     ((guess_align >= PAIRED_ALIGN) | (({1'b0, scan_step[3:0]} + {1'b0, guess_align}) <= 5'd12));
   assign scan_skip = (scan_ready & (scan_drop | scan_hold)) | (scan_waiting & extending & ~extend_ready & scan_drop);
-  assign dispatch_want = scan_ready & ~scan_drop & ~scan_hold & (in_flight != DISPATCH_LIMIT) & ~second_pending;
+  assign dispatch_ready = scan_ready & ~scan_drop & ~scan_hold & (slot_count != SLOTS);
+  assign dispatch_want = dispatch_ready & (~second_pending | second_cancel);
+
+  // SLOTS
+  // Each dispatched candidate holds a slot from its dispatch to its resolution, in dispatch order. A
+  // candidate whose first line holds at most four of its bytes reads both lines at once. One whose first
+  // line holds more reads the second with it only when the port has nothing else to do, and otherwise
+  // reads it later, when all the bytes of the first line compare equal.
+  reg  [4:0]  slot_alloc;
+  reg  [4:0]  slot_free;
+  wire [4:0]  slot_count;
+  reg  [4:0]  slot_entry [0:15];      // queue entry of the candidate
+  reg  [3:0]  slot_align [0:15];
+  reg  [8:0]  slot_line [0:15];       // candidate's second line
+  reg  [4:0]  slot_length [0:15];
+  reg  [15:0] slot_equal [0:15];
+  reg  [15:0] slot_done;
+  reg  [15:0] slot_partial;           // first line alone, bytes past it unknown
+  reg  [15:0] slot_paired;            // second line read right after the first
+  reg         second_optional;
+  wire        second_cancel;
+  wire        second_holds;
+  reg  [15:0] slot_incomplete;        // first line equal to its end
+  reg  [15:0] slot_wants_second;
+  wire [3:0]  slot_head;
+  wire [3:0]  late_slot;
+  wire        late_pending;
+  wire        scan_paired;
+  reg  [4:0]  second_slot;
+  reg  [3:0]  guess_align;
+
+  assign slot_count = slot_alloc - slot_free;
+  assign slot_head = slot_free[3:0];
+  assign scan_paired = (scan_candidate[3:0] >= PAIRED_ALIGN);
+  assign late_pending = (slot_wants_second != 16'd0);
+  assign late_slot = slot_wants_second[0] ? 4'd0 : slot_wants_second[1] ? 4'd1 : slot_wants_second[2] ? 4'd2 :
+                     slot_wants_second[3] ? 4'd3 : slot_wants_second[4] ? 4'd4 : slot_wants_second[5] ? 4'd5 :
+                     slot_wants_second[6] ? 4'd6 : slot_wants_second[7] ? 4'd7 : slot_wants_second[8] ? 4'd8 :
+                     slot_wants_second[9] ? 4'd9 : slot_wants_second[10] ? 4'd10 : slot_wants_second[11] ? 4'd11 :
+                     slot_wants_second[12] ? 4'd12 : slot_wants_second[13] ? 4'd13 : slot_wants_second[14] ? 4'd14 : 4'd15;
 
   // REQUESTS
   wire        extend_issue;
   wire        choose_current;
   wire        choose_second;
+  wire        choose_late;
   wire        choose_candidate;
   wire        choose_first;
   wire [8:0]  request_line;
   wire [8:0]  clamped_line;
   wire [10:0] request_chunk_line;
   wire [1:0]  request_kind;
+  wire [4:0]  request_slot;
+  wire [4:0]  late_tag_slot;
 
-  // The current line of an extension pair follows its candidate line at once, so their responses are
-  // adjacent and nothing else loads the comparator between them.
+  // The current line of an extension pair follows its candidate line at once, and a paired second line
+  // follows its first line, so each response pair is adjacent and nothing else loads the comparator
+  // between them.
   assign extend_issue = extend_streaming & (extend_turn | (extend_credit != 4'd0));
   assign choose_current = extend_issue & extend_turn;
-  assign choose_second = ~choose_current & second_pending;
-  assign choose_candidate = ~choose_current & ~second_pending & extend_issue;
-  assign choose_first = ~extend_issue & ~second_pending & dispatch_want;
-  assign request = choose_current | choose_second | choose_candidate | choose_first;
-  assign request_kind = choose_current ? KIND_CURRENT : choose_second ? KIND_SECOND :
+  assign second_cancel = second_optional & (dispatch_ready | late_pending | extend_issue);
+  assign second_holds = second_pending & ~second_cancel;
+  assign choose_second = ~choose_current & second_holds;
+  assign choose_late = ~choose_current & ~second_holds & late_pending;
+  assign choose_candidate = ~choose_current & ~second_holds & ~late_pending & extend_issue;
+  assign choose_first = ~extend_issue & ~second_holds & ~late_pending & dispatch_want;
+  assign request = choose_current | choose_second | choose_late | choose_candidate | choose_first;
+  assign request_kind = choose_current ? KIND_CURRENT : (choose_second | choose_late) ? KIND_SECOND :
                         choose_candidate ? KIND_CANDIDATE : KIND_FIRST;
   assign request_line = choose_current ? extend_current_line : choose_second ? second_line :
+                        choose_late ? slot_line[late_slot] :
                         choose_candidate ? extend_candidate_line :
                         {1'b0, scan_candidate[11:4]};
   // The last lane has no line past its segment; bytes read there are never compared within the limit.
   assign clamped_line = (last && request_line > 9'd255) ? 9'd255 : request_line;
   assign request_chunk_line = {lane_id, 8'd0} + {2'd0, clamped_line};
   assign request_address = {request_chunk_line, 4'd0};
-  assign request_tag = {request_kind[1] ? extend_epoch : epoch, request_kind};
+  // The late slot's pointer is rebuilt from the free pointer, since the slot lies within 16 of it.
+  assign late_tag_slot = {slot_free[4] ^ (late_slot < slot_head), late_slot};
+  assign request_slot = choose_second ? second_slot : choose_late ? late_tag_slot : slot_alloc;
+  assign request_tag = request_kind[1] ? {extend_epoch, 5'd0, request_kind} : {epoch, request_slot, request_kind};
   assign dispatch = choose_first & grant;
 
   // RESOLVE
@@ -183,10 +238,6 @@ module lzc_match_extender (
   wire [4:0]  result_head;
   wire [12:0] result_length;
   wire        result_available;
-  reg  [4:0]  result_fifo [0:7];
-  reg  [15:0] result_equal [0:7];
-  reg  [3:0]  result_write;
-  reg  [3:0]  result_read;
   wire        resolve_drop_now;
   wire        resolve_extend;
   wire        resolve_accept;
@@ -208,51 +259,80 @@ module lzc_match_extender (
   wire [15:0] held_equal;
   wire [4:0]  held_ones;
   wire [4:0]  held_window;
+  wire [4:0]  held_zero;
+  wire [4:0]  known_bytes;
   wire [12:0] held_length;
   reg         known_valid;
   reg  [11:0] known_position;
   reg  [11:0] known_distance;
   reg  [15:0] known_equal;
+  reg         known_partial;
+  reg  [3:0]  known_align;
   wire        extend_complete;
   wire        squash;
   wire        resolve_advance;
   wire        resolve_waiting;
-  wire        extend_drop_read;
-  wire        extend_drop_held;
+  wire        resolve_dropping;
+  wire        drop_dispatched;
+  wire        drop_held;
+  wire        drop_early;
 
   assign resolve_index = resolve_pointer[4:0];
-  // The resolved entry is read a cycle ahead. An entry reaches the resolver only after its scan, so
-  // it was written at least two cycles before.
+  // The resolved entry and the one behind it are read a cycle ahead. An entry reaches the resolver
+  // only after its scan, so it was written at least two cycles before.
   reg  [11:0] head_position;
   reg  [11:0] head_candidate;
-  wire [4:0]  following_index;
+  reg  [11:0] next_position;
+  reg  [11:0] next_candidate;
+  wire [4:0]  read_index;
 
-  assign following_index = resolve_index + 5'd1;
+  assign read_index = resolve_index + {3'd0, resolve_advance & second_drop, resolve_advance ^ second_drop};
   assign resolve_position = head_position;
   assign resolve_candidate = head_candidate;
 
   always @(posedge clk) begin
-    head_position <= resolve_advance ? queue_position[following_index] : queue_position[resolve_index];
-    head_candidate <= resolve_advance ? queue_candidate[following_index] : queue_candidate[resolve_index];
+    head_position <= queue_position[read_index];
+    head_candidate <= queue_candidate[read_index];
+    next_position <= queue_position[read_index + 5'd1];
+    next_candidate <= queue_candidate[read_index + 5'd1];
   end
+
+  // A covered entry behind a dropped one leaves with it, so that the resolver catches up with the
+  // scan after a wait.
+  wire [4:0]  second_index;
+  wire        second_dispatched;
+  wire [3:0]  second_slot_index;
+  wire        second_available;
+  wire        second_drop;
+  wire        second_pop;
+
+  assign second_index = resolve_index + 5'd1;
+  assign second_dispatched = dispatched[second_index];
+  assign second_slot_index = slot_head + {3'd0, dispatched[resolve_index]};
+  assign second_available = slot_done[second_slot_index];
+  assign second_drop = resolve_drop_now & (resolve_pointer + 6'd1 != scan_pointer) & ({1'b0, next_position} < pair_cover) &
+                       (~second_dispatched | second_available | slot_incomplete[second_slot_index]);
+  assign second_pop = second_drop & second_dispatched & second_available;
   // The extended entry leaves the queue when its extension starts. Entries behind it below the
   // confirmed bytes are dropped meanwhile; any other waits for the extension's end.
   assign resolve_waiting = run & (resolve_pointer != scan_pointer);
   assign resolve_ready = resolve_waiting & ~extending;
+  assign resolve_dropping = resolve_waiting & resolve_drop;
   assign resolve_drop = ({1'b0, resolve_position} < pair_cover);
-  assign extend_drop_read = resolve_waiting & extending & dispatched[resolve_index] & result_available & resolve_drop;
-  assign extend_drop_held = resolve_waiting & extending & ~dispatched[resolve_index] & resolve_drop;
   assign limit = last ? 13'd4091 : 13'd4160;
   assign room = limit - {1'b0, resolve_position};
-  assign result_available = (result_write != result_read);
-  assign result_head = result_fifo[result_read[2:0]];
+  assign result_available = slot_done[slot_head];
+  assign result_head = slot_length[slot_head];
   assign result_length = ({8'd0, result_head} < room) ? {8'd0, result_head} : room;
 
+  // A covered candidate that waits for its second line leaves at once; its late responses find the
+  // slot freed and are ignored.
   wire resolve_with_result;
   assign resolve_with_result = resolve_ready & dispatched[resolve_index] & result_available;
-  assign resolve_drop_now = (resolve_with_result & resolve_drop) |
-                            (resolve_ready & ~dispatched[resolve_index] & resolve_drop) |
-                            extend_drop_read | extend_drop_held;
+  assign drop_dispatched = resolve_dropping & dispatched[resolve_index] & result_available;
+  assign drop_early = resolve_dropping & dispatched[resolve_index] & ~result_available & slot_incomplete[slot_head];
+  assign drop_held = resolve_dropping & ~dispatched[resolve_index];
+  assign resolve_drop_now = drop_dispatched | drop_early | drop_held;
   assign resolve_extend = resolve_with_result & ~resolve_drop & (result_head == 5'd16) & (room > 13'd16);
   assign resolve_accept = resolve_with_result & ~resolve_drop & ~resolve_extend &
                           (result_length >= 13'd4) & match_ready;
@@ -260,13 +340,15 @@ module lzc_match_extender (
   assign held_live = resolve_ready & ~dispatched[resolve_index] & ~resolve_drop;
   assign held_related = held_live & known_valid & (resolve_distance == known_distance) &
                         (held_step != 12'd0) & (held_step <= 12'd12);
-  assign held_known = held_related & ((held_ones < held_window) | ({8'd0, held_ones} >= room));
+  // A compare of the first line alone decides only up to that line's end.
+  assign held_known = held_related & ((({8'd0, held_ones} >= room)) |
+                      ((held_ones < held_window) & (~known_partial | (held_zero < known_bytes))));
   assign held_accept = held_known & (held_length >= 13'd4) & match_ready;
   assign held_fail = held_known & (held_length < 13'd4);
-  assign held_extend = held_related & ~held_known;
-  assign mispredict = held_live & ~held_related;
+  assign held_extend = held_related & ~held_known & (held_ones >= 5'd4);
+  assign mispredict = held_live & ~held_known & ~held_extend;
   assign start_extend = resolve_extend | held_extend;
-  assign start_origin = resolve_extend ? 5'd16 : held_window;
+  assign start_origin = resolve_extend ? 5'd16 : held_ones;
   assign extend_complete = extending & extend_finished & match_ready;
   assign squash = mispredict;
   assign resolve_advance = resolve_drop_now | resolve_accept | resolve_fail | held_accept | held_fail | start_extend;
@@ -280,13 +362,18 @@ module lzc_match_extender (
                      ~held_equal[4] ? 5'd4 : ~held_equal[5] ? 5'd5 : ~held_equal[6] ? 5'd6 : ~held_equal[7] ? 5'd7 :
                      ~held_equal[8] ? 5'd8 : ~held_equal[9] ? 5'd9 : ~held_equal[10] ? 5'd10 : ~held_equal[11] ? 5'd11 :
                      ~held_equal[12] ? 5'd12 : ~held_equal[13] ? 5'd13 : ~held_equal[14] ? 5'd14 : ~held_equal[15] ? 5'd15 : 5'd16;
+  assign held_zero = {1'b0, held_step[3:0]} + held_ones;
+  assign known_bytes = 5'd16 - {1'b0, known_align};
   assign held_length = ({8'd0, held_ones} < room) ? {8'd0, held_ones} : room;
 
-  wire result_pop;
-  wire resolved_dispatch;
+  wire       result_pop;
+  wire       slot_release;
+  wire [3:0] known_slot;
+
+  assign known_slot = second_pop ? second_slot_index : slot_head;
   assign result_pop = (resolve_with_result & (resolve_drop | resolve_extend | resolve_accept | resolve_fail)) |
-                      extend_drop_read;
-  assign resolved_dispatch = result_pop;
+                      (drop_dispatched & extending);
+  assign slot_release = result_pop | drop_early;
 
   // Accepted matches to the encoder, registered
   always @(posedge clk) begin
@@ -310,13 +397,16 @@ module lzc_match_extender (
       dispatched <= 32'd0;
       epoch <= 1'b0;
       extend_epoch <= 1'b0;
-      in_flight <= 4'd0;
+      slot_alloc <= 5'd0;
+      slot_free <= 5'd0;
       guess_valid <= 1'b0;
       known_valid <= 1'b0;
       extend_streaming <= 1'b0;
       second_pending <= 1'b0;
       extending <= 1'b0;
       match_cover <= 13'd64;
+      lead_found <= 1'b0;
+      lead_floor <= 13'd64;
     end else begin
       if (pair_valid)
         write_pointer <= write_pointer + 6'd1;
@@ -325,34 +415,45 @@ module lzc_match_extender (
         scan_pointer <= scan_pointer + 6'd1;
         dispatched[scan_index] <= 1'b0;
       end
+      if ((choose_second && grant) || (second_pending && second_cancel))
+        second_pending <= 1'b0;
       if (dispatch) begin
         scan_pointer <= scan_pointer + 6'd1;
         dispatched[scan_index] <= 1'b1;
         guess_position <= scan_position;
         guess_distance <= scan_position - scan_candidate;
+        guess_align <= scan_candidate[3:0];
         guess_valid <= 1'b1;
         second_pending <= 1'b1;
+        second_optional <= ~scan_paired;
         second_line <= {1'b0, scan_candidate[11:4]} + 9'd1;
+        second_slot <= slot_alloc;
+        slot_alloc <= slot_alloc + 5'd1;
       end
-      if (choose_second && grant)
-        second_pending <= 1'b0;
 
-      in_flight <= in_flight + {3'd0, dispatch} - {3'd0, resolved_dispatch};
-
-      if (resolve_advance)
-        resolve_pointer <= resolve_pointer + 6'd1;
+      slot_free <= slot_free + {4'd0, slot_release} + {4'd0, second_drop & second_dispatched};
+      resolve_pointer <= resolve_pointer + {5'd0, resolve_advance} + {5'd0, second_drop};
       if (resolve_accept)
         match_cover <= {1'b0, resolve_position} + result_length;
       if (held_accept)
         match_cover <= {1'b0, resolve_position} + held_length;
-      if (result_pop) begin
+      if (result_pop || second_pop) begin
         known_valid <= 1'b1;
-        known_position <= resolve_position;
-        known_distance <= resolve_distance;
-        known_equal <= result_equal[result_read[2:0]];
+        known_position <= second_pop ? next_position : resolve_position;
+        known_distance <= second_pop ? (next_position - next_candidate) : resolve_distance;
+        known_equal <= slot_equal[known_slot];
+        known_partial <= slot_partial[known_slot];
+        known_align <= slot_align[known_slot];
       end
       if (extend_complete)
         match_cover <= {1'b0, extend_position} + extend_final_length;
+
+      // Until the first match starts, every resolved entry raises the floor below which no match can
+      // start, so the encoder may copy the leading literals up to it.
+      if (resolve_accept || held_accept || start_extend)
+        lead_found <= 1'b1;
+      else if (resolve_advance && !lead_found)
+        lead_floor <= {1'b0, second_drop ? next_position : resolve_position} + 13'd1;
 
       // An extension starts past the bytes already known equal; its line streams are set up a cycle later.
       if (start_extend) begin
@@ -415,7 +516,7 @@ module lzc_match_extender (
       // A squash drops every dispatch in flight; their responses carry the old epoch.
       if (squash) begin
         epoch <= ~epoch;
-        in_flight <= 4'd0;
+        slot_alloc <= slot_free;
         dispatched <= 32'd0;
         guess_valid <= 1'b0;
         second_pending <= 1'b0;
@@ -424,10 +525,60 @@ module lzc_match_extender (
     end
   end
 
+  // Slot contents, written at dispatch and by the compare results
+  wire        result_write;
+  wire [3:0]  result_slot;
+  wire        result_slot_live;
+
+  always @(posedge clk) begin
+    if (dispatch) begin
+      slot_entry[slot_alloc[3:0]] <= scan_index;
+      slot_align[slot_alloc[3:0]] <= scan_candidate[3:0];
+      slot_line[slot_alloc[3:0]] <= {1'b0, scan_candidate[11:4]} + 9'd1;
+    end
+    if (result_write) begin
+      slot_length[result_slot] <= length;
+      slot_equal[result_slot] <= length_equal;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clear || squash) begin
+      slot_done <= 16'd0;
+      slot_incomplete <= 16'd0;
+      slot_wants_second <= 16'd0;
+    end else begin
+      if (dispatch) begin
+        slot_done[slot_alloc[3:0]] <= 1'b0;
+        slot_incomplete[slot_alloc[3:0]] <= 1'b0;
+        slot_paired[slot_alloc[3:0]] <= scan_paired;
+      end
+      if (choose_second && grant)
+        slot_paired[second_slot[3:0]] <= 1'b1;
+      if (result_write) begin
+        slot_done[result_slot] <= ~length_incomplete;
+        slot_incomplete[result_slot] <= length_incomplete;
+        slot_wants_second[result_slot] <= length_incomplete;
+        slot_partial[result_slot] <= length_partial;
+      end
+      if (choose_late && grant)
+        slot_wants_second[late_slot] <= 1'b0;
+      if (drop_early)
+        slot_wants_second[slot_head] <= 1'b0;
+      if (second_drop & second_dispatched)
+        slot_wants_second[second_slot_index] <= 1'b0;
+    end
+  end
+
   // COMPARE PATH
   // Response register, rotation into the comparator registers, byte compare, then the matched length.
   wire         response_current;
   wire [1:0]   response_kind;
+  wire [3:0]   response_slot;
+  wire [3:0]   response_align;
+  wire [127:0] response_bytes;
+  wire         response_paired;
+  wire         response_single;
   wire [127:0] rotate_low;
   wire [3:0]   rotate_offset;
   wire [127:0] rotated;
@@ -436,10 +587,6 @@ module lzc_match_extender (
   reg  [127:0] previous_current;
   reg  [127:0] compare_candidate;
   reg  [127:0] compare_current;
-  wire [127:0] guess_bytes [0:7];
-  wire [3:0]   guess_align [0:7];
-  reg  [3:0]   guess_write;
-  reg  [3:0]   guess_read;
   wire         load_previous_first;
   wire         load_previous_candidate;
   wire         load_previous_current;
@@ -447,13 +594,21 @@ module lzc_match_extender (
   wire         load_compare_current;
   wire         compare_start;
   wire [4:0]   gated_clock;
+  wire [15:0]  first_bytes;
 
-  assign response_current = response_valid & (response_tag[2] == (response_tag[1] ? extend_epoch : epoch));
+  assign response_current = response_valid & (response_tag[7] == (response_tag[1] ? extend_epoch : epoch));
   assign response_kind = response_tag[1:0];
+  assign response_slot = response_tag[5:2];
+  assign response_align = slot_align[response_slot];
+  // The current bytes stay in the queue until the candidate resolves.
+  assign response_bytes = queue_bytes[slot_entry[response_slot]];
+  assign response_paired = slot_paired[response_slot];
+  assign response_single = (response_kind == KIND_FIRST) & ~response_paired;
   assign rotate_low = (response_kind == KIND_CURRENT) ? previous_current :
-                      (response_kind == KIND_SECOND) ? previous_first : previous_candidate;
-  assign rotate_offset = (response_kind == KIND_SECOND) ? guess_align[guess_read[2:0]] :
-                         (response_kind == KIND_CURRENT) ? extend_current_offset : extend_candidate_offset;
+                      (response_kind == KIND_SECOND) ? previous_first :
+                      (response_kind == KIND_FIRST) ? response_data : previous_candidate;
+  assign rotate_offset = response_kind[1] ? ((response_kind == KIND_CURRENT) ? extend_current_offset : extend_candidate_offset) :
+                         response_align;
 
   lzc_byte_rotator u_rotator (
     .low_line  (rotate_low),
@@ -462,12 +617,20 @@ module lzc_match_extender (
     .bytes     (rotated)
   );
 
-  assign load_previous_first = response_current & (response_kind == KIND_FIRST);
+  // Bytes of the candidate's first line, in compare order
+  genvar lane_byte;
+  generate
+    for (lane_byte = 0; lane_byte < 16; lane_byte = lane_byte + 1) begin : g_first
+      assign first_bytes[lane_byte] = ({1'b0, response_align} + lane_byte) < 5'd16;
+    end
+  endgenerate
+
+  assign load_previous_first = response_current & (response_kind == KIND_FIRST) & response_paired;
   assign load_previous_candidate = response_current & (response_kind == KIND_CANDIDATE);
   assign load_previous_current = response_current & (response_kind == KIND_CURRENT);
-  assign load_compare_candidate = response_current & ((response_kind == KIND_SECOND) |
+  assign load_compare_candidate = response_current & (response_single | (response_kind == KIND_SECOND) |
                                   ((response_kind == KIND_CANDIDATE) & extend_candidate_primed));
-  assign load_compare_current = response_current & ((response_kind == KIND_SECOND) |
+  assign load_compare_current = response_current & (response_single | (response_kind == KIND_SECOND) |
                                 ((response_kind == KIND_CURRENT) & extend_current_primed));
   assign compare_start = load_compare_current;
 
@@ -519,44 +682,7 @@ module lzc_match_extender (
     compare_candidate <= rotated;
 
   always @(posedge gated_clock[3])
-    compare_current <= (response_kind == KIND_SECOND) ? guess_bytes[guess_read[2:0]] : rotated;
-
-  // Current bytes of each dispatched candidate, from the hasher
-  wire [7:0] guess_clock;
-
-  generate
-    for (entry = 0; entry < 8; entry = entry + 1) begin : g_guess
-      lzc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (dispatch & (guess_write[2:0] == entry)),
-        .test_enable (scan_mode),
-        .gated_clk   (guess_clock[entry])
-      );
-
-      reg [127:0] bytes;
-      reg [3:0]   align;
-
-      always @(posedge guess_clock[entry]) begin
-        bytes <= queue_bytes[scan_index];
-        align <= scan_candidate[3:0];
-      end
-
-      assign guess_bytes[entry] = bytes;
-      assign guess_align[entry] = align;
-    end
-  endgenerate
-
-  always @(posedge clk) begin
-    if (clear || squash) begin
-      guess_write <= 4'd0;
-      guess_read <= 4'd0;
-    end else begin
-      if (dispatch)
-        guess_write <= guess_write + 4'd1;
-      if (response_current && response_kind == KIND_SECOND)
-        guess_read <= guess_read + 4'd1;
-    end
-  end
+    compare_current <= response_kind[1] ? rotated : response_bytes;
 
   always @(posedge clk) begin
     if (clear || start_extend) begin
@@ -570,23 +696,36 @@ module lzc_match_extender (
     end
   end
 
+  // A first line alone compares the bytes it holds and takes the rest as unequal; a late second line
+  // compares the bytes past the first line and takes the others as equal, as the first compare found.
   reg        compare_valid;
   reg        compare_extend;
   reg        compare_epoch;
+  reg [4:0]  compare_slot;
+  reg [15:0] compare_known;
+  reg        compare_fill;
+  reg        compare_partial;
   reg        length_valid;
   reg        length_extend;
   reg        length_epoch;
+  reg [4:0]  length_slot;
+  reg        length_incomplete;
+  reg        length_partial;
   reg [4:0]  length;
   reg [15:0] length_equal;
+  wire [15:0] byte_same;
   wire [15:0] byte_equal;
   wire [4:0]  leading_equal;
+  wire        known_all_equal;
 
-  genvar lane_byte;
   generate
     for (lane_byte = 0; lane_byte < 16; lane_byte = lane_byte + 1) begin : g_equal
-      assign byte_equal[lane_byte] = compare_candidate[8*lane_byte+7:8*lane_byte] == compare_current[8*lane_byte+7:8*lane_byte];
+      assign byte_same[lane_byte] = compare_candidate[8*lane_byte+7:8*lane_byte] == compare_current[8*lane_byte+7:8*lane_byte];
     end
   endgenerate
+
+  assign byte_equal = (byte_same & compare_known) | (~compare_known & {16{compare_fill}});
+  assign known_all_equal = ((byte_same | ~compare_known) == 16'hFFFF);
 
   assign leading_equal = ~byte_equal[0] ? 5'd0 : ~byte_equal[1] ? 5'd1 : ~byte_equal[2] ? 5'd2 :
                          ~byte_equal[3] ? 5'd3 : ~byte_equal[4] ? 5'd4 : ~byte_equal[5] ? 5'd5 :
@@ -603,10 +742,20 @@ module lzc_match_extender (
       compare_valid <= compare_start;
       length_valid <= compare_valid;
     end
-    compare_extend <= (response_kind == KIND_CURRENT);
-    compare_epoch <= (response_kind == KIND_CURRENT) ? extend_epoch : epoch;
+    if (compare_start) begin
+      compare_extend <= (response_kind == KIND_CURRENT);
+      compare_epoch <= (response_kind == KIND_CURRENT) ? extend_epoch : epoch;
+      compare_slot <= response_tag[6:2];
+      compare_known <= response_kind[1] ? 16'hFFFF : response_single ? first_bytes :
+                       response_paired ? 16'hFFFF : ~first_bytes;
+      compare_fill <= ~response_single;
+      compare_partial <= response_single & (response_align != 4'd0);
+    end
     length_extend <= compare_extend;
     length_epoch <= compare_epoch;
+    length_slot <= compare_slot;
+    length_incomplete <= compare_partial & known_all_equal;
+    length_partial <= compare_partial;
     length <= leading_equal;
     length_equal <= byte_equal;
   end
@@ -621,21 +770,10 @@ module lzc_match_extender (
   assign extend_credit_return = length_current & length_extend & extending & ~extend_finished &
                                 (length == 5'd16) & (extend_next < extend_room);
 
-  always @(posedge clk) begin
-    if (clear || squash) begin
-      result_write <= 4'd0;
-      result_read <= 4'd0;
-    end else begin
-      if (length_current && !length_extend)
-        result_write <= result_write + 4'd1;
-      if (result_pop)
-        result_read <= result_read + 4'd1;
-    end
-    if (length_current && !length_extend) begin
-      result_fifo[result_write[2:0]] <= length;
-      result_equal[result_write[2:0]] <= length_equal;
-    end
-  end
+  // A result counts only while its slot holds the candidate that read it.
+  assign result_slot = length_slot[3:0];
+  assign result_slot_live = ((length_slot - slot_free) < slot_count);
+  assign result_write = length_current & ~length_extend & result_slot_live;
 
   // Bytes already found equal in an extension end no later than the match, so the hasher drops
   // pairs below them before they reach the queue.

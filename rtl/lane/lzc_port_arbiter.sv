@@ -10,7 +10,7 @@ module lzc_port_arbiter (
   output wire         hasher_grant,
   input  wire         extender_request,
   input  wire [14:0]  extender_address,
-  input  wire [2:0]   extender_tag,
+  input  wire [7:0]   extender_tag,
   output wire         extender_grant,
   input  wire         encoder_request,
   input  wire [14:0]  encoder_address,
@@ -26,7 +26,7 @@ module lzc_port_arbiter (
   output wire         response_hasher,
   output wire         response_extender,
   output wire         response_encoder,
-  output wire [2:0]   response_tag,
+  output wire [7:0]   response_tag,
   output wire [127:0] response_data,
   output wire         response_waited,
   output wire [7:0]   response_issue_cycle,
@@ -55,7 +55,7 @@ module lzc_port_arbiter (
   // OWNER QUEUE
   // One entry a request in flight, popped by its response in order.
   reg [1:0]  owner [0:15];
-  reg [2:0]  owner_tag [0:15];
+  reg [7:0]  owner_tag [0:15];
   reg [7:0]  owner_issue [0:15];
   reg [4:0]  owner_write;
   reg [4:0]  owner_read;
@@ -128,7 +128,7 @@ module lzc_port_arbiter (
   wire [3:0] read_index;
   wire [3:0] next_index;
   reg  [1:0] head_owner;
-  reg  [2:0] head_tag;
+  reg  [7:0] head_tag;
   reg  [7:0] head_issue;
 
   assign read_index = owner_read[3:0];

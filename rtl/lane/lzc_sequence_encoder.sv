@@ -11,6 +11,7 @@ module lzc_sequence_encoder (
   input  wire [12:0]  match_length,
   output wire         match_ready,
   input  wire         extender_done,
+  input  wire [12:0]  lead_floor,
   output wire         request,
   output wire [14:0]  request_address,
   input  wire         grant,
@@ -60,6 +61,8 @@ module lzc_sequence_encoder (
 
   // LITERAL FETCH
   // Each literal run is read again from the window, one request a line, once the match closing it is known.
+  // Before the first match the leading literals are copied line by line up to the floor below which no
+  // match can start; they stand raw at the same place in the output half.
   reg  [12:0] fetch_start;
   reg         fetch_active;
   reg  [8:0]  fetch_line;
@@ -73,13 +76,18 @@ module lzc_sequence_encoder (
   wire [12:0] fetch_match_end;
   wire [11:0] fetch_last_byte;
   wire [10:0] request_chunk_line;
+  wire        copy_want;
+  wire [12:0] copy_end;
 
   assign literal_count = literal_write - literal_read;
+  assign copy_end = fetch_start + 13'd16;
+  assign copy_want = ~fetch_active & ~fetch_final & ~extender_done & (fetch_read == queue_write) &
+                     (copy_end <= lead_floor);
   assign fetch_position = queue_position[fetch_read[1:0]];
   assign fetch_match_end = {1'b0, fetch_position} + queue_length[fetch_read[1:0]];
   assign fetch_last_byte = fetch_position - 12'd1;
-  assign request = run & fetch_active & ((fetch_in_flight + literal_count) < 4'd8);
-  assign request_chunk_line = {lane_id, 8'd0} + {2'd0, fetch_line};
+  assign request = run & (fetch_active | copy_want) & ((fetch_in_flight + literal_count) < 4'd8);
+  assign request_chunk_line = {lane_id, 8'd0} + (fetch_active ? {2'd0, fetch_line} : {3'd0, fetch_start[11:4]});
   assign request_address = {request_chunk_line, 4'd0};
 
   always @(posedge clk) begin
@@ -100,6 +108,8 @@ module lzc_sequence_encoder (
           if (fetch_line == fetch_last)
             fetch_active <= 1'b0;
         end
+      end else if (copy_want && grant) begin
+        fetch_start <= copy_end;
       end else if (run && fetch_read != queue_write) begin
         fetch_read <= fetch_read + 3'd1;
         fetch_start <= fetch_match_end;
@@ -205,10 +215,12 @@ module lzc_sequence_encoder (
   reg  [3:0]   item_start;
   reg  [4:0]   item_count;
   wire         literal_ready;
+  wire         lead_copy;
   wire [3:0]   literal_first;
   wire [3:0]   literal_end;
 
   assign literal_ready = (literal_count != 4'd0);
+  assign lead_copy = ~have_first & ~entry_ready & ~final_ready & literal_ready;
   assign literal_first = (run_line == run_first_line) ? run_start[3:0] : 4'd0;
   assign literal_end = (run_line == run_last_line) ? run_last_byte[3:0] : 4'd15;
 
@@ -218,6 +230,11 @@ module lzc_sequence_encoder (
     item_start = 4'd0;
     item_count = 5'd1;
     case (state)
+      STATE_IDLE: begin
+        item_valid = lead_copy;
+        item_data = literal_line[literal_read[2:0]];
+        item_count = 5'd16;
+      end
       STATE_TOKEN: begin
         item_valid = 1'b1;
         item_data[7:0] = {token_literals, token_match};
@@ -265,7 +282,7 @@ module lzc_sequence_encoder (
       overflow <= 1'b0;
       handoff_over <= 7'd0;
     end else if (run) begin
-      if (state == STATE_LITERALS && item_take)
+      if ((state == STATE_LITERALS || state == STATE_IDLE) && item_take)
         literal_read <= literal_read + 4'd1;
       case (state)
         STATE_IDLE: begin
@@ -280,11 +297,11 @@ module lzc_sequence_encoder (
             sequence_length <= emit_length;
             if (!have_first) begin
               have_first <= 1'b1;
-              lead_length <= emit_literals;
+              lead_length <= {1'b0, emit_position};
               first_offset <= queue_offset[emit_read[1:0]];
               first_length <= emit_length;
               after_literals <= AFTER_LEAD;
-              state <= STATE_LITERALS;
+              state <= (emit_literals != 13'd0) ? STATE_LITERALS : STATE_IDLE;
             end else begin
               after_literals <= AFTER_SEQUENCE;
               state <= STATE_TOKEN;
@@ -304,6 +321,8 @@ module lzc_sequence_encoder (
               handoff_over <= (emit_start > SEGMENT) ? emit_start[6:0] : 7'd0;
               state <= (emit_start < SEGMENT) ? STATE_LITERALS : STATE_FLUSH;
             end
+          end else if (item_take) begin
+            emit_start <= emit_start + 13'd16;
           end
         end
         STATE_TOKEN: begin
