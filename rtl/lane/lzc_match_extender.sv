@@ -140,7 +140,8 @@ module lzc_match_extender (
   // The hasher queues no pair with the candidate at or past the position or past the last match start.
   assign scan_drop = ({1'b0, scan_position} < pair_cover);
   assign scan_step = scan_position - guess_position;
-  // A candidate that read its first line alone leaves held only those with four of their bytes in it.
+  // The first line alone may decide the last dispatched candidate, so a candidate is held only when
+  // four of its bytes lie in that line.
   assign scan_hold = guess_valid & scan_same_distance & (scan_step != 12'd0) & (scan_step <= 12'd12) &
                      ((guess_align >= PAIRED_ALIGN) | (({1'b0, scan_step[3:0]} + {1'b0, guess_align}) <= 5'd12));
   assign scan_skip = (scan_ready & (scan_drop | scan_hold)) | (scan_waiting & extending & ~extend_ready & scan_drop);
@@ -151,7 +152,9 @@ module lzc_match_extender (
   // Each dispatched candidate holds a slot from its dispatch to its resolution, in dispatch order. A
   // candidate whose first line holds at most four of its bytes reads both lines at once. One whose first
   // line holds more reads the second with it only when the port has nothing else to do, and otherwise
-  // reads it later, when all the bytes of the first line compare equal.
+  // reads it later, when all the bytes of the first line compare equal. After two failed checks in a
+  // row every candidate reads both lines, because the ones behind them are likely live, and a live one
+  // that matches then needs no late second line.
   reg  [4:0]  slot_alloc;
   reg  [4:0]  slot_free;
   wire [4:0]  slot_count;
@@ -174,16 +177,14 @@ module lzc_match_extender (
   wire        scan_paired;
   reg  [4:0]  second_slot;
   reg  [3:0]  guess_align;
+  reg  [1:0]  checks_failed;          // the last two checks resolved
 
   assign slot_count = slot_alloc - slot_free;
   assign slot_head = slot_free[3:0];
-  assign scan_paired = (scan_candidate[3:0] >= PAIRED_ALIGN);
-  assign late_pending = (slot_wants_second != 16'd0);
-  assign late_slot = slot_wants_second[0] ? 4'd0 : slot_wants_second[1] ? 4'd1 : slot_wants_second[2] ? 4'd2 :
-                     slot_wants_second[3] ? 4'd3 : slot_wants_second[4] ? 4'd4 : slot_wants_second[5] ? 4'd5 :
-                     slot_wants_second[6] ? 4'd6 : slot_wants_second[7] ? 4'd7 : slot_wants_second[8] ? 4'd8 :
-                     slot_wants_second[9] ? 4'd9 : slot_wants_second[10] ? 4'd10 : slot_wants_second[11] ? 4'd11 :
-                     slot_wants_second[12] ? 4'd12 : slot_wants_second[13] ? 4'd13 : slot_wants_second[14] ? 4'd14 : 4'd15;
+  assign scan_paired = (scan_candidate[3:0] >= PAIRED_ALIGN) | (checks_failed == 2'd3);
+  // Late second lines are read for the two oldest slots only, which the resolver needs first.
+  assign late_pending = slot_wants_second[slot_head] | slot_wants_second[slot_head + 4'd1];
+  assign late_slot = slot_wants_second[slot_head] ? slot_head : slot_head + 4'd1;
 
   // REQUESTS
   wire        extend_issue;
@@ -325,7 +326,7 @@ module lzc_match_extender (
   assign result_head = slot_length[slot_head];
   assign result_length = ({8'd0, result_head} < room) ? {8'd0, result_head} : room;
 
-  // A covered candidate that waits for its second line leaves at once; its late responses find the
+  // A covered candidate that waits for its second line leaves at once. Its late responses find the
   // slot freed and are ignored.
   wire resolve_with_result;
   assign resolve_with_result = resolve_ready & dispatched[resolve_index] & result_available;
@@ -407,6 +408,7 @@ module lzc_match_extender (
       match_cover <= 13'd64;
       lead_found <= 1'b0;
       lead_floor <= 13'd64;
+      checks_failed <= 2'd0;
     end else begin
       if (pair_valid)
         write_pointer <= write_pointer + 6'd1;
@@ -437,6 +439,8 @@ module lzc_match_extender (
         match_cover <= {1'b0, resolve_position} + result_length;
       if (held_accept)
         match_cover <= {1'b0, resolve_position} + held_length;
+      if (result_pop)
+        checks_failed <= {checks_failed[0], result_head < 5'd4};
       if (result_pop || second_pop) begin
         known_valid <= 1'b1;
         known_position <= second_pop ? next_position : resolve_position;
@@ -696,7 +700,7 @@ module lzc_match_extender (
     end
   end
 
-  // A first line alone compares the bytes it holds and takes the rest as unequal; a late second line
+  // A first line alone compares the bytes it holds and takes the rest as unequal. A late second line
   // compares the bytes past the first line and takes the others as equal, as the first compare found.
   reg        compare_valid;
   reg        compare_extend;
