@@ -279,41 +279,20 @@ module lzc_match_extender (
   wire        drop_early;
 
   assign resolve_index = resolve_pointer[4:0];
-  // The resolved entry and the one behind it are read a cycle ahead. An entry reaches the resolver
-  // only after its scan, so it was written at least two cycles before.
+  // The resolved entry is read a cycle ahead. An entry reaches the resolver only after its scan, so
+  // it was written at least two cycles before.
   reg  [11:0] head_position;
   reg  [11:0] head_candidate;
-  reg  [11:0] next_position;
-  reg  [11:0] next_candidate;
-  wire [4:0]  read_index;
+  wire [4:0]  following_index;
 
-  assign read_index = resolve_index + {3'd0, resolve_advance & second_drop, resolve_advance ^ second_drop};
+  assign following_index = resolve_index + 5'd1;
   assign resolve_position = head_position;
   assign resolve_candidate = head_candidate;
 
   always @(posedge clk) begin
-    head_position <= queue_position[read_index];
-    head_candidate <= queue_candidate[read_index];
-    next_position <= queue_position[read_index + 5'd1];
-    next_candidate <= queue_candidate[read_index + 5'd1];
+    head_position <= resolve_advance ? queue_position[following_index] : queue_position[resolve_index];
+    head_candidate <= resolve_advance ? queue_candidate[following_index] : queue_candidate[resolve_index];
   end
-
-  // A covered entry behind a dropped one leaves with it, so that the resolver catches up with the
-  // scan after a wait.
-  wire [4:0]  second_index;
-  wire        second_dispatched;
-  wire [3:0]  second_slot_index;
-  wire        second_available;
-  wire        second_drop;
-  wire        second_pop;
-
-  assign second_index = resolve_index + 5'd1;
-  assign second_dispatched = dispatched[second_index];
-  assign second_slot_index = slot_head + {3'd0, dispatched[resolve_index]};
-  assign second_available = slot_done[second_slot_index];
-  assign second_drop = resolve_drop_now & (resolve_pointer + 6'd1 != scan_pointer) & ({1'b0, next_position} < pair_cover) &
-                       (~second_dispatched | second_available | slot_incomplete[second_slot_index]);
-  assign second_pop = second_drop & second_dispatched & second_available;
   // The extended entry leaves the queue when its extension starts. Entries behind it below the
   // confirmed bytes are dropped meanwhile; any other waits for the extension's end.
   assign resolve_waiting = run & (resolve_pointer != scan_pointer);
@@ -367,11 +346,8 @@ module lzc_match_extender (
   assign known_bytes = 5'd16 - {1'b0, known_align};
   assign held_length = ({8'd0, held_ones} < room) ? {8'd0, held_ones} : room;
 
-  wire       result_pop;
-  wire       slot_release;
-  wire [3:0] known_slot;
-
-  assign known_slot = second_pop ? second_slot_index : slot_head;
+  wire result_pop;
+  wire slot_release;
   assign result_pop = (resolve_with_result & (resolve_drop | resolve_extend | resolve_accept | resolve_fail)) |
                       (drop_dispatched & extending);
   assign slot_release = result_pop | drop_early;
@@ -433,21 +409,23 @@ module lzc_match_extender (
         slot_alloc <= slot_alloc + 5'd1;
       end
 
-      slot_free <= slot_free + {4'd0, slot_release} + {4'd0, second_drop & second_dispatched};
-      resolve_pointer <= resolve_pointer + {5'd0, resolve_advance} + {5'd0, second_drop};
+      if (slot_release)
+        slot_free <= slot_free + 5'd1;
+      if (resolve_advance)
+        resolve_pointer <= resolve_pointer + 6'd1;
       if (resolve_accept)
         match_cover <= {1'b0, resolve_position} + result_length;
       if (held_accept)
         match_cover <= {1'b0, resolve_position} + held_length;
       if (result_pop)
         checks_failed <= {checks_failed[0], result_head < 5'd4};
-      if (result_pop || second_pop) begin
+      if (result_pop) begin
         known_valid <= 1'b1;
-        known_position <= second_pop ? next_position : resolve_position;
-        known_distance <= second_pop ? (next_position - next_candidate) : resolve_distance;
-        known_equal <= slot_equal[known_slot];
-        known_partial <= slot_partial[known_slot];
-        known_align <= slot_align[known_slot];
+        known_position <= resolve_position;
+        known_distance <= resolve_distance;
+        known_equal <= slot_equal[slot_head];
+        known_partial <= slot_partial[slot_head];
+        known_align <= slot_align[slot_head];
       end
       if (extend_complete)
         match_cover <= {1'b0, extend_position} + extend_final_length;
@@ -457,7 +435,7 @@ module lzc_match_extender (
       if (resolve_accept || held_accept || start_extend)
         lead_found <= 1'b1;
       else if (resolve_advance && !lead_found)
-        lead_floor <= {1'b0, second_drop ? next_position : resolve_position} + 13'd1;
+        lead_floor <= {1'b0, resolve_position} + 13'd1;
 
       // An extension starts past the bytes already known equal; its line streams are set up a cycle later.
       if (start_extend) begin
@@ -569,8 +547,6 @@ module lzc_match_extender (
         slot_wants_second[late_slot] <= 1'b0;
       if (drop_early)
         slot_wants_second[slot_head] <= 1'b0;
-      if (second_drop & second_dispatched)
-        slot_wants_second[second_slot_index] <= 1'b0;
     end
   end
 
