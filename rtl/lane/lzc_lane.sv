@@ -235,6 +235,7 @@ module lzc_lane (
     .reset_q              (reset_q),
     .clear                (clear),
     .run                  (running),
+    .scan_mode            (scan_mode),
     .slot_half            (slot_half),
     .hasher_request       (hasher_request),
     .hasher_address       (hasher_address),

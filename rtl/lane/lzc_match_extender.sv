@@ -110,6 +110,9 @@ module lzc_match_extender (
   reg  [12:0] extend_final_length;
   reg  [3:0]  extend_credit;          // line pairs the stream may issue ahead of its compares
   reg         lead_found;
+  reg  [3:0]  guess_align;
+  wire [4:0]  slot_count;
+  wire        second_cancel;
 
   // DISPATCH
   // A candidate ahead of the cover is read before the older ones resolve. A candidate at the same distance
@@ -157,17 +160,15 @@ module lzc_match_extender (
   // that matches then needs no late second line.
   reg  [4:0]  slot_alloc;
   reg  [4:0]  slot_free;
-  wire [4:0]  slot_count;
-  reg  [4:0]  slot_entry [0:15];      // queue entry of the candidate
-  reg  [3:0]  slot_align [0:15];
-  reg  [8:0]  slot_line [0:15];       // candidate's second line
-  reg  [4:0]  slot_length [0:15];
-  reg  [15:0] slot_equal [0:15];
+  wire [4:0]  slot_entry [0:15];      // queue entry of the candidate
+  wire [3:0]  slot_align [0:15];
+  wire [8:0]  slot_line [0:15];       // candidate's second line
+  wire [4:0]  slot_length [0:15];
+  wire [15:0] slot_equal [0:15];
   reg  [15:0] slot_done;
   reg  [15:0] slot_partial;           // first line alone, bytes past it unknown
   reg  [15:0] slot_paired;            // second line read right after the first
   reg         second_optional;
-  wire        second_cancel;
   wire        second_holds;
   reg  [15:0] slot_incomplete;        // first line equal to its end
   reg  [15:0] slot_wants_second;
@@ -176,7 +177,6 @@ module lzc_match_extender (
   wire        late_pending;
   wire        scan_paired;
   reg  [4:0]  second_slot;
-  reg  [3:0]  guess_align;
   reg  [1:0]  checks_failed;          // the last two checks resolved
 
   assign slot_count = slot_alloc - slot_free;
@@ -511,18 +511,49 @@ module lzc_match_extender (
   wire        result_write;
   wire [3:0]  result_slot;
   wire        result_slot_live;
+  wire [15:0] slot_dispatch_clock;
+  wire [15:0] slot_result_clock;
 
-  always @(posedge clk) begin
-    if (dispatch) begin
-      slot_entry[slot_alloc[3:0]] <= scan_index;
-      slot_align[slot_alloc[3:0]] <= scan_candidate[3:0];
-      slot_line[slot_alloc[3:0]] <= {1'b0, scan_candidate[11:4]} + 9'd1;
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_slot
+      lzc_clock_gate u_gate_dispatch (
+        .clk         (clk),
+        .enable      (dispatch & (slot_alloc[3:0] == entry)),
+        .test_enable (scan_mode),
+        .gated_clk   (slot_dispatch_clock[entry])
+      );
+
+      lzc_clock_gate u_gate_result (
+        .clk         (clk),
+        .enable      (result_write & (result_slot == entry)),
+        .test_enable (scan_mode),
+        .gated_clk   (slot_result_clock[entry])
+      );
+
+      reg [4:0]  queue_entry;
+      reg [3:0]  align;
+      reg [8:0]  line;
+      reg [4:0]  length_found;
+      reg [15:0] equal;
+
+      always @(posedge slot_dispatch_clock[entry]) begin
+        queue_entry <= scan_index;
+        align <= scan_candidate[3:0];
+        line <= {1'b0, scan_candidate[11:4]} + 9'd1;
+      end
+
+      always @(posedge slot_result_clock[entry]) begin
+        length_found <= length;
+        equal <= length_equal;
+      end
+
+      assign slot_entry[entry] = queue_entry;
+      assign slot_align[entry] = align;
+      assign slot_line[entry] = line;
+      assign slot_length[entry] = length_found;
+      assign slot_equal[entry] = equal;
     end
-    if (result_write) begin
-      slot_length[result_slot] <= length;
-      slot_equal[result_slot] <= length_equal;
-    end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (clear || squash) begin

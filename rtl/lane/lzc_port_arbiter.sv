@@ -4,6 +4,7 @@ module lzc_port_arbiter (
   input  wire         reset_q,
   input  wire         clear,
   input  wire         run,
+  input  wire         scan_mode,
   input  wire         slot_half,
   input  wire         hasher_request,
   input  wire [14:0]  hasher_address,
@@ -54,9 +55,9 @@ module lzc_port_arbiter (
 
   // OWNER QUEUE
   // One entry a request in flight, popped by its response in order.
-  reg [1:0]  owner [0:15];
-  reg [7:0]  owner_tag [0:15];
-  reg [7:0]  owner_issue [0:15];
+  wire [1:0] owner [0:15];
+  wire [7:0] owner_tag [0:15];
+  wire [7:0] owner_issue [0:15];
   reg [4:0]  owner_write;
   reg [4:0]  owner_read;
   wire [4:0] owner_count;
@@ -161,13 +162,33 @@ module lzc_port_arbiter (
     end
   end
 
-  always @(posedge clk) begin
-    if (issue) begin
-      owner[owner_write[3:0]] <= issue_extender ? OWNER_EXTENDER : (issue_hasher ? OWNER_HASHER : OWNER_ENCODER);
-      owner_tag[owner_write[3:0]] <= extender_tag;
-      owner_issue[owner_write[3:0]] <= cycle_count + 8'd1;
+  wire [15:0] owner_clock;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_owner
+      lzc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (issue & (owner_write[3:0] == entry)),
+        .test_enable (scan_mode),
+        .gated_clk   (owner_clock[entry])
+      );
+
+      reg [1:0] requester;
+      reg [7:0] tag;
+      reg [7:0] issued;
+
+      always @(posedge owner_clock[entry]) begin
+        requester <= issue_extender ? OWNER_EXTENDER : (issue_hasher ? OWNER_HASHER : OWNER_ENCODER);
+        tag <= extender_tag;
+        issued <= cycle_count + 8'd1;
+      end
+
+      assign owner[entry] = requester;
+      assign owner_tag[entry] = tag;
+      assign owner_issue[entry] = issued;
     end
-  end
+  endgenerate
 
   // CYCLE COUNT FOR THE ROUND-TRIP CHECK
   always @(posedge clk) begin
