@@ -89,7 +89,6 @@ module lzc_match_extender (
   reg  [11:0] guess_distance;
   reg         guess_valid;
   reg         second_pending;
-  reg  [8:0]  second_line;
   reg         extending;
   reg  [11:0] extend_position;
   reg  [11:0] extend_candidate;
@@ -110,7 +109,7 @@ module lzc_match_extender (
   reg  [12:0] extend_final_length;
   reg  [3:0]  extend_credit;          // line pairs the stream may issue ahead of its compares
   reg         lead_found;
-  reg  [3:0]  guess_align;
+  reg  [3:0]  guess_reach;            // last step held behind the last dispatched candidate
   wire [4:0]  slot_count;
   wire        second_cancel;
 
@@ -145,8 +144,7 @@ module lzc_match_extender (
   assign scan_step = scan_position - guess_position;
   // The first line alone may decide the last dispatched candidate, so a candidate is held only when
   // four of its bytes lie in that line.
-  assign scan_hold = guess_valid & scan_same_distance & (scan_step != 12'd0) & (scan_step <= 12'd12) &
-                     ((guess_align >= PAIRED_ALIGN) | (({1'b0, scan_step[3:0]} + {1'b0, guess_align}) <= 5'd12));
+  assign scan_hold = guess_valid & scan_same_distance & (scan_step != 12'd0) & (scan_step <= {8'd0, guess_reach});
   assign scan_skip = (scan_ready & (scan_drop | scan_hold)) | (scan_waiting & extending & ~extend_ready & scan_drop);
   assign dispatch_ready = scan_ready & ~scan_drop & ~scan_hold & (slot_count != SLOTS);
   assign dispatch_want = dispatch_ready & (~second_pending | second_cancel);
@@ -214,7 +212,7 @@ module lzc_match_extender (
   assign request = choose_current | choose_second | choose_late | choose_candidate | choose_first;
   assign request_kind = choose_current ? KIND_CURRENT : (choose_second | choose_late) ? KIND_SECOND :
                         choose_candidate ? KIND_CANDIDATE : KIND_FIRST;
-  assign request_line = choose_current ? extend_current_line : choose_second ? second_line :
+  assign request_line = choose_current ? extend_current_line : choose_second ? slot_line[second_slot[3:0]] :
                         choose_late ? slot_line[late_slot] :
                         choose_candidate ? extend_candidate_line :
                         {1'b0, scan_candidate[11:4]};
@@ -400,11 +398,10 @@ module lzc_match_extender (
         dispatched[scan_index] <= 1'b1;
         guess_position <= scan_position;
         guess_distance <= scan_position - scan_candidate;
-        guess_align <= scan_candidate[3:0];
+        guess_reach <= scan_paired ? 4'd12 : 4'd12 - scan_candidate[3:0];
         guess_valid <= 1'b1;
         second_pending <= 1'b1;
         second_optional <= ~scan_paired;
-        second_line <= {1'b0, scan_candidate[11:4]} + 9'd1;
         second_slot <= slot_alloc;
         slot_alloc <= slot_alloc + 5'd1;
       end
