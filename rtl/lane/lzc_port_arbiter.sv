@@ -4,13 +4,14 @@ module lzc_port_arbiter (
   input  wire         reset_q,
   input  wire         clear,
   input  wire         run,
+  input  wire         scan_mode,
   input  wire         slot_half,
   input  wire         hasher_request,
   input  wire [14:0]  hasher_address,
   output wire         hasher_grant,
   input  wire         extender_request,
   input  wire [14:0]  extender_address,
-  input  wire [2:0]   extender_tag,
+  input  wire [7:0]   extender_tag,
   output wire         extender_grant,
   input  wire         encoder_request,
   input  wire [14:0]  encoder_address,
@@ -26,7 +27,7 @@ module lzc_port_arbiter (
   output wire         response_hasher,
   output wire         response_extender,
   output wire         response_encoder,
-  output wire [2:0]   response_tag,
+  output wire [7:0]   response_tag,
   output wire [127:0] response_data,
   output wire         response_waited,
   output wire [7:0]   response_issue_cycle,
@@ -54,9 +55,9 @@ module lzc_port_arbiter (
 
   // OWNER QUEUE
   // One entry a request in flight, popped by its response in order.
-  reg [1:0]  owner [0:15];
-  reg [2:0]  owner_tag [0:15];
-  reg [7:0]  owner_issue [0:15];
+  wire [1:0] owner [0:15];
+  wire [7:0] owner_tag [0:15];
+  wire [7:0] owner_issue [0:15];
   reg [4:0]  owner_write;
   reg [4:0]  owner_read;
   wire [4:0] owner_count;
@@ -74,20 +75,31 @@ module lzc_port_arbiter (
   assign credit_available = (outstanding != 4'd8);
 
   // ARBITER
-  // Fixed priority: extender, hasher, encoder.
+  // The hasher goes first, since its line ring bounds it to 257 requests a slot. The extender and
+  // the encoder take turns when both ask, so that literal re-reads keep pace with the matches.
   wire issue;
   wire issue_extender;
   wire issue_hasher;
   wire issue_encoder;
+  reg  encoder_turn;
 
   assign issue = run & credit_available & ~owner_full & (extender_request | hasher_request | encoder_request);
-  assign issue_extender = issue & extender_request;
-  assign issue_hasher = issue & ~extender_request & hasher_request;
-  assign issue_encoder = issue & ~extender_request & ~hasher_request;
+  assign issue_hasher = issue & hasher_request;
+  assign issue_extender = issue & ~hasher_request & extender_request & ~(encoder_request & encoder_turn);
+  assign issue_encoder = issue & ~hasher_request & encoder_request & ~(extender_request & ~encoder_turn);
 
   assign extender_grant = issue_extender;
   assign hasher_grant = issue_hasher;
   assign encoder_grant = issue_encoder;
+
+  always @(posedge clk) begin
+    if (clear)
+      encoder_turn <= 1'b0;
+    else if (issue_extender & encoder_request)
+      encoder_turn <= 1'b1;
+    else if (issue_encoder)
+      encoder_turn <= 1'b0;
+  end
 
   always @(posedge clk) begin
     if (reset_q)
@@ -95,10 +107,10 @@ module lzc_port_arbiter (
     else
       xrq_valid <= issue;
     xrq_half <= slot_half;
-    if (issue_extender)
-      xrq_addr <= extender_address;
-    else if (issue_hasher)
+    if (issue_hasher)
       xrq_addr <= hasher_address;
+    else if (issue_extender)
+      xrq_addr <= extender_address;
     else
       xrq_addr <= encoder_address;
   end
@@ -117,7 +129,7 @@ module lzc_port_arbiter (
   wire [3:0] read_index;
   wire [3:0] next_index;
   reg  [1:0] head_owner;
-  reg  [2:0] head_tag;
+  reg  [7:0] head_tag;
   reg  [7:0] head_issue;
 
   assign read_index = owner_read[3:0];
@@ -150,13 +162,33 @@ module lzc_port_arbiter (
     end
   end
 
-  always @(posedge clk) begin
-    if (issue) begin
-      owner[owner_write[3:0]] <= issue_extender ? OWNER_EXTENDER : (issue_hasher ? OWNER_HASHER : OWNER_ENCODER);
-      owner_tag[owner_write[3:0]] <= extender_tag;
-      owner_issue[owner_write[3:0]] <= cycle_count + 8'd1;
+  wire [15:0] owner_clock;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_owner
+      lzc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (issue & (owner_write[3:0] == entry)),
+        .test_enable (scan_mode),
+        .gated_clk   (owner_clock[entry])
+      );
+
+      reg [1:0] requester;
+      reg [7:0] tag;
+      reg [7:0] issued;
+
+      always @(posedge owner_clock[entry]) begin
+        requester <= issue_extender ? OWNER_EXTENDER : (issue_hasher ? OWNER_HASHER : OWNER_ENCODER);
+        tag <= extender_tag;
+        issued <= cycle_count + 8'd1;
+      end
+
+      assign owner[entry] = requester;
+      assign owner_tag[entry] = tag;
+      assign owner_issue[entry] = issued;
     end
-  end
+  endgenerate
 
   // CYCLE COUNT FOR THE ROUND-TRIP CHECK
   always @(posedge clk) begin
