@@ -7,7 +7,6 @@ module lzc_deadline_tb;
   localparam int DEADLINE = 5484;
   localparam int FIRST_TARGET = DEADLINE - 8;
   localparam int TARGETS = 8;
-  localparam int TARGETS_NEEDED = 6;
   localparam int SEGMENT = 4096;
   localparam int SEGMENT_WORDS = 256;
   localparam int CHUNK_WORDS = 2048;
@@ -16,6 +15,8 @@ module lzc_deadline_tb;
   localparam int PATTERN_BYTES = 128;
   localparam int OVERRUN = 32;       // bytes of the pattern in the next lane
   localparam int PROBE_LIMIT = 72;
+  localparam int SHORT_PROBE_LIMIT = 6;
+  localparam int TAIL_LIMIT = 48;
   localparam longint CYCLE_LIMIT = 1200000;
   localparam logic [127:0] UNSET = {4{32'hDEADBEEF}};
 
@@ -133,8 +134,11 @@ module lzc_deadline_tb;
   // position is a failed candidate check, then quiet bytes again, and ends
   // in a 16-byte pattern repeated over its last 128 bytes and the first 32 of
   // the next lane, so that its last match runs into that lane. The prefix
-  // sets the lane's count, two to four cycles a byte, and the head moves it
-  // by about a cycle a byte.
+  // sets the lane's count, two to four cycles a byte. The head moves it by
+  // about a cycle a byte, but shifts every later line crossing. The tail
+  // places one more failed check that many quiet bytes after the prefix,
+  // which delays the growth of the skip step and so adds about a cycle a
+  // byte without moving the prefix.
   int lanes = 0;
   int beats = 0;
   int chunk_bytes = 0;
@@ -148,7 +152,12 @@ module lzc_deadline_tb;
     bit slow_throughout;
     int head;
     int prefix;
+    int tail;                        // -1 for no extra check
   } shape_t;
+
+  function automatic string shape_name(input shape_t shape);
+    return $sformatf("head %0d, prefix %0d, tail %0d", shape.head, shape.prefix, shape.tail);
+  endfunction
 
   function automatic logic [7:0] segment_byte(input logic [127:0] words [SEGMENT_WORDS], input int offset);
     logic [127:0] word;
@@ -178,7 +187,7 @@ module lzc_deadline_tb;
     return product[31:20];
   endfunction
 
-  function automatic void build_lane(input int head, input int prefix);
+  function automatic void build_lane(input int head, input int prefix, input int tail);
     logic [3:0] tags [256][4];
     int fill [256];
     bit results [SEGMENT];
@@ -189,6 +198,7 @@ module lzc_deadline_tb;
     int quiet_end;
     logic [11:0] hash;
     bit hit;
+    bit placed;
     quiet_end = SEGMENT - PATTERN_BYTES;
     for (int offset = 0; offset < SEGMENT; offset++)
       if (offset < head) lane_bytes[offset] = segment_byte(quiet_words, offset);
@@ -200,8 +210,20 @@ module lzc_deadline_tb;
     visit = 0;
     step = 1;
     misses = 0;
+    placed = tail < 0;
     while (position <= SEGMENT - 4) begin
-      if (position + 3 < head || position + 3 >= head + prefix && position + 3 < quiet_end)
+      // the tail's check, a tag that is in its bucket
+      if (!placed && position >= head + prefix + tail && position + 3 < quiet_end) begin
+        placed = 1'b1;
+        for (int value = 0; value < 256; value++) begin
+          hash = hash_at(position);
+          hit = 1'b0;
+          for (int way = 0; way < fill[hash[7:0]]; way++)
+            if (tags[hash[7:0]][way] == hash[11:8]) hit = 1'b1;
+          if (hit) break;
+          lane_bytes[position + 3] = lane_bytes[position + 3] + 8'd1;
+        end
+      end else if (position + 3 < head || position + 3 >= head + prefix && position + 3 < quiet_end)
         for (int value = 0; value < 256; value++) begin
           hash = hash_at(position);
           hit = 1'b0;
@@ -538,12 +560,13 @@ module lzc_deadline_tb;
     longint final_cycle;
     int previous_count;
     string name;
-    name = shape.slow_throughout ? "slow throughout" : $sformatf("head %0d, prefix %0d", shape.head, shape.prefix);
-    if (!shape.slow_throughout) build_lane(shape.head, shape.prefix);
+    name = shape.slow_throughout ? "slow throughout" : shape_name(shape);
+    if (!shape.slow_throughout) build_lane(shape.head, shape.prefix, shape.tail);
     if (stitcher_busy) begin
       previous.slow_throughout = 1'b1;
       previous.head = 0;
       previous.prefix = SEGMENT;
+      previous.tail = -1;
       source_queue.push_back(previous);
       source_queue.push_back(shape);
       while (final_cycles.size() < 1 && !finished) @(posedge clk);
@@ -579,31 +602,39 @@ module lzc_deadline_tb;
   // smoothly. Each target count is first searched over the prefix, by
   // interpolation between the nearest prefixes below and above it. A target
   // that falls between two neighbouring prefixes is then searched over the
-  // head, from the nearest prefix below it.
-  int probed_head [$];
-  int probed_prefix [$];
+  // tail, from the prefixes just below it, and last over the head.
+  int probe_limit = PROBE_LIMIT;
+  shape_t probed_shape [$];
   int probed_count [$];
   bit reached [TARGETS];
+  shape_t reached_by [TARGETS];
 
-  task automatic probe_once(input bit slow_throughout, input int head, input int prefix, output int count);
+  function automatic shape_t make_shape(input int head, input int prefix, input int tail);
     shape_t shape;
-    for (int index = 0; index < probed_prefix.size(); index++)
-      if (probed_head[index] == head && probed_prefix[index] == prefix) begin
+    shape.slow_throughout = 1'b0;
+    shape.head = head;
+    shape.prefix = prefix;
+    shape.tail = tail;
+    return shape;
+  endfunction
+
+  task automatic probe_once(input shape_t shape, output int count);
+    for (int index = 0; index < probed_shape.size(); index++)
+      if (probed_shape[index] == shape) begin
         count = probed_count[index];
         return;
       end
-    if (probed_prefix.size() >= PROBE_LIMIT) begin
+    if (probed_shape.size() >= probe_limit) begin
       count = -1;
       return;
     end
-    shape.slow_throughout = slow_throughout;
-    shape.head = head;
-    shape.prefix = prefix;
     probe(shape, count);
-    probed_head.push_back(head);
-    probed_prefix.push_back(prefix);
+    probed_shape.push_back(shape);
     probed_count.push_back(count);
-    if (count >= FIRST_TARGET && count < DEADLINE) reached[count - FIRST_TARGET] = 1'b1;
+    if (count >= FIRST_TARGET && count < DEADLINE && !reached[count - FIRST_TARGET]) begin
+      reached[count - FIRST_TARGET] = 1'b1;
+      reached_by[count - FIRST_TARGET] = shape;
+    end
   endtask
 
   task automatic search_prefix(input int target);
@@ -616,14 +647,15 @@ module lzc_deadline_tb;
     for (int attempt = 0; attempt < 12 && !reached[target - FIRST_TARGET]; attempt++) begin
       low = -1;
       high = -1;
-      for (int index = 0; index < probed_prefix.size(); index++) begin
-        if (probed_head[index] != 0) continue;
-        if (probed_count[index] < target && (low < 0 || probed_prefix[index] > low)) begin
-          low = probed_prefix[index];
+      for (int index = 0; index < probed_shape.size(); index++) begin
+        if (probed_shape[index].slow_throughout || probed_shape[index].head != 0 || probed_shape[index].tail >= 0)
+          continue;
+        if (probed_count[index] < target && (low < 0 || probed_shape[index].prefix > low)) begin
+          low = probed_shape[index].prefix;
           low_count = probed_count[index];
         end
-        if (probed_count[index] > target && (high < 0 || probed_prefix[index] < high)) begin
-          high = probed_prefix[index];
+        if (probed_count[index] > target && (high < 0 || probed_shape[index].prefix < high)) begin
+          high = probed_shape[index].prefix;
           high_count = probed_count[index];
         end
       end
@@ -634,9 +666,58 @@ module lzc_deadline_tb;
       else prefix = low + (target - low_count) * (high - low) / (high_count - low_count);
       if (prefix <= low) prefix = low + 1;
       if (prefix >= high) prefix = high - 1;
-      probe_once(1'b0, 0, prefix, count);
+      probe_once(make_shape(0, prefix, -1), count);
       if (count < 0) return;
     end
+  endtask
+
+  // Interpolation over the tail at one head and prefix, from the shape
+  // without a tail, at about a cycle a byte until a count above the target
+  // is seen
+  task automatic search_tail_from(input int target, input int head, input int prefix);
+    int low;
+    int high;
+    int low_count;
+    int high_count;
+    int tail;
+    int count;
+    for (int attempt = 0; attempt < 6 && !reached[target - FIRST_TARGET]; attempt++) begin
+      low = -2;
+      high = TAIL_LIMIT + 1;
+      high_count = -1;
+      for (int index = 0; index < probed_shape.size(); index++) begin
+        if (probed_shape[index].slow_throughout || probed_shape[index].head != head
+            || probed_shape[index].prefix != prefix)
+          continue;
+        if (probed_count[index] < target && probed_shape[index].tail > low) begin
+          low = probed_shape[index].tail;
+          low_count = probed_count[index];
+        end
+        if (probed_count[index] > target && probed_shape[index].tail < high) begin
+          high = probed_shape[index].tail;
+          high_count = probed_count[index];
+        end
+      end
+      if (low < -1 || high <= low + 1) return;
+      if (high_count < 0) tail = low + target - low_count;
+      else tail = low + (target - low_count) * (high - low) / (high_count - low_count);
+      if (tail <= low) tail = low + 1;
+      if (tail >= high) tail = high - 1;
+      if (tail > TAIL_LIMIT) return;
+      probe_once(make_shape(head, prefix, tail), count);
+      if (count < 0) return;
+    end
+  endtask
+
+  task automatic search_tail(input int target);
+    for (int below = 1; below <= 24; below++)
+      for (int index = 0; index < probed_shape.size(); index++) begin
+        if (reached[target - FIRST_TARGET]) return;
+        if (probed_shape[index].slow_throughout || probed_shape[index].head != 0 || probed_shape[index].tail >= 0
+            || probed_count[index] != target - below)
+          continue;
+        search_tail_from(target, 0, probed_shape[index].prefix);
+      end
   endtask
 
   task automatic search_head(input int target);
@@ -644,50 +725,86 @@ module lzc_deadline_tb;
     int attempts;
     attempts = 0;
     for (int below = 1; below <= 20; below++)
-      for (int index = 0; index < probed_prefix.size(); index++) begin
-        if (probed_head[index] != 0 || probed_count[index] != target - below) continue;
+      for (int index = 0; index < probed_shape.size(); index++) begin
+        if (probed_shape[index].slow_throughout || probed_shape[index].head != 0 || probed_shape[index].tail >= 0
+            || probed_count[index] != target - below)
+          continue;
         for (int head = 1; head <= 8; head++) begin
           if (reached[target - FIRST_TARGET] || attempts == 12) return;
-          probe_once(1'b0, head, probed_prefix[index], count);
+          probe_once(make_shape(head, probed_shape[index].prefix, -1), count);
           if (count < 0) return;
           attempts++;
         end
       end
   endtask
 
-  // The slow lane has a successor, or is the last lane
-  task automatic test_deadline(input bit middle);
+  // CALIBRATION
+  // Shapes that gave a count of 5,483 in the full sweep, at seven and at
+  // eight lanes, from which the short sweep starts. A change of the lane's
+  // timing moves them, and the full sweep's summary then gives the new ones.
+  function automatic shape_t calibrated(input bit middle);
+    return middle ? make_shape(0, 1835, 0) : make_shape(0, 1835, 3);
+  endfunction
+
+  // The slow lane has a successor, or is the last lane. The full sweep must
+  // reach every count from 5,476 to 5,484, the short one 5,483 and 5,484.
+  task automatic test_deadline(input bit middle, input bit full);
     int count;
     int found;
+    int needed;
     string missing;
+    shape_t shape;
     power_on();
     slow_lane = middle ? lanes - 3 : lanes - 1;
     read_segment("quiet", quiet_words);
     read_segment("slow", slow_words);
     for (int index = 0; index < PATTERN; index++) pattern[index] = 8'(8'h41 + 3 * index);
 
-    probe_once(1'b1, -1, SEGMENT, count);
-    if (count != DEADLINE) fail($sformatf("a lane slow throughout counted %0d, not %0d", count, DEADLINE));
-    probe_once(1'b0, 0, 256, count);
-    probe_once(1'b0, 0, SEGMENT - PATTERN_BYTES, count);
-    for (int target = FIRST_TARGET; target < DEADLINE; target++) search_prefix(target);
-    for (int target = FIRST_TARGET; target < DEADLINE; target++) search_head(target);
+    if (full || !stitcher_busy) begin
+      shape = make_shape(-1, SEGMENT, -1);
+      shape.slow_throughout = 1'b1;
+      probe_once(shape, count);
+      if (count != DEADLINE) fail($sformatf("a lane slow throughout counted %0d, not %0d", count, DEADLINE));
+    end
+
+    if (full) begin
+      probe_once(make_shape(0, 256, -1), count);
+      probe_once(make_shape(0, SEGMENT - PATTERN_BYTES, -1), count);
+      for (int target = FIRST_TARGET; target < DEADLINE; target++) search_prefix(target);
+      for (int target = FIRST_TARGET; target < DEADLINE; target++) search_tail(target);
+      for (int target = FIRST_TARGET; target < DEADLINE; target++) search_head(target);
+    end else begin
+      probe_limit = SHORT_PROBE_LIMIT;
+      shape = calibrated(middle);
+      probe_once(shape, count);
+      if (!reached[TARGETS - 1]) begin
+        probe_once(make_shape(shape.head, shape.prefix, -1), count);
+        search_tail_from(DEADLINE - 1, shape.head, shape.prefix);
+      end
+    end
 
     found = 0;
+    needed = 0;
     missing = "";
-    for (int index = 0; index < TARGETS; index++)
+    for (int index = 0; index < TARGETS; index++) begin
+      if (reached[index]) $display("count %0d: %s", FIRST_TARGET + index, shape_name(reached_by[index]));
+      if (!full && index != TARGETS - 1) continue;
+      needed++;
       if (reached[index]) found++;
       else missing = {missing, $sformatf(" %0d", FIRST_TARGET + index)};
-    $display("lane %0d of %0d, stitcher %s at the deadline: %0d of %0d counts reached in %0d probes%s%s", slow_lane,
-             lanes, stitcher_busy ? "busy" : "free", found, TARGETS, probed_prefix.size(),
-             missing == "" ? "" : ", not reached:", missing);
-    if (found < TARGETS_NEEDED)
-      fail($sformatf("only %0d of the counts %0d to %0d reached, not reached:%s", found, FIRST_TARGET, DEADLINE - 1, missing));
+    end
+    if (missing != "") missing = {", not reached:", missing};
+    $display("lane %0d of %0d, stitcher %0s at the deadline, %0s sweep: %0d of %0d counts below %0d reached in %0d probes%0s",
+             slow_lane, lanes, stitcher_busy ? "busy" : "free", full ? "full" : "short", found, needed, DEADLINE,
+             probed_shape.size(), missing);
+    if (found < needed) fail($sformatf("counts below %0d not reached%0s", DEADLINE, missing));
   endtask
 
   initial begin
+    string sweep;
     if (!$value$plusargs("test=%s", test_name)) test_name = "middle_free";
-    $display("test %s, core clock %.3f ns", test_name, core_period_ns);
+    if (!$value$plusargs("sweep=%s", sweep)) sweep = "full";
+    $display("test %s, %s sweep, core clock %.3f ns", test_name, sweep, core_period_ns);
     case (test_name)
       "middle_free", "middle_busy", "last_free", "last_busy": ;
       default: begin
@@ -695,8 +812,12 @@ module lzc_deadline_tb;
         finish_run();
       end
     endcase
+    if (sweep != "full" && sweep != "short") begin
+      fail($sformatf("no sweep named %s", sweep));
+      finish_run();
+    end
     stitcher_busy = test_name == "middle_busy" || test_name == "last_busy";
-    test_deadline(test_name == "middle_free" || test_name == "middle_busy");
+    test_deadline(test_name == "middle_free" || test_name == "middle_busy", sweep == "full");
     finish_run();
   end
 
