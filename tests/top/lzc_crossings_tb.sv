@@ -8,6 +8,7 @@ module lzc_crossings_tb;
   localparam int BLOCK_WORDS = 2066;
   localparam int BLOCK_BYTES = 33024;
   localparam int RESETS = 96;
+  localparam int SHORT_RESETS = 12;
   localparam longint CYCLE_LIMIT = 1500000;
   localparam logic [127:0] UNSET = {4{32'hDEADBEEF}};
 
@@ -110,6 +111,7 @@ module lzc_crossings_tb;
   bit finished = 1'b0;
   longint cycle = 0;
   int resets_failed = 0;
+  int resets_run = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -122,7 +124,7 @@ module lzc_crossings_tb;
     finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors after %0d of %0d resets, first: %s", test_name, errors, resets_failed,
-                  RESETS, first_error);
+                  resets_run, first_error);
     $finish;
   endfunction
 
@@ -375,44 +377,69 @@ module lzc_crossings_tb;
   // Reset lengths cycle through 1 to 4 AHB edges or 1 to 6 core edges. The
   // waits before a reset and before each early end move in steps that share
   // no factor with their ranges.
-  task automatic test_resets(input bit ahb);
+  task automatic reset_and_check(input bit ahb, input int number);
     string label;
     int edges;
     int failed;
     real phase;
-    for (int number = 0; number < RESETS && !finished; number++) begin
-      wait_cycles(number * 37 % 53);
-      if (ahb) begin
-        edges = 1 + number % 4;
-        ahb_reset(edges);
-        label = $sformatf("AHB reset %0d (%0d edges)", number, edges);
-      end else begin
-        edges = 1 + number % 6;
-        phase = 0.1 + 0.8 * ((number * 0.6180339887) - $floor(number * 0.6180339887));
-        core_reset(edges, phase);
-        label = $sformatf("core reset %0d (%0d edges)", number, edges);
-      end
-      failed = errors;
-      // the first CLEAR and two more, since a crossing left with extra
-      // toggles loses only some of them
-      for (int round = 0; round < 3; round++)
-        check_clear($sformatf("%s, CLEAR %0d", label, round + 1), 50 + (number * 97 + round * 113) % 301);
-      check_skip_shift(label, number % 2);
-      if (errors != failed) resets_failed++;
+    wait_cycles(number * 37 % 53);
+    if (ahb) begin
+      edges = 1 + number % 4;
+      ahb_reset(edges);
+      label = $sformatf("AHB reset %0d (%0d edges)", number, edges);
+    end else begin
+      edges = 1 + number % 6;
+      phase = 0.1 + 0.8 * ((number * 0.6180339887) - $floor(number * 0.6180339887));
+      core_reset(edges, phase);
+      label = $sformatf("core reset %0d (%0d edges)", number, edges);
     end
-    $display("%0d of %0d lone resets gave an error", resets_failed, RESETS);
+    failed = errors;
+    // the first CLEAR and two more, since a crossing left with extra
+    // toggles loses only some of them
+    for (int round = 0; round < 3; round++)
+      check_clear($sformatf("%s, CLEAR %0d", label, round + 1), 50 + (number * 97 + round * 113) % 301);
+    check_skip_shift(label, number % 2);
+    resets_run++;
+    if (errors != failed) begin
+      resets_failed++;
+      $display("%s gave an error", label);
+    end
+  endtask
+
+  // The full sweep runs every reset in turn.
+  task automatic full_sweep(input bit ahb);
+    for (int number = 0; number < RESETS && !finished; number++) reset_and_check(ahb, number);
+    $display("%0d of %0d lone resets gave an error", resets_failed, resets_run);
+  endtask
+
+  // The short sweep runs 12 resets in turn from power-on, from a number
+  // at which the RTL before the repair of both crossings lost a CLEAR in this
+  // sweep itself. The full sweep's phases depend on the state that every
+  // earlier reset left in the crossings, and are not reproduced.
+  task automatic short_sweep(input bit ahb, input int first);
+    for (int number = first; number < first + SHORT_RESETS && !finished; number++) reset_and_check(ahb, number);
+    $display("%0d of %0d lone resets gave an error", resets_failed, resets_run);
   endtask
 
   initial begin
+    string sweep;
+    int first;
     if (!$value$plusargs("test=%s", test_name)) test_name = "ahb_resets";
-    $display("test %s, core clock %.3f ns", test_name, core_period_ns);
+    if (!$value$plusargs("sweep=%s", sweep)) sweep = "full";
+    $display("test %s, %s sweep, core clock %.3f ns", test_name, sweep, core_period_ns);
+    if (test_name != "ahb_resets" && test_name != "core_resets" || sweep != "full" && sweep != "short") begin
+      fail($sformatf("no test named %s with a %s sweep", test_name, sweep));
+      finish_run();
+    end
     power_on();
     load_cases();
-    case (test_name)
-      "ahb_resets": test_resets(1'b1);
-      "core_resets": test_resets(1'b0);
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    if (sweep == "full") full_sweep(test_name == "ahb_resets");
+    else begin
+      if (test_name == "core_resets") first = 0;
+      else if (lanes == 8) first = 60;
+      else first = 66;
+      short_sweep(test_name == "ahb_resets", first);
+    end
     finish_run();
   end
 
