@@ -24,30 +24,32 @@ sdc = ["constraints/lzc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/lzc_top.shift.sdc"]
 
-# A lane with many short matches, once in a middle lane and once in the last
+# A lane with many short matches, once in a middle lane and once in the last.
+# Each run below is the short one of its bench; make top-benches runs the
+# full ones.
 [[extra_bench]]
 top = "lzc_throughput_tb"
 files = ["tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v", "tb/models/ICGx1_ASAP7_75t_R.v",
          "tests/top/lzc_throughput_tb.sv"]
 plusargs = ["+test=symbols", "+test=records", "+test=other"]
 
-# A lane that finishes in each of the last eight cycles before the deadline,
-# or at it, with a successor or as the last lane, and with the stitcher free
-# or still sending the previous block at the deadline
+# A lane that finishes one cycle before the deadline, or at it, with a
+# successor or as the last lane, with the stitcher still sending the previous
+# block at the deadline
 [[extra_bench]]
 top = "lzc_deadline_tb"
 files = ["tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v", "tb/models/ICGx1_ASAP7_75t_R.v",
          "tests/top/lzc_deadline_tb.sv"]
-plusargs = ["+test=middle_free", "+test=middle_busy", "+test=last_free", "+test=last_busy"]
+plusargs = ["+test=middle_busy +sweep=short", "+test=last_busy +sweep=short"]
 
-# Lone resets of either domain at drifting phases, each followed by CLEARs
-# that must clear every counter and a SKIP_SHIFT write that the next chunk
-# must use
+# Twelve lone resets of either domain at drifting phases, each followed by
+# CLEARs that must clear every counter and a SKIP_SHIFT write that the next
+# chunk must use
 [[extra_bench]]
 top = "lzc_crossings_tb"
 files = ["tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v", "tb/models/ICGx1_ASAP7_75t_R.v",
          "tests/top/lzc_crossings_tb.sv"]
-plusargs = ["+test=ahb_resets", "+test=core_resets"]
+plusargs = ["+test=ahb_resets +sweep=short", "+test=core_resets +sweep=short"]
 
 [[fault]]
 patch = "tests/faults/round_trip_stage.patch"

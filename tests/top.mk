@@ -1,29 +1,49 @@
 # TOP BENCHES
 # The extra benches under tests/top, at seven lanes (rtl/ as it is) and at
-# eight (the patched copy of make GRADE=lanes8 eco-src). Each is built by
-# Verilator as sign-off builds it and run with the plusargs of its
-# [[extra_bench]] entry in the level's sign-off configuration. A run passes
-# on exit 0 with BENCH PASS as its last line and no BENCH FAIL or ERROR line.
-# The crossing benches run each crossing module alone and are no sign-off
-# bench.
+# eight (the patched copy of make GRADE=lanes8 eco-src), built by Verilator
+# as sign-off builds them. These are the full runs: every count of the
+# deadline sweep with the stitcher free and busy, 96 lone resets of each
+# domain, and every throughput case. Sign-off's configurations list the short
+# runs of the same benches. A run passes on exit 0 with BENCH PASS as its
+# last line and no BENCH FAIL or ERROR line. The crossing benches run each
+# crossing module alone and are no sign-off bench.
 TOP_BENCH_OUT := $(ROOT)/build/verif/top_benches
 TOP_BENCH_THREADS ?= 4
 TOP_BENCH_TIMEOUT ?= 600
 TOP_BENCH_LEVELS := lzc_top lzc_top8
 TOP_BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TOP_BENCH_THREADS)
 
-# One line a bench of the level: its top, its build folder, its plusargs
-# separated by '|', and then the files (the design's RTL and the bench's)
+# One word a run: the bench, then its plusargs without '+', joined by ','
+TOP_BENCH_RUNS := \
+  lzc_throughput_tb:test=symbols \
+  lzc_throughput_tb:test=records \
+  lzc_throughput_tb:test=other \
+  lzc_deadline_tb:test=middle_free,sweep=full \
+  lzc_deadline_tb:test=middle_busy,sweep=full \
+  lzc_deadline_tb:test=last_free,sweep=full \
+  lzc_deadline_tb:test=last_busy,sweep=full \
+  lzc_crossings_tb:test=ahb_resets,sweep=full \
+  lzc_crossings_tb:test=core_resets,sweep=full
+export TOP_BENCH_RUNS
+
+# One line a bench of the level: its top, its build folder, its runs
+# separated by '|', and then the files (the design's RTL, the memory and
+# clock gate models, and the bench). The eight-lane models are the patched
+# copy's, as in the level's sign-off configuration.
 define TOP_BENCH_LIST
-import json, sys, tomllib
+import json, os, sys
 level, out = sys.argv[1], sys.argv[2]
-config = tomllib.load(open("signoff/%s.toml" % level, "rb"))
-design = json.load(open(config["design"]))
-for bench in config.get("extra_bench", []):
-    if not any(path.startswith("tests/top/") for path in bench["files"]):
-        continue
-    plusargs = "|".join(",".join(token.lstrip("+") for token in entry.split()) for entry in bench["plusargs"])
-    print(bench["top"], "%s/%s/%s" % (out, level, bench["top"]), plusargs, " ".join(design["files"] + bench["files"]))
+design = json.load(open("designs/%s.json" % level))
+models = "build/lanes8/eco/src/tb/models" if level == "lzc_top8" else "tb/models"
+runs = {}
+for word in os.environ["TOP_BENCH_RUNS"].split():
+    top, plusargs = word.split(":")
+    runs.setdefault(top, []).append(plusargs)
+for top, plusargs in runs.items():
+    files = design["files"] + ["%s/%s" % (models, name) for name in
+                               ("fakeram_256x64.v", "fakeregfile_128x64.v", "ICGx1_ASAP7_75t_R.v")]
+    files.append("tests/top/%s.sv" % top)
+    print(top, "%s/%s/%s" % (out, level, top), "|".join(plusargs), " ".join(files))
 endef
 export TOP_BENCH_LIST
 
