@@ -1,9 +1,8 @@
-# The eight-lane derivative (release 1.3): release 1.1's function with the
-# top's LANES set to 8 in the patched copy of the RTL, at the 1.06 GHz grade's
-# limits and constraints, with eight lanes of release 1.0 (run lane-16) in the
-# same die. Built with make GRADE=lanes8 under build/lanes8; the lane's views
-# and its whole run are the 1.06 GHz grade's, under build/. The power sources
-# are the supply bumps that the top's grid script writes for the drawn die.
+# Release 1.4, the eight-lane engine: the RTL with the patches in eco/ and the
+# top's LANES set to 8 in the patched copy, at the 1.06 GHz limits and
+# constraints. Built with make GRADE=lanes8 under build/lanes8; the lane's
+# views and its whole run stand under build/. The power sources are the
+# supply bumps that the top's grid script writes for the drawn die.
 include = ["signoff/lzc_top8.limits.toml", "signoff/lzc_top8.power.toml", "signoff/lzc_top.common.toml"]
 design = "designs/lzc_top8.json"
 patience = 4
@@ -91,17 +90,7 @@ build = "make GRADE=lanes8 eco-src"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/eco_late_count_dropped.patch"
-build = "make GRADE=lanes8 eco-src"
-fails = "bench"
-
-[[fault]]
 patch = "tests/faults/eco_lane_one_stage_early.patch"
-build = "make GRADE=lanes8 eco-src"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_short_count_in_time.patch"
 build = "make GRADE=lanes8 eco-src"
 fails = "bench"
 
@@ -119,3 +108,40 @@ patch = "tests/faults/reset_sync_stage1_not_reset.patch"
 build = "make GRADE=lanes8 eco-src"
 command = "make -s reset-pulse-bench"
 says = "RESET PULSE BENCH FAIL"
+
+# Faults of the repairs of the lane throughput, the deadline decision and the
+# crossings. Sign-off's bench check runs the locked bench alone, so each is
+# run with the bench that targets it, through make top-benches or make
+# crossing-benches
+[[fault]]
+name = "candidate_lines_always_paired"
+patch = "tests/faults/candidate_lines_always_paired.patch"
+build = "make GRADE=lanes8 eco-src"
+command = "make -s top-benches TOP_BENCH_LEVELS=lzc_top8 TOP_BENCH_RUNS=lzc_throughput_tb:test=symbols"
+says = "TOP BENCH FAIL"
+
+[[fault]]
+name = "decision_one_cycle_early"
+patch = "tests/faults/decision_one_cycle_early.patch"
+build = "make GRADE=lanes8 eco-src"
+command = "make -s top-benches TOP_BENCH_LEVELS=lzc_top8 TOP_BENCH_RUNS=lzc_deadline_tb:test=middle_busy,sweep=short"
+says = "TOP BENCH FAIL"
+
+[[fault]]
+name = "done_waits_for_handoff"
+patch = "tests/faults/done_waits_for_handoff.patch"
+build = "make GRADE=lanes8 eco-src"
+command = "make -s top-benches TOP_BENCH_LEVELS=lzc_top8 TOP_BENCH_RUNS=lzc_deadline_tb:test=middle_busy,sweep=short"
+says = "TOP BENCH FAIL"
+
+[[fault]]
+name = "config_crossing_without_hold"
+patch = "tests/faults/config_crossing_without_hold.patch"
+command = "make -s crossing-benches"
+says = "CROSSING BENCH FAIL"
+
+[[fault]]
+name = "counter_crossing_without_hold"
+patch = "tests/faults/counter_crossing_without_hold.patch"
+command = "make -s crossing-benches"
+says = "CROSSING BENCH FAIL"

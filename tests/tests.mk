@@ -26,10 +26,10 @@ function-lane:
 bench-top-eco: eco-src
 	$(SIGNOFF) run signoff/lzc_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/top_eco.bench
 
-# Release 1.1: the patched bench's runs that hold a lane test, and the
-# workload, on a copy of the patched RTL at 6 lanes. Eight lanes are the
-# derivative's, whose bench runs every test (bench-top-lanes8). The
-# simulator's commands stand in tools/lane_counts.mk.
+# The patched bench's runs that hold a lane test, and the workload, on a copy
+# of the patched RTL at 6 lanes. Eight lanes are release 1.4's, whose function
+# checks run every test (function-top8). The simulator's commands stand in
+# tools/lane_counts.mk.
 include tools/lane_counts.mk
 
 .PHONY: bench-top-eco-lanes
@@ -87,15 +87,19 @@ top-check-pin-order-swapped:
 	  echo "pin order: the swapped pair fails, and nothing else"; \
 	else echo "pin order: FAIL, exit $$status on the swapped pair, not one failure of s_axis_tdata"; exit 1; fi
 
-# EIGHT-LANE DERIVATIVE
-# Release 1.3's parts of CI, each in a make of GRADE=lanes8. CI has no routed
+# EIGHT LANES
+# Release 1.4's parts of CI, each in a make of GRADE=lanes8. CI has no routed
 # lane, so the pins are checked on a floorplan of the top over an abstract of
-# the placed lane, in a folder of its own beside the derivative's top.
+# the placed lane, in a folder of its own beside the top.
 LANES8_PLACED_TOP := $(ROOT)/build/lanes8/top_placed_lane
-.PHONY: bench-top-lanes8 top-synth-lanes8 early-top-lanes8 top-pin-order-lanes8
+.PHONY: bench-top-lanes8 function-top8 top-synth-lanes8 early-top-lanes8 top-pin-order-lanes8
 bench-top-lanes8:
 	$(MAKE) --no-print-directory GRADE=lanes8 eco-src
 	$(SIGNOFF) run signoff/lzc_top8.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(ROOT)/build/lanes8/signoff/top8.bench
+
+function-top8:
+	$(MAKE) --no-print-directory GRADE=lanes8 eco-src
+	$(SIGNOFF) run signoff/lzc_top8.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(ROOT)/build/lanes8/signoff/top8.function
 
 top-synth-lanes8:
 	$(MAKE) --no-print-directory GRADE=lanes8 top-synth
@@ -109,20 +113,21 @@ top-pin-order-lanes8:
 
 # CONTINUOUS INTEGRATION
 # Each part runs in a make of its own and is timed. Two queues run side by
-# side, each one part at a time in the order below. The first holds the top's
-# function checks on nine cores, then release 1.1's two bench parts, which
-# share no build folder with the flow. The second holds the other parts, each
-# signoff run on six cores. The lane's synthesis and placement keep the eight
-# threads of their own settings and come first, while the top's checks still
-# prepare their mutants on one or two threads. A part whose prerequisite part
-# failed is not run and counts as failed, and any failed part fails ci.
+# side, each one part at a time in the order below. The first holds the
+# eight-lane top's function checks on nine cores, then the other function
+# parts, which share no build folder with the flow. The second holds the other
+# parts, each signoff run on six cores. The lane's synthesis and placement
+# keep the eight threads of their own settings and come first, while the top's
+# checks still prepare their mutants on one or two threads. A part whose
+# prerequisite part failed is not run and counts as failed, and any failed
+# part fails ci.
 CI_DIR := $(BUILD)/ci
 CI_JOBS := 6
-CI_JOBS_function-top := 9
-CI_FUNCTION_PARTS := function-top bench-top-eco bench-top-eco-lanes
+CI_JOBS_function-top8 := 9
+CI_FUNCTION_PARTS := function-top8 top-benches bench-top bench-top-eco-lanes
 CI_OTHER_PARTS := model-test tech lane-synth lane-place lane-check-floorplan lane-equiv early-lane \
   top-synth early-top check-withdrawn function-lane lane-place-fast early-lane-fast \
-  bench-top-lanes8 top-synth-lanes8 early-top-lanes8 top-pin-order-lanes8
+  top-synth-lanes8 early-top-lanes8 top-pin-order-lanes8
 CI_PARTS := $(CI_FUNCTION_PARTS) $(CI_OTHER_PARTS)
 
 # The flow's parts never run side by side: each make hashes the kit and the
