@@ -56,3 +56,16 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# The throughput bench at the top, with the lane's mutant in every lane. Each
+# chunk must match the model's block and its slowest lane must take no more
+# cycles than the design's own count for it.
+[[extra_bench]]
+top = "lzc_throughput_tb"
+files = ["rtl/top/lzc_ahb_regs.sv", "rtl/top/lzc_config_cdc.sv", "rtl/top/lzc_counter_cdc.sv", "rtl/top/lzc_counters.sv",
+         "rtl/top/lzc_crossbar.sv", "rtl/top/lzc_field_bytes.sv", "rtl/top/lzc_field_setup.sv", "rtl/top/lzc_handoff.sv",
+         "rtl/top/lzc_packer.sv", "rtl/top/lzc_reset.sv", "rtl/top/lzc_splitter.sv", "rtl/top/lzc_stitch_plan.sv",
+         "rtl/top/lzc_stitch_read.sv", "rtl/top/lzc_stitch_sequencer.sv", "rtl/top/lzc_stitcher.sv", "rtl/top/lzc_top.sv",
+         "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v", "tb/models/ICGx1_ASAP7_75t_R.v",
+         "tests/top/lzc_throughput_tb.sv"]
+plusargs = ["+test=symbols", "+test=records", "+test=other", "+test=extensions"]

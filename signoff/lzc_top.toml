@@ -31,7 +31,7 @@ sdc = ["constraints/lzc_top.shift.sdc"]
 top = "lzc_throughput_tb"
 files = ["tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v", "tb/models/ICGx1_ASAP7_75t_R.v",
          "tests/top/lzc_throughput_tb.sv"]
-plusargs = ["+test=symbols", "+test=records", "+test=other"]
+plusargs = ["+test=symbols", "+test=records", "+test=other", "+test=extensions"]
 
 # A lane that finishes one cycle before the deadline, or at it, with a
 # successor or as the last lane, with the stitcher still sending the previous

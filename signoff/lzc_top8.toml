@@ -43,7 +43,7 @@ plusargs = ["+test=output_stalled", "+test=input_open"]
 top = "lzc_throughput_tb"
 files = ["build/lanes8/eco/src/tb/models/fakeram_256x64.v", "build/lanes8/eco/src/tb/models/fakeregfile_128x64.v",
          "build/lanes8/eco/src/tb/models/ICGx1_ASAP7_75t_R.v", "tests/top/lzc_throughput_tb.sv"]
-plusargs = ["+test=symbols", "+test=records", "+test=other"]
+plusargs = ["+test=symbols", "+test=records", "+test=other", "+test=extensions"]
 
 # A lane that finishes one cycle before the deadline, or at it, with a
 # successor or as the last lane, with the stitcher still sending the previous

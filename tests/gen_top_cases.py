@@ -74,6 +74,18 @@ def records(seed, size):
     return bytes(data[:SEGMENT])
 
 
+def pages(seed, size, rate):
+    # One random page repeated, with one byte in rate replaced at random, so
+    # most matches are long extensions that end a page apart
+    generator = random.Random(seed)
+    page = generator.randbytes(size)
+    data = bytearray((page * (SEGMENT // size + 1))[:SEGMENT])
+    for index in range(SEGMENT):
+        if generator.randrange(rate) == 0:
+            data[index] = generator.randrange(256)
+    return bytes(data)
+
+
 def short_sequences(seed):
     # Two random literals and a copy of one 6-byte pattern, 512 times. The
     # first literal never repeats the previous record's, so a match ends at
@@ -101,6 +113,8 @@ SEGMENTS = {
     "records32": lambda: records(11032, 32),
     "records40": lambda: records(11040, 40),
     "records200": lambda: records(6, 200),
+    "records128": lambda: records(628, 128),
+    "pages1024": lambda: pages(7228, 1024, 60),
     "log": lambda: log_text(7, SEGMENT),
     "short": lambda: short_sequences(8),
     "slow": lambda: slow_segment(9),
@@ -120,7 +134,23 @@ CASES_LIST = [
     ("log_middle", "log", MIDDLE_LANE),
     ("log_last", "log", -1),
     ("short_middle", "short", MIDDLE_LANE),
+    ("records128_middle", "records128", MIDDLE_LANE),
+    ("records128_last", "records128", -1),
+    ("pages1024_middle", "pages1024", MIDDLE_LANE),
+    ("pages1024_last", "pages1024", -1),
 ]
+
+# LANE_CYCLES_LAST of each case on the present RTL, equal at seven and eight
+# lanes. The plan's throughput section states these counts as what the design
+# meets, so the bench fails a chunk whose slowest lane takes longer. They come
+# from a run of the bench, not from the model, and are measured again when
+# the lane's timing changes.
+CYCLE_FIGURES = {
+    "symbols4_middle": 4772, "symbols4_last": 4765, "symbols2_middle": 4888, "symbols3_last": 5037,
+    "records24_middle": 4507, "records24_last": 4509, "records32_middle": 4328, "records40_last": 4683,
+    "records200_middle": 4390, "log_middle": 4222, "log_last": 4229, "short_middle": 4202,
+    "records128_middle": 4406, "records128_last": 4385, "pages1024_middle": 3983, "pages1024_last": 3967,
+}
 
 
 def chunk_of(segments, segment, lane, lanes):
@@ -162,11 +192,13 @@ def check(segments):
 
 # FILES
 
-def block_file(data, lanes, skip_shift=5):
+def block_file(data, lanes, cycles, skip_shift=5):
     block = compress_chunk(data, lanes, skip_shift).block
-    # header: length, tuser, stored form, cause, SKIP_SHIFT, lanes
-    header = len(block) | COMPRESSED << 36 | skip_shift << 40 | lanes << 48
-    return NOTE + "\n".join(["%032x" % header] + words(block)) + "\n"
+    # header: length, tuser, stored form, cause, SKIP_SHIFT, lanes, largest
+    # LANE_CYCLES_LAST
+    header = len(block) | COMPRESSED << 36 | skip_shift << 40 | lanes << 48 | cycles << 64
+    reason = "// LANE_CYCLES_LAST at most %d, the design's own count for this chunk, which it must keep (Launet-LZC plan, section Throughput)\n" % cycles
+    return NOTE + reason + "\n".join(["%032x" % header] + words(block)) + "\n"
 
 
 def write(path, text, check_only):
@@ -190,7 +222,9 @@ def main(arguments):
     for lanes in LANE_COUNTS:
         for name, segment, lane in CASES_LIST:
             data, index = chunk_of(segments, segment, lane, lanes)
-            write(CASES / ("lanes%d" % lanes) / (name + ".hex"), block_file(data, lanes), options.check)
+            cycles = CYCLE_FIGURES[name]
+            assert 0 < cycles < 5484, "%s: cycle figure %d" % (name, cycles)
+            write(CASES / ("lanes%d" % lanes) / (name + ".hex"), block_file(data, lanes, cycles), options.check)
             if lanes == 7:
                 print("%-18s lane %d: %s" % (name, index, describe_lane(data, index, lanes)))
     return 0

@@ -18,6 +18,7 @@ TOP_BENCH_RUNS := \
   lzc_throughput_tb:test=symbols \
   lzc_throughput_tb:test=records \
   lzc_throughput_tb:test=other \
+  lzc_throughput_tb:test=extensions \
   lzc_deadline_tb:test=middle_free,sweep=full \
   lzc_deadline_tb:test=middle_busy,sweep=full \
   lzc_deadline_tb:test=last_free,sweep=full \

@@ -127,6 +127,7 @@ module lzc_throughput_tb;
   string case_name = "";
   int case_lane = 0;
   int case_length = 0;
+  int case_cycles = 0;                  // largest LANE_CYCLES_LAST of the present RTL
   logic [127:0] quiet_words [SEGMENT_WORDS];
   logic [127:0] segment_words [SEGMENT_WORDS];
   logic [127:0] chunk_words [CHUNK_WORDS];
@@ -157,9 +158,12 @@ module lzc_throughput_tb;
     $readmemh(block_file, block_words);
     header = block_words[0];
     case_length = int'(header[31:0]);
+    case_cycles = int'(header[79:64]);
     if (header === UNSET || int'(header[55:48]) != lanes || header[33:32] != 2'b00 || header[43:40] != 4'd5
         || case_length > BLOCK_BYTES || block_words[(case_length + 15) / 16] === UNSET)
       fail($sformatf("%s: no compressed block at SKIP_SHIFT 5 for %0d lanes", block_file, lanes));
+    else if (case_cycles == 0 || case_cycles >= DEADLINE)
+      fail($sformatf("%s: no lane cycle figure below the deadline", block_file));
   endtask
 
   function automatic logic [7:0] expected_byte(input int position);
@@ -314,8 +318,9 @@ module lzc_throughput_tb;
       end
     repeat (40) @(posedge ahb_hclk);
     ahb_read(REG_LANE_CYCLES_LAST, cycles_last);
-    $display("%s (lane %0d): block of %0d bytes, tuser %b, %0d cycles after the final beat, LANE_CYCLES_LAST %0d (lane field %0d)",
-             name, case_lane, rx_length, block_user, block_start - final_cycle, cycles_last[12:0], cycles_last[18:16]);
+    $display("%s (lane %0d): block of %0d bytes, tuser %b, %0d cycles after the final beat, LANE_CYCLES_LAST %0d (lane field %0d, at most %0d)",
+             name, case_lane, rx_length, block_user, block_start - final_cycle, cycles_last[12:0], cycles_last[18:16],
+             case_cycles);
     if (block_user !== 1'b0)
       fail($sformatf("%s: block sent stored (tuser 1), LANE_CYCLES_LAST %0d", name, cycles_last[12:0]));
     else if (rx_length != case_length || first_difference >= 0)
@@ -326,6 +331,9 @@ module lzc_throughput_tb;
                      LATENCY));
     if (cycles_last[12:0] >= DEADLINE)
       fail($sformatf("%s: LANE_CYCLES_LAST %0d, the deadline", name, cycles_last[12:0]));
+    else if (int'(cycles_last[12:0]) > case_cycles)
+      fail($sformatf("%s: LANE_CYCLES_LAST %0d, more than the %0d of the present design", name, cycles_last[12:0],
+                     case_cycles));
     if (block_user === 1'b0) compressed_blocks++;
   endtask
 
@@ -356,6 +364,16 @@ module lzc_throughput_tb;
     run_case("short_middle", "short", 3);
   endtask
 
+  // Records of 128 bytes and pages of 1,024 bytes, one byte in 40 or 60
+  // replaced, where most matches are extensions that start soon after the
+  // previous one ends
+  task automatic test_extensions();
+    run_case("records128_middle", "records128", 3);
+    run_case("records128_last", "records128", -1);
+    run_case("pages1024_middle", "pages1024", 3);
+    run_case("pages1024_last", "pages1024", -1);
+  endtask
+
   initial begin
     int chunks;
     if (!$value$plusargs("test=%s", test_name)) test_name = "symbols";
@@ -366,6 +384,7 @@ module lzc_throughput_tb;
       "symbols": test_symbols();
       "records": test_records();
       "other": test_other();
+      "extensions": test_extensions();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     ahb_read(REG_CHUNKS_IN, chunks);
