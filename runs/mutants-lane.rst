@@ -131,3 +131,138 @@ the workload's slowest lane (for example 4,800 cycles) would make mutant 26
 testable. The lane ports' rule that ``ob_first_len`` is 0 in a lane with no
 match can be checked only by a bench of the lane, which the lane's sign-off
 configuration does not have.
+
+The repaired lane
+-----------------
+
+The lane's function checks on the RTL with the three repairs (credits on
+the extender's line stream, extender and encoder taking turns at the port)
+caught 24 of 30 mutants of the draw of all logic (bar 85%) and 18 of 20 in
+control logic. The six survivors were 5 (the tag bit, as above), 25
+(``extend_pairs_left - 9'd1`` becomes ``- 9'd0``), 26 (``choose_candidate &
+grant`` stuck at 0 where ``extend_credit`` is updated, so credits are never
+spent), 27 (bit 13 of ``16'd1 << skip_shift``, as 25 above), 29
+(``extend_ready`` stuck at 0 in ``pair_cover``, as 26 above) and 30
+(``extend_epoch`` stuck at 0). The locked bench was then the only bench of
+the lane's configuration.
+
+We wrote 25, 26, 29 and 30 by hand into copies of the RTL under the build
+folder and ran the throughput bench of the top on each, with every lane
+mutated. Each chunk of that bench holds one busy segment in lane 3 or in the
+last lane and quiet segments elsewhere, so ``LANE_CYCLES_LAST`` is the busy
+lane's count. A trial bench of the same kind ran 85 more chunks, in the
+middle and in the last lane:
+
+* records of 16 to 256 bytes with one byte in 40 replaced
+* a page of 256 to 1,024 bytes repeated with one byte in 60 to 400 replaced
+* table pages, and a 37 or 100-byte pattern repeated
+* symbol or quiet data whose last match runs to the room limit, some with a
+  literal run of 100 to 600 bytes before it (for 25 alone)
+
+.. list-table:: ``LANE_CYCLES_LAST`` at seven lanes
+   :header-rows: 1
+
+   * - Chunk
+     - Repaired RTL
+     - 25
+     - 26
+     - 29
+     - 30
+   * - ``records24_middle``
+     - 4,507
+     - 4,507
+     - 5,350
+     - 5,484, stored
+     - 4,507
+   * - ``records40_last``
+     - 4,683
+     - 4,683
+     - 5,484, stored
+     - 5,484, stored
+     - 4,683
+   * - ``records200_middle``
+     - 4,390
+     - 4,390
+     - 4,948
+     - 5,484, stored
+     - 4,390
+   * - ``log_middle``
+     - 4,222
+     - 4,222
+     - 4,516
+     - 4,862
+     - 4,222
+   * - ``records128_middle``
+     - 4,406
+     - 4,406
+     - 4,997
+     - 5,484, stored
+     - 4,403, 4 bytes differ
+   * - ``pages1024_middle``
+     - 3,983
+     - 3,983
+     - 4,018
+     - 4,665
+     - 3,983, 12,274 bytes differ
+   * - ``pages1024_last``
+     - 3,967
+     - 3,967
+     - 4,002
+     - 4,649
+     - 3,967, 47 bytes differ
+   * - the four ``symbols`` chunks
+     - 4,765 to 5,037
+     - equal
+     - equal
+     - equal
+     - equal
+
+* 26 streams each extension to its room limit on the two credits it starts
+  with, as the lane did before the repair. It cost 843 cycles on
+  ``records24_middle`` and sent ``records40_last`` stored.
+* 29 lets the hits inside an extension into the queue, as 26 above did, and
+  now sends most record chunks stored.
+* 30 changes blocks. An extension's line reads run two or more pairs past
+  the match end, and when the next extension starts before they return,
+  they are taken as its own compares. Of the 65 trial chunks only the
+  128-byte records and the 1,024-byte pages with one byte in 60 replaced
+  showed it.
+* 25 changed no block and no count in any of the 97 chunks. The stream runs
+  on past the room limit only while credits are left, and only in a match
+  that reaches that limit, which is a lane's last. No chunk that we tried
+  had a read of the lane wait for those pairs long enough to move its end.
+
+The bench now fails a chunk whose slowest lane takes more cycles than the
+repaired RTL's own count for it. The counts are equal at seven and eight
+lanes, and ``tests/gen_top_cases.py`` writes each one into its case file's
+header. A new run ``test=extensions`` holds the 128-byte records and the
+1,024-byte pages in lane 3 and in the last lane, and the lane's sign-off
+configuration runs the bench's four runs as an extra bench.
+
+.. list-table:: Mutants check of the lane, ``--only lock,design,bench,coverage,mutants``
+   :header-rows: 1
+
+   * - Benches
+     - All logic (bar 85%)
+     - Control logic (bar 70%)
+   * - Locked bench alone
+     - 24 of 30 (80.0%)
+     - 18 of 20 (90.0%)
+   * - With the throughput bench
+     - 27 of 30 (90.0%)
+     - 18 of 20 (90.0%)
+
+The throughput bench caught 26 and 29 in ``test=records`` and 30 in
+``test=extensions``. Survivors are 5, 25 and 27, and 105 and 110 in control
+logic (the encoder's ``first_length`` and bit 12 of ``extend_end``, as 101
+and 107 above). Lock, design, bench and coverage passed, with 100% of lines
+and branches, and the workload gives 0.959 bytes a cycle. At a release only
+the locked bench counts, which gives 80.0% of the draw of all logic, below
+the bar.
+
+``make top-benches`` then ran the bench's four runs at seven and eight lanes,
+and all eight passed. In the same run the four full deadline sweeps failed
+at both lane counts, since none reached every count from 5,476 to 5,483 (for
+example 5,477 to 5,479, 5,481 and 5,483 not reached in a middle lane with
+the stitcher free). That bench and its segments were not changed here. The
+crossings sweeps and both crossing benches passed.
