@@ -1,17 +1,17 @@
 name,figure,value
-lzc_lane,bench_lane_bytes_per_cycle,0.871
-lzc_lane,cell_area_um2,7040.35
+lzc_lane,bench_lane_bytes_per_cycle,0.959
+lzc_lane,cell_area_um2,7039.25
 lzc_lane,core_area_um2,24928.2
 lzc_lane,die_area_um2,25616.1
 lzc_lane,excepted_endpoints,0
 lzc_lane,exceptions,2
-lzc_lane,hold_slack_ns,0.011817
+lzc_lane,hold_slack_ns,0.009998
 lzc_lane,period_ns,0.943
-lzc_lane,power_mw,67.286
-lzc_lane,setup_slack_ns,0.045537
-lzc_lane,synth_cells,29812
-lzc_lane,timed_endpoints,64347
-lzc_lane,wire_length_um,306201
+lzc_lane,power_mw,66.6229
+lzc_lane,setup_slack_ns,0.024515
+lzc_lane,synth_cells,30545
+lzc_lane,timed_endpoints,62537
+lzc_lane,wire_length_um,296402
 lzc_lane_fast,bench_lane_bytes_per_cycle,0.871
 lzc_lane_fast,cell_area_um2,7040.27
 lzc_lane_fast,core_area_um2,24928.2
