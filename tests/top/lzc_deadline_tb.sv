@@ -14,9 +14,15 @@ module lzc_deadline_tb;
   localparam int PATTERN = 16;
   localparam int PATTERN_BYTES = 128;
   localparam int OVERRUN = 32;       // bytes of the pattern in the next lane
-  localparam int PROBE_LIMIT = 72;
-  localparam int SHORT_PROBE_LIMIT = 6;
-  localparam int TAIL_LIMIT = 48;
+  localparam int PROBE_LIMIT = 120;
+  localparam int WINDOW_PROBE_LIMIT = 14;
+  localparam int ANCHORS = 9;
+  localparam int ANCHOR_OFFSET = 46;  // first anchor after the prefix's own crossing
+  localparam int ANCHOR_STEP = 10;
+  localparam int HEADS = 4;
+  localparam int ANCHOR_GAP = 16;     // quiet bytes from a window's first probe to its anchor
+  localparam int GAP_MIN = 4;
+  localparam int GAP_MAX = 30;
   localparam longint CYCLE_LIMIT = 1200000;
   localparam logic [127:0] UNSET = {4{32'hDEADBEEF}};
 
@@ -134,11 +140,17 @@ module lzc_deadline_tb;
   // position is a failed candidate check, then quiet bytes again, and ends
   // in a 16-byte pattern repeated over its last 128 bytes and the first 32 of
   // the next lane, so that its last match runs into that lane. The prefix
-  // sets the lane's count, two to four cycles a byte. The head moves it by
-  // about a cycle a byte, but shifts every later line crossing. The tail
-  // places one more failed check that many quiet bytes after the prefix,
-  // which delays the growth of the skip step and so adds about a cycle a
-  // byte without moving the prefix.
+  // sets the lane's count at about two cycles a byte, but its end also sets
+  // where the skip step grows in the quiet bytes after it, and so the
+  // positions visited in the pattern, which moves the count by up to about
+  // 60 cycles either way from one prefix to the next. The anchor places one
+  // more failed check at a fixed byte a few quiet bytes after the prefix,
+  // still at step 1. Its hit sets the step back to 1 at a fixed position,
+  // so every later position visited is the same whatever the prefix. With
+  // the anchor kept, a prefix one byte longer then adds one cycle: the
+  // lane's port is busy with the prefix's checks, two requests each, while
+  // the hasher waits on the queue, and after the prefix the hasher visits
+  // the quiet bytes up to the anchor at one a cycle.
   int lanes = 0;
   int beats = 0;
   int chunk_bytes = 0;
@@ -152,11 +164,11 @@ module lzc_deadline_tb;
     bit slow_throughout;
     int head;
     int prefix;
-    int tail;                        // -1 for no extra check
+    int anchor;                      // byte of the extra check, -1 for none
   } shape_t;
 
   function automatic string shape_name(input shape_t shape);
-    return $sformatf("head %0d, prefix %0d, tail %0d", shape.head, shape.prefix, shape.tail);
+    return $sformatf("head %0d, prefix %0d, anchor %0d", shape.head, shape.prefix, shape.anchor);
   endfunction
 
   function automatic logic [7:0] segment_byte(input logic [127:0] words [SEGMENT_WORDS], input int offset);
@@ -187,7 +199,7 @@ module lzc_deadline_tb;
     return product[31:20];
   endfunction
 
-  function automatic void build_lane(input int head, input int prefix, input int tail);
+  function automatic void build_lane(input int head, input int prefix, input int anchor);
     logic [3:0] tags [256][4];
     int fill [256];
     bit results [SEGMENT];
@@ -210,10 +222,10 @@ module lzc_deadline_tb;
     visit = 0;
     step = 1;
     misses = 0;
-    placed = tail < 0;
+    placed = anchor < 0;
     while (position <= SEGMENT - 4) begin
-      // the tail's check, a tag that is in its bucket
-      if (!placed && position >= head + prefix + tail && position + 3 < quiet_end) begin
+      // the anchor's check, a tag that is in its bucket
+      if (!placed && position >= anchor && position + 3 < quiet_end) begin
         placed = 1'b1;
         for (int value = 0; value < 256; value++) begin
           hash = hash_at(position);
@@ -561,12 +573,12 @@ module lzc_deadline_tb;
     int previous_count;
     string name;
     name = shape.slow_throughout ? "slow throughout" : shape_name(shape);
-    if (!shape.slow_throughout) build_lane(shape.head, shape.prefix, shape.tail);
+    if (!shape.slow_throughout) build_lane(shape.head, shape.prefix, shape.anchor);
     if (stitcher_busy) begin
       previous.slow_throughout = 1'b1;
       previous.head = 0;
       previous.prefix = SEGMENT;
-      previous.tail = -1;
+      previous.anchor = -1;
       source_queue.push_back(previous);
       source_queue.push_back(shape);
       while (final_cycles.size() < 1 && !finished) @(posedge clk);
@@ -598,23 +610,22 @@ module lzc_deadline_tb;
   endtask
 
   // SEARCH
-  // The count grows with the prefix by two to four cycles a byte, and not
-  // smoothly. Each target count is first searched over the prefix, by
-  // interpolation between the nearest prefixes below and above it. A target
-  // that falls between two neighbouring prefixes is then searched over the
-  // tail, from the prefixes just below it, and last over the head.
+  // The prefix alone is searched first, by interpolation between the
+  // nearest prefixes below and above the first target. Its count jumps from
+  // one prefix to the next, and the longest prefix below the deadline sets
+  // where the anchors go.
   int probe_limit = PROBE_LIMIT;
   shape_t probed_shape [$];
   int probed_count [$];
   bit reached [TARGETS];
   shape_t reached_by [TARGETS];
 
-  function automatic shape_t make_shape(input int head, input int prefix, input int tail);
+  function automatic shape_t make_shape(input int head, input int prefix, input int anchor);
     shape_t shape;
     shape.slow_throughout = 1'b0;
     shape.head = head;
     shape.prefix = prefix;
-    shape.tail = tail;
+    shape.anchor = anchor;
     return shape;
   endfunction
 
@@ -648,7 +659,7 @@ module lzc_deadline_tb;
       low = -1;
       high = -1;
       for (int index = 0; index < probed_shape.size(); index++) begin
-        if (probed_shape[index].slow_throughout || probed_shape[index].head != 0 || probed_shape[index].tail >= 0)
+        if (probed_shape[index].slow_throughout || probed_shape[index].head != 0 || probed_shape[index].anchor >= 0)
           continue;
         if (probed_count[index] < target && (low < 0 || probed_shape[index].prefix > low)) begin
           low = probed_shape[index].prefix;
@@ -671,88 +682,177 @@ module lzc_deadline_tb;
     end
   endtask
 
-  // Interpolation over the tail at one head and prefix, from the shape
-  // without a tail, at about a cycle a byte until a count above the target
-  // is seen
-  task automatic search_tail_from(input int target, input int head, input int prefix);
+  // Over the prefix before one anchor, at one head, inside the window of
+  // prefixes whose anchor check still comes at step 1. The count there grows by about a
+  // cycle a byte, now and then two. Each target that the window's probes
+  // still bracket is probed at the prefix that this slope predicts, from
+  // the nearest probe below it, and from above when only a late probe is
+  // known. A late probe gives no slope, so the next probe steps back to the
+  // window's first prefix.
+  task automatic search_window(input int head, input int anchor);
+    int first;
+    int last;
     int low;
     int high;
     int low_count;
     int high_count;
-    int tail;
+    int prefix;
     int count;
-    for (int attempt = 0; attempt < 6 && !reached[target - FIRST_TARGET]; attempt++) begin
-      low = -2;
-      high = TAIL_LIMIT + 1;
-      high_count = -1;
-      for (int index = 0; index < probed_shape.size(); index++) begin
-        if (probed_shape[index].slow_throughout || probed_shape[index].head != head
-            || probed_shape[index].prefix != prefix)
-          continue;
-        if (probed_count[index] < target && probed_shape[index].tail > low) begin
-          low = probed_shape[index].tail;
-          low_count = probed_count[index];
+    bit chosen;
+    first = anchor - head - GAP_MAX;
+    last = anchor - head - GAP_MIN;
+    for (int attempt = 0; attempt < WINDOW_PROBE_LIMIT; attempt++) begin
+      chosen = 1'b0;
+      for (int target = DEADLINE - 1; target >= FIRST_TARGET && !chosen; target--) begin
+        if (reached[target - FIRST_TARGET]) continue;
+        low = first - 1;
+        high = last + 1;
+        low_count = -1;
+        high_count = -1;
+        for (int index = 0; index < probed_shape.size(); index++) begin
+          if (probed_shape[index].slow_throughout || probed_shape[index].head != head
+              || probed_shape[index].anchor != anchor)
+            continue;
+          if (probed_count[index] < target && probed_shape[index].prefix > low) begin
+            low = probed_shape[index].prefix;
+            low_count = probed_count[index];
+          end
+          if (probed_count[index] > target && probed_shape[index].prefix < high) begin
+            high = probed_shape[index].prefix;
+            high_count = probed_count[index];
+          end
         end
-        if (probed_count[index] > target && probed_shape[index].tail < high) begin
-          high = probed_shape[index].tail;
-          high_count = probed_count[index];
-        end
+        if (high <= low + 1) continue;
+        if (low_count < 0 && high_count < 0) prefix = anchor - head - ANCHOR_GAP;
+        else if (low_count >= 0) prefix = low + target - low_count;
+        else if (high_count < DEADLINE) prefix = high - (high_count - target);
+        else prefix = first;
+        if (prefix <= low) prefix = low + 1;
+        if (prefix >= high) prefix = high - 1;
+        chosen = 1'b1;
       end
-      if (low < -1 || high <= low + 1) return;
-      if (high_count < 0) tail = low + target - low_count;
-      else tail = low + (target - low_count) * (high - low) / (high_count - low_count);
-      if (tail <= low) tail = low + 1;
-      if (tail >= high) tail = high - 1;
-      if (tail > TAIL_LIMIT) return;
-      probe_once(make_shape(head, prefix, tail), count);
+      if (!chosen) return;
+      probe_once(make_shape(head, prefix, anchor), count);
       if (count < 0) return;
     end
   endtask
 
-  task automatic search_tail(input int target);
-    for (int below = 1; below <= 24; below++)
-      for (int index = 0; index < probed_shape.size(); index++) begin
-        if (reached[target - FIRST_TARGET]) return;
-        if (probed_shape[index].slow_throughout || probed_shape[index].head != 0 || probed_shape[index].tail >= 0
-            || probed_count[index] != target - below)
-          continue;
-        search_tail_from(target, 0, probed_shape[index].prefix);
-      end
-  endtask
-
-  task automatic search_head(input int target);
-    int count;
-    int attempts;
-    attempts = 0;
-    for (int below = 1; below <= 20; below++)
-      for (int index = 0; index < probed_shape.size(); index++) begin
-        if (probed_shape[index].slow_throughout || probed_shape[index].head != 0 || probed_shape[index].tail >= 0
-            || probed_count[index] != target - below)
-          continue;
-        for (int head = 1; head <= 8; head++) begin
-          if (reached[target - FIRST_TARGET] || attempts == 12) return;
-          probe_once(make_shape(head, probed_shape[index].prefix, -1), count);
-          if (count < 0) return;
-          attempts++;
-        end
-      end
-  endtask
-
-  // CALIBRATION
-  // Shapes that gave a count of 5,483 in the full sweep, at seven and at
-  // eight lanes, from which the short sweep starts. A change of the lane's
-  // timing moves them, and the full sweep's summary then gives the new ones.
-  function automatic shape_t calibrated(input bit middle);
-    return middle ? make_shape(0, 1835, 0) : make_shape(0, 1835, 3);
+  function automatic bit all_reached();
+    for (int index = 0; index < TARGETS; index++)
+      if (!reached[index]) return 1'b0;
+    return 1'b1;
   endfunction
 
-  // The slow lane has a successor, or is the last lane. The full sweep must
-  // reach every count from 5,476 to 5,484, the short one 5,483 and 5,484.
+  // A late shape next to the one that counted 5,483: the same anchor and the
+  // shortest prefix above it that reads the deadline
+  function automatic int late_neighbour();
+    int found;
+    found = -1;
+    for (int index = 0; index < probed_shape.size(); index++)
+      if (!probed_shape[index].slow_throughout && probed_count[index] == DEADLINE
+          && probed_shape[index].head == reached_by[TARGETS - 1].head
+          && probed_shape[index].anchor == reached_by[TARGETS - 1].anchor
+          && probed_shape[index].prefix > reached_by[TARGETS - 1].prefix
+          && (found < 0 || probed_shape[index].prefix < probed_shape[found].prefix))
+        found = index;
+    return found;
+  endfunction
+
+  // CALIBRATION
+  // Shapes from the full sweep at seven and at eight lanes: one that counts
+  // 5,483 and one that counts 5,484. Any change to the lane's timing moves
+  // their counts, and the full sweep's summary then gives new shapes.
+  function automatic shape_t calibrated(input bit middle, input bit late);
+    if (lanes == 8 && middle) return late ? make_shape(0, 2279, 2291) : make_shape(0, 2278, 2291);
+    if (lanes == 8) return late ? make_shape(0, 2279, 2295) : make_shape(0, 2265, 2295);
+    if (middle) return late ? make_shape(0, 2279, 2291) : make_shape(0, 2278, 2291);
+    return late ? make_shape(0, 2279, 2295) : make_shape(0, 2265, 2295);
+  endfunction
+
+  // The full sweep searches the prefix alone up to the deadline, then one
+  // anchor after another at gaps of ANCHOR_STEP bytes, on either side of
+  // the first. Near the deadline a window's count can step by two at the
+  // same count for every anchor, so the anchors that gave a count near the
+  // deadline are searched again behind a head of one to HEADS quiet bytes,
+  // which moves every check of the prefix against the window lines. The
+  // sweep must reach every count from 5,476 to 5,484. The short sweep probes
+  // the two calibrated shapes.
+  task automatic full_sweep();
+    int count;
+    int crossing;
+    int anchor;
+    int late;
+    int found;
+    int useful [$];
+    shape_t shape;
+    string missing;
+    probe_once(make_shape(0, 256, -1), count);
+    probe_once(make_shape(0, SEGMENT - PATTERN_BYTES, -1), count);
+    search_prefix(FIRST_TARGET);
+    crossing = 256;
+    for (int index = 0; index < probed_shape.size(); index++)
+      if (!probed_shape[index].slow_throughout && probed_shape[index].anchor < 0
+          && probed_count[index] < DEADLINE && probed_shape[index].prefix > crossing)
+        crossing = probed_shape[index].prefix;
+    for (int turn = 0; turn < ANCHORS && !all_reached() && probed_shape.size() < probe_limit; turn++) begin
+      anchor = crossing + ANCHOR_OFFSET + ANCHOR_STEP * (turn % 2 == 0 ? turn / 2 : -(turn + 1) / 2);
+      search_window(0, anchor);
+      for (int index = 0; index < probed_shape.size(); index++)
+        if (probed_shape[index].anchor == anchor && probed_count[index] >= FIRST_TARGET
+            && probed_count[index] < DEADLINE) begin
+          useful.push_back(anchor);
+          break;
+        end
+    end
+    for (int head = 1; head <= HEADS && !all_reached(); head++)
+      foreach (useful[turn])
+        if (!all_reached() && probed_shape.size() < probe_limit) search_window(head, useful[turn]);
+    // the late shape for the short sweep, next to the one that counted 5,483
+    late = -1;
+    if (reached[TARGETS - 1]) begin
+      late = late_neighbour();
+      if (late < 0) begin
+        shape = reached_by[TARGETS - 1];
+        shape.prefix++;
+        probe_once(shape, count);
+        late = late_neighbour();
+      end
+    end
+
+    found = 0;
+    missing = "";
+    for (int index = 0; index < TARGETS; index++) begin
+      if (reached[index]) begin
+        $display("count %0d: %s", FIRST_TARGET + index, shape_name(reached_by[index]));
+        found++;
+      end else missing = {missing, $sformatf(" %0d", FIRST_TARGET + index)};
+    end
+    if (late >= 0) begin
+      $display("count %0d: %s", DEADLINE, shape_name(probed_shape[late]));
+      found++;
+    end else missing = {missing, $sformatf(" %0d", DEADLINE)};
+    if (missing != "") missing = {", not reached:", missing};
+    $display("lane %0d of %0d, stitcher %0s at the deadline, full sweep: %0d of %0d counts reached in %0d probes%0s",
+             slow_lane, lanes, stitcher_busy ? "busy" : "free", found, TARGETS + 1, probed_shape.size(), missing);
+    if (found < TARGETS + 1) fail($sformatf("counts not reached%0s", missing));
+  endtask
+
+  task automatic short_sweep(input bit middle);
+    int count;
+    shape_t shape;
+    for (int late = 0; late < 2; late++) begin
+      shape = calibrated(middle, late);
+      probe_once(shape, count);
+      if (count != DEADLINE - 1 + late)
+        fail($sformatf("%s: lane %0d counted %0d, calibrated for %0d, so recalibrate with +sweep=full",
+                       shape_name(shape), slow_lane, count, DEADLINE - 1 + late));
+    end
+    $display("lane %0d of %0d, stitcher %0s at the deadline, short sweep: %0d probes", slow_lane, lanes,
+             stitcher_busy ? "busy" : "free", probed_shape.size());
+  endtask
+
   task automatic test_deadline(input bit middle, input bit full);
     int count;
-    int found;
-    int needed;
-    string missing;
     shape_t shape;
     power_on();
     slow_lane = middle ? lanes - 3 : lanes - 1;
@@ -760,44 +860,15 @@ module lzc_deadline_tb;
     read_segment("slow", slow_words);
     for (int index = 0; index < PATTERN; index++) pattern[index] = 8'(8'h41 + 3 * index);
 
+    // with the stitcher busy, every probe follows a chunk that is slow throughout
     if (full || !stitcher_busy) begin
       shape = make_shape(-1, SEGMENT, -1);
       shape.slow_throughout = 1'b1;
       probe_once(shape, count);
       if (count != DEADLINE) fail($sformatf("a lane slow throughout counted %0d, not %0d", count, DEADLINE));
     end
-
-    if (full) begin
-      probe_once(make_shape(0, 256, -1), count);
-      probe_once(make_shape(0, SEGMENT - PATTERN_BYTES, -1), count);
-      for (int target = FIRST_TARGET; target < DEADLINE; target++) search_prefix(target);
-      for (int target = FIRST_TARGET; target < DEADLINE; target++) search_tail(target);
-      for (int target = FIRST_TARGET; target < DEADLINE; target++) search_head(target);
-    end else begin
-      probe_limit = SHORT_PROBE_LIMIT;
-      shape = calibrated(middle);
-      probe_once(shape, count);
-      if (!reached[TARGETS - 1]) begin
-        probe_once(make_shape(shape.head, shape.prefix, -1), count);
-        search_tail_from(DEADLINE - 1, shape.head, shape.prefix);
-      end
-    end
-
-    found = 0;
-    needed = 0;
-    missing = "";
-    for (int index = 0; index < TARGETS; index++) begin
-      if (reached[index]) $display("count %0d: %s", FIRST_TARGET + index, shape_name(reached_by[index]));
-      if (!full && index != TARGETS - 1) continue;
-      needed++;
-      if (reached[index]) found++;
-      else missing = {missing, $sformatf(" %0d", FIRST_TARGET + index)};
-    end
-    if (missing != "") missing = {", not reached:", missing};
-    $display("lane %0d of %0d, stitcher %0s at the deadline, %0s sweep: %0d of %0d counts below %0d reached in %0d probes%0s",
-             slow_lane, lanes, stitcher_busy ? "busy" : "free", full ? "full" : "short", found, needed, DEADLINE,
-             probed_shape.size(), missing);
-    if (found < needed) fail($sformatf("counts below %0d not reached%0s", DEADLINE, missing));
+    if (full) full_sweep();
+    else short_sweep(middle);
   endtask
 
   initial begin
