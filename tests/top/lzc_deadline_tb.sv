@@ -147,10 +147,7 @@ module lzc_deadline_tb;
   // more failed check at a fixed byte a few quiet bytes after the prefix,
   // still at step 1. Its hit sets the step back to 1 at a fixed position,
   // so every later position visited is the same whatever the prefix. With
-  // the anchor kept, a prefix one byte longer then adds one cycle: the
-  // lane's port is busy with the prefix's checks, two requests each, while
-  // the hasher waits on the queue, and after the prefix the hasher visits
-  // the quiet bytes up to the anchor at one a cycle.
+  // the anchor kept, a prefix one byte longer adds about one cycle.
   int lanes = 0;
   int beats = 0;
   int chunk_bytes = 0;
