@@ -10,8 +10,9 @@ plan called for eight lanes and accepted six to eight. The design is built
 with seven, so a chunk is 28 KB (1,792 beats). The process is
 ASAP7 and the core clock is 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C, or
 1.15 GHz (0.870 ns) in the faster grade of release 1.2 (section `The 1.15 GHz
-grade`_). Release 1.3 builds the engine with eight lanes in the same die
-(section `The eight-lane derivative`_).
+grade`_). Releases 1.3 and 1.4 build the engine with eight lanes in the same
+die (section `The eight-lane derivative`_), release 1.4 from the repaired RTL
+below.
 
 Ports, registers and the order of requests that meet are in the interface
 notes (Launet-LZC interface). This note is the specification of the function,
@@ -26,6 +27,14 @@ makes it says which. One such change followed (commit aebd43f): the stitch
 plan's writes at a variable lane index became loops over the lanes, because
 the sign-off mutants check could not mutate that module as written (run
 record mutants-top). Synthesis gives the same netlist, byte for byte.
+
+Three faults seen at the top's ports then changed the RTL (run record
+rtl-repairs): the lane's use of its crossbar port on data with many matches
+(section `Throughput`_), the deadline decision (section `Chunk pipeline`_) and
+both crossings after a reset of one domain alone (section `Configuration and
+counter crossings`_). Releases 1.0 to 1.3 carry all three. Release 1.4 is the
+eight-lane engine built from the repaired RTL, with a new layout of both
+levels in the same outlines.
 
 At the freeze ``LANES`` is 7, chosen from the first synthesis (section `Cells
 and lane count`_). The lane outline that gives the planned 52% utilization on
@@ -151,9 +160,19 @@ Search pipeline
 The rules above are stated in visit order, and the lane keeps that order while
 its units run at their own pace. The hasher runs ahead of the extender. Every
 hit leaves the bucket loop as a ``(p, c)`` entry on an ordered queue, and the
-extender takes the entries in the order they were written. An entry with
+extender resolves the entries in the order they were written. An entry with
 ``p < cover`` lies inside a confirmed match and is dropped without a window
 read.
+
+A check takes about 13 cycles from the read to its result, and on data with
+many short matches about three matches lie in that span, so the extender reads
+ahead of the resolved cover. It dispatches every queued entry at or past the
+cover, with up to 16 checks in flight, each in a slot. An entry at the same
+distance as the last dispatched one, and within the bytes that its compare
+covers, is resolved from that compare instead. A dispatched entry that an
+older match then covers is dropped when it reaches the resolver, at once if it
+still waits for its second line. While an extension runs, the scan drops the
+entries below the bytes already confirmed and dispatches the others.
 
 The hasher never moves back. It does not restart at the end of a match, so
 positions inside a match are visited and inserted like any other, and their
@@ -896,21 +915,39 @@ The lane deadline is the binding figure. A lane whose segment takes up to
 the 0.745 of the whole slot.
 
 The hasher alone visits at most 4,093 positions, so at step 1 it leaves about
-1,390 cycles (25%) for fill, drain and stalls (estimate). The crossbar port is
-the other limit, at one request a cycle, 5,484 requests by the deadline. The
-hasher stream takes 256 of them, and literal re-reads take at most about 256
-plus one for each run. A match costs two requests for every 16 bytes, which is
-8 bytes a cycle, so a segment covered by matches takes about 512. Each failed
-candidate check takes two to four requests. A segment with more than about
-1,100 to 2,200 failed checks therefore runs past its deadline and is sent
-stored (estimate). Since candidates lie in the lane's own segment, a lane reads
-another bank only when a match runs past its segment end, for a few lines of
-the next bank, so contention between lanes is rare.
+1,390 cycles (25%) for fill, drain and stalls. The crossbar port is the other
+limit, at one request a cycle, 5,484 requests by the deadline. The lane spends
+it by these rules:
+
+* The hasher's stream of 256 lines goes first. The extender and the encoder
+  take turns when both ask.
+* A candidate check reads the candidate's first line alone when that line
+  holds at least five of its bytes, and both lines otherwise, after two failed
+  checks in a row, or when the port has no other request. A first line that
+  compares equal to its end costs one request more. A failed check therefore
+  costs one or two requests.
+* A match costs two requests for every 16 bytes past its first 16. An
+  extension streams two line pairs ahead, and two more for each pair that
+  compares equal.
+* Literals cost one request a line, and the leading literals are copied
+  during the search.
+
+On segments of random bytes over two to four symbols (770 to 900 matches of
+mostly 4 to 6 bytes) a lane makes 3,980 to 4,850 requests and is done within
+5,131 cycles, since about 1,900 to 2,500 checks are read ahead and dropped. On
+records of 16 to 256 bytes with one byte in 40 changed it is done within 4,759
+cycles, and on log text within 4,252 (lane bench, run record rtl-repairs). A
+segment whose positions are nearly all failed checks still runs past its
+deadline and is sent stored, as the bench's slow cases do. Since candidates
+lie in the lane's own segment, a lane reads another bank only when a match
+runs past its segment end, for a few lines of the next bank, so contention
+between lanes is rare.
 
 The workload measures the real figure as ``FIGURE lane_bytes_per_cycle``
 (4,096 divided by the largest lane cycle count), against at least 0.745. The
-bench's workload run (``test=workload``) gives 0.871 bytes a cycle, so no
-lane takes more than about 4,700 of the 5,484 cycles to its deadline.
+bench's workload run (``test=workload``) gives 0.959 bytes a cycle at seven
+lanes and 0.961 at eight, so no lane of the workload takes more than 4,271 of
+the 5,484 cycles to its deadline.
 
 Power
 ~~~~~
@@ -1306,8 +1343,10 @@ to the RTL, and the bench of release 1.1 with its eight-lane cases
 (``tests/cases/lanes8``). The lane is that of run lane-16, reused as it is with
 the same DEF, GDS, LEF and Liberty. ``make GRADE=lanes8`` builds the top under
 build/lanes8, and it is signed off as the level ``lzc_top8`` with the limits of
-the 1.06 GHz grade. Releases 1.0 to 1.2 stay seven-lane products and rebuild
-unchanged.
+the 1.06 GHz grade. Release 1.4 is built the same way from the repaired RTL,
+with its own lane (run lane-17) in the same outline and the top's pins, die
+and floorplan unchanged. The figures of this section are release 1.3's
+unless a line names release 1.4.
 
 .. list-table::
    :header-rows: 1
