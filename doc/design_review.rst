@@ -660,4 +660,96 @@ test that covers each.
        stored-block count needs 2\ :sup:`29` stored blocks.
      - Sign-off's mutants check on ``lzc_top8`` with the short-reset bench
        as an extra bench; a release counts the locked bench alone
-     - Open on the pending list
+     - Open at the release bars of release 1.3
+
+Release 1.4 repairs
+-------------------
+
+Three faults seen at the top's ports after release 1.3 changed the lane's
+search pipeline and port arbiter, the deadline decision and both crossings
+(run record rtl-repairs). The changed parts were read again against the plan,
+their budgets and their edges, and the faults and what the repairs left are
+kept here. P1 to P3 are the faults themselves, P4 to P6 what the reading of
+the repairs found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 26 20 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - Serious
+     - A lane with 4,096 random bytes over two to four symbols, or records
+       of 24 to 40 bytes with one byte in 40 changed, is still running at
+       the deadline, so compressible data is sent stored. The extender read
+       both lines of every queued candidate ahead of the cover, the port
+       arbiter starved the encoder, and an extension stopped the scan for a
+       round trip.
+     - The port rules of the plan's section "Throughput": the hasher first,
+       the extender and the encoder in turns, a first line alone where it
+       holds five of the candidate's bytes, up to 16 checks in flight,
+       extensions on credits while the scan goes on, and the leading
+       literals copied during the search.
+     - ``lzc_throughput_tb`` (symbols, records, other, extensions) at seven
+       and eight lanes, each block equal to the model's and no slower than
+       the recorded count; the fault ``candidate_lines_always_paired``
+     - Closed: a segment of symbols within 5,131 cycles, records within
+       4,759, workload 0.961 bytes a cycle at eight lanes
+   * - P2
+     - Serious
+     - A lane done at counts 5,479 to 5,483, or the last lane at 5,482 and
+       5,483, is sent stored, because its done flag waited three register
+       stages for its predecessor's handoff and was taken at ``ctl_stop``.
+     - A lane's done flag is its own segment's, the flags are taken at slot
+       cycle 5,486, the handoff leaves one cycle earlier and the first lane
+       with a match takes a skip of 0.
+     - ``lzc_deadline_tb``: every count 5,476 to 5,484 in a middle and the
+       last lane, with the stitcher free and busy, at seven and eight lanes;
+       the faults ``decision_one_cycle_early`` and ``done_waits_for_handoff``
+     - Closed: compressed at every count up to 5,483, stored at 5,484
+   * - P3
+     - Serious
+     - After a reset of one domain alone, either crossing can carry three
+       toggles for ever, the receiver takes the held copy while it is
+       rewritten, and a later ``CLEAR`` is lost.
+     - Each side holds its node of the loop through its reset and for 15 of
+       its cycles after it; the held copy is written only at a transfer's
+       start and has no reset.
+     - ``lzc_crossings_tb`` (96 lone resets of each domain a run) and the
+       benches of each crossing alone; the faults
+       ``config_crossing_without_hold`` and ``counter_crossing_without_hold``
+     - Closed: 505 to 506 transfers in 2,000 AHB cycles after every reset,
+       no take within a core period of a rewrite, no ``CLEAR`` lost
+   * - P4
+     - Minor
+     - The decision two cycles later leaves the stitcher one spare cycle:
+       its first token is ready at slot cycle 5,498 for the beat at 5,501
+       after the final beat. A register stage added to the stitch path
+       would break the fixed latency.
+     - None. The latency is checked by the bench's back-to-back runs.
+     - Locked bench ``test=back_to_back``
+     - Accepted, one cycle of margin
+   * - P5
+     - Minor
+     - An AHB reset during a transfer that carries a ``CLEAR`` can now
+       deliver the clear twice as well as lose it, since the held copy keeps
+       its clear bit across the reset.
+     - Stated in the interface notes (section "Resets"). A second clear
+       within a transfer's time loses only the events between the two.
+     - None; seen in the bench of the configuration crossing alone
+     - Accepted
+   * - P6
+     - Minor
+     - Failed candidate checks became cheaper with the first line alone, so
+       a lane built to be the slowest by false tag hits was no longer the
+       slowest of the locked bench's lane-cycle cases.
+     - After two failed checks in a row every check reads both lines, which
+       keeps a failed check at the plan's two requests.
+     - The locked bench's ``lane_last_late`` cases at seven and eight lanes
+     - Closed
+
