@@ -86,8 +86,20 @@ alone.
 
 Before the repair the deadline bench (``lzc_deadline_tb``) stored blocks at
 counts 5,479 to 5,482 of a middle lane and 5,482 and 5,483 of the last lane,
-at seven and eight lanes. After it, every count below 5,484 reached gave a
-compressed block that decodes to the chunk.
+at seven and eight lanes. After it, the bench's full sweeps reach every count
+from 5,476 to 5,484 in a middle lane (38 chunks) and the last lane (21
+chunks), with the stitcher free and busy, at seven and eight lanes. Every
+count up to 5,483 gives a compressed block that decodes to the chunk, and
+5,484 a stored block counted in ``STORED_TIMEOUT``. The bench finds the
+counts by a failed candidate check placed at a fixed byte after a prefix of
+failed checks, which fixes the skip step behind it, and scans the prefix
+length before it; without that anchor the count jumped by up to 60 cycles
+from one prefix length to the next on the repaired lane. Its short runs, which
+sign-off repeats for every mutant, take the calibrated shapes for 5,483 and
+5,484 and fail on any other count. With the fault that takes the decision a
+cycle early both short runs fail, and with the fault that makes a lane's done
+wait for the handoff the middle lane's run fails (the last lane has no
+successor to delay).
 
 Crossings after a lone reset
 ----------------------------
