@@ -52,6 +52,18 @@ and every part passed in each of them.
        up to 21 on 15 cores), empty HOME
      - 1,256 s (21 min)
      - the top's function checks, 934 s
+   * - e2b0494
+     - release 1.4: the eight-lane top's function checks with mutants
+       (``function-top8``, 981 s) in place of the seven-lane ones, the full
+       top benches (``top-benches``, 639 s) and the seven-lane bench
+       (``bench-top``, 38 s); lowest priority beside a whole sign-off run of
+       ``lzc_top8`` on twelve cores, empty HOME
+     - 1,698 s (28 min)
+     - the eight-lane top's function checks, 981 s
+
+At e2b0494 the function queue (the eight-lane top's function checks, then
+the top benches, the seven-lane bench and the 6-lane runs) took 1,698 s, and
+it sets the time of CI. The other queue ended after 1,255 s.
 
 The top's function checks run on nine cores and are the longest part. The
 other parts run one at a time beside them, with six cores for each sign-off
