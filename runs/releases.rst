@@ -4,6 +4,53 @@ releases: the release runs
 Each release of Launet-LZC, newest first, with its commit and the runs that
 signed it off.
 
+Release 1.4
+-----------
+
+Release 1.4 is the eight-lane engine of release 1.3 built from the RTL that
+repairs the lane throughput, the deadline decision and both crossings (run
+records rtl-repairs and release14), with a new layout of both levels in the
+same outlines: lane run lane-17 and top run lanes8-7. Its sign-off runs are
+whole runs with ``--record`` in the working copy, the lane's at 89c4a24 and
+the top's at 5af13fe, on the layouts of commit 6899a53, whose RTL is
+unchanged since. Excerpts are in runs/release14_lane_signoff.txt and
+runs/release14_top_signoff.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - What
+     - Result
+   * - lane-17r
+     - ``signoff run signoff/lzc_lane.toml -j 10 --record``
+     - SIGNOFF PASS, 29 checks
+   * - lanes8-7r
+     - ``signoff run signoff/lzc_top8.toml -j 12 --record``, after lane-17r
+     - SIGNOFF PASS, 30 checks
+   * - own checks
+     - ``make GRADE=lanes8 -k own-checks`` on lanes8-7r's export and
+       ``make GRADE=lanes8 xcheck-eco``
+     - every own check passes: flat setup +21.3 ps at SS and hold +10.0 ps
+       at FF, skew 45.8 ps at SS, SLVT 7.6% at the top and 4.2% in the
+       engine, channels 9.99 to 10.04 µm, 40 chains through 105,891 flops;
+       XCHECK PASS (runs/release14_own_checks.txt)
+   * - figures, withdrawn macro, hand-off
+     - ``make GRADE=lanes8 figures``, ``make GRADE=lanes8 check-withdrawn``
+       and ``make handoff-lanes8`` on the same layouts
+     - window round trip 10 cycles uncontended (19 contended) on the RTL and
+       both netlists; no netlist holds ``fakeram_256x128``; all twelve timing
+       models within 5 ps
+   * - CI
+     - ``.ci/run`` in a fresh clone of e2b0494 with an empty HOME
+     - every part passes in 1,698 s (runs/ci.rst)
+
+Release 1.4 has had no release run with the release bars in a clean clone.
+At those bars the mutants check counts each level's locked bench alone,
+which catches 24 of the lane's 30 mutants and 25 of the top's (bar 26), so
+both levels would fail there as release 1.3's top did.
+
 Release 1.3
 -----------
 

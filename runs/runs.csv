@@ -81,3 +81,10 @@ lanes8-5d,2026-12-22,lzc_top8,DRC draws,,,,,0,,,"--only drc --seed 1 and --seed 
 release13,2026-12-22,both,"whole sign-off, release bars",25.7,0,8.6,0,0,7826.5,,"release 1.3 at f59e5f6 in a clean clone beside the lock, empty build folder and HOME: lane SIGNOFF PASS (30), lzc_top8 SIGNOFF FAIL on mutants alone (the locked bench's 25 of 30 binds at a release), 30 checks pass; own checks, four-state check, figures pass; release-rebuilds 17 of 17 equal; handoff-lanes8 passes (runs/release13_signoff.txt)"
 lanes8-6a,2026-12-22,lzc_top8,whole sign-off with record,25.7,0,8.6,0,0,7826.5,,"--record with the short-reset bench, reading a copy of the release clone's lane run: levels FAIL (that run judged another build's lane GDS), power 25.9 mW without the lanes; figures not kept"
 lanes8-6r,2026-12-22,lzc_top8,whole sign-off with record,25.7,0,8.6,0,0,7826.5,,"--record at 705c29f (sources of f59e5f6) after a whole lane run: SIGNOFF PASS, 30 checks, mutants 26 of 30 and 19 of 20 with the short-reset bench; figures equal runs/signoff.csv's (runs/lanes8_signoff_record.txt)"
+lane-17,2026-12-23,lzc_lane,GDS and views,13.9,0,9.8,0,0,7135.3,39784,"repaired RTL at 6899a53: synthesis 30,545 cells, 12,000 registers; placed 51.84%; make lane-gds lane-views in the outline of lane-16"
+lane-17w,2026-12-23,lzc_lane,whole sign-off,24.5,0,10.0,0,0,7039.3,,"SIGNOFF FAIL on mutants (24 of 30, bar 26) and record (figures moved); 28 checks passed; IR 0.785%, 66.6 mW"
+lane-17r,2026-12-23,lzc_lane,whole sign-off with record,24.5,0,10.0,0,0,7039.3,,"--record at 89c4a24 with the throughput bench as extra bench: SIGNOFF PASS, 29 checks, mutants 27 of 30 and 18 of 20 (24 of 30 by the locked bench alone); runs/release14_lane_signoff.txt"
+lanes8-7,2026-12-23,lzc_top8,GDS,34.7,0,11.1,0,0,8265.9,66089,"repaired RTL at 6899a53 in release 1.3's floorplan and settings; global route without overflow; wire length 1,196,339 um"
+lanes8-7p,2026-12-23,lzc_top8,"sign-off, physical checks",42.4,0,10.8,0,,7942.3,,"--only all but function, DRC and project checks: 22 pass; IR 1.32% VDD, 1.11% VSS; 557.7 mW; own checks on its export pass (flat +21.3/+10.0 ps, skew 45.8 ps SS)"
+lanes8-7w,2026-12-23,lzc_top8,whole sign-off with record,42.4,0,10.8,0,0,7942.3,,"at 9670fad after lane-17r: 29 checks pass, drc and levels included; mutants ERROR, its workload run without a mutant failed (block 1 of text0 all zeros), cause not found; figures not kept"
+lanes8-7r,2026-12-23,lzc_top8,whole sign-off with record,42.4,0,10.8,0,0,7942.3,,"--record at 5af13fe after lane-17r: SIGNOFF PASS, 30 checks; mutants 26 of 30 and 19 of 20 with the extra benches (25 and 19 by the locked bench alone), faults 13 of 13; IR 1.32% VDD, 1.11% VSS; 557.69 mW; runs/release14_top_signoff.txt"
