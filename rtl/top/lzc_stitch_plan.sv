@@ -23,7 +23,7 @@ module lzc_stitch_plan #(
     output reg  [1:0]           block_kind,      // 0 compressed, 1 lane late, 2 lane overflow
     output reg  [LANES-1:0]     block_nomatch,
     output wire                 pending,         // a block waits to be planned
-    output wire                 planning,        // descriptors are being fetched
+    output wire                 planning,        // descriptors are being read from the lane ports
 
     // DESCRIPTORS
     output reg  [LANES*71-1:0]  descriptor,
@@ -266,7 +266,9 @@ module lzc_stitch_plan #(
     reg         capture_wrapped;
     reg [45:0]  capture_data;      // {trail, first_len, lead, skip}
 
-    assign planning = fetch_active | group_valid | capture_valid;
+    // Only the fetch reads the lanes' descriptor ports, which the next slot
+    // start replaces. The group and capture stages work on registered copies.
+    assign planning = fetch_active;
 
     always @(posedge clk) begin
         if (reset) begin

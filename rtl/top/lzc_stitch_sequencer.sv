@@ -17,7 +17,7 @@ module lzc_stitch_sequencer #(
     input  wire [LANES*4-1:0]   run_nibble,
     input  wire [LANES-1:0]     run_valid,
     input  wire                 pending,         // a block waits for the sequencer
-    input  wire                 planning,        // descriptors are being fetched
+    input  wire                 planning,        // descriptors are being read from the lane ports
 
     // ISSUE
     input  wire                 issue_ready,
@@ -263,9 +263,9 @@ module lzc_stitch_sequencer #(
 
     // HALVES HELD FOR THE SPLITTER
     // An output half is busy while its block is read, and both are busy while
-    // a block waits or its descriptors are fetched, since the next slot start
-    // would replace them. A stored lane segment is released once its last
-    // line has been read.
+    // a block waits or its descriptors are read from the lanes, since the
+    // next slot start would replace them. A stored lane segment is released
+    // once its last line has been read.
     integer i;
 
     always @(posedge clk) begin
