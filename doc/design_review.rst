@@ -698,8 +698,9 @@ the repairs found.
      - ``lzc_throughput_tb`` (symbols, records, other, extensions) at seven
        and eight lanes, each block equal to the model's and no slower than
        the recorded count; the fault ``candidate_lines_always_paired``
-     - Closed: a segment of symbols within 5,131 cycles, records within
-       4,759, workload 0.961 bytes a cycle at eight lanes
+     - Closed: at most 5,131 cycles on the lane bench's segments of
+       symbols and 4,759 on its records, workload 0.961 bytes a cycle at
+       eight lanes
    * - P2
      - Serious
      - A lane done at counts 5,479 to 5,483, or the last lane at 5,482 and

@@ -932,11 +932,12 @@ it by these rules:
 * Literals cost one request a line, and the leading literals are copied
   during the search.
 
-On segments of random bytes over two to four symbols (770 to 900 matches of
-mostly 4 to 6 bytes) a lane makes 3,980 to 4,850 requests and is done within
-5,131 cycles, since about 1,900 to 2,500 checks are read ahead and dropped. On
-records of 16 to 256 bytes with one byte in 40 changed it is done within 4,759
-cycles, and on log text within 4,252 (lane bench, run record rtl-repairs). A
+On the lane bench's segments of random bytes over two to four symbols (770 to
+900 matches of mostly 4 to 6 bytes) a lane made 3,980 to 4,850 requests and
+took at most 5,131 cycles, since about 1,900 to 2,500 checks are read ahead and
+dropped. On its records of 16 to 256 bytes with one byte in 40 changed it took
+at most 4,759 cycles, and on its log text at most 4,252 (run record
+rtl-repairs). Other segments of these kinds can take longer. A
 segment whose positions are nearly all failed checks still runs past its
 deadline and is sent stored, as the bench's slow cases do. Since candidates
 lie in the lane's own segment, a lane reads another bank only when a match

@@ -44,7 +44,7 @@ unless a row names another run.
 | Top die area | at most 276,000 µm² | 274,657 µm² (718.902 x 382.05 µm) | sign-off goal |
 | Channels between lanes | at most 12 µm | 9.99 to 10.04 µm (spine 69.93 µm) | own channel check |
 | Static IR drop | 2.5% a rail, lane and top shares 0.8% and 1.7%, 1.8 mW a single-port and 2.4 mW a 1R1W macro | lane 0.785%, top 1.32% VDD, 1.11% VSS | sign-off |
-| Lane throughput | at least 0.745 bytes a cycle | 0.961 on the workload at eight lanes (0.959 at seven); a segment of two to four symbols within 5,131 cycles of the 5,484 | bench `test=workload`; run record rtl-repairs |
+| Lane throughput | at least 0.745 bytes a cycle | 0.961 on the workload at eight lanes (0.959 at seven); at most 5,131 cycles of the 5,484 on the lane bench's segments of two to four symbols | bench `test=workload`; run record rtl-repairs |
 | Deadline decision | stored only for a lane counting 5,484 | compressed at every lane count from 5,476 to 5,483, stored at 5,484, in a middle and the last lane, at seven and eight lanes | `make top-benches` |
 | Window round trip | 10 cycles uncontended | 10 cycles (19 contended) on the RTL and the final netlists | `make GRADE=lanes8 figures` |
 | First beat after the final input beat | 5,501 cycles | 5,501, first token ready at slot cycle 5,498 | bench; run record rtl-repairs |
@@ -67,7 +67,7 @@ Closed:
 Open, and what limits the figures:
 
 - Release 1.4 has had no release run in a clean clone with the release bars. There the mutants check counts the locked bench alone, which catches 24 of the lane's 30 mutants and 25 of the top's (bar 26), so release 1.4 would miss that bar as release 1.3 did (runs/release14_lane_signoff.txt, runs/release14_top_signoff.txt, run record mutants-lane).
-- The lane's margins are thin: setup +24.5 ps, hold +10.0 ps at FF and a static drop of 0.785% of its 0.8%. A segment of random bytes over two to four symbols is done within 5,131 cycles, 353 before the deadline, and a segment of nearly all failed candidate checks is still sent stored.
+- The lane's margins are thin: setup +24.5 ps, hold +10.0 ps at FF and a static drop of 0.785% of its 0.8%. On the lane bench's segments of random bytes over two to four symbols a lane took at most 5,131 cycles, 353 before the deadline, and a segment of nearly all failed candidate checks is still sent stored.
 - The deadline bench's short runs and the throughput bench's cycle limits hold calibrated figures of the present lane's timing. Any change to the lane's timing needs the deadline bench's full sweep for new shapes and new counts in the throughput cases' generator (run record rtl-repairs).
 - The crossings benches caught the unrepaired fault in 2 to 7 of 96 lone resets at the phases of their clocks; other phases were not tried. An AHB reset during a transfer that carries a `CLEAR` can deliver it twice (Launet-LZC design review, P5). The stitcher has one spare cycle before the first token (P4).
 - A core reset pulse that rises again before any rising clock edge reopens the stream ports one edge before the logic behind them is reset, in every release. The plan and integration notes ask for `rst_n` low across at least one rising edge (Launet-LZC design review, D10).
