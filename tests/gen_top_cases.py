@@ -201,6 +201,47 @@ def block_file(data, lanes, cycles, skip_shift=5):
     return NOTE + reason + "\n".join(["%032x" % header] + words(block)) + "\n"
 
 
+# FINAL BEAT BENCH
+# Random chunks from a splitmix64 stream started at the seed, which the bench
+# makes the same way. A beat is two draws, the first in its bytes 0 to 7, and
+# chunk n takes the draws after chunk n - 1. Each line holds the seed, the lane
+# count, the chunk, the stored flag, the length and the FNV-1a 64 digest of
+# the model's block.
+FINAL_BEAT_SEEDS = (1,)
+FINAL_BEAT_CHUNKS = 7
+MASK64 = (1 << 64) - 1
+
+
+def splitmix64(seed):
+    state = seed & MASK64
+    while True:
+        state = (state + 0x9E3779B97F4A7C15) & MASK64
+        value = state
+        value = ((value ^ (value >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+        value = ((value ^ (value >> 27)) * 0x94D049BB133111EB) & MASK64
+        yield value ^ (value >> 31)
+
+
+def fnv1a64(data):
+    digest = 0xCBF29CE484222325
+    for byte in data:
+        digest = ((digest ^ byte) * 0x100000001B3) & MASK64
+    return digest
+
+
+def final_beat_file():
+    lines = []
+    for seed in FINAL_BEAT_SEEDS:
+        for lanes in LANE_COUNTS:
+            draws = splitmix64(seed)
+            for chunk in range(FINAL_BEAT_CHUNKS):
+                data = b"".join(next(draws).to_bytes(8, "little") for _ in range(2 * lanes * SEGMENT // 16))
+                block, stored = lzc_model.expected_block(data, lanes, 5)
+                assert decode(block)[0] == data
+                lines.append("%08x%x%x%x%05x%016x" % (seed, lanes, chunk, int(stored), len(block), fnv1a64(block)))
+    return NOTE + "\n".join(lines) + "\n"
+
+
 def write(path, text, check_only):
     if check_only:
         if not path.exists() or path.read_text() != text:
@@ -227,6 +268,7 @@ def main(arguments):
             write(CASES / ("lanes%d" % lanes) / (name + ".hex"), block_file(data, lanes, cycles), options.check)
             if lanes == 7:
                 print("%-18s lane %d: %s" % (name, index, describe_lane(data, index, lanes)))
+    write(CASES / "final_beat.hex", final_beat_file(), options.check)
     return 0
 
 
