@@ -51,6 +51,14 @@ files = ["tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v", "tb/mod
          "tests/top/lzc_crossings_tb.sv"]
 plusargs = ["+test=ahb_resets +sweep=short", "+test=core_resets +sweep=short"]
 
+# A final beat held until the previous slot's last cycle and taken in it, once
+# after one chunk and once in seven chunks at full rate
+[[extra_bench]]
+top = "lzc_final_beat_tb"
+files = ["tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v", "tb/models/ICGx1_ASAP7_75t_R.v",
+         "tests/top/lzc_final_beat_tb.sv"]
+plusargs = ["+test=held_final", "+test=full_rate"]
+
 [[fault]]
 patch = "tests/faults/round_trip_stage.patch"
 fails = "bench"

@@ -63,6 +63,14 @@ files = ["build/lanes8/eco/src/tb/models/fakeram_256x64.v", "build/lanes8/eco/sr
          "build/lanes8/eco/src/tb/models/ICGx1_ASAP7_75t_R.v", "tests/top/lzc_crossings_tb.sv"]
 plusargs = ["+test=ahb_resets +sweep=short", "+test=core_resets +sweep=short"]
 
+# A final beat held until the previous slot's last cycle and taken in it, once
+# after one chunk and once in seven chunks at full rate
+[[extra_bench]]
+top = "lzc_final_beat_tb"
+files = ["build/lanes8/eco/src/tb/models/fakeram_256x64.v", "build/lanes8/eco/src/tb/models/fakeregfile_128x64.v",
+         "build/lanes8/eco/src/tb/models/ICGx1_ASAP7_75t_R.v", "tests/top/lzc_final_beat_tb.sv"]
+plusargs = ["+test=held_final", "+test=full_rate"]
+
 [[fault]]
 patch = "tests/faults/round_trip_stage.patch"
 build = "make GRADE=lanes8 eco-src"

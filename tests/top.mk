@@ -3,10 +3,11 @@
 # eight (the patched copy of make GRADE=lanes8 eco-src), built by Verilator
 # as sign-off builds them. These are the full runs: every count of the
 # deadline sweep with the stitcher free and busy, 96 lone resets of each
-# domain, and every throughput case. Sign-off's configurations list the short
-# runs of the same benches. A run passes on exit 0 with BENCH PASS as its
-# last line and no BENCH FAIL or ERROR line. The crossing benches run each
-# crossing module alone and are no sign-off bench.
+# domain, every throughput case, and both final-beat runs. Sign-off's
+# configurations list the short runs of the same benches, and the final-beat
+# runs as they are. A run passes on exit 0 with BENCH PASS as its last line
+# and no BENCH FAIL or ERROR line. The crossing benches run each crossing
+# module alone and are no sign-off bench.
 TOP_BENCH_OUT := $(ROOT)/build/verif/top_benches
 TOP_BENCH_THREADS ?= 4
 TOP_BENCH_TIMEOUT ?= 600
@@ -23,6 +24,8 @@ TOP_BENCH_RUNS := \
   lzc_deadline_tb:test=middle_busy,sweep=full \
   lzc_deadline_tb:test=last_free,sweep=full \
   lzc_deadline_tb:test=last_busy,sweep=full \
+  lzc_final_beat_tb:test=held_final \
+  lzc_final_beat_tb:test=full_rate \
   lzc_crossings_tb:test=ahb_resets,sweep=full \
   lzc_crossings_tb:test=core_resets,sweep=full
 export TOP_BENCH_RUNS
