@@ -142,6 +142,16 @@ build = "make GRADE=lanes8 eco-src"
 command = "make -s top-benches TOP_BENCH_LEVELS=lzc_top8 TOP_BENCH_RUNS=lzc_deadline_tb:test=middle_busy,sweep=short"
 says = "TOP BENCH FAIL"
 
+# The output halves held through the descriptor fetch's register stages, so
+# that at eight lanes a final beat is taken a cycle after the previous slot's
+# last cycle. The locked bench passes with it.
+[[fault]]
+name = "final_beat_hold_through_capture"
+patch = "tests/faults/final_beat_hold_through_capture.patch"
+build = "make GRADE=lanes8 eco-src"
+command = "make -s top-benches TOP_BENCH_LEVELS=lzc_top8 TOP_BENCH_RUNS=lzc_final_beat_tb:test=held_final"
+says = "TOP BENCH FAIL"
+
 [[fault]]
 name = "config_crossing_without_hold"
 patch = "tests/faults/config_crossing_without_hold.patch"
