@@ -63,6 +63,14 @@ files = ["build/lanes8/eco/src/tb/models/fakeram_256x64.v", "build/lanes8/eco/sr
          "build/lanes8/eco/src/tb/models/ICGx1_ASAP7_75t_R.v", "tests/top/lzc_crossings_tb.sv"]
 plusargs = ["+test=ahb_resets +sweep=short", "+test=core_resets +sweep=short"]
 
+# A final beat held until the previous slot's last cycle and taken in it, once
+# after one chunk and once in seven chunks at full rate
+[[extra_bench]]
+top = "lzc_final_beat_tb"
+files = ["build/lanes8/eco/src/tb/models/fakeram_256x64.v", "build/lanes8/eco/src/tb/models/fakeregfile_128x64.v",
+         "build/lanes8/eco/src/tb/models/ICGx1_ASAP7_75t_R.v", "tests/top/lzc_final_beat_tb.sv"]
+plusargs = ["+test=held_final", "+test=full_rate"]
+
 [[fault]]
 patch = "tests/faults/round_trip_stage.patch"
 build = "make GRADE=lanes8 eco-src"
@@ -132,6 +140,16 @@ name = "done_waits_for_handoff"
 patch = "tests/faults/done_waits_for_handoff.patch"
 build = "make GRADE=lanes8 eco-src"
 command = "make -s top-benches TOP_BENCH_LEVELS=lzc_top8 TOP_BENCH_RUNS=lzc_deadline_tb:test=middle_busy,sweep=short"
+says = "TOP BENCH FAIL"
+
+# The output halves held through the descriptor fetch's register stages, so
+# that at eight lanes a final beat is taken a cycle after the previous slot's
+# last cycle. The locked bench passes with it.
+[[fault]]
+name = "final_beat_hold_through_capture"
+patch = "tests/faults/final_beat_hold_through_capture.patch"
+build = "make GRADE=lanes8 eco-src"
+command = "make -s top-benches TOP_BENCH_LEVELS=lzc_top8 TOP_BENCH_RUNS=lzc_final_beat_tb:test=held_final"
 says = "TOP BENCH FAIL"
 
 [[fault]]
