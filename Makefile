@@ -4,7 +4,7 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 
 # SPEED GRADE AND LANE COUNT
-# GRADE=lanes8 builds release 1.4, the eight-lane engine, under build/lanes8:
+# GRADE=lanes8 builds release 1.5, the eight-lane engine, under build/lanes8:
 # the RTL with the patches in eco/ and the top's LANES set to 8 in the patched
 # copy, the 1.06 GHz constraints, the 1.06 GHz lane from build/lane, and the
 # top's stage settings (flow/top/grade_lanes8.mk). Its top's sign-off level is
@@ -32,7 +32,7 @@ GRADE_SUFFIX :=
 LANE_SDC_INPUTS := constraints/lzc_lane.func.sdc
 TOP_SDC_INPUTS := constraints/lzc_top.func.sdc constraints/lzc_top.shift.sdc
 else
-$(error GRADE is empty (seven lanes, 1.06 GHz), fast (seven lanes, 1.15 GHz) or lanes8 (release 1.4, eight lanes))
+$(error GRADE is empty (seven lanes, 1.06 GHz), fast (seven lanes, 1.15 GHz) or lanes8 (release 1.5, eight lanes))
 endif
 LANE_FUNC_SDC := constraints/lzc_lane$(GRADE_SUFFIX).func.sdc
 LANE_SHIFT_SDC := constraints/lzc_lane.shift.sdc
@@ -73,18 +73,18 @@ clean:
 	rm -rf $(BUILD)/*
 
 # SIGN-OFF
-# make signoff signs off release 1.4, the eight-lane engine: the lane and the
+# make signoff signs off release 1.5, the eight-lane engine: the lane and the
 # top lzc_top8, with the project's own checks and the four-state check of the
 # top's function. The lane runs first, since the top's levels check reads the
 # lane's whole run; with make -j 2 the top is built meanwhile. SIGNOFF_FLAGS
-# takes --release or --record. Releases 1.0 to 1.3 are built and signed off
-# from the commit that the README names.
+# takes --release or --record. Releases 1.0 to 1.4 are built and signed off
+# from the commits that the README names.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.4 signoff-grade signoff-lane signoff-top
-signoff: signoff-1.4
+.PHONY: signoff signoff-1.5 signoff-grade signoff-lane signoff-top
+signoff: signoff-1.5
 
-signoff-1.4:
+signoff-1.5:
 	$(MAKE) --no-print-directory GRADE=lanes8 signoff-grade
 
 signoff-grade: signoff-top

@@ -1,4 +1,4 @@
-# Release 1.4, the eight-lane engine: the RTL with the patches in eco/ and the
+# Release 1.5, the eight-lane engine: the RTL with the patches in eco/ and the
 # top's LANES set to 8 in the patched copy, at the 1.06 GHz limits and
 # constraints. Built with make GRADE=lanes8 under build/lanes8; the lane's
 # views and its whole run stand under build/. The power sources are the

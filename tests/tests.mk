@@ -27,7 +27,7 @@ bench-top-eco: eco-src
 	$(SIGNOFF) run signoff/lzc_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/top_eco.bench
 
 # The patched bench's runs that hold a lane test, and the workload, on a copy
-# of the patched RTL at 6 lanes. Eight lanes are release 1.4's, whose function
+# of the patched RTL at 6 lanes. Eight lanes are release 1.5's, whose function
 # checks run every test (function-top8). The simulator's commands stand in
 # tools/lane_counts.mk.
 include tools/lane_counts.mk
@@ -88,7 +88,7 @@ top-check-pin-order-swapped:
 	else echo "pin order: FAIL, exit $$status on the swapped pair, not one failure of s_axis_tdata"; exit 1; fi
 
 # EIGHT LANES
-# Release 1.4's parts of CI, each in a make of GRADE=lanes8. CI has no routed
+# Release 1.5's parts of CI, each in a make of GRADE=lanes8. CI has no routed
 # lane, so the pins are checked on a floorplan of the top over an abstract of
 # the placed lane, in a folder of its own beside the top.
 LANES8_PLACED_TOP := $(ROOT)/build/lanes8/top_placed_lane

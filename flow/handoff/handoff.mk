@@ -296,7 +296,7 @@ $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_WORK)/copies.done $(HANDOFF_WORK)/gds.don
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.csv
 
-# HAND-OFF VIEWS OF RELEASE 1.4
+# HAND-OFF VIEWS OF RELEASE 1.5
 # The eight-lane engine's views of both levels. The top's pins are placed in
 # bit order, so its LEF is read back as a pin map with each bus's edge and
 # order.
@@ -306,7 +306,7 @@ HANDOFF_LANES8_DIR := $(ROOT)/build/lanes8/handoff
 
 .PHONY: handoff-lanes8
 handoff-lanes8:
-	$(MAKE) --no-print-directory GRADE=lanes8 handoff HANDOFF_DIR=$(HANDOFF_LANES8_DIR) HANDOFF_TOP_RELEASE=1.4 \
+	$(MAKE) --no-print-directory GRADE=lanes8 handoff HANDOFF_DIR=$(HANDOFF_LANES8_DIR) HANDOFF_TOP_RELEASE=1.5 \
 	  HANDOFF_LANE_RELEASE=1.4 RUN_NAME=$(LANES8_RUN_NAME) LANE_RUN_NAME=$(LANES8_LANE_RUN_NAME)
 	HANDOFF_TECH_LEF=$(TECH_PLATFORM)/lef/asap7_tech_1x_201209.lef HANDOFF_LEF=$(HANDOFF_LANES8_DIR)/lzc_top.lef \
 	  HANDOFF_PIN_MAP=$(HANDOFF_LANES8_DIR)/run/pin_map.txt \
