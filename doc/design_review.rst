@@ -754,3 +754,38 @@ the repairs found.
      - The locked bench's ``lane_last_late`` cases at seven and eight lanes
      - Closed
 
+
+Release 1.5 repair
+------------------
+
+A fault of release 1.4 at eight lanes changed the stitch plan's hold on the
+output halves (run record release15). The stitch plan, the sequencer's hold
+and the splitter's ready were read again against the interface notes, section
+"Input stream", at seven and eight lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 26 20 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P7
+     - Serious
+     - At eight lanes a final beat that waits for the previous slot is taken
+       one cycle after that slot's last cycle, so a stream at full rate is
+       accepted one chunk every 5,501 cycles. Both output halves were held
+       until the descriptors' capture stage ended, slot cycle 5,496, and the
+       sequencer's and the splitter's registers carried the hold into the
+       ready of slot cycle 5,499. At seven lanes the hold ended one cycle
+       earlier, with no cycle to spare.
+     - The halves are held only while the descriptor fetch reads the lane
+       ports, up to slot cycle 5,494 at eight lanes and 5,493 at seven. The
+       group and capture stages work on registered copies.
+     - ``lzc_final_beat_tb`` (``held_final``, ``full_rate``) at seven and
+       eight lanes; the fault ``final_beat_hold_through_capture``
+     - Closed: the final beat is taken in the previous slot's last cycle,
+       with one spare cycle at eight lanes and two at seven

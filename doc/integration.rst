@@ -4,11 +4,12 @@ Launet-LZC integration notes
 Launet-LZC is one LZ4 compression engine of the storage-array controller,
 delivered as the hard block ``lzc_top`` with its lanes (``lzc_lane``) inside.
 The controller carries two engines, and each is a separate instance with its
-own ports, AHB slave select and bumps. Nothing joins the two. Release 1.4,
+own ports, AHB slave select and bumps. Nothing joins the two. Release 1.5,
 the present release, is built with eight lanes, so a chunk is 32 KB (section
-`Release 1.4, the repaired eight-lane engine`_). Releases 1.0 to 1.2 were
-built with seven lanes and release 1.3 with eight, and all four carry the
-three faults that release 1.4 repairs. This note gives what chip
+`Release 1.5, the repaired eight-lane engine`_). Releases 1.0 to 1.2 were
+built with seven lanes and releases 1.3 and 1.4 with eight. Releases 1.0 to
+1.3 carry three faults that release 1.4 repairs, and release 1.4 a fault at
+eight lanes that release 1.5 repairs. This note gives what chip
 integration needs. Port behaviour and registers are specified in the
 interface notes (Launet-LZC interface), and the design in the plan
 (Launet-LZC plan).
@@ -1078,15 +1079,16 @@ The macro power assumed is 1.8 mW for each of the 64 single-port macros and
 now flows through the top's mesh, and the lower row's west place, which held
 only logic at seven lanes, holds a lane's ten macros.
 
-Release 1.4, the repaired eight-lane engine
+Release 1.5, the repaired eight-lane engine
 -------------------------------------------
 
-Release 1.4 is the eight-lane engine of release 1.3 built from RTL that
-repairs three faults of every earlier release (Launet-LZC plan, section
-"Status"). The ports, the pins and their map, the outline, the clocks, the
-modes and the port budgets are release 1.3's. Every view is new: the lane
-is run lane-17 and the top run lanes8-7, and no view of an earlier release
-may be mixed with them. At the ports an integrator sees these differences:
+Release 1.5 is the eight-lane engine of release 1.3 built from RTL that
+repairs three faults of releases 1.0 to 1.3 and one of release 1.4
+(Launet-LZC plan, section "Status"). The ports, the pins and their map, the
+outline, the clocks, the modes and the port budgets are release 1.3's. The
+lane is that of release 1.4 (run lane-17) and the top is new (run lanes8-8),
+and no top view of an earlier release may be mixed with them. At the ports an
+integrator sees these differences from release 1.3:
 
 * Data with many short or medium matches, which an earlier release often
   sent stored, is compressed (Launet-LZC plan, section "Throughput").
@@ -1098,27 +1100,29 @@ may be mixed with them. At the ports an integrator sees these differences:
   reset and the AHB side's counter copy after an AHB reset come back about 15
   cycles of that clock later than in release 1.3. A ``CLEAR`` written after
   either reset is never lost.
+* A final beat that waits for the previous slot is taken in that slot's last
+  cycle, so a stream at full rate is accepted one chunk every 5,500 cycles.
+  Release 1.4 took it one cycle later, one chunk every 5,501 cycles.
 
-``make handoff-lanes8 LANES8_RUN_NAME=lanes8-7 LANES8_LANE_RUN_NAME=lane-17``
+``make handoff-lanes8 LANES8_RUN_NAME=lanes8-8 LANES8_LANE_RUN_NAME=lane-17``
 builds the views into ``build/lanes8/handoff/`` with a manifest that gives
-release 1.4 and the run of each file, and writes the top's pin map.
+the release and the run of each file, and writes the top's pin map.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.4 (lane-17r, lanes8-7r)
+     - Release 1.5 (lane-17s, lanes8-8r)
    * - Setup at SS, functional mode, lane and top
-     - +24.5 ps (inside the encoder), +42.4 ps (``s_axis_tvalid`` to the
-       splitter)
+     - +24.5 ps (inside the encoder), +34.6 ps
    * - Hold at FF, lane and top
-     - +10.0 ps, +10.8 ps
+     - +10.0 ps, +7.7 ps
    * - Static IR drop, lane (limit 0.8%) and top VDD and VSS (limit 1.7%)
-     - 0.785%, 1.32% and 1.11%
+     - 0.785%, 1.32% VDD, 1.11% VSS
    * - Power on the workload, TT, lane and engine
      - 66.6 mW, 557.7 mW
    * - Timing models against their database
-     - All twelve within 5 ps, at most 2.53 ps optimistic
+     - All twelve within 5 ps, at most 2.94 ps optimistic
 
 Limitations
 -----------
@@ -1128,7 +1132,7 @@ Limitations
 * The kit gives the SRAM macros a typical view only (0.7 V, 25 C). Every
   timing figure at SS or FF that passes through a macro, the Liberty views of
   both levels and every power figure that includes the macros rest on that
-  view and are estimates, among them release 1.4's 557.7 mW of the
+  view and are estimates, among them release 1.5's 557.7 mW of the
   engine, the lane's 66.6 mW and both drops. The block's timing treats the macros with 10% of
   derate each way in place of the 5% OCV. The macro powers are the stated
   assumptions, not characterized values.

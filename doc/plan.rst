@@ -10,9 +10,9 @@ plan called for eight lanes and accepted six to eight. The design is built
 with seven, so a chunk is 28 KB (1,792 beats). The process is
 ASAP7 and the core clock is 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C, or
 1.15 GHz (0.870 ns) in the faster grade of release 1.2 (section `The 1.15 GHz
-grade`_). Releases 1.3 and 1.4 build the engine with eight lanes in the same
-die (section `The eight-lane derivative`_), release 1.4 from the repaired RTL
-below.
+grade`_). Releases 1.3 to 1.5 build the engine with eight lanes in the same
+die (section `The eight-lane derivative`_), releases 1.4 and 1.5 from the
+repaired RTL below.
 
 Ports, registers and the order of requests that meet are in the interface
 notes (Launet-LZC interface). This note is the specification of the function,
@@ -34,7 +34,10 @@ rtl-repairs): the lane's use of its crossbar port on data with many matches
 both crossings after a reset of one domain alone (section `Configuration and
 counter crossings`_). Releases 1.0 to 1.3 carry all three. Release 1.4 is the
 eight-lane engine built from the repaired RTL, with a new layout of both
-levels in the same outlines.
+levels in the same outlines. One more change, to the stitch plan's hold on the
+output halves (section `Chunk pipeline`_), restored at eight lanes the final
+beat taken in the previous slot's last cycle. Release 1.5 has it, with a new
+layout of the top and release 1.4's lane.
 
 At the freeze ``LANES`` is 7, chosen from the first synthesis (section `Cells
 and lane count`_). The lane outline that gives the planned 52% utilization on
@@ -87,6 +90,12 @@ after its count stops, and every ``ob_skip`` is at the top by slot cycle
 5,488. The descriptor fetch reads the first lane with a match at 5,487 with a
 skip of 0, since the lanes before it have no match, and the others from 5,488.
 The first token is ready at slot cycle 5,498, one cycle before it is needed.
+Both output halves are held for the splitter while the fetch reads the lane
+ports, up to slot cycle ``5,486 + LANES``, because the next slot start replaces
+what those ports show. The splitter's ready for the slot's last cycle is then
+free with one cycle to spare at eight lanes, so a final beat that waits for
+the slot is taken in its last cycle and chunks at full rate are accepted
+exactly 5,500 cycles apart.
 
 Search and encoding rules
 -------------------------
@@ -1346,8 +1355,9 @@ the same DEF, GDS, LEF and Liberty. ``make GRADE=lanes8`` builds the top under
 build/lanes8, and it is signed off as the level ``lzc_top8`` with the limits of
 the 1.06 GHz grade. Release 1.4 is built the same way from the repaired RTL,
 with its own lane (run lane-17) in the same outline and the top's pins, die
-and floorplan unchanged. The figures of this section are release 1.3's
-unless a line names release 1.4.
+and floorplan unchanged, and release 1.5 with that lane and a new layout of
+the top. The figures of this section are release 1.3's unless a line names a
+later release.
 
 .. list-table::
    :header-rows: 1

@@ -4,6 +4,56 @@ releases: the release runs
 Each release of Launet-LZC, newest first, with its commit and the runs that
 signed it off.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the stitcher's hold on the output halves
+repaired, so that at eight lanes a final beat that waits for the previous
+slot is taken in that slot's last cycle (run record release15). The lane is
+release 1.4's (run lane-17), rebuilt from the same sources, and the top is a
+new run, lanes8-8, both built by ``make GRADE=lanes8 top-final`` at commit
+dda1114, whose RTL is unchanged since. Its sign-off runs are whole runs with
+``--record`` in the working copy, the lane's at dda1114 and the top's at
+3805579. Excerpts are in runs/release15_lane_signoff.txt and
+runs/release15_top_signoff.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - What
+     - Result
+   * - lane-17s
+     - ``signoff run signoff/lzc_lane.toml -j 6 --record`` (``make
+       GRADE=lanes8 signoff-lane``)
+     - SIGNOFF PASS, 29 checks
+   * - lanes8-8r
+     - ``signoff run signoff/lzc_top8.toml -j 12 --record``, after lane-17s
+     - SIGNOFF PASS, 30 checks
+   * - own checks
+     - ``make GRADE=lanes8 -k own-checks`` on lanes8-8r's export and
+       ``make GRADE=lanes8 xcheck-eco``
+     - every own check passes: flat setup +17.7 ps at SS and hold +7.7 ps
+       at FF, skew 68.6 ps at SS, SLVT 6.9% at the top and 4.1% in the
+       engine, channels 9.99 to 10.04 µm, 40 chains through 105,891 flops;
+       XCHECK PASS (runs/release15_own_checks.txt)
+   * - figures, withdrawn macro, hand-off
+     - ``make GRADE=lanes8 figures``, ``make GRADE=lanes8 check-withdrawn``
+       and ``make handoff-lanes8`` on the same layouts
+     - window round trip 10 cycles uncontended (19 contended) on the RTL and
+       both netlists; no netlist holds ``fakeram_256x128``; all twelve timing
+       models within 5 ps (runs/release15_figures.txt,
+       runs/release15_handoff.txt)
+   * - CI
+     - ``.ci/run`` in a fresh clone with an empty HOME
+     - see runs/ci.rst
+
+Release 1.5 has had no release run with the release bars in a clean clone.
+At those bars the mutants check counts each level's locked bench alone,
+which catches 24 of the lane's 30 mutants and 25 of the top's (bar
+26), so both levels would fail there as in releases 1.3 and 1.4.
+
 Release 1.4
 -----------
 
@@ -12,9 +62,11 @@ repairs the lane throughput, the deadline decision and both crossings (run
 records rtl-repairs and release14), with a new layout of both levels in the
 same outlines: lane run lane-17 and top run lanes8-7. Its sign-off runs are
 whole runs with ``--record`` in the working copy, the lane's at 89c4a24 and
-the top's at 5af13fe, on the layouts of commit 6899a53, whose RTL is
-unchanged since. Excerpts are in runs/release14_lane_signoff.txt and
-runs/release14_top_signoff.txt.
+the top's at 5af13fe, on the layouts of commit 6899a53, whose RTL is that of
+commit 2a75376, where ``make signoff`` builds and signs off release 1.4.
+Excerpts are in runs/release14_lane_signoff.txt and
+runs/release14_top_signoff.txt. Release 1.4 carries the fault at eight lanes
+that release 1.5 repairs.
 
 .. list-table::
    :header-rows: 1

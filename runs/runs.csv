@@ -88,3 +88,7 @@ lanes8-7,2026-12-23,lzc_top8,GDS,34.7,0,11.1,0,0,8265.9,66089,"repaired RTL at 6
 lanes8-7p,2026-12-23,lzc_top8,"sign-off, physical checks",42.4,0,10.8,0,,7942.3,,"--only all but function, DRC and project checks: 22 pass; IR 1.32% VDD, 1.11% VSS; 557.7 mW; own checks on its export pass (flat +21.3/+10.0 ps, skew 45.8 ps SS)"
 lanes8-7w,2026-12-23,lzc_top8,whole sign-off with record,42.4,0,10.8,0,0,7942.3,,"at 9670fad after lane-17r: 29 checks pass, drc and levels included; mutants ERROR, its workload run without a mutant failed (block 1 of text0 all zeros), cause not found; figures not kept"
 lanes8-7r,2026-12-23,lzc_top8,whole sign-off with record,42.4,0,10.8,0,0,7942.3,,"--record at 5af13fe after lane-17r: SIGNOFF PASS, 30 checks; mutants 26 of 30 and 19 of 20 with the extra benches (25 and 19 by the locked bench alone), faults 13 of 13; IR 1.32% VDD, 1.11% VSS; 557.69 mW; runs/release14_top_signoff.txt"
+lanes8-8,2026-12-23,lzc_top8,GDS,43.0,0,8.2,0,0,8404.8,69199,"stitcher hold repaired (0c7a389), make GRADE=lanes8 top-final at dda1114 in release 1.4's floorplan and settings, the lane rebuilt with lane-17's flow figures; placed 78.4%; global route without overflow, setup +15.7 ps"
+lane-17s,2026-12-23,lzc_lane,whole sign-off with record,24.5,0,10.0,0,0,7039.3,,"--record at dda1114 on the rebuilt lane-17: SIGNOFF PASS, 29 checks, figures equal to lane-17r's; runs/release15_lane_signoff.txt"
+lanes8-8w,2026-12-23,lzc_top8,whole sign-off with record,34.6,0,7.7,0,0,8081.3,,"--record at 3805579 after lane-17s: 29 checks pass, faults 14 of 14; mutants ERROR, the sign-off command's read of the RTL ended with a segmentation fault (the same script crashed in 1 of 16 repeats by hand); figures not kept"
+lanes8-8r,2026-12-23,lzc_top8,whole sign-off with record,34.6,0,7.7,0,0,8081.3,,"--record at 3805579 after lane-17s: SIGNOFF PASS, 30 checks; mutants 26 of 30 and 19 of 20 with the extra benches (25 and 19 by the locked bench alone), faults 14 of 14; IR 1.32% VDD, 1.11% VSS; 557.7 mW; own checks pass (flat +17.7/+7.7 ps, skew 68.6 ps SS); runs/release15_top_signoff.txt"

@@ -40,19 +40,19 @@ lzc_top,synth_cells,30686
 lzc_top,timed_endpoints,41384
 lzc_top,wire_length_um,1.02367e+06
 lzc_top8,bench_lane_bytes_per_cycle,0.961
-lzc_top8,cell_area_um2,7942.31
+lzc_top8,cell_area_um2,8081.27
 lzc_top8,core_area_um2,272283
 lzc_top8,die_area_um2,274657
 lzc_top8,excepted_endpoints,1280
 lzc_top8,exceptions,18
-lzc_top8,hold_slack_ns,0.010835
+lzc_top8,hold_slack_ns,0.007696
 lzc_top8,max_delays_ns,0.943
 lzc_top8,period_ns,0.943
-lzc_top8,power_mw,557.688
-lzc_top8,setup_slack_ns,0.042436
-lzc_top8,synth_cells,34344
+lzc_top8,power_mw,557.704
+lzc_top8,setup_slack_ns,0.034642
+lzc_top8,synth_cells,34791
 lzc_top8,timed_endpoints,44836
-lzc_top8,wire_length_um,1.19634e+06
+lzc_top8,wire_length_um,1.20464e+06
 lzc_top_eco,bench_lane_bytes_per_cycle,0.871
 lzc_top_eco,cell_area_um2,6923.52
 lzc_top_eco,core_area_um2,272283
