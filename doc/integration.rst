@@ -1114,11 +1114,12 @@ the release and the run of each file, and writes the top's pin map.
    * - Figure
      - Release 1.5 (lane-17s, lanes8-8r)
    * - Setup at SS, functional mode, lane and top
-     - +24.5 ps (inside the encoder), +34.6 ps
+     - +24.5 ps (inside the encoder), +34.6 ps (``s_axis_tvalid`` to the
+       splitter)
    * - Hold at FF, lane and top
      - +10.0 ps, +7.7 ps
    * - Static IR drop, lane (limit 0.8%) and top VDD and VSS (limit 1.7%)
-     - 0.785%, 1.32% VDD, 1.11% VSS
+     - 0.785%, 1.32% and 1.11%
    * - Power on the workload, TT, lane and engine
      - 66.6 mW, 557.7 mW
    * - Timing models against their database

@@ -76,8 +76,10 @@ Open, and what limits the figures:
 - The deadline bench's short runs and the throughput bench's cycle limits hold calibrated figures of the present lane's timing. Any change to the lane's timing needs the deadline bench's full sweep for new shapes and new counts in the throughput cases' generator (run record rtl-repairs).
 - The crossings benches caught the unrepaired fault in 2 to 7 of 96 lone resets at the phases of their clocks; other phases were not tried. An AHB reset during a transfer that carries a `CLEAR` can deliver it twice (Launet-LZC design review, P5). The stitcher has one spare cycle before the first token (P4), and at eight lanes the splitter's ready has one spare cycle before the last slot cycle (P7).
 - A core reset pulse that rises again before any rising clock edge reopens the stream ports one edge before the logic behind them is reset, in every release. The plan and integration notes ask for `rst_n` low across at least one rising edge (Launet-LZC design review, D10).
-- The engine comes to 278,704 cells at synthesis against the plan's 224,000. The locked limits of 52,000 cells a lane and 32,000 at the top are twice the requirements' figures, and the sign-off size check allows 1.5 times them.
+- The engine comes to 279,151 cells at synthesis against the plan's 224,000. The locked limits of 52,000 cells a lane and 32,000 at the top are twice the requirements' figures, and the sign-off size check allows 1.5 times them.
 - DRC is sampled by the sign-off command, a fifth of the windows in each draw, and release 1.5's top and lane passed the default draw only.
+- The first whole run of release 1.5's top (lanes8-8w) stopped in the mutants check when the sign-off command's own read of the RTL crashed with a segmentation fault, and the rerun passed every check. The same read crashed once in 16 repeats by hand, and the cause, inside the command's tools, was not traced.
+- The final-beat bench checks each block against the model by length, `tuser` and a 64-bit digest, not byte by byte, and holds model figures for one seed only.
 - The timing and power figures rest on the SRAM macros' typical-only Liberty and are estimates. The kit has one set of extraction rules, so the parasitics of the three corners are equal. The top's timing models cover functional mode only.
 - The window round-trip figures come from a monitor outside the sign-off bench, whose rules bar binding into the design.
 - The seven-lane builds of the present RTL (`make`, `make GRADE=fast`) are not laid out or signed off; CI takes the 1.15 GHz lane through placement only.
