@@ -60,6 +60,12 @@ and every part passed in each of them.
        ``lzc_top8`` on twelve cores, empty HOME
      - 1,698 s (28 min)
      - the eight-lane top's function checks, 981 s
+   * - bdc221f
+     - release 1.5: the final-beat bench's runs in ``top-benches`` (678 s)
+       and as an extra bench of ``function-top8`` (890 s); otherwise idle
+       machine, empty HOME
+     - 1,649 s (27 min)
+     - the eight-lane top's function checks, 890 s
 
 At e2b0494 the function queue (the eight-lane top's function checks, then
 the top benches, the seven-lane bench and the 6-lane runs) took 1,698 s, and

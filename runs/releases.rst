@@ -46,8 +46,8 @@ runs/release15_top_signoff.txt.
        models within 5 ps (runs/release15_figures.txt,
        runs/release15_handoff.txt)
    * - CI
-     - ``.ci/run`` in a fresh clone with an empty HOME
-     - see runs/ci.rst
+     - ``.ci/run`` in a fresh clone of bdc221f with an empty HOME
+     - every part passes in 1,649 s (runs/ci.rst)
 
 Release 1.5 has had no release run with the release bars in a clean clone.
 At those bars the mutants check counts each level's locked bench alone,

@@ -92,3 +92,4 @@ lanes8-8,2026-12-23,lzc_top8,GDS,43.0,0,8.2,0,0,8404.8,69199,"stitcher hold repa
 lane-17s,2026-12-23,lzc_lane,whole sign-off with record,24.5,0,10.0,0,0,7039.3,,"--record at dda1114 on the rebuilt lane-17: SIGNOFF PASS, 29 checks, figures equal to lane-17r's; runs/release15_lane_signoff.txt"
 lanes8-8w,2026-12-23,lzc_top8,whole sign-off with record,34.6,0,7.7,0,0,8081.3,,"--record at 3805579 after lane-17s: 29 checks pass, faults 14 of 14; mutants ERROR, the sign-off command's read of the RTL ended with a segmentation fault (the same script crashed in 1 of 16 repeats by hand); figures not kept"
 lanes8-8r,2026-12-23,lzc_top8,whole sign-off with record,34.6,0,7.7,0,0,8081.3,,"--record at 3805579 after lane-17s: SIGNOFF PASS, 30 checks; mutants 26 of 30 and 19 of 20 with the extra benches (25 and 19 by the locked bench alone), faults 14 of 14; IR 1.32% VDD, 1.11% VSS; 557.7 mW; own checks pass (flat +17.7/+7.7 ps, skew 68.6 ps SS); runs/release15_top_signoff.txt"
+ci-bdc221f,2026-12-23,both,CI,,,,,,,,".ci/run in a fresh clone of bdc221f with an empty HOME: every part passes, 1,649 s, function-top8 890 s, top-benches 678 s (runs/ci.rst)"

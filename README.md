@@ -111,7 +111,7 @@ tools/README.rst, with the step each one runs.
 it. Each part runs in a make of its own and is timed. A part that fails, or
 that is not run because a part it needs has failed, fails the target, and the
 log ends with a summary of every part and its time. The times of the
-fresh-clone runs are recorded in runs/ci.rst. At e2b0494 `.ci/run` passed every part in 28 minutes (1,698 s) from a fresh clone with an empty HOME, beside a whole sign-off run.
+fresh-clone runs are recorded in runs/ci.rst. At bdc221f `.ci/run` passed every part in 27 minutes (1,649 s) from a fresh clone with an empty HOME, on an otherwise idle machine.
 
 | Part | What it checks |
 |---|---|
