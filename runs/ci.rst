@@ -66,6 +66,11 @@ and every part passed in each of them.
        machine, empty HOME
      - 1,649 s (27 min)
      - the eight-lane top's function checks, 890 s
+   * - 61275d3
+     - as bdc221f; repeats of the sign-off read script on four to eight
+       cores beside its last 24 minutes, empty HOME
+     - 3,074 s (51 min)
+     - the eight-lane top's function checks, 1,605 s
 
 At e2b0494 the function queue (the eight-lane top's function checks, then
 the top benches, the seven-lane bench and the 6-lane runs) took 1,698 s, and
@@ -137,3 +142,48 @@ In the fresh-clone run of 41a881b the four parts took 37 s
 (``early-top-lanes8``) and 38 s (``top-pin-order-lanes8``), 156 s together,
 at the end of the other parts' queue, which now ends last, 314 s after the
 top's function checks.
+
+The sign-off read crash and the pinned thread pool
+--------------------------------------------------
+
+A CI run of 61275d3 failed in one part, the eight-lane top's function checks
+(``function-top8``), after 245 s, and every other part passed. The output
+that run kept ends with the other queue's last parts, so it does not show
+which check failed. A fresh-clone run of 61275d3 on this machine passed all
+20 parts in 3,074 s, beside the repeats below.
+
+The one failure of that part seen on this machine is the crash that stopped
+the mutants check of lanes8-8w (run record release15): the sign-off
+command's synthesis tool reads the RTL for the mutants, and ended with a
+segmentation fault. Its read script, copied from the mutants folder of that
+fresh-clone run with its inputs and with the JSON written to ``/dev/null``,
+was repeated by hand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Repeats
+     - Crashes
+     - What was seen
+   * - 45, six at a time, under gdb, default threads
+     - 2
+     - the fault in a worker of the tool's thread pool
+       (``ParallelDispatchThreadPool::run_worker``), 297 threads started
+       in that run
+   * - 45, six at a time, default threads
+     - 1
+     - the fault in the 13th pass, ``opt_clean``; the 44 runs that
+       ended wrote four different log hashes (35 of them ``afb196b6e1``)
+   * - 64, eight at a time, ``YOSYS_MAX_THREADS=1``
+     - 0
+     - no thread started (under gdb), every log hash ``afb196b6e1``, the
+       same time within a few seconds (33 to 36 s a read)
+
+Every sign-off run that make starts now pins the pool to one thread
+(``SIGNOFF`` in tests/tests.mk), so CI's sign-off runs read the RTL the same
+way each time. The crash itself is inside the command's tools and stays.
+Since the cause of the failed run of 61275d3 is not in its output, CI now
+keeps each part's log and prints the last 40 lines of each failed part just
+before its summary; with a part that has no rule it printed that part's
+error there.

@@ -1,5 +1,11 @@
 # TESTS AND CHECKS
-SIGNOFF ?= signoff
+# The sign-off command's synthesis tool runs some passes in a thread pool as
+# wide as the machine. The mutants check's read of the RTL, repeated 90 times
+# with that pool, ended with a segmentation fault in a worker thread 3 times
+# (once seen in opt_clean) and wrote four different logs. With the pool pinned
+# to one thread the tool starts no thread: 64 of 64 repeats passed, all with
+# one log, the one most threaded runs wrote (runs/ci.rst).
+SIGNOFF ?= YOSYS_MAX_THREADS=1 signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -151,6 +157,10 @@ ci:
 	mkdir -p $(CI_DIR)
 	@date +%s > $(CI_DIR)/start
 	-$(MAKE) --no-print-directory -k -j2 --output-sync=line ci-function-parts ci-other-parts
+	@for part in $(CI_PARTS); do \
+	  if [ ! -e $(CI_DIR)/$$part.pass ] && [ -e $(CI_DIR)/$$part.log ]; then \
+	    echo "CI FAILED PART $$part, its last 40 lines:"; tail -n 40 $(CI_DIR)/$$part.log | cut -c1-400; fi; \
+	done
 	@echo "CI SUMMARY (start and end in seconds from the start of ci)"
 	@failed=0; ci_start=$$(cat $(CI_DIR)/start); \
 	for part in $(CI_PARTS); do \
@@ -165,10 +175,13 @@ ci:
 	test $$failed -eq 0 || { echo "ci: $$failed of $(words $(CI_PARTS)) parts failed"; exit 1; }
 
 # With line output, the first line shows at once and the part's log when it ends.
+# The log is also kept, and the last lines of each failed part come just
+# before the summary, so that the cause stands at the end of the output.
 $(CI_DIR)/%.pass:
 	@echo "CI PART $* started at $$(date +%T)"
 	@start=$$(date +%s); \
-	$(CI_PART_MAKE) SIGNOFF_JOBS=$(or $(CI_JOBS_$*),$(CI_JOBS)) $*; status=$$?; \
+	$(CI_PART_MAKE) SIGNOFF_JOBS=$(or $(CI_JOBS_$*),$(CI_JOBS)) $* 2>&1 | tee $(CI_DIR)/$*.log; \
+	status=$${PIPESTATUS[0]}; \
 	end=$$(date +%s); \
 	echo "$$start $$end" > $(CI_DIR)/$*.times; \
 	echo "CI PART $* $$(test $$status -eq 0 && echo PASS || echo FAIL), $$(date -d @$$start +%T) to $$(date -d @$$end +%T), $$((end - start)) s"; \
