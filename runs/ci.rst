@@ -166,19 +166,25 @@ was repeated by hand:
    * - Repeats
      - Crashes
      - What was seen
-   * - 45, six at a time, under gdb, default threads
-     - 2
+   * - 48, six at a time, under gdb, default threads
+     - 2, and 3 hung
      - the fault in a worker of the tool's thread pool
        (``ParallelDispatchThreadPool::run_worker``), 297 threads started
        in that run
-   * - 45, six at a time, default threads
-     - 1
+   * - 48, six at a time, default threads
+     - 1, and 3 hung
      - the fault in the 13th pass, ``opt_clean``; the 44 runs that
        ended wrote four different log hashes (35 of them ``afb196b6e1``)
    * - 64, eight at a time, ``YOSYS_MAX_THREADS=1``
      - 0
      - no thread started (under gdb), every log hash ``afb196b6e1``, the
        same time within a few seconds (33 to 36 s a read)
+
+The six hung runs were found over an hour after they started, each still
+turning one or two cores in ``opt_clean`` (its 11th or 13th pass), where
+the pool's dispatcher and its one remaining worker waited on each other
+(``rmunused_module_cells`` under ``ParallelDispatchThreadPool::run``). In a
+sign-off run such a read ends at the command's time-out, and fails the check.
 
 Every sign-off run that make starts now pins the pool to one thread
 (``SIGNOFF`` in tests/tests.mk), so CI's sign-off runs read the RTL the same

@@ -1,10 +1,10 @@
 # TESTS AND CHECKS
 # The sign-off command's synthesis tool runs some passes in a thread pool as
-# wide as the machine. The mutants check's read of the RTL, repeated 90 times
-# with that pool, ended with a segmentation fault in a worker thread 3 times
-# (once seen in opt_clean) and wrote four different logs. With the pool pinned
-# to one thread the tool starts no thread: 64 of 64 repeats passed, all with
-# one log, the one most threaded runs wrote (runs/ci.rst).
+# wide as the machine. The mutants check's read of the RTL, repeated 96 times
+# with that pool, ended with a segmentation fault in a worker thread 3 times,
+# hung in opt_clean for over an hour 6 times (33 s is its time), and wrote
+# four different logs. With the pool pinned to one thread the tool starts no
+# thread: 64 of 64 repeats passed, all with one log (runs/ci.rst).
 SIGNOFF ?= YOSYS_MAX_THREADS=1 signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -78,7 +78,7 @@ Open, and what limits the figures:
 - A core reset pulse that rises again before any rising clock edge reopens the stream ports one edge before the logic behind them is reset, in every release. The plan and integration notes ask for `rst_n` low across at least one rising edge (Launet-LZC design review, D10).
 - The engine comes to 279,151 cells at synthesis against the plan's 224,000. The locked limits of 52,000 cells a lane and 32,000 at the top are twice the requirements' figures, and the sign-off size check allows 1.5 times them.
 - DRC is sampled by the sign-off command, a fifth of the windows in each draw, and release 1.5's top and lane passed the default draw only.
-- The sign-off command's synthesis tool crashes now and then in its own thread pool: the mutants check's read of the RTL ended with a segmentation fault in 3 of 90 repeats, and it stopped the first whole run of release 1.5's top (lanes8-8w), whose rerun passed every check. Every sign-off run that make starts pins that pool to one thread, with which 64 of 64 repeats passed; a sign-off run started by hand needs `YOSYS_MAX_THREADS=1` too (run record ci). The crash itself, inside the command's tools, stays.
+- The sign-off command's synthesis tool crashes or hangs now and then in its own thread pool: the mutants check's read of the RTL ended with a segmentation fault in 3 of 96 repeats and hung in 6, and it stopped the first whole run of release 1.5's top (lanes8-8w), whose rerun passed every check. Every sign-off run that make starts pins that pool to one thread, with which 64 of 64 repeats passed; a sign-off run started by hand needs `YOSYS_MAX_THREADS=1` too (run record ci). The fault itself, inside the command's tools, stays.
 - The final-beat bench checks each block against the model by length, `tuser` and a 64-bit digest, not byte by byte, and holds model figures for one seed only.
 - The timing and power figures rest on the SRAM macros' typical-only Liberty and are estimates. The kit has one set of extraction rules, so the parasitics of the three corners are equal. The top's timing models cover functional mode only.
 - The window round-trip figures come from a monitor outside the sign-off bench, whose rules bar binding into the design.
