@@ -93,3 +93,10 @@ lane-17s,2026-12-23,lzc_lane,whole sign-off with record,24.5,0,10.0,0,0,7039.3,,
 lanes8-8w,2026-12-23,lzc_top8,whole sign-off with record,34.6,0,7.7,0,0,8081.3,,"--record at 3805579 after lane-17s: 29 checks pass, faults 14 of 14; mutants ERROR, the sign-off command's read of the RTL ended with a segmentation fault (the same script crashed in 1 of 16 repeats by hand); figures not kept"
 lanes8-8r,2026-12-23,lzc_top8,whole sign-off with record,34.6,0,7.7,0,0,8081.3,,"--record at 3805579 after lane-17s: SIGNOFF PASS, 30 checks; mutants 26 of 30 and 19 of 20 with the extra benches (25 and 19 by the locked bench alone), faults 14 of 14; IR 1.32% VDD, 1.11% VSS; 557.7 mW; own checks pass (flat +17.7/+7.7 ps, skew 68.6 ps SS); runs/release15_top_signoff.txt"
 ci-bdc221f,2026-12-23,both,CI,,,,,,,,".ci/run in a fresh clone of bdc221f with an empty HOME: every part passes, 1,649 s, function-top8 890 s, top-benches 678 s (runs/ci.rst)"
+ci-61275d3,2026-12-23,both,CI,,,,,,,,".ci/run in a fresh clone of 61275d3 with an empty HOME: every part passes, 3,074 s, function-top8 1,605 s; repeats of the sign-off read beside its last 24 minutes (runs/ci.rst)"
+ci-280d990,2026-12-23,both,CI,,,,,,,,".ci/run in a fresh clone of 280d990, sign-off's synthesis pool pinned to one thread: every part passes, 3,399 s, function-top8 1,810 s, beside six hung threaded reads (runs/ci.rst)"
+ci-e46c4f1,2026-12-23,both,CI,,,,,,,,".ci/run in a fresh clone of e46c4f1, otherwise idle: function-top8 fails after 1,425 s, mutants over all modules 25 of 30 with survivor 0 not set aside; 19 parts pass, 2,895 s (runs/ci.rst)"
+mutA,2026-12-23,lzc_top8,mutants only,,,,,,,,"--only mutants -j 7 at e46c4f1 beside mutB, pinned pool: PASS, 26 of 30 and 19 of 20, survivor 0 set aside (runs/ci.rst)"
+mutB,2026-12-23,lzc_top8,mutants only,,,,,,,,"--only mutants -j 7 at e46c4f1 beside mutA, pinned pool: FAIL, 25 of 30 and 19 of 20, survivor 0 survived (runs/ci.rst)"
+mutC,2026-12-23,lzc_top8,mutants only,,,,,,,,"--only mutants -j 7 at e46c4f1 with patience 8, beside mutD, pinned pool: PASS, 26 of 30 and 19 of 20 (runs/ci.rst)"
+mutD,2026-12-23,lzc_top8,mutants only,,,,,,,,"--only mutants -j 7 at e46c4f1 with patience 8, beside mutC, pinned pool: PASS, 26 of 30 and 19 of 20 (runs/ci.rst)"

@@ -10,7 +10,7 @@ the core clock at 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C.
 
 ![The routed top of release 1.5 (run lanes8-8): lanes 0 to 3 above the spine and lanes 4 to 7 mirrored below it, the spine's logic between the rows, data in on the west edge and out on the east, AHB on the north. The lane of run lane-17 is in runs/release14_lane_route.png.](runs/release15_top_route.png)
 
-**Status.** Release 1.5 is the eight-lane engine built from the repaired RTL: the lane of run lane-17, as in release 1.4, and a new layout of the top, run lanes8-8, both built by `make GRADE=lanes8 top-final` at commit dda1114, whose RTL is unchanged since. The whole sign-off runs lane-17s (at dda1114) and lanes8-8r (at 3805579) give SIGNOFF PASS for the lane (29 checks) and the top `lzc_top8` (30 checks), and every own check and the four-state check pass on their exports (runs/releases.rst, run record release15, runs/release15_lane_signoff.txt, runs/release15_top_signoff.txt). Release 1.5 has had no release run with the release bars, at which the mutants check counts the locked bench alone and both levels miss the bar (below). Nothing stands on the pending list.
+**Status.** Release 1.5 is the eight-lane engine built from the repaired RTL: the lane of run lane-17, as in release 1.4, and a new layout of the top, run lanes8-8, both built by `make GRADE=lanes8 top-final` at commit dda1114, whose RTL is unchanged since. The whole sign-off runs lane-17s (at dda1114) and lanes8-8r (at 3805579) give SIGNOFF PASS for the lane (29 checks) and the top `lzc_top8` (30 checks), and every own check and the four-state check pass on their exports (runs/releases.rst, run record release15, runs/release15_lane_signoff.txt, runs/release15_top_signoff.txt). Release 1.5 has had no release run with the release bars, at which the mutants check counts the locked bench alone and both levels miss the bar (below). One row stands on the pending list, for `lzc_top8`'s mutants count over all modules, whose verdict the sign-off command does not give the same way in every run at one commit (below).
 
 Releases 1.0 to 1.3 carry three faults that release 1.4 repairs (run record
 rtl-repairs): a lane with many short or medium matches misses its deadline, so
@@ -79,6 +79,7 @@ Open, and what limits the figures:
 - The engine comes to 279,151 cells at synthesis against the plan's 224,000. The locked limits of 52,000 cells a lane and 32,000 at the top are twice the requirements' figures, and the sign-off size check allows 1.5 times them.
 - DRC is sampled by the sign-off command, a fifth of the windows in each draw, and release 1.5's top and lane passed the default draw only.
 - The sign-off command's synthesis tool crashes or hangs now and then in its own thread pool: the mutants check's read of the RTL ended with a segmentation fault in 3 of 96 repeats and hung in 6, and it stopped the first whole run of release 1.5's top (lanes8-8w), whose rerun passed every check. Every sign-off run that make starts pins that pool to one thread, with which 64 of 64 repeats passed; a sign-off run started by hand needs `YOSYS_MAX_THREADS=1` too (run record ci). The fault itself, inside the command's tools, stays.
+- The top's mutants count over all modules (`lzc_top8:mutants:all`) stands on the pending list with a reason that starts with 'tool:'. In six runs of that check at one commit, with the same netlist and mutants, the benches caught 26 of 30 in four and 25 of 30 in two (one of them CI's): in those two the command's set-aside analysis did not finish for survivor 0, which only moves the stitcher's `op_line` between reads, an SRAM address while the read is idle. Read in the RTL, two of the other four survivors change no output either (a hash-table tag bit inverted both where it is written and where it is compared, and a handoff register that is read only with its valid), and one clears bit 29 of a 32-bit counter, which a bench would need 2^29 blocks stored at the deadline to reach. The fourth holds an output SRAM's enable on, and no bench saw it at an output. No own check stands in for the count (run record ci). Release 1.5's whole run lanes8-8r passed that check.
 - The final-beat bench checks each block against the model by length, `tuser` and a 64-bit digest, not byte by byte, and holds model figures for one seed only.
 - The timing and power figures rest on the SRAM macros' typical-only Liberty and are estimates. The kit has one set of extraction rules, so the parasitics of the three corners are equal. The top's timing models cover functional mode only.
 - The window round-trip figures come from a monitor outside the sign-off bench, whose rules bar binding into the design.
