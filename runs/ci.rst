@@ -77,6 +77,12 @@ and every part passed in each of them.
        beside its first 42 minutes, empty HOME
      - 3,399 s (57 min)
      - the eight-lane top's function checks, 1,810 s
+   * - 914867a
+     - the pending row ``lzc_top8:mutants:all``, whose item passed (26 of
+       30) with a note that nothing fails under it; otherwise idle machine,
+       empty HOME
+     - 2,851 s (48 min)
+     - the eight-lane top's function checks, 1,414 s
 
 At e2b0494 the function queue (the eight-lane top's function checks, then
 the top benches, the seven-lane bench and the 6-lane runs) took 1,698 s, and

@@ -100,3 +100,4 @@ mutA,2026-12-23,lzc_top8,mutants only,,,,,,,,"--only mutants -j 7 at e46c4f1 bes
 mutB,2026-12-23,lzc_top8,mutants only,,,,,,,,"--only mutants -j 7 at e46c4f1 beside mutA, pinned pool: FAIL, 25 of 30 and 19 of 20, survivor 0 survived (runs/ci.rst)"
 mutC,2026-12-23,lzc_top8,mutants only,,,,,,,,"--only mutants -j 7 at e46c4f1 with patience 8, beside mutD, pinned pool: PASS, 26 of 30 and 19 of 20 (runs/ci.rst)"
 mutD,2026-12-23,lzc_top8,mutants only,,,,,,,,"--only mutants -j 7 at e46c4f1 with patience 8, beside mutC, pinned pool: PASS, 26 of 30 and 19 of 20 (runs/ci.rst)"
+ci-914867a,2026-12-24,both,CI,,,,,,,,".ci/run in a fresh clone of 914867a with an empty HOME, otherwise idle: every part passes, 2,851 s, function-top8 1,414 s with mutants 26 of 30 and 19 of 20 and a note that nothing fails under the pending row (runs/ci.rst)"
